@@ -1,0 +1,373 @@
+=========================
+spm_cache specification
+=========================
+
+spm_cache is the scratchpad and line-locking cache that sits beside each vector core of the front-camera vision processor. It holds 32 KiB in 512 lines of 64 bytes, spread over eight single-port SRAM banks. Each line is either an ordinary line of a 4-way set-associative write-back cache or, once pinned, a scratchpad line that is addressed the same way but never fetched from or written back to memory. The block has two 256-bit load/store ports from the core, a descriptor port from the DMA sequencer, a 256-bit AXI4 manager toward the cluster fabric, a register port and the test interface.
+
+The block is hardened flat as one level, ``spm_cache``, on ASAP7 at 850 MHz, and the cluster top places it four times. There are no partitions, so flat timing across a hierarchy does not apply to it, and the whole IR-drop budget belongs to this level.
+
+Everything seen at the ports (handshakes, registers, the descriptor format, AXI use and the outcome where requests meet) is in the spm_cache interface specification. This document covers how the block works inside and how it is laid out.
+
+Address, tags and banks
+=======================
+
+Ports move aligned 32-byte half-lines, so a request carries ``addr[31:5]``.
+
+======== ========= ===============================================
+field    bits      use
+======== ========= ===============================================
+pair     [5]       half-line, picks the bank pair within a tag half
+half     [6]       set bit 0, picks two tag macros and four banks
+set      [12:6]    128 sets, ``addr[12:7]`` is the tag macro word
+tag      [31:13]   19 bits
+======== ========= ===============================================
+
+Tag entry
+---------
+
+Each way has a 32-bit entry. The check bits are a Hsiao (32,26) SEC-DED code over bits 25:0.
+
+========= ===================================
+bits      field
+========= ===================================
+[18:0]    tag (``addr[31:13]``)
+[19]      valid
+[20]      dirty
+[21]      lock
+[22]      pin
+[25:23]   zero
+[31:26]   check bits c[5:0]
+========= ===================================
+
+The parity-check column of data bit d[i] is a 6-bit vector. The first 20 columns (d[0] to d[19]) are the weight-3 vectors in ascending order (d[0] = 6'b000111, d[1] = 6'b001011 and so on), and the last six (d[20] to d[25]) are the weight-5 vectors in ascending order (d[20] = 6'b011111 up to d[25] = 6'b111110). Check bit c[j] is the XOR of every d[i] whose column has bit j set, and c[j] itself has column (1 << j). The syndrome is the recomputed check XOR the stored check. Zero means clean. An odd-weight syndrome always equals one column (all 32 odd-weight vectors are used), which names the single bit to flip. A non-zero even-weight syndrome is a double error. The all-zero entry is a valid codeword for an invalid line, which is why the initialization sweep simply writes zeros.
+
+Tag and bank macros
+-------------------
+
+The four tag macros are ``fakeregfile_64x64`` (one read port, one write port, bit write mask). Macro k = {half, way[1]} is instance ``u_tag_h{H}_m{M}``. Word ``addr[12:7]`` keeps way {M,0} in bits 31:0 and way {M,1} in bits 63:32. A lookup reads both macros of its half and so sees all four ways in one cycle. A tag write masks everything except the one way it changes.
+
+The eight data banks are ``fakeram_256x128``, single port, read data registered in the macro. Bank b = {half, pair, w} is instance ``u_bank_h{H}_p{P}_w{W}``, where w = 0 holds bytes 0 to 15 of the half-line (data bits 127:0) and w = 1 bytes 16 to 31. The row is {``addr[12:7]``, way}. The two banks with the same half and pair form a bank pair and are always accessed together.
+
+Because the way is part of the row, the bank access comes after the tag compare and touches only the way that hit. Ports in different tag halves use different tag macros and different bank pairs, which is what lets both ports hit in the same cycle. For each half, the crossbar has one port bus (used by whichever port holds that half's lookup in the cycle) and one fill bus (fill writes and victim reads), each 256 bits in both directions. A half can therefore serve one port access and one fill or victim access per cycle, as long as they go to different pairs.
+
+Lookup pipeline
+===============
+
+Each port has its own request queue and lookup lane. The two lanes share the tag macros and bank pairs by half through the lookup arbiter, which also takes requests from the descriptor engine, maintenance and miss replays. Cycles count from the clock edge that accepts the request.
+
+===== ============ ================================================================
+cycle stage        work
+===== ============ ================================================================
+0     accept       ``req_valid`` and ``req_ready`` high, request enters the queue
+1     tag read     arbiter grants the half, address goes through the BIST collar
+                   to both tag macros
+2     tag data     macro read data registered (4 ways x 32 bits)
+3     compare      tag compare, syndrome check, lock and pin masks, PLRU victim,
+                   MSHR and hazard match, PLRU update, result registered
+4     data         bank pair read or written at row {set, hit way}, dirty bit
+                   written if needed
+5     return       bank data through the port read mux into the response register
+6     respond      ``rsp_valid`` high, sampled by the core at the end of the cycle
+===== ============ ================================================================
+
+A conflict-free load hit answers at edge 6, which is the most the core allows, and the compare with the masked victim pick completes in one cycle from registered tag data.
+
+Stores
+------
+
+Banks have no write mask. A store with all 32 strobes set writes the pair in cycle 4. A partial store reads the pair in cycle 4, merges the strobed bytes in cycle 5 and writes in cycle 6. Both answer in cycle 6. A store hit on a clean line writes the dirty bit in cycle 4, and only when the registered entry shows the line clean, so a stream of stores to a dirty line costs no tag writes. A store to a pinned line never sets dirty.
+
+Request queues and order
+------------------------
+
+A request keeps its queue entry from acceptance until it has passed compare. At full rate that is four requests in cycles 0 to 3, and ``req_ready`` is registered, so the queue has five entries to keep ready high without gaps. When a request replays or misses, the port's younger requests in cycles 1 to 3 are squashed and reissued from the queue behind it. Nothing overtakes an older request of the same port, and a port whose request misses issues nothing further until the miss completes. The other port carries on.
+
+Lookup arbiter
+--------------
+
+Each half grants one lookup per cycle. The ports come first and take turns when both want the same half. When no port is granted, the half goes to an MSHR install, then the descriptor engine, then the maintenance walk, in that order. Separately, each half gives one MSHR bank access per cycle (a victim read or a fill write) on the fill bus, to a pair that the port lookup leaves free.
+
+Neither kind of background work can be starved. Once an install, descriptor or maintenance lookup, or an MSHR bank access, has waited 8 cycles, the arbiter withholds the port grants of that half until it is served.
+
+Hazards and replays
+===================
+
+A lookup in flight may read tags that an older operation is still changing (an install, a descriptor update, a scrub or a dirty bit). The compare stage therefore checks its set against the tag writes that its read could not see, and against the other tables below. A replay sends the request back to cycle 1 through the arbiter. A wait is a replay that repeats until its cause has gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - condition at compare
+     - outcome
+   * - tag read of a word that was written at the same edge
+     - replay, before hit, syndrome or victim are used (the macro returns an undefined word)
+   * - pending tag write to the set that the read could not see
+     - replay, except the dirty-bit exception below
+   * - hit on a way that an MSHR has reserved as its victim, or a lock, pin or release of it
+     - wait for that MSHR
+   * - line that an MSHR is fetching
+     - wait for that MSHR
+   * - line with a write in flight (victim captured or uncached store, until its B response)
+     - wait for the B response
+   * - miss with a free way but no free MSHR
+     - wait for an MSHR
+   * - bank access at or before an older store's write to the same half-line
+     - replay
+   * - non-zero syndrome in any of the four ways
+     - ECC handling (next section)
+
+The dirty-bit exception keeps store streams at full rate. A port load or store that hits way w ignores a pending write whose only change is setting the dirty bit of way w, provided the write comes after the tag read. It applies to nothing else. A miss (whose victim choice depends on the dirty bits), a descriptor lock, pin or release, and a maintenance clean all replay on every matching tag write. Otherwise a lock granted one cycle behind a store would rewrite the entry from its stale copy with dirty = 0, and the line would later be dropped without a writeback.
+
+The arbiter also guards the banks and the port write bus around partial stores. A partial store granted in cycle g reads its pair in g + 3 and writes it in g + 5, so in the same half the arbiter grants
+
+* no port access to that pair in g + 1 or g + 2,
+* no other partial store in g + 1, because the merge register is still busy,
+* no full store in g + 2, whose write would need the port write bus in g + 5.
+
+Loads to the other pair may go ahead, since they use the read bus.
+
+No logic depends on the data of a tag word read at the edge it is written. Our macro model returns X there, so a four-state simulation exposes any such use.
+
+ECC handling
+------------
+
+Any non-zero syndrome in the four ways of the looked-up set stops the request before its hit, masks, victim or hazard outcome is used. Masks, hold counts and re-encoded writes therefore only ever see clean entries.
+
+A single-bit error is corrected in place. The corrected entries are written back (a scrub), and the same request is evaluated again from the corrected entries that it already holds, without reading the macro again. A stuck tag bit therefore cannot hang a port. It shows up as a correction on every request that reads the set. ``ECC_CORR_CNT`` counts one per request, however many ways were corrected, and ``ECC_LAST`` logs the lowest corrected way.
+
+A double-bit error invalidates the way (the entry is written as zero), counts in ``ECC_UNCORR_CNT`` and logs set, way and the entry's dirty, lock and pin bits in ``ECC_LAST``. The request ends with ``rsp_error``, or a descriptor with status 4. Every way of the set with a double error is invalidated and the lowest is logged. Single errors in other ways of that set are left for the next lookup to correct. Note that a dirty or pinned line that loses its entry this way loses its data, which is why ``ECC_LAST`` records those bits.
+
+For test, ``ECC_INJECT`` inverts one or two bits of the next tag write after encoding (see the spm_cache interface specification, section Registers).
+
+Misses, fills and the uncached path
+===================================
+
+The block has FILLS miss status holding registers (MSHRs), each with a 512-bit fill buffer. FILLS may be 1 to 3 and was planned as 2, and trial synthesis sets it from the cell count. Each MSHR is about 600 flops and 1,400 cells.
+
+A free way is one that is neither locked, pinned nor reserved by an MSHR, valid or not. On a miss with a free way and a free MSHR, the MSHR reserves the victim and sends a 2-beat read of the line. The victim is the first invalid free way, or else the PLRU choice among the free ways. The PLRU state is a 3-bit tree per set (384 flops), updated in cycle 3 on each hit and allocation to point away from the way used. To pick a victim, the tree is walked from the root, and at each node the pointed branch is taken unless it holds no free way. Held lines are not picked, so they are not rewritten.
+
+A dirty victim is first read out of its two pairs into the 512-bit writeback buffer on the fill bus, and leaves as a 2-beat write. Fill data goes into the banks only after the victim data has been captured. The tag is then installed clean (valid, not dirty, not held) and the waiting request replays from cycle 1 and hits. A store sets dirty on that replay.
+
+The holding limit keeps one way of every set unheld, so a set lacks a free way only while MSHRs reserve it. A miss to such a set goes out uncached. A load becomes a 1-beat 32-byte read whose data goes straight to the port, and a store a 1-beat write with the request's strobes. With ``CTRL.cache_enable`` = 0 all misses take the uncached path, while hits are still served from the cache.
+
+Bus errors
+----------
+
+An SLVERR or DECERR in either beat of a fill installs nothing. The reserved way is left invalid (after any victim writeback has been sent), the MSHR is freed and the waiting request gets ``rsp_error`` with no store performed. An uncached access that ends in error gets ``rsp_error`` too. A writeback whose B response is an error has lost its data, and ``WB_ERR_CNT`` counts it.
+
+Ordering rules
+--------------
+
+These rules keep memory consistent with the cache even though the fabric may reorder responses across IDs.
+
+* From the moment a write of a line is decided (victim capture or uncached store) until its B response, no other read or write of that line is issued.
+* Two MSHRs never hold the same line or the same way of a set.
+* Each AXI ID has at most one transaction outstanding. The IDs are listed in the spm_cache interface specification, section AXI use.
+
+Descriptors and holding
+=======================
+
+The descriptor engine takes one descriptor at a time and walks its lines in order through the lookup arbiter, below the ports but with the 8-cycle bound. Each line is a lookup like a port request, with the same hazards and waits, and its tag update is a masked write of that way. A lock or pin is checked against the holding limit at compare, counting the ways of the set that are locked or pinned. A fourth held way stops the descriptor at that line with status 1, and earlier lines keep their new state.
+
+Pinning an absent line allocates a free way with no AXI read, writes 64 zero bytes through the fill bus and installs the entry with pin = 1. Pinning a present unpinned line keeps its data, and if the line is dirty its data is captured for a writeback in the same tag update that sets pin and clears dirty. Doing both in one update leaves no slot in which a store could set dirty again between the capture and the pin. When the way chosen for an absent line holds a dirty victim, the victim leaves first and the pin replays behind it. Pinning an already pinned line changes nothing. A pinned line is therefore not written back at all.
+
+Release clears lock and pin. A released pinned line is invalidated and its data discarded, since it is not a copy of memory. The op table, statuses and edge cases are in the spm_cache interface specification, section Descriptors.
+
+Maintenance
+-----------
+
+Writing ``MAINT[0]`` = 1 starts a walk over all 128 sets that cleans and invalidates every valid unheld line. Dirty lines are written back before they are invalidated, through the same victim path and ordering rules as an eviction. Locked and pinned lines are left alone. A set with a double-bit error has its failing ways invalidated and logged, and the walk then goes on with the set's other ways. The walk runs beside port traffic, so a line that a port installs after the walk has passed its set stays valid. ``MAINT[0]`` reads 1 until the last writeback of the walk has had its B response. A write while busy, or while BIST holds traffic, is ignored.
+
+Registers, TAP and BIST
+=======================
+
+The register file sits in the core domain behind a bridge whose cfg half runs on ``cfg_clk``. The cfg half registers address, direction and write data when it takes a request and holds them while a request level crosses to the core through a two-flop synchronizer. The core half makes the access, keeps the read data in a register and returns an acknowledge level through another two-flop synchronizer. Because levels rather than toggles cross, each half can drive its level low in reset and the pair returns to idle by itself after either reset alone. The register map and handshake are in the spm_cache interface specification, sections Register port and Registers.
+
+The TAP follows IEEE 1149.1 with a 4-bit IR. The block has no pads, so there is no boundary register and EXTEST and SAMPLE/PRELOAD select BYPASS. The TAP state, the IR and ``MBIST_CTRL`` are non-scan flops reset asynchronously by ``trst_n``, because the standard requires that reset to work with TCK stopped.
+
+Memory BIST
+-----------
+
+One controller in the core domain runs March C- on all 12 macros in parallel at the full core clock. The elements are {up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0}, run once with a solid background and once with the alternating 0101 background. Banks are tested over 256 words and tag macros over 64 words, through their write and read ports. Each macro wrapper holds the collar mux and a comparator that checks read data one cycle after the read and sets a sticky fail flag on any mismatch.
+
+``MBIST_CTRL.start`` crosses to the core clock through a two-flop synchronizer. The core takes a start only after it has seen start low since its own reset, so a start left set through ``rst_n`` does not rerun BIST. On a start, the ports and the descriptor port go not ready, and the march begins once the block has drained (queues, lanes, MSHRs, writeback, uncached path, AXI, descriptor engine and maintenance all idle). At the end, done is set and the initialization sweep rewrites all tag words as zero. The cache is empty after BIST, and dirty and held lines are lost. Done and the fail flags hold until start is seen low. Done then clears, and the flags clear at the next start. If start falls while the march runs (for example through ``trst_n``), BIST is abandoned and the sweep runs.
+
+The procedure through the TAP is:
+
+1. Pulse ``trst_n`` low (or clock five TCK cycles with TMS high) and go to Run-Test/Idle. IDCODE is selected and reads 32'h1535_0001.
+2. Shift 4'b1000 (``MBIST_CTRL``) into the IR.
+3. Shift a 1 into the 1-bit data register. Start rises at Update-DR.
+4. Wait in Run-Test/Idle for the march, about 5,200 core cycles (160 TCK cycles).
+5. Shift 4'b1001 (``MBIST_STATUS``) into the IR, then capture and shift out the 13-bit register. Bit 0 is done and bit k+1 is the fail flag of macro k. If done is still 0, repeat the data register scan.
+6. Shift IR 4'b1000 and a 0 into ``MBIST_CTRL`` to drop start.
+
+Macro k = 0 to 7 are the banks (k = {H,P,W}) and k = 8 to 11 the tag macros (8 + {H,M}).
+
+Cycle estimate
+--------------
+
+March C- makes 10 accesses per word. The banks set the length at 10 x 256 = 2,560 cycles per background, or 5,120 for two, and the tag macros finish well inside that. With turnaround between elements, the march takes about 5,200 core cycles. The TAP scans take about 70 TCK cycles (6 to reach Run-Test/Idle, 10 per IR scan, 6 for the start and stop scans, 18 for the status scan). One TCK cycle of 40 ns is 34 core cycles, so the scans cost about 2,400 core cycles. The whole procedure is about 7,600 core cycles against the limit of 50,000. The sweep that follows adds about 70 core cycles before the ports are ready again.
+
+Clocks and resets
+=================
+
+======== ====================== =================================================
+clock    period                 domain
+======== ====================== =================================================
+clk      1.176 ns (850 MHz)     everything except the two below
+cfg_clk  5 ns (200 MHz)         cfg half of the register bridge
+tck      40 ns (25 MHz)         TAP controller and its data registers
+======== ====================== =================================================
+
+The three clocks are asynchronous. Each crossing is a two-flop synchronizer or data held stable under a synchronized qualifier, and each is bounded with ``set_max_delay -ignore_clock_latency`` of one destination period and ``set_false_path -hold``. There are no clock groups, because they would remove the bound that keeps held data ahead of its qualifier. Uncertainty is 35 ps for setup and 8 ps for hold on every clock.
+
+Each clock has its own active-low reset (``rst_n``, ``cfg_rst_n``, ``trst_n``), asserted asynchronously and released through a two-flop synchronizer in its domain. All other registers reset synchronously from its domain's synchronized reset, since ASAP7 scan flops have no asynchronous reset, and only control state is reset. The ready and valid outputs are forced low as soon as its domain's reset is asserted, so no port takes or offers a transfer at the edge where reset starts.
+
+After ``rst_n`` releases, the initialization sweep writes zeros to the 64 words of all four tag macros at once, which takes about 70 cycles. ``STATUS[0]`` is then set and the ports become ready. What a reset of each domain alone does at the ports is in the spm_cache interface specification, section Resets.
+
+Modes
+=====
+
+========= =========== ================ ====================================================
+mode      test_mode   scan_en          clocks
+========= =========== ================ ====================================================
+func      0           0                functional periods
+bist      0           0                functional periods, collar select held at BIST
+shift     1           free (5 ns)      clk, cfg_clk and tck all at 10 ns in one phase, timed together
+capture   1           0                functional periods (at-speed capture)
+========= =========== ================ ====================================================
+
+Sign-off times the modes in the order func, bist, shift, capture. Scan ports are timed in shift only.
+
+Test
+====
+
+Every flop is a mux-scan flop except the six reset synchronizer flops and the TAP flops that ``trst_n`` resets. The chains are stitched by placement after global placement, so in the RTL ``scan_in`` is unread and ``scan_out`` is driven low. The RTL, LEF and netlist all carry the same ports.
+
+There are 16 chains of about 600 flops each, and the longest is within 8 flops of the shortest. A chain may cross clock domains where placement leads it, and each crossing gets a lockup latch (DLLx1, transparent while the launching clock is low). Chains split around the keep-out and still balance. No chain ends on a synchronizer's first stage. ASAP7 scan flops have only a QN output, so the chains invert, and the chain map written by the build records the polarity with the order, flop, clock and lockups.
+
+In test mode the reset synchronizers pass their raw reset port through, so the tester controls reset directly. Clock gates take ``scan_en`` as their test enable, and ``scan_en`` reaches its flops through a buffer tree within its 5 ns budget.
+
+Floorplan
+=========
+
+The outline is sized for 52% utilization at a width to height ratio of 1.25 and fixed at RTL freeze. The standard-cell estimate is about 3,500 um² of scan flops, 2,600 um² of other cells and 250 um² of taps. The macros add 8 x 16.72 x 84 = 11,236 um² for the banks and 4 x 8.36 x 28 = 936 um² for the tag macros.
+
+================================ ================
+quantity                         value
+================================ ================
+cells and macros                 18,522 um²
+core area at 52%                 35,620 um²
+core height (area / 1.25, root)  168.8 um
+core width                       211.0 um
+two bank rows                    168 um (at least 169 um with row rounding)
+================================ ================
+
+The two bank rows need a core at least 169 um tall, and the estimate leaves about 1 um to spare. If the frozen netlist gives a shorter core, the rows set the height and the starting utilization is listed as a miss with that reason. The figures are recomputed from the frozen netlist at RTL freeze.
+
+Keep-out
+--------
+
+The thermal and process monitor needs a 24 x 24 um keep-out, centered at 40% of the width and half the height, which puts it at x = 72.4 to 96.4 um and y = 72.5 to 96.5 um in a 211 x 169 um core. It is a placement blockage and an M1 to M5 routing blockage. The core is shorter than 2 x 84 + 24 = 192 um, so no bank fits above or below the keep-out, and both bank rows sit east of it.
+
+Bank rows and channels
+----------------------
+
+A bank is 16.72 x 84 um with all its pins on one long edge on M4, so banks stay in R0 or MY, whose pin edges the router reaches along M4. Half 0 sits flush with the south core edge and half 1 flush with the north edge. Each row runs west to east as follows.
+
+============================ ============ ===========
+item                         orientation  width (um)
+============================ ============ ===========
+pair 0, w = 0                MY           16.72
+lo channel                   none         12
+pair 1, w = 0                R0           16.72
+pair 0, w = 1                MY           16.72
+hi channel                   none         12
+pair 1, w = 1                R0           16.72
+total                                     90.9
+============================ ============ ===========
+
+The lo channel serves bits 127:0 of both pairs of its half and the hi channel bits 255:128. Port data enters the channels from the west and fill data from the east, so each channel takes one 128-bit write and read bus from each side. The channels hold their banks' collars, write data muxes, BIST comparators and hold buffers. The row plus the 20 um east strip takes 110.9 um of the 114.6 um between the keep-out and the east edge, which leaves about 3.7 um of slack.
+
+Channel rows are shorter than 14 um, which the stock tap placement skips, so our own script places a tap cell in each channel row. Nothing is placed between the two bank rows.
+
+Routing over the banks
+----------------------
+
+The banks block M1 to M4, and only M6 runs east-west over them. 84 um of M6 at a 64 nm pitch gives 1,312 tracks, of which about 850 remain after the straps and the router's adjustment. With the channel arrangement, the worst bank carries four 128-bit buses (for example, over the westmost bank both port buses of the lo channel and both of the hi channel) plus about 28 address and control lines, which is about 540 signals or 64% of the usable tracks. Without channels it was about 1,500. M6 use over each bank row is recorded from global route of every placed netlist.
+
+Rest of the floorplan
+---------------------
+
+The four tag macros form a column just west of the keep-out, half 0 below its center line and half 1 above, pins facing west toward the lookup lanes. The port queues and response registers lie along the west edge (port 0 on the north half), with the lanes between them and the tag column. The port bus muxes and store merge sit beside the keep-out, the PLRU table, descriptor engine and registers toward the north edge, and the TAP toward the south. The AXI channel registers, MSHRs, fill buffers, writeback buffer and uncached path take a 20 um strip on the east edge, so AXI data does not cross the banks. Port buses reach the south row below the keep-out and the north row above it, and cross the keep-out only on M6 and M7. North and south pins stay west of the bank rows.
+
+Power grid
+==========
+
+The grid has M1 and M2 rails and M5 and M6 straps in the kit's pattern, M7 straps and an M8/M9 mesh fed from VDD and VSS bumps. Each rail has its own bumps on a 50 um grid. Rails and M5 straps stop at the keep-out, and M5 straps cross the macros to reach their M4 power pins. Signals use M1 to M7 only. The bump pad size is not given, so each bump feeds the grid at one point, which is the conservative reading.
+
+The static drop limit is 3% at 1.25 times peak power. Static drop is linear in current, so this is 3% / 1.25 = 2.4% at peak power, and the sign-off limit is 2.4% on whichever of the two peak workloads draws more: at-speed BIST, or both ports storing to alternating banks while fills run. Each bank counts 3.0 mW and each tag macro 0.8 mW on top of its Liberty power, which is 27.2 mW of the estimated 70 mW peak. On 0.036 mm² that is about 2 W/mm², so the M8/M9 mesh is dense. The block is the only level and is fed straight from its bumps, so the whole budget is its own. The top places the four copies at different offsets to its bump grid, and we repeat the analysis with the bumps shifted by half a pitch. The power and drop figures rest on typical-only SRAM models and are estimates.
+
+Clocking and timing budgets
+===========================
+
+The clk tree starts at the west edge. The SRAM clock pins join the register tree, since a separate macro tree would clock them far apart from the flops that drive them. The macros need 50 ps of input hold, which at FF takes an early clock pull of about 31 ps at their clock pins. That pull comes out of cycles 1 and 4, which have setup to spare.
+
+At SS a stage has the 1,176 ps period less 35 ps of uncertainty, and the 5% derate then leaves about 1,141 / 1.05 = 1,087 ps for clock-to-output, logic, wire and setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - planned
+     - margin
+   * - cycle 3 (syndrome, compare, masks, victim, MSHR match)
+     - 600 ps
+     - 490 ps
+   * - cycle 4 (bank control to macro pins with 55 ps setup, 31 ps clock pull)
+     - 350 ps
+     - 700 ps
+   * - cycle 5 (macro clock-to-output 240 ps, 160 um of wire, read mux)
+     - 550 ps
+     - 540 ps
+
+The cycle 5 figure includes a 10% allowance on the macro's clock-to-output, since the SRAM model is typical only, and is an estimate. The external budgets leave the following inside the block at SS, after uncertainty and derate.
+
+============ ========== ====================
+edge         external   left inside
+============ ========== ====================
+ls0, ls1     470 ps     639 ps
+axi          590 ps     525 ps
+dsc          530 ps     582 ps
+cfg          2.5 ns     2.35 ns
+TAP inputs   5 ns       33 ns
+tdo          5 ns       14 ns
+scan         5 ns       4.7 ns (shift)
+============ ========== ====================
+
+All load/store, AXI and descriptor ports are registered at the edge. ``tdo`` is launched on the falling edge of TCK, so it has half the period less its budget. The placed design must be within 5% of the period (59 ps) before routing.
+
+Size
+====
+
+=================================================== ======= =========
+unit                                                flops   cells
+=================================================== ======= =========
+port request queues and response registers (two)    3,700   6,500
+lookup lanes (two)                                  700     5,500
+lookup arbiter, hazard match, replay                100     1,200
+PLRU table                                          384     1,500
+tag write arbiter, encoders, initialization sweep   150     1,500
+port bus muxes and partial-store merge              512     2,500
+bank channels (four)                                100     5,000
+MSHRs and fill buffers (FILLS = 2)                  1,150   2,800
+writeback buffer, uncached path, AXI channels       1,500   3,500
+descriptor engine                                   250     1,500
+register bridge and registers                       700     2,800
+MBIST controller, TAP, synchronizers, clock gates   270     1,100
+total                                               9,500   35,400
+=================================================== ======= =========
+
+Placement adds hold buffers on the 1,672 SRAM inputs (1,104 on the banks and 568 on the tag macros), the clock tree and repair, about 30%, for about 46,000 placed cells against the planned 47,000. These are estimates until trial synthesis. At most 32% of cells may be SLVT, and LVT is the main flavour.
