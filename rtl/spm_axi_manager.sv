@@ -21,8 +21,8 @@ module spm_axi_manager
   input  logic [1:0]             uncached_write,
   input  logic [1:0][26:0]       uncached_address,
   output logic [1:0]             uncached_ack,
-  input  logic [1:0][255:0]      uncached_data,
-  input  logic [1:0][31:0]       uncached_strobe,
+  input  logic [255:0]           uncached_data,
+  input  logic [31:0]            uncached_strobe,
   input  logic                   writeback_request,
   input  logic [25:0]            writeback_line,
   input  logic [1:0][255:0]      writeback_data,
@@ -199,12 +199,9 @@ module spm_axi_manager
     w_strobe_next = '1;
     if (w_second) begin
       w_data_next = writeback_data[1];
-    end else if (start_uncached[0]) begin
-      w_data_next = uncached_data[0];
-      w_strobe_next = uncached_strobe[0];
-    end else if (start_uncached[1]) begin
-      w_data_next = uncached_data[1];
-      w_strobe_next = uncached_strobe[1];
+    end else if (|start_uncached) begin
+      w_data_next = uncached_data;
+      w_strobe_next = uncached_strobe;
     end
   end
 
@@ -284,8 +281,8 @@ module spm_axi_manager
       b_valid <= 1'b0;
     end else begin
       ready_q <= 1'b1;
-      r_valid <= axi_rvalid && axi_rready;
-      b_valid <= axi_bvalid && axi_bready;
+      r_valid <= axi_rvalid && ready_q;
+      b_valid <= axi_bvalid && ready_q;
     end
   end
 

@@ -4,8 +4,10 @@
 // (load, full store or partial-store read), a partial store's merge write two
 // cycles later, or an MSHR access granted three cycles earlier (victim read or
 // fill write). The arbiter keeps them apart. Read data leaves on the port bus
-// toward the response registers and the merge, or on the fill bus toward the
-// writeback buffer.
+// toward the response registers and the merge, or on the capture bus toward the
+// writeback buffer. Uncached data passes through in a free cycle: load data from
+// the fill bus to the port read bus, store data from the port write bus to the
+// capture bus.
 module spm_bank_channel
   import spm_pkg::*;
 #(
@@ -25,6 +27,15 @@ module spm_bank_channel
   input  logic [7:0]                   merge_row,
   input  logic [255:0]                 merge_data,
   input  logic [1:0][255:0]            readout_data,
+  input  logic                         commit_valid,
+  input  logic                         store_pending,
+  input  logic                         merge_next,
+  output logic                         load_pass_free,
+  output logic                         store_pass_free,
+  input  logic                         pass_load,
+  input  logic                         pass_store,
+  input  logic                         pass_port,
+  input  logic [255:0]                 uncached_data,
 
   input  logic                         grant_valid,
   input  logic [1:0]                   grant_mshr,
@@ -98,20 +109,28 @@ module spm_bank_channel
   logic [255:0] fill_bus;
   logic [7:0]   fill_row;
 
-  assign port_write_bus = merge_valid ? merge_data : readout_data[bank_port];
+  spm_port_bus_mux u_port_bus (
+    .merge_valid  (merge_valid),
+    .merge_data   (merge_data),
+    .port         (pass_store ? pass_port : bank_port),
+    .readout_data (readout_data),
+    .write_bus    (port_write_bus)
+  );
 
-  always_comb begin
-    fill_bus = '0;
-    fill_row = '0;
-    for (int k = 0; k < FILLS; k++) begin
-      if (access4_mshr == 2'(k)) begin
-        fill_row = {mshr_index[k], mshr_way[k]};
-        if (!mshr_zero[k]) begin
-          fill_bus = fill_data[k][access4_pair];
-        end
-      end
-    end
-  end
+  spm_fill_bus_mux #(
+    .FILLS (FILLS)
+  ) u_fill_bus (
+    .mshr          (access4_mshr),
+    .beat          (access4_pair),
+    .mshr_index    (mshr_index),
+    .mshr_way      (mshr_way),
+    .mshr_zero     (mshr_zero),
+    .fill_data     (fill_data),
+    .uncached      (pass_load),
+    .uncached_data (uncached_data),
+    .fill_bus      (fill_bus),
+    .fill_row      (fill_row)
+  );
 
   // Pair pins
   for (genvar p = 0; p < 2; p++) begin : g_pair
@@ -135,10 +154,14 @@ module spm_bank_channel
     end
   end
 
-  assign read_bus = pair_rdata[response_pair];
+  assign read_bus = pass_load ? fill_bus : pair_rdata[response_pair];
   assign capture_valid = access5_valid && !access5_write;
   assign capture_beat = access5_pair;
-  assign capture_data = pair_rdata[access5_pair];
+  assign capture_data = pass_store ? port_write_bus : pair_rdata[access5_pair];
+
+  // Buses free for an uncached pass in the next cycle
+  assign load_pass_free = !(access3_valid && access3_write) && !commit_valid;
+  assign store_pass_free = !store_pending && !merge_next && !(access4_valid && !access4_write);
   assign busy = access2_valid || access3_valid || access4_valid || access5_valid;
 
 endmodule

@@ -152,11 +152,14 @@ module spm_cache
     .mbist_fail     (mbist_fail)
   );
 
+  // The start synchronizer keeps following MBIST_CTRL through rst_n. Were it cleared
+  // with the core, the controller would see start low after every rst_n and take a
+  // start that is still set as a new one.
   spm_sync #(
     .WIDTH (1)
   ) u_sync_start (
     .clk        (clk),
-    .rst_sync_n (rst_sync_n),
+    .rst_sync_n (1'b1),
     .async_in   (mbist_start_tck),
     .sync_out   (mbist_start)
   );
@@ -331,6 +334,15 @@ module spm_cache
   logic [1:0][25:0]       uncached_line;
   logic [1:0]             uncached_done;
   logic [1:0]             uncached_error;
+  logic                   uncached_half;
+  logic [255:0]           uncached_buffer_data;
+  logic [31:0]            uncached_buffer_strobe;
+  logic [1:0]             load_pass_free;
+  logic [1:0]             store_pass_free;
+  logic [1:0]             pass_load;
+  logic [1:0]             pass_store;
+  logic                   pass_port;
+  logic [1:0]             store_pending;
   logic [WAIT_BITS-1:0]   wake;
 
   // Wake-up events of waiting lookups
@@ -416,6 +428,7 @@ module spm_cache
       .alloc                (alloc[h]),
       .owner_seen           (mshr_owner_seen[h]),
       .allocating           (allocating[h]),
+      .store_pending        (store_pending[h]),
       .plru_update          (plru_update[h]),
       .plru_index           (plru_index[h]),
       .plru_way             (plru_way[h]),
@@ -639,7 +652,7 @@ module spm_cache
     .readout_strobe (readout_strobe[0]),
     .uncached_done  (uncached_done[0]),
     .uncached_error (uncached_error[0]),
-    .uncached_data  (r_data),
+    .uncached_half  (uncached_half),
     .fill_error     (port_fill_error[0]),
     .wake           (wake),
     .hit_event      (hit_event[0]),
@@ -684,7 +697,7 @@ module spm_cache
     .readout_strobe (readout_strobe[1]),
     .uncached_done  (uncached_done[1]),
     .uncached_error (uncached_error[1]),
-    .uncached_data  (r_data),
+    .uncached_half  (uncached_half),
     .fill_error     (port_fill_error[1]),
     .wake           (wake),
     .hit_event      (hit_event[1]),
@@ -827,6 +840,15 @@ module spm_cache
       .merge_row     (merge_row[h]),
       .merge_data    (merge_data[h]),
       .readout_data  (readout_data),
+      .commit_valid  (commit_valid[h]),
+      .store_pending (store_pending[h]),
+      .merge_next    (response_valid[h] && response_partial[h] && !response_error[h]),
+      .load_pass_free  (load_pass_free[h]),
+      .store_pass_free (store_pass_free[h]),
+      .pass_load     (pass_load[h]),
+      .pass_store    (pass_store[h]),
+      .pass_port     (pass_port),
+      .uncached_data (uncached_buffer_data),
       .grant_valid   (bank_grant_valid[h]),
       .grant_mshr    (bank_grant_mshr[h]),
       .grant_pair    (bank_grant_pair[h]),
@@ -1105,27 +1127,37 @@ module spm_cache
     .error_event   (wb_err_event)
   );
 
-  for (genvar y = 0; y < 2; y++) begin : g_uncached
-    spm_uncached #(
-      .PORT (y[0])
-    ) u_uncached (
-      .clk           (clk),
-      .rst_n         (rst_sync_n),
-      .result        (result),
-      .valid         (uncached_valid[y]),
-      .store         (uncached_store[y]),
-      .address       (uncached_address[y]),
-      .read_request  (uncached_read[y]),
-      .write_request (uncached_write[y]),
-      .request_ack   (uncached_ack[y]),
-      .r_valid       (r_valid && (r_id == 3'(4 + y))),
-      .r_error       (r_error),
-      .b_valid       (b_valid && (b_id == 3'(4 + y))),
-      .b_error       (b_error),
-      .done          (uncached_done[y]),
-      .error         (uncached_error[y])
-    );
-  end
+  spm_uncached u_uncached (
+    .clk             (clk),
+    .rst_n           (rst_sync_n),
+    .scan_en         (scan_en),
+    .result          (result),
+    .valid           (uncached_valid),
+    .store           (uncached_store),
+    .address         (uncached_address),
+    .load_pass_free  (load_pass_free),
+    .store_pass_free (store_pass_free),
+    .pass_load       (pass_load),
+    .pass_store      (pass_store),
+    .pass_port       (pass_port),
+    .capture_data    (capture_data),
+    .readout_strobe  (readout_strobe),
+    .buffer_data     (uncached_buffer_data),
+    .buffer_strobe   (uncached_buffer_strobe),
+    .read_request    (uncached_read),
+    .write_request   (uncached_write),
+    .request_ack     (uncached_ack),
+    .r_valid         (r_valid),
+    .r_id            (r_id),
+    .r_error         (r_error),
+    .r_data          (r_data),
+    .b_valid         (b_valid),
+    .b_id            (b_id),
+    .b_error         (b_error),
+    .done            (uncached_done),
+    .error           (uncached_error),
+    .response_half   (uncached_half)
+  );
 
   spm_axi_manager #(
     .FILLS (FILLS)
@@ -1141,8 +1173,8 @@ module spm_cache
     .uncached_write    (uncached_write),
     .uncached_address  (uncached_address),
     .uncached_ack      (uncached_ack),
-    .uncached_data     (readout_data),
-    .uncached_strobe   (readout_strobe),
+    .uncached_data     (uncached_buffer_data),
+    .uncached_strobe   (uncached_buffer_strobe),
     .writeback_request (writeback_send),
     .writeback_line    (writeback_line),
     .writeback_data    (writeback_data),

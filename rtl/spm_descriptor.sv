@@ -52,7 +52,7 @@ module spm_descriptor
   logic [2:0] status;
   logic [1:0] state_next;
 
-  assign accept = dsc_valid && dsc_ready;
+  assign accept = dsc_valid && ready_q;
   assign outcome = (result[1].valid && (result[1].kind == KIND_DESCRIPTOR)) ? result[1] : result[0];
   assign mine = outcome.valid && (outcome.kind == KIND_DESCRIPTOR) && (state == STATE_FLIGHT);
 
@@ -162,6 +162,6 @@ module spm_descriptor
 
   assign half = line[0];
   assign request = (state == STATE_ISSUE);
-  assign idle = (state == STATE_IDLE);
+  assign idle = (state == STATE_IDLE) && !ready_q;
 
 endmodule

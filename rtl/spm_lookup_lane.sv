@@ -43,6 +43,7 @@ module spm_lookup_lane
   output alloc_t                 alloc,
   output logic [FILLS-1:0]       owner_seen,
   output logic                   allocating,
+  output logic                   store_pending,
   output logic                   plru_update,
   output logic [5:0]             plru_index,
   output logic [1:0]             plru_way,
@@ -533,6 +534,7 @@ module spm_lookup_lane
 
   assign victim_entry = s3_data[32*alloc_way +: 32];
   assign allocating = s3_valid && (s3.kind != KIND_INSTALL);
+  assign store_pending = s3_valid && is_port && s3.store;
 
   always_comb begin
     result = '0;

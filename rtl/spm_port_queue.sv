@@ -49,7 +49,7 @@ module spm_port_queue
 
   input  logic                 uncached_done,
   input  logic                 uncached_error,
-  input  logic [255:0]         uncached_data,
+  input  logic                 uncached_half,
   input  logic                 fill_error,
   input  logic [WAIT_BITS-1:0] wake,
 
@@ -86,7 +86,7 @@ module spm_port_queue
   logic       ready_q;
 
   logic accept;
-  assign accept = req_valid && req_ready;
+  assign accept = req_valid && ready_q;
 
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic gated_clk;
@@ -315,7 +315,7 @@ module spm_port_queue
         rsp_data_next = read_bus[pipe_half];
       end
     end else if ((state == STATE_UNCACHED) && !uncached_error && !head_write) begin
-      rsp_data_next = uncached_data;
+      rsp_data_next = read_bus[uncached_half];
     end
   end
 
@@ -361,7 +361,7 @@ module spm_port_queue
   assign rsp_valid = rsp_valid_q && rst_port_n;
   assign rsp_error = rsp_error_q;
 
-  assign idle = (occupied == 3'd0) && (state == STATE_RUN);
+  assign idle = (occupied == 3'd0) && (state == STATE_RUN) && !ready_q;
 
   // The side path answers only once the committed requests ahead of it have answered.
   always_comb begin
