@@ -1,0 +1,2118 @@
+// Self-checking top-level testbench of spm_cache
+`timescale 1ns/1ps
+module spm_cache_tb;
+
+  // Clocks
+  real period_ns = 1.176;
+  logic clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic tck = 1'b0;
+  bit tck_enable = 1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+  end
+
+  always #(period_ns / 2.0) clk = ~clk;
+
+  initial begin
+    #0.37;
+    forever #2.5 cfg_clk = ~cfg_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #20;
+      tck = tck_enable ? ~tck : 1'b0;
+    end
+  end
+
+  // Design under test
+  logic rst_n;
+  logic [1:0] req_valid;
+  logic [1:0] req_ready;
+  logic [1:0] req_write;
+  logic [26:0] req_addr [2];
+  logic [255:0] req_wdata [2];
+  logic [31:0] req_wstrb [2];
+  logic [1:0] rsp_valid;
+  logic [255:0] rsp_rdata [2];
+  logic [1:0] rsp_error;
+
+  logic axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_wlast, axi_bvalid, axi_bready;
+  logic axi_arvalid, axi_arready, axi_rvalid, axi_rready, axi_rlast;
+  logic [2:0] axi_awid, axi_bid, axi_arid, axi_rid;
+  logic [31:0] axi_awaddr, axi_araddr, axi_wstrb;
+  logic [7:0] axi_awlen, axi_arlen;
+  logic [2:0] axi_awsize, axi_arsize, axi_awprot, axi_arprot;
+  logic [1:0] axi_awburst, axi_arburst, axi_bresp, axi_rresp;
+  logic [3:0] axi_awcache, axi_arcache;
+  logic [255:0] axi_wdata, axi_rdata;
+
+  logic dsc_valid, dsc_ready, dsc_done_valid;
+  logic [63:0] dsc_data;
+  logic [9:0] dsc_done_id;
+  logic [2:0] dsc_done_status;
+
+  logic cfg_rst_n, cfg_req, cfg_ack, cfg_write;
+  logic [5:0] cfg_addr;
+  logic [31:0] cfg_wdata, cfg_rdata;
+
+  logic trst_n, tms, tdi, tdo;
+  logic [15:0] scan_in, scan_out;
+  logic scan_en, test_mode;
+
+  spm_cache dut (
+    .clk(clk), .rst_n(rst_n),
+    .ls0_req_valid(req_valid[0]), .ls0_req_ready(req_ready[0]), .ls0_req_write(req_write[0]),
+    .ls0_req_addr(req_addr[0]), .ls0_req_wdata(req_wdata[0]), .ls0_req_wstrb(req_wstrb[0]),
+    .ls0_rsp_valid(rsp_valid[0]), .ls0_rsp_rdata(rsp_rdata[0]), .ls0_rsp_error(rsp_error[0]),
+    .ls1_req_valid(req_valid[1]), .ls1_req_ready(req_ready[1]), .ls1_req_write(req_write[1]),
+    .ls1_req_addr(req_addr[1]), .ls1_req_wdata(req_wdata[1]), .ls1_req_wstrb(req_wstrb[1]),
+    .ls1_rsp_valid(rsp_valid[1]), .ls1_rsp_rdata(rsp_rdata[1]), .ls1_rsp_error(rsp_error[1]),
+    .axi_awvalid(axi_awvalid), .axi_awready(axi_awready), .axi_awid(axi_awid), .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen), .axi_awsize(axi_awsize), .axi_awburst(axi_awburst), .axi_awcache(axi_awcache),
+    .axi_awprot(axi_awprot), .axi_wvalid(axi_wvalid), .axi_wready(axi_wready), .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb), .axi_wlast(axi_wlast), .axi_bvalid(axi_bvalid), .axi_bready(axi_bready),
+    .axi_bid(axi_bid), .axi_bresp(axi_bresp), .axi_arvalid(axi_arvalid), .axi_arready(axi_arready),
+    .axi_arid(axi_arid), .axi_araddr(axi_araddr), .axi_arlen(axi_arlen), .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst), .axi_arcache(axi_arcache), .axi_arprot(axi_arprot), .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready), .axi_rid(axi_rid), .axi_rdata(axi_rdata), .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .dsc_valid(dsc_valid), .dsc_ready(dsc_ready), .dsc_data(dsc_data), .dsc_done_valid(dsc_done_valid),
+    .dsc_done_id(dsc_done_id), .dsc_done_status(dsc_done_status),
+    .cfg_clk(cfg_clk), .cfg_rst_n(cfg_rst_n), .cfg_req(cfg_req), .cfg_ack(cfg_ack), .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr), .cfg_wdata(cfg_wdata), .cfg_rdata(cfg_rdata),
+    .tck(tck), .trst_n(trst_n), .tms(tms), .tdi(tdi), .tdo(tdo),
+    .scan_in(scan_in), .scan_out(scan_out), .scan_en(scan_en), .test_mode(test_mode)
+  );
+
+  spm_tb_axi u_axi (
+    .clk(clk), .rst_n(rst_n),
+    .axi_awvalid(axi_awvalid), .axi_awready(axi_awready), .axi_awid(axi_awid), .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen), .axi_awsize(axi_awsize), .axi_awburst(axi_awburst), .axi_awcache(axi_awcache),
+    .axi_awprot(axi_awprot), .axi_wvalid(axi_wvalid), .axi_wready(axi_wready), .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb), .axi_wlast(axi_wlast), .axi_bvalid(axi_bvalid), .axi_bready(axi_bready),
+    .axi_bid(axi_bid), .axi_bresp(axi_bresp), .axi_arvalid(axi_arvalid), .axi_arready(axi_arready),
+    .axi_arid(axi_arid), .axi_araddr(axi_araddr), .axi_arlen(axi_arlen), .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst), .axi_arcache(axi_arcache), .axi_arprot(axi_arprot), .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready), .axi_rid(axi_rid), .axi_rdata(axi_rdata), .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast)
+  );
+
+  // Register map
+  localparam logic [5:0] REG_ID = 6'h00;
+  localparam logic [5:0] REG_CTRL = 6'h01;
+  localparam logic [5:0] REG_ECC_INJECT = 6'h02;
+  localparam logic [5:0] REG_ECC_CORR_CNT = 6'h03;
+  localparam logic [5:0] REG_ECC_UNCORR_CNT = 6'h04;
+  localparam logic [5:0] REG_ECC_LAST = 6'h05;
+  localparam logic [5:0] REG_DSC_ERR_CNT = 6'h06;
+  localparam logic [5:0] REG_LS0_HIT_CNT = 6'h07;
+  localparam logic [5:0] REG_LS0_MISS_CNT = 6'h08;
+  localparam logic [5:0] REG_LS1_HIT_CNT = 6'h09;
+  localparam logic [5:0] REG_LS1_MISS_CNT = 6'h0A;
+  localparam logic [5:0] REG_MAINT = 6'h0B;
+  localparam logic [5:0] REG_STATUS = 6'h0C;
+  localparam logic [5:0] REG_WB_ERR_CNT = 6'h0D;
+
+  localparam logic [1:0] OP_FETCH = 2'd0;
+  localparam logic [1:0] OP_LOCK = 2'd1;
+  localparam logic [1:0] OP_PIN = 2'd2;
+  localparam logic [1:0] OP_RELEASE = 2'd3;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE = 32'h1535_0001;
+
+  localparam logic [31:0] PENDING = 32'hFFFF_FFFF;
+  localparam int REQUEST_TIMEOUT = 20000;
+  localparam int MAX_ERRORS = 5;
+
+  // Run bookkeeping
+  string test_name = "random";
+  string run_name;
+  int errors = 0;
+  logic [31:0] cycle = 0;
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic logic [31:0] random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random32() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(random32() % 100) < percent;
+  endfunction
+
+  // Loop bounds held in variables keep the simulator from unrolling these at every call.
+  int words_per_half = 8;
+  int bytes_per_half = 32;
+
+  function automatic logic [255:0] random_data();
+    logic [255:0] value;
+    for (int k = 0; k < words_per_half; k++)
+      value[32*k +: 32] = random32();
+    return value;
+  endfunction
+
+  function automatic void fail(string what);
+    errors++;
+    $display("BENCH ERROR run %s cycle %0d: %s", run_name, cycle, what);
+    if (errors >= MAX_ERRORS)
+      finish_run();
+  endfunction
+
+  function automatic void finish_run();
+    int total;
+    total = errors + u_axi.violations;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      // $error as well, so that a simulator's exit status shows the failure
+      $display("BENCH FAIL run %s: %0d errors", run_name, total);
+      $error("BENCH FAIL run %s", run_name);
+    end
+    $finish;
+  endfunction
+
+  function automatic string pick_text(bit condition, string yes, string no);
+    if (condition)
+      return yes;
+    return no;
+  endfunction
+
+  string reset_names [3] = '{"cfg_rst_n", "rst_n", "trst_n"};
+  string hold_names [3] = '{"lock", "pin", "maintenance"};
+
+  function automatic void figure(string name, real value);
+    $display("FIGURE %s %0.3f", name, value);
+  endfunction
+
+  // Address helpers: a line is addr[31:6], a half-line addr[31:5]
+  function automatic logic [25:0] line_in_set(int set_index, int tag);
+    return 26'(tag * 128 + set_index);
+  endfunction
+
+  function automatic logic [26:0] half_of(logic [25:0] line, int half);
+    return {line, 1'(half)};
+  endfunction
+
+  function automatic logic [255:0] merge(logic [255:0] old_value, logic [255:0] data, logic [31:0] strobe);
+    logic [255:0] value;
+    value = old_value;
+    for (int i = 0; i < bytes_per_half; i++)
+      if (strobe[i])
+        value[8*i +: 8] = data[8*i +: 8];
+    return value;
+  endfunction
+
+  function automatic logic [31:0] random_strobe();
+    int pick;
+    pick = random_range(0, 99);
+    if (pick < 50)
+      return 32'hFFFF_FFFF;
+    if (pick < 60)
+      return 32'h0;
+    return random32();
+  endfunction
+
+  // Port requests
+  // Fields are kept on 32-bit boundaries so that copies stay cheap in simulation.
+  typedef struct packed {
+    logic [31:0] serial;
+    logic [31:0] accept_cycle;
+    logic [31:0] wstrb;
+    logic [27:0] unused_flags;
+    logic write;
+    logic check_image;
+    logic has_expect;
+    logic expect_error;
+    logic [4:0] unused_address;
+    logic [26:0] address;
+    logic [255:0] expect_data;
+    logic [255:0] wdata;
+  } request_t;
+
+  typedef struct packed {
+    logic [31:0] serial;
+    logic [31:0] accept_cycle;
+    logic [31:0] response_cycle;
+    logic [31:0] wstrb;
+    logic [30:0] unused_port;
+    logic port;
+    logic [4:0] unused_address;
+    logic [26:0] address;
+    logic [255:0] wdata;
+  } store_event_t;
+
+  request_t send_q [2][$];
+  request_t inflight_q [2][$];
+  request_t presented [2];
+  bit presenting [2];
+  logic [31:0] serial_count = 0;
+
+  store_event_t events [$];
+  logic [255:0] image [logic [26:0]];
+  bit held_line [logic [25:0]];
+
+  int responses [2];
+  int error_responses [2];
+  int max_latency [2];
+  int last_latency [2];
+  logic [255:0] last_rdata [2];
+
+  // Random traffic
+  bit traffic_on [2];
+  int traffic_left [2];
+  int idle_percent = 20;
+  int store_percent = 50;
+  int collide_percent = 0;
+  logic [26:0] pool [$];
+  logic [26:0] port_pool [2][$];
+  bit use_port_pool = 0;
+
+  // BIST bookkeeping for the image
+  bit bist_armed = 0;
+  int ready_low_run = 0;
+
+  function automatic logic [255:0] image_of(logic [26:0] address);
+    if (image.exists(address))
+      return image[address];
+    return u_axi.read_half(address);
+  endfunction
+
+  function automatic void sync_image();
+    image.delete();
+    events.delete();
+    held_line.delete();
+    u_axi.pinned.delete();
+  endfunction
+
+  function automatic bit store_pending_elsewhere(int port, logic [26:0] address);
+    int other;
+    other = 1 - port;
+    for (int k = 0; k < send_q[other].size(); k++)
+      if (send_q[other][k].write && send_q[other][k].address == address)
+        return 1;
+    for (int k = 0; k < inflight_q[other].size(); k++)
+      if (inflight_q[other][k].write && inflight_q[other][k].address == address)
+        return 1;
+    if (presenting[other] && presented[other].write && presented[other].address == address)
+      return 1;
+    return 0;
+  endfunction
+
+  function automatic request_t make_request(bit write, logic [26:0] address, logic [255:0] wdata,
+                                            logic [31:0] wstrb);
+    request_t request;
+    request = '0;
+    request.write = write;
+    request.address = address;
+    request.wdata = wdata;
+    request.wstrb = wstrb;
+    request.check_image = 1;
+    request.serial = serial_count;
+    serial_count++;
+    return request;
+  endfunction
+
+  // Stream state, one per port
+  int stream_left [2] = '{0, 0};
+  int stream_step [2];
+  int stream_half [2];
+  int stream_tag [2];
+  bit stream_stores [2];
+  bit stream_loads [2];
+
+  function automatic request_t stream_request(int port);
+    logic [25:0] line;
+    int pair;
+    bit write;
+    pair = stream_step[port] % 2;
+    line = line_in_set(2 * ((stream_step[port] / 2) % 32) + stream_half[port], stream_tag[port]);
+    write = stream_stores[port] && (!stream_loads[port] || pair == 1);
+    stream_step[port]++;
+    return make_request(write, half_of(line, pair), random_data(), 32'hFFFF_FFFF);
+  endfunction
+
+  function automatic request_t random_request(int port);
+    request_t request;
+    logic [26:0] address;
+    bit write;
+    if (use_port_pool)
+      address = port_pool[port][random_range(0, port_pool[port].size() - 1)];
+    else if (chance(collide_percent) && presenting[1 - port])
+      address = presented[1 - port].address ^ 27'(random_range(0, 1));
+    else
+      address = pool[random_range(0, pool.size() - 1)];
+    write = chance(store_percent);
+    if (write && store_pending_elsewhere(port, address))
+      write = 0;
+    request = make_request(write, address, random_data(), write ? random_strobe() : 32'h0);
+    return request;
+  endfunction
+
+  function automatic void check_load(int port, request_t request, logic [255:0] data);
+    logic [255:0] value;
+    logic [255:0] candidates [$];
+    int low;
+    int high;
+    int k;
+    bit matched;
+    value = image_of(request.address);
+    candidates.push_back(value);
+    low = 0;
+    high = 0;
+    k = 0;
+    foreach (events[i]) begin
+      store_event_t e;
+      bit earlier;
+      bit possible;
+      e = events[i];
+      if (e.address != request.address)
+        continue;
+      k++;
+      value = merge(value, e.wdata, e.wstrb);
+      candidates.push_back(value);
+      earlier = (e.response_cycle != PENDING && e.response_cycle < request.accept_cycle)
+            || (int'(e.port) == port && e.accept_cycle < request.accept_cycle);
+      possible = e.accept_cycle <= cycle && (int'(e.port) != port || e.accept_cycle < request.accept_cycle);
+      if (earlier)
+        low = k;
+      if (possible)
+        high = k;
+    end
+    if (high < low)
+      high = low;
+    matched = 0;
+    for (int j = low; j <= high; j++)
+      if (candidates[j] == data)
+        matched = 1;
+    if (!matched)
+      fail($sformatf("port %0d load of %h (accepted at %0d) returned %h, expected %h%s", port,
+                     {request.address, 5'b0}, request.accept_cycle, data, candidates[high],
+                     pick_text(high > low, " or an older store's value", "")));
+  endfunction
+
+  function automatic void fold_events();
+    logic [26:0] blocked [$];
+    for (int i = 0; i < events.size(); i++) begin
+      store_event_t e;
+      bit keep;
+      e = events[i];
+      keep = e.response_cycle == PENDING;
+      foreach (blocked[j])
+        if (blocked[j] == e.address)
+          keep = 1;
+      for (int port = 0; port < 2 && !keep; port++)
+        for (int j = 0; j < inflight_q[port].size(); j++)
+          if (!inflight_q[port][j].write && inflight_q[port][j].address == e.address
+              && inflight_q[port][j].accept_cycle <= e.response_cycle)
+            keep = 1;
+      if (keep) begin
+        blocked.push_back(e.address);
+      end else begin
+        image[e.address] = merge(image_of(e.address), e.wdata, e.wstrb);
+        events.delete(i);
+        i--;
+      end
+    end
+  endfunction
+
+  function automatic void on_response(int port);
+    request_t request;
+    int latency;
+    if (inflight_q[port].size() == 0) begin
+      fail($sformatf("port %0d response with no request outstanding", port));
+      return;
+    end
+    request = inflight_q[port].pop_front();
+    latency = int'(cycle - request.accept_cycle);
+    last_latency[port] = latency;
+    last_rdata[port] = rsp_rdata[port];
+    if (!request.write && latency > max_latency[port])
+      max_latency[port] = latency;
+    responses[port]++;
+    if (rsp_error[port] === 1'b1)
+      error_responses[port]++;
+    if ($isunknown(rsp_error[port]) || $isunknown(rsp_rdata[port]))
+      fail($sformatf("port %0d response to %h has unknown bits", port, {request.address, 5'b0}));
+    if ((request.write || rsp_error[port]) && rsp_rdata[port] != 256'h0)
+      fail($sformatf("port %0d %s response to %h carries data %h", port, pick_text(request.write, "store", "error"),
+                     {request.address, 5'b0}, rsp_rdata[port]));
+    if (request.has_expect) begin
+      if (rsp_error[port] !== request.expect_error)
+        fail($sformatf("port %0d %s of %h: rsp_error %b, expected %b", port, pick_text(request.write, "store", "load"),
+                       {request.address, 5'b0}, rsp_error[port], request.expect_error));
+      else if (!request.write && rsp_rdata[port] != request.expect_data)
+        fail($sformatf("port %0d load of %h returned %h, expected %h", port, {request.address, 5'b0},
+                       rsp_rdata[port], request.expect_data));
+    end else if (request.check_image) begin
+      if (rsp_error[port] !== 1'b0)
+        fail($sformatf("port %0d %s of %h ended with rsp_error", port, pick_text(request.write, "store", "load"),
+                       {request.address, 5'b0}));
+      else if (!request.write)
+        check_load(port, request, rsp_rdata[port]);
+    end
+    if (request.write) begin
+      foreach (events[i])
+        if (events[i].serial == request.serial)
+          events[i].response_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void on_accept(int port);
+    request_t request;
+    request = presented[port];
+    request.accept_cycle = cycle;
+    inflight_q[port].push_back(request);
+    if (request.write && request.check_image) begin
+      store_event_t e;
+      e = '0;
+      e.address = request.address;
+      e.wdata = request.wdata;
+      e.wstrb = request.wstrb;
+      e.port = 1'(port);
+      e.accept_cycle = cycle;
+      e.response_cycle = PENDING;
+      e.serial = request.serial;
+      events.push_back(e);
+    end
+  endfunction
+
+  // Port driver and monitor
+  always @(posedge clk) begin
+    bit accepted [2];
+    for (int port = 0; port < 2; port++)
+      if (rsp_valid[port] === 1'b1)
+        on_response(port);
+
+    if (bist_armed) begin
+      if (req_ready == 2'b00)
+        ready_low_run++;
+      else begin
+        if (ready_low_run > 2000) begin
+          sync_image();
+          bist_armed = 0;
+        end
+        ready_low_run = 0;
+      end
+    end
+
+    for (int port = 0; port < 2; port++) begin
+      accepted[port] = presenting[port] && req_valid[port] && req_ready[port] === 1'b1;
+      if (accepted[port])
+        on_accept(port);
+    end
+    fold_events();
+
+    for (int port = 0; port < 2; port++) begin
+      if (accepted[port] || !presenting[port]) begin
+        presenting[port] = 0;
+        if (send_q[port].size() == 0 && traffic_on[port] && traffic_left[port] > 0 && !chance(idle_percent)) begin
+          send_q[port].push_back(random_request(port));
+          traffic_left[port]--;
+        end
+        if (send_q[port].size() == 0 && stream_left[port] > 0) begin
+          send_q[port].push_back(stream_request(port));
+          stream_left[port]--;
+        end
+        if (send_q[port].size() > 0) begin
+          presented[port] = send_q[port].pop_front();
+          presenting[port] = 1;
+        end
+      end
+      req_valid[port] <= presenting[port];
+      req_write[port] <= presenting[port] ? presented[port].write : 1'b0;
+      req_addr[port] <= presented[port].address;
+      req_wdata[port] <= presented[port].wdata;
+      req_wstrb[port] <= presented[port].wstrb;
+    end
+
+    for (int port = 0; port < 2; port++)
+      if (inflight_q[port].size() > 0 && cycle - inflight_q[port][0].accept_cycle > REQUEST_TIMEOUT) begin
+        fail($sformatf("port %0d request to %h accepted at %0d got no response", port,
+                       {inflight_q[port][0].address, 5'b0}, inflight_q[port][0].accept_cycle));
+        void'(inflight_q[port].pop_front());
+      end
+    cycle <= cycle + 1;
+  end
+
+  function automatic bit port_idle(int port);
+    return send_q[port].size() == 0 && !presenting[port] && inflight_q[port].size() == 0
+        && !(traffic_on[port] && traffic_left[port] > 0) && stream_left[port] == 0;
+  endfunction
+
+  task automatic wait_ports_idle(int limit = 100000);
+    int waited;
+    waited = 0;
+    while (!(port_idle(0) && port_idle(1))) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("ports did not drain");
+        return;
+      end
+    end
+    @(posedge clk);
+  endtask
+
+  // Writebacks finish after the request that caused them has been answered.
+  task automatic wait_axi_quiet();
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet = 0;
+    while (quiet < 16 && waited < REQUEST_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+      quiet = u_axi.outstanding() == 0 && !axi_awvalid && !axi_arvalid && !axi_wvalid ? quiet + 1 : 0;
+    end
+    if (waited >= REQUEST_TIMEOUT)
+      fail("AXI transactions still open");
+  endtask
+
+  task automatic send(int port, bit write, logic [26:0] address, logic [255:0] wdata = '0,
+                      logic [31:0] wstrb = 32'hFFFF_FFFF);
+    send_q[port].push_back(make_request(write, address, wdata, wstrb));
+  endtask
+
+  task automatic send_expect(int port, bit write, logic [26:0] address, logic [255:0] wdata, logic [31:0] wstrb,
+                             logic [255:0] expect_data, bit expect_error);
+    request_t request;
+    request = make_request(write, address, wdata, wstrb);
+    request.check_image = 0;
+    request.has_expect = 1;
+    request.expect_data = expect_data;
+    request.expect_error = expect_error;
+    send_q[port].push_back(request);
+  endtask
+
+  task automatic send_unchecked(int port, bit write, logic [26:0] address, logic [255:0] wdata = '0,
+                                logic [31:0] wstrb = 32'hFFFF_FFFF);
+    request_t request;
+    request = make_request(write, address, wdata, wstrb);
+    request.check_image = 0;
+    send_q[port].push_back(request);
+  endtask
+
+  task automatic access(int port, bit write, logic [26:0] address, logic [255:0] wdata = '0,
+                        logic [31:0] wstrb = 32'hFFFF_FFFF);
+    send(port, write, address, wdata, wstrb);
+    wait_ports_idle();
+  endtask
+
+  task automatic start_traffic(int count);
+    for (int port = 0; port < 2; port++) begin
+      traffic_left[port] = count;
+      traffic_on[port] = 1;
+    end
+  endtask
+
+  task automatic stop_traffic();
+    for (int port = 0; port < 2; port++) begin
+      traffic_on[port] = 0;
+      traffic_left[port] = 0;
+    end
+  endtask
+
+  function automatic void drop_inflight();
+    for (int port = 0; port < 2; port++)
+      inflight_q[port].delete();
+    sync_image();
+  endfunction
+
+  // Descriptors
+  bit dsc_busy = 0;
+  bit dsc_ready_reported = 0;
+  logic [9:0] dsc_expect_id;
+  logic [2:0] done_status_q [$];
+  logic [9:0] done_id_q [$];
+
+  always @(posedge clk) begin
+    if (dsc_done_valid === 1'b1) begin
+      if (!dsc_busy)
+        fail($sformatf("dsc_done_valid (id %h) with no descriptor outstanding", dsc_done_id));
+      else if (dsc_done_id !== dsc_expect_id)
+        fail($sformatf("dsc_done_id %h, expected %h", dsc_done_id, dsc_expect_id));
+      done_status_q.push_back(dsc_done_status);
+      done_id_q.push_back(dsc_done_id);
+      dsc_busy = 0;
+    end else if (dsc_busy && dsc_ready === 1'b1 && !dsc_ready_reported) begin
+      // Reported once, so that the rest of the run is still seen
+      fail("dsc_ready high while a descriptor is running");
+      dsc_ready_reported = 1;
+    end
+    if (dsc_valid && dsc_ready === 1'b1) begin
+      dsc_busy = 1;
+      dsc_expect_id = dsc_data[9:0];
+    end
+  end
+
+  bit dsc_pending = 0;
+  logic [63:0] dsc_request;
+
+  // Descriptor inputs change on the falling edge, and dsc_ready is read there too: it then
+  // holds the value that the next rising edge samples.
+  initial begin
+    forever begin
+      int waited;
+      @(negedge clk);
+      if (!dsc_pending)
+        continue;
+      dsc_valid = 1'b1;
+      dsc_data = dsc_request;
+      waited = 0;
+      while (dsc_ready !== 1'b1 && waited < REQUEST_TIMEOUT) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (waited >= REQUEST_TIMEOUT)
+        fail("descriptor not taken");
+      @(negedge clk);
+      dsc_valid = 1'b0;
+      dsc_pending = 0;
+    end
+  end
+
+  task automatic dsc_issue(logic [1:0] op, logic [25:0] first_line, logic [25:0] last_line, logic [9:0] id);
+    dsc_request = {op, first_line, last_line, id};
+    dsc_pending = 1;
+    while (dsc_pending)
+      @(posedge clk);
+  endtask
+
+  task automatic dsc_wait(output logic [2:0] status, input int limit = 200000);
+    int waited;
+    waited = 0;
+    while (done_status_q.size() == 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (done_status_q.size() == 0) begin
+      fail("descriptor did not complete");
+      status = 3'b111;
+      dsc_busy = 0;
+      return;
+    end
+    status = done_status_q.pop_front();
+    void'(done_id_q.pop_front());
+  endtask
+
+  logic [9:0] next_dsc_id = 10'h001;
+
+  task automatic descriptor(logic [1:0] op, logic [25:0] first_line, logic [25:0] last_line, logic [2:0] expected,
+                            string what);
+    logic [2:0] status;
+    dsc_issue(op, first_line, last_line, next_dsc_id);
+    next_dsc_id = next_dsc_id + 10'h0B1;
+    dsc_wait(status);
+    if (status !== expected)
+      fail($sformatf("%s: dsc_done_status %0d, expected %0d", what, status, expected));
+  endtask
+
+  // Register port, four-phase
+  bit reg_pending = 0;
+  bit reg_request_write;
+  logic [5:0] reg_request_address;
+  logic [31:0] reg_request_data;
+  logic [31:0] reg_result;
+
+  initial begin
+    forever begin
+      int waited;
+      @(posedge cfg_clk);
+      if (!reg_pending)
+        continue;
+      cfg_req <= 1'b1;
+      cfg_write <= reg_request_write;
+      cfg_addr <= reg_request_address;
+      cfg_wdata <= reg_request_data;
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (cfg_ack !== 1'b1 && waited < 4000);
+      if (waited >= 4000)
+        fail($sformatf("register %h got no cfg_ack", reg_request_address));
+      reg_result = cfg_rdata;
+      cfg_req <= 1'b0;
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (cfg_ack !== 1'b0 && waited < 4000);
+      if (waited >= 4000)
+        fail($sformatf("register %h: cfg_ack stayed high", reg_request_address));
+      reg_pending = 0;
+    end
+  end
+
+  task automatic reg_access(bit write, logic [5:0] address, logic [31:0] data, output logic [31:0] value);
+    reg_request_write = write;
+    reg_request_address = address;
+    reg_request_data = data;
+    reg_pending = 1;
+    while (reg_pending)
+      @(posedge cfg_clk);
+    value = reg_result;
+  endtask
+
+  task automatic reg_write(logic [5:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1, address, data, unused);
+  endtask
+
+  task automatic reg_read(logic [5:0] address, output logic [31:0] value);
+    reg_access(0, address, 32'h0, value);
+  endtask
+
+  task automatic reg_expect(logic [5:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
+                            string what = "");
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%sregister %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+  endtask
+
+  task automatic maintenance();
+    logic [31:0] value;
+    int polls;
+    reg_write(REG_MAINT, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(REG_MAINT, value);
+      polls++;
+    end while (value[0] !== 1'b0 && polls < 2000);
+    if (polls >= 2000)
+      fail("MAINT stayed busy");
+  endtask
+
+  // TAP, driven on the falling edge and sampled on the rising edge of TCK
+  int tap_command = 0;
+  int tap_bits;
+  int tap_pause = 0;
+  logic [63:0] tap_value;
+  logic [63:0] tap_captured;
+  realtime tap_time;
+
+  task automatic tap_cycle(bit tms_value, bit tdi_value, output bit tdo_value, output realtime fall_time);
+    @(negedge tck);
+    fall_time = $realtime;
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  initial begin
+    forever begin
+      bit bit_out;
+      realtime when;
+      @(posedge clk);
+      if (tap_command == 0)
+        continue;
+      tap_captured = '0;
+      case (tap_command)
+        1: begin
+          for (int k = 0; k < 6; k++)
+            tap_cycle(k < 5, 0, bit_out, when);
+        end
+        4: begin
+          tap_cycle(tap_value[0], tap_value[1], bit_out, tap_time);
+          tap_captured[0] = bit_out;
+        end
+        default: begin
+          // From Run-Test/Idle to Shift-IR (command 2) or Shift-DR (command 3)
+          tap_cycle(1, 0, bit_out, when);
+          if (tap_command == 2)
+            tap_cycle(1, 0, bit_out, when);
+          tap_cycle(0, 0, bit_out, when);
+          tap_cycle(0, 0, bit_out, when);
+          for (int i = 0; i < tap_bits; i++) begin
+            tap_cycle(i == tap_bits - 1 || i == tap_pause - 1, tap_value[i], bit_out, when);
+            tap_captured[i] = bit_out;
+            if (i == tap_pause - 1 && i != tap_bits - 1) begin
+              // Exit1, Pause (two cycles), Exit2, then back to Shift
+              tap_cycle(0, 0, bit_out, when);
+              tap_cycle(0, 0, bit_out, when);
+              tap_cycle(1, 0, bit_out, when);
+              tap_cycle(0, 0, bit_out, when);
+            end
+          end
+          tap_cycle(1, 0, bit_out, when);
+          tap_cycle(0, 0, bit_out, tap_time);
+        end
+      endcase
+      tap_command = 0;
+    end
+  end
+
+  task automatic tap_run(int command, int bits, logic [63:0] value);
+    tap_bits = bits;
+    tap_value = value;
+    tap_command = command;
+    while (tap_command != 0)
+      @(posedge clk);
+  endtask
+
+  task automatic tap_step(bit tms_value, bit tdi_value, output bit tdo_value, output realtime fall_time);
+    tap_run(4, 1, {62'h0, tdi_value, tms_value});
+    tdo_value = tap_captured[0];
+    fall_time = tap_time;
+  endtask
+
+  task automatic tap_reset();
+    tap_run(1, 0, '0);
+  endtask
+
+  task automatic tap_ir(logic [3:0] instruction, output logic [3:0] captured);
+    tap_run(2, 4, {60'h0, instruction});
+    captured = tap_captured[3:0];
+  endtask
+
+  task automatic tap_dr(int bits, logic [63:0] value, output logic [63:0] captured, output realtime update_time);
+    tap_run(3, bits, value);
+    captured = tap_captured;
+    update_time = tap_time;
+  endtask
+
+  task automatic tap_select(logic [3:0] instruction);
+    logic [3:0] captured;
+    tap_ir(instruction, captured);
+    if (captured !== 4'b0001)
+      fail($sformatf("IR capture %b, expected 0001", captured));
+  endtask
+
+  task automatic tap_expect_idcode(string what);
+    logic [63:0] captured;
+    realtime unused;
+    tap_dr(32, 64'h0, captured, unused);
+    if (captured[31:0] !== IDCODE)
+      fail($sformatf("%s: IDCODE %h, expected %h", what, captured[31:0], IDCODE));
+  endtask
+
+  // Capture straight to Exit1 in both columns; Update-IR then loads the captured IDCODE.
+  task automatic tap_capture_update();
+    bit unused;
+    realtime when;
+    tap_select(IR_BYPASS);
+    tap_step(1, 0, unused, when);
+    tap_step(0, 0, unused, when);
+    tap_step(1, 0, unused, when);
+    tap_step(1, 0, unused, when);
+    tap_step(0, 0, unused, when);
+    tap_step(1, 0, unused, when);
+    tap_step(1, 0, unused, when);
+    tap_step(0, 0, unused, when);
+    tap_step(1, 0, unused, when);
+    tap_step(1, 0, unused, when);
+    tap_step(0, 0, unused, when);
+    tap_expect_idcode("IR updated from its capture");
+  endtask
+
+  // BYPASS is one flop: a pattern comes out one bit late, behind the captured 0.
+  task automatic tap_check_bypass(logic [3:0] instruction);
+    logic [63:0] captured;
+    realtime unused;
+    tap_select(instruction);
+    tap_dr(16, 64'h0000_0000_0000_B5A3, captured, unused);
+    if (captured[15:0] !== 16'h6B46)
+      fail($sformatf("IR %b: bypass returned %h, expected 6b46", instruction, captured[15:0]));
+  endtask
+
+  task automatic tap_set_start(bit start, output realtime update_time);
+    logic [63:0] captured;
+    tap_select(IR_MBIST_CTRL);
+    tap_dr(1, {63'h0, start}, captured, update_time);
+  endtask
+
+  task automatic tap_status(output logic [12:0] status, output realtime read_time);
+    logic [63:0] captured;
+    realtime unused;
+    tap_dr(13, 64'h0, captured, unused);
+    read_time = $realtime;
+    status = captured[12:0];
+  endtask
+
+  // Reset checks: no port takes or offers a transfer while its logic is in reset
+  function automatic void check_core_outputs_quiet(string when);
+    if (req_ready !== 2'b00 || rsp_valid !== 2'b00 || dsc_ready !== 1'b0 || dsc_done_valid !== 1'b0
+        || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 || axi_arvalid !== 1'b0
+        || axi_rready !== 1'b0 || axi_bready !== 1'b0)
+      fail($sformatf("%s: handshake outputs not low in rst_n (ready %b rsp %b dsc %b/%b aw %b w %b ar %b r %b b %b)",
+                     when, req_ready, rsp_valid, dsc_ready, dsc_done_valid, axi_awvalid, axi_wvalid,
+                     axi_arvalid, axi_rready, axi_bready));
+  endfunction
+
+  always @(posedge clk)
+    if (rst_n === 1'b0)
+      check_core_outputs_quiet("clock edge");
+
+  always @(posedge cfg_clk)
+    if (cfg_rst_n === 1'b0 && cfg_ack !== 1'b0)
+      fail("cfg_ack not low in cfg_rst_n");
+
+  // Control outputs must be known once reset has acted
+  int core_up = 0;
+  always @(posedge clk) begin
+    core_up = rst_n === 1'b1 ? core_up + 1 : 0;
+    if (core_up > 4 && $isunknown({req_ready, rsp_valid, dsc_ready, dsc_done_valid, axi_awvalid, axi_wvalid,
+                                   axi_arvalid, axi_rready, axi_bready}))
+      fail("control output unknown after reset");
+  end
+
+  task automatic assert_rst_n();
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    #0.01;
+    check_core_outputs_quiet("assertion of rst_n");
+  endtask
+
+  task automatic release_rst_n(int cycles);
+    repeat (cycles) @(posedge clk);
+    drop_inflight();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!(req_ready === 2'b11 && dsc_ready === 1'b1) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: ports not ready after %0d cycles", what, limit));
+  endtask
+
+  task automatic bring_up();
+    // Resets start high and fall, so that their asynchronous edges happen.
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    trst_n = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    trst_n = 1'b0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    scan_in = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    dsc_valid = 1'b0;
+    dsc_data = '0;
+    cfg_req = 1'b0;
+    cfg_write = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    req_valid = '0;
+    req_write = '0;
+    for (int port = 0; port < 2; port++) begin
+      req_addr[port] = '0;
+      req_wdata[port] = '0;
+      req_wstrb[port] = '0;
+    end
+    repeat (10) @(posedge clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    trst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready(2000, "bring-up");
+    reg_expect(REG_ID, 32'h5350_0100, 32'hFFFF_FFFF, "bring-up: ");
+    reg_expect(REG_STATUS, 32'h1, 32'h7, "bring-up: ");
+    reg_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "bring-up: ");
+    tap_reset();
+  endtask
+
+  // Cache-state helpers
+  task automatic lock_lines(logic [25:0] lines [$]);
+    foreach (lines[i]) begin
+      descriptor(OP_LOCK, lines[i], lines[i], 3'd0, "lock");
+      held_line[lines[i]] = 1;
+    end
+  endtask
+
+  task automatic pin_line(logic [25:0] line);
+    descriptor(OP_PIN, line, line, 3'd0, "pin");
+    held_line[line] = 1;
+    u_axi.pinned[line] = 1;
+    image[half_of(line, 0)] = '0;
+    image[half_of(line, 1)] = '0;
+  endtask
+
+  task automatic release_line(logic [25:0] line);
+    descriptor(OP_RELEASE, line, line, 3'd0, "release");
+    held_line.delete(line);
+    if (u_axi.pinned.exists(line)) begin
+      u_axi.pinned.delete(line);
+      image.delete(half_of(line, 0));
+      image.delete(half_of(line, 1));
+    end
+  endtask
+
+  // Clean the cache, compare memory with the image, then read every address back
+  task automatic final_check(logic [26:0] addresses [$]);
+    wait_ports_idle();
+    maintenance();
+    foreach (addresses[i]) begin
+      logic [26:0] address;
+      address = addresses[i];
+      if (held_line.exists(address[26:1]))
+        continue;
+      if (u_axi.read_half(address) != image_of(address))
+        fail($sformatf("memory at %h is %h after maintenance, expected %h", {address, 5'b0},
+                       u_axi.read_half(address), image_of(address)));
+    end
+    foreach (addresses[i])
+      send(i % 2, 0, addresses[i]);
+    wait_ports_idle();
+  endtask
+
+  // Directed cases written by the reference model
+  localparam int MAX_STEPS = 1024;
+  logic [511:0] steps [MAX_STEPS];
+
+  task automatic run_cases(string file);
+    int case_number;
+    int step_count;
+    for (int i = 0; i < MAX_STEPS; i++)
+      steps[i] = '0;
+    $readmemh(file, steps);
+    case_number = 0;
+    step_count = 0;
+    for (int i = 0; i < MAX_STEPS; i++) begin
+      logic [7:0] kind;
+      logic [7:0] arg;
+      logic [31:0] a;
+      logic [31:0] b;
+      logic [31:0] c;
+      logic [31:0] d;
+      logic [255:0] data;
+      logic [2:0] status;
+      {data, d, c, b, a, arg, kind} = steps[i][399:0];
+      if ($isunknown(steps[i]))
+        kind = 8'hFF;
+      step_count++;
+      case (kind)
+        8'd0: break;
+        8'd1: begin
+          send_expect(int'(arg[0]), 0, a[31:5], '0, '0, data, b[0]);
+          wait_ports_idle();
+        end
+        8'd2: begin
+          send_expect(int'(arg[0]), 1, a[31:5], data, d, '0, b[0]);
+          wait_ports_idle();
+        end
+        8'd3: begin
+          dsc_issue(arg[1:0], a[25:0], b[25:0], c[9:0]);
+          dsc_wait(status);
+          if (status !== d[2:0])
+            fail($sformatf("%s case %0d: descriptor op %0d lines %h..%h status %0d, expected %0d", file,
+                           case_number, arg[1:0], a[25:0], b[25:0], status, d[2:0]));
+        end
+        8'd4: reg_write(a[5:0], b);
+        8'd5: begin
+          wait_axi_quiet();
+          reg_expect(a[5:0], b, c, $sformatf("%s case %0d: ", file, case_number));
+        end
+        8'd6: begin
+          wait_ports_idle();
+          wait_axi_quiet();
+          if (u_axi.read_half(a[31:5]) !== data)
+            fail($sformatf("%s case %0d: memory at %h is %h, expected %h", file, case_number, a,
+                           u_axi.read_half(a[31:5]), data));
+        end
+        8'd7: u_axi.add_error(a, b, arg[0], arg[1]);
+        8'd8: u_axi.clear_errors();
+        8'd9: maintenance();
+        8'd10: case_number = int'(a);
+        8'd11: begin
+          if (arg[0])
+            u_axi.pinned[a[25:0]] = 1;
+          else
+            u_axi.pinned.delete(a[25:0]);
+        end
+        default: begin
+          fail($sformatf("%s: step %0d unreadable", file, i));
+          break;
+        end
+      endcase
+    end
+    if (case_number == 0)
+      fail($sformatf("%s: no cases read", file));
+    $display("run %s: %0d cases, %0d steps from %s", run_name, case_number, step_count, file);
+  endtask
+
+  // Address pools
+  function automatic void pool_add_line(logic [25:0] line);
+    pool.push_back(half_of(line, 0));
+    pool.push_back(half_of(line, 1));
+  endfunction
+
+  // Random two-port traffic
+  task automatic test_random();
+    logic [25:0] locked [$];
+    logic [31:0] hits;
+    logic [31:0] misses;
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    u_axi.seed = 32'h1357_9BDF ^ (32'(seed) * 32'h85EB_CA6B);
+    u_axi.read_latency_min = 4;
+    u_axi.read_latency_max = 60;
+    u_axi.write_latency_max = 80;
+
+    // Held ways: set 6 has three locks, set 7 two pins and a lock
+    for (int tag = 1; tag <= 3; tag++)
+      locked.push_back(line_in_set(6, tag));
+    locked.push_back(line_in_set(7, 3));
+    lock_lines(locked);
+    pin_line(line_in_set(7, 1));
+    pin_line(line_in_set(7, 2));
+    for (int tag = 1; tag <= 6; tag++) begin
+      pool_add_line(line_in_set(6, tag));
+      pool_add_line(line_in_set(7, tag));
+    end
+    for (int set_index = 40; set_index < 46; set_index++)
+      for (int tag = 1; tag <= 6; tag++)
+        pool_add_line(line_in_set(set_index, tag + 8));
+
+    for (int port = 0; port < 2; port++)
+      for (int k = 0; k < 4; k++)
+        reg_write(port ? REG_LS1_HIT_CNT : REG_LS0_HIT_CNT, 0);
+    reg_write(REG_LS0_MISS_CNT, 0);
+    reg_write(REG_LS1_MISS_CNT, 0);
+    for (int port = 0; port < 2; port++)
+      responses[port] = 0;
+    collide_percent = 25;
+    start_traffic(4000);
+    fork
+      // Fetches of lines that no port uses compete for the MSHRs
+      for (int k = 0; k < 12; k++) begin
+        repeat (random_range(50, 400)) @(posedge clk);
+        descriptor(OP_FETCH, line_in_set(80 + 4 * k, 'h60 + k), line_in_set(80 + 4 * k, 'h60 + k) + 5, 3'd0,
+                   "fetch beside random traffic");
+      end
+    join_none
+    if (seed % 3 == 0) begin
+      // Every third seed turns the cache off for a while: misses go uncached, hits still hit.
+      while (traffic_left[0] > 2500)
+        @(posedge clk);
+      reg_write(REG_CTRL, 32'h0);
+      while (traffic_left[0] > 1500)
+        @(posedge clk);
+      reg_write(REG_CTRL, 32'h1);
+    end
+    wait_ports_idle(400000);
+    while (dsc_busy || dsc_pending)
+      @(posedge clk);
+    for (int port = 0; port < 2; port++) begin
+      reg_read(port ? REG_LS1_HIT_CNT : REG_LS0_HIT_CNT, hits);
+      reg_read(port ? REG_LS1_MISS_CNT : REG_LS0_MISS_CNT, misses);
+      $display("run %s: port %0d %0d responses, %0d hits, %0d misses", run_name, port, responses[port], hits,
+               misses);
+      if (hits + misses != 32'(responses[port] - error_responses[port]))
+        fail($sformatf("port %0d hit and miss counters add to %0d, %0d responses", port, hits + misses,
+                       responses[port]));
+    end
+    $display("run %s: AXI fills %0d, writebacks %0d, uncached reads %0d, uncached writes %0d", run_name,
+             u_axi.fills, u_axi.writebacks, u_axi.uncached_reads, u_axi.uncached_writes);
+    if (u_axi.writebacks == 0 || u_axi.uncached_reads + u_axi.uncached_writes == 0)
+      fail("traffic reached no dirty eviction or no uncached access");
+    final_check(pool);
+  endtask
+
+  // Descriptors with port traffic on the same lines
+  task automatic test_descriptors();
+    logic [25:0] start_line;
+    run_cases("tests/cases/descriptors.hex");
+
+    // Fetch and lock run while both ports hit, miss and store in the range.
+    start_line = line_in_set(90, 'h200);
+    for (int k = 0; k < 16; k++)
+      pool_add_line(start_line + 26'(k));
+    for (int k = 0; k < 8; k++)
+      pool_add_line(line_in_set(90 + k, 'h300));
+    u_axi.read_latency_max = 20;
+    start_traffic(300);
+    descriptor(OP_FETCH, start_line, start_line + 15, 3'd0, "fetch under traffic");
+    descriptor(OP_LOCK, start_line + 4, start_line + 11, 3'd0, "lock under traffic");
+    for (int k = 4; k <= 11; k++)
+      held_line[start_line + 26'(k)] = 1;
+    descriptor(OP_RELEASE, start_line, start_line + 15, 3'd0, "release under traffic");
+    held_line.delete();
+    wait_ports_idle();
+
+    // Pin a range while the ports work elsewhere, then use it.
+    start_traffic(200);
+    for (int k = 0; k < 4; k++)
+      pin_line(line_in_set(100 + k, 'h400));
+    wait_ports_idle();
+    for (int k = 0; k < 4; k++) begin
+      pool_add_line(line_in_set(100 + k, 'h400));
+      held_line[line_in_set(100 + k, 'h400)] = 1;
+    end
+    start_traffic(200);
+    wait_ports_idle();
+    for (int k = 0; k < 4; k++)
+      release_line(line_in_set(100 + k, 'h400));
+    final_check(pool);
+  endtask
+
+  // Resets alone, in mid-traffic and at each stage
+  task automatic test_resets();
+    logic [25:0] line;
+    line = line_in_set(12, 'h10);
+    for (int k = 0; k < 4; k++)
+      pool_add_line(line_in_set(12 + k, 'h10));
+
+    // rst_n with a hit, then a miss, at each stage; port 0 keeps valid high through reset
+    for (int miss = 0; miss < 2; miss++)
+      for (int stage = 0; stage < 9; stage++) begin
+        access(0, 0, half_of(line, 0));
+        reg_write(REG_CTRL, 32'h0);
+        send(0, 0, half_of(miss ? line + 26'(stage + 1) * 128 : line, 1));
+        send(0, 0, half_of(line, 0));
+        send(1, 1, half_of(line_in_set(13, 'h10), 0), random_data(), 32'hFFFF_FFFF);
+        while (inflight_q[0].size() == 0)
+          @(posedge clk);
+        repeat (stage) @(posedge clk);
+        assert_rst_n();
+        release_rst_n(6);
+        wait_ports_idle();
+        if (last_latency[0] > 200)
+          fail($sformatf("request held through rst_n (stage %0d) answered after %0d cycles", stage,
+                         last_latency[0]));
+        reg_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, $sformatf("after rst_n at stage %0d: ", stage));
+      end
+
+    // A descriptor held valid through rst_n is taken in the first ready cycle
+    fork
+      descriptor(OP_FETCH, line_in_set(20, 'h30), line_in_set(20, 'h30) + 7, 3'd0, "fetch after rst_n");
+      begin
+        repeat (20) @(posedge clk);
+        if (dsc_busy) begin
+          assert_rst_n();
+          dsc_busy = 0;
+          dsc_request = {OP_FETCH, line_in_set(20, 'h30), line_in_set(20, 'h30) + 26'd7, next_dsc_id};
+          dsc_pending = 1;
+          release_rst_n(6);
+        end
+      end
+    join
+
+    // Each reset alone in mid-traffic
+    start_traffic(400);
+    repeat (300) @(posedge clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (3) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (100) @(posedge clk);
+    trst_n = 1'b0;
+    repeat (30) @(posedge clk);
+    trst_n = 1'b1;
+    repeat (100) @(posedge clk);
+    stop_traffic();
+    assert_rst_n();
+    release_rst_n(5);
+    wait_ports_idle();
+    tap_reset();
+    tap_expect_idcode("after trst_n in mid-traffic");
+
+    // Unmapped words read 0, and a write to a read-only word changes nothing
+    reg_expect(6'h0E, 32'h0, 32'hFFFF_FFFF, "unmapped word: ");
+    reg_expect(6'h3F, 32'h0, 32'hFFFF_FFFF, "unmapped word: ");
+    reg_write(6'h20, 32'hFFFF_FFFF);
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'h5350_0100, 32'hFFFF_FFFF, "ID after a write: ");
+    reg_write(REG_STATUS, 32'h0);
+    reg_expect(REG_STATUS, 32'h1, 32'h7, "STATUS after a write: ");
+
+    // Bridge: each reset in each handshake phase, then an access at once
+    for (int phase = 0; phase < 4; phase++) begin
+      reset_in_phase(phase, 0);
+      reset_in_phase(phase, 1);
+      reset_in_phase(phase, 2);
+    end
+
+    // trst_n in each TAP phase, then IDCODE in the first scan
+    for (int phase = 0; phase < 4; phase++)
+      trst_in_tap_phase(phase);
+    final_check(pool);
+  endtask
+
+  // phase 0: req high, ack low; 1: req high, ack high; 2: req low, ack high; 3: idle
+  // which 0: cfg_rst_n, 1: rst_n, 2: trst_n
+  task automatic reset_in_phase(int phase, int which);
+    logic [31:0] value;
+    logic [31:0] earlier;
+    string what;
+    int waited;
+    what = $sformatf("%s in bridge phase %0d: ", reset_names[which], phase);
+    reg_write(REG_ECC_INJECT, 32'h0000_0A05);
+    reg_read(REG_ECC_INJECT, earlier);
+    @(posedge cfg_clk);
+    cfg_req <= 1'b1;
+    cfg_write <= 1'b1;
+    cfg_addr <= REG_ECC_INJECT;
+    cfg_wdata <= 32'h0001_1203;
+    if (phase >= 1) begin
+      waited = 0;
+      do begin
+        @(posedge cfg_clk);
+        waited++;
+      end while (cfg_ack !== 1'b1 && waited < 4000);
+    end
+    if (phase >= 2) begin
+      cfg_req <= 1'b0;
+      @(posedge cfg_clk);
+    end
+    if (phase == 3) begin
+      while (cfg_ack !== 1'b0)
+        @(posedge cfg_clk);
+    end
+    #1.3;
+    case (which)
+      0: begin
+        cfg_rst_n = 1'b0;
+        #0.01;
+        if (cfg_ack !== 1'b0)
+          fail({what, "cfg_ack not low at once"});
+        cfg_req <= 1'b0;
+        repeat (3) @(posedge cfg_clk);
+        @(negedge cfg_clk);
+        cfg_rst_n = 1'b1;
+      end
+      1: begin
+        assert_rst_n();
+        release_rst_n(12);
+        // The host finishes its handshake in its own domain.
+        if (phase <= 1) begin
+          waited = 0;
+          while (cfg_ack !== 1'b1 && waited < 4000) begin
+            @(posedge cfg_clk);
+            waited++;
+          end
+          if (waited >= 4000)
+            fail({what, "request held through rst_n never answered"});
+          cfg_req <= 1'b0;
+        end
+        while (cfg_ack !== 1'b0)
+          @(posedge cfg_clk);
+      end
+      default: begin
+        trst_n = 1'b0;
+        repeat (2) @(posedge tck);
+        trst_n = 1'b1;
+        if (phase <= 1) begin
+          while (cfg_ack !== 1'b1)
+            @(posedge cfg_clk);
+          cfg_req <= 1'b0;
+        end
+        while (cfg_ack !== 1'b0)
+          @(posedge cfg_clk);
+      end
+    endcase
+    reg_read(REG_ID, value);
+    if (value !== 32'h5350_0100)
+      fail($sformatf("%sfirst access after reset read ID %h", what, value));
+    reg_read(REG_ECC_INJECT, value);
+    if (which == 1) begin
+      // rst_n clears the register; a request still held is done after the reset.
+      if (phase == 0 && value !== 32'h0001_1203)
+        fail($sformatf("%sECC_INJECT %h, expected the held write", what, value));
+      if (phase >= 2 && value !== 32'h0)
+        fail($sformatf("%sECC_INJECT %h, expected its reset value", what, value));
+    end else if (which == 0 && phase == 0) begin
+      if (value !== earlier && value !== 32'h0001_1203)
+        fail($sformatf("%sECC_INJECT %h, neither old nor new", what, value));
+    end else if (value !== 32'h0001_1203) begin
+      fail($sformatf("%sECC_INJECT %h, expected 00011203", what, value));
+    end
+    reg_write(REG_ECC_INJECT, 32'h0);
+    reg_expect(REG_ECC_INJECT, 32'h0, 32'hFFFF_FFFF, what);
+    if (which == 1)
+      wait_ports_idle();
+  endtask
+
+  task automatic trst_in_tap_phase(int phase);
+    bit unused;
+    realtime when;
+    tap_reset();
+    case (phase)
+      0: begin
+        tap_step(1, 0, unused, when);
+        tap_step(1, 0, unused, when);
+        tap_step(0, 0, unused, when);
+        tap_step(0, 1, unused, when);
+        tap_step(0, 1, unused, when);
+      end
+      1: begin
+        tap_select(IR_BYPASS);
+        tap_step(1, 0, unused, when);
+        tap_step(0, 0, unused, when);
+        tap_step(0, 1, unused, when);
+      end
+      2: begin
+        tap_select(IR_MBIST_CTRL);
+        tap_step(1, 0, unused, when);
+        tap_step(0, 0, unused, when);
+        tap_step(0, 0, unused, when);
+        tap_step(1, 0, unused, when);
+        tap_step(1, 0, unused, when);
+      end
+      default: tap_select(IR_MBIST_STATUS);
+    endcase
+    @(posedge tck);
+    #7;
+    trst_n = 1'b0;
+    #13;
+    trst_n = 1'b1;
+    tms = 1'b0;
+    tap_expect_idcode($sformatf("trst_n in TAP phase %0d", phase));
+    tap_select(IR_BYPASS);
+  endtask
+
+  // Injected ECC errors
+  task automatic test_ecc();
+    run_cases("tests/cases/ecc.hex");
+
+    // Both ports meet a corrected set at once; both requests complete.
+    begin
+      logic [25:0] line;
+      line = line_in_set(33, 'h12);
+      access(0, 0, half_of(line, 0));
+      reg_write(REG_ECC_CORR_CNT, 0);
+      reg_write(REG_ECC_INJECT, 32'h8000_0005);
+      descriptor(OP_LOCK, line, line, 3'd0, "lock with injection");
+      held_line[line] = 1;
+      send(0, 0, half_of(line, 0));
+      send(1, 0, half_of(line_in_set(33, 'h13), 1));
+      send(0, 1, half_of(line, 1), random_data(), random32());
+      wait_ports_idle();
+      reg_expect(REG_ECC_CORR_CNT, 32'h1, 32'hFFFF_FFFF, "corrected set met by both ports: ");
+      pool_add_line(line);
+      final_check(pool);
+    end
+  endtask
+
+  // MBIST through the TAP
+  task automatic run_bist(string what, output int cycles);
+    realtime start_time;
+    realtime done_time;
+    logic [12:0] status;
+    int polls;
+    tap_set_start(1, start_time);
+    tap_select(IR_MBIST_STATUS);
+    polls = 0;
+    do begin
+      tap_status(status, done_time);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 200);
+    cycles = int'((done_time - start_time) / period_ns);
+    if (status[0] !== 1'b1)
+      fail($sformatf("%s: BIST not done after %0d status reads", what, polls));
+    else if (status[12:1] !== 12'h0)
+      fail($sformatf("%s: BIST fail flags %b", what, status[12:1]));
+    $display("run %s: %s took %0d core cycles from start to done read", run_name, what, cycles);
+  endtask
+
+  task automatic clear_start();
+    realtime unused;
+    logic [12:0] status;
+    tap_set_start(0, unused);
+    tap_select(IR_MBIST_STATUS);
+    tap_status(status, unused);
+    tap_status(status, unused);
+    if (status[0] !== 1'b0)
+      fail("MBIST_STATUS done still set after start was cleared");
+  endtask
+
+  task automatic test_bist();
+    int cycles;
+    logic [31:0] value;
+    logic [25:0] line;
+    realtime unused;
+    logic [12:0] status;
+    int waited;
+    bit fetch_done;
+    line = line_in_set(50, 'h20);
+    for (int k = 0; k < 8; k++)
+      pool_add_line(line_in_set(50 + k, 'h20));
+
+    // Quiet run, measured
+    tap_reset();
+    tap_select(IR_IDCODE);
+    tap_expect_idcode("IDCODE");
+    tap_check_bypass(IR_BYPASS);
+    tap_check_bypass(4'b0000);
+    tap_check_bypass(4'b0010);
+    tap_pause = 2;
+    tap_select(IR_IDCODE);
+    tap_pause = 13;
+    tap_expect_idcode("IDCODE scanned through Pause-DR");
+    tap_pause = 0;
+    tap_capture_update();
+    access(0, 1, half_of(line, 0), random_data(), 32'hFFFF_FFFF);
+    fork
+      run_bist("quiet BIST", cycles);
+      begin
+        repeat (1500) @(posedge clk);
+        reg_read(REG_STATUS, value);
+        if (value[2:1] !== 2'b01)
+          fail($sformatf("STATUS %h during BIST, expected running", value));
+        if (req_ready !== 2'b00 || dsc_ready !== 1'b0)
+          fail("ports ready during BIST");
+      end
+    join
+    $display("FIGURE bist_cycles %0d", cycles);
+    reg_expect(REG_STATUS, 32'h5, 32'h7, "after BIST: ");
+    wait_ready(500, "after BIST");
+    sync_image();
+    access(1, 0, half_of(line, 0));
+    clear_start();
+    reg_expect(REG_STATUS, 32'h1, 32'h7, "after start cleared: ");
+
+    // With traffic in flight and a descriptor running
+    u_axi.read_latency_max = 80;
+    start_traffic(2000);
+    repeat (200) @(posedge clk);
+    fetch_done = 0;
+    fork
+      begin
+        descriptor(OP_FETCH, line_in_set(60, 'h21), line_in_set(60, 'h21) + 15, 3'd0, "fetch during BIST start");
+        fetch_done = 1;
+      end
+    join_none
+    bist_armed = 1;
+    ready_low_run = 0;
+    run_bist("BIST with traffic", cycles);
+    while (!fetch_done)
+      @(posedge clk);
+    wait_ready(500, "after BIST with traffic");
+    repeat (400) @(posedge clk);
+    if (bist_armed)
+      fail("ports never paused for BIST with traffic");
+    stop_traffic();
+    wait_ports_idle();
+    clear_start();
+
+    // Start withdrawn while a slow fill holds off the drain: the ports come back and BIST never reports done.
+    // The cache is cleaned first, so the data is the same whether or not the sweep runs.
+    maintenance();
+    u_axi.slow_low = {line_in_set(70, 'h22), 6'h0};
+    u_axi.slow_high = {line_in_set(70, 'h22), 6'h3F};
+    u_axi.slow_cycles = 3000;
+    send(0, 0, half_of(line_in_set(70, 'h22), 0));
+    repeat (20) @(posedge clk);
+    tap_set_start(1, unused);
+    tap_set_start(0, unused);
+    wait_ports_idle();
+    u_axi.slow_cycles = 0;
+    wait_ready(500, "after start withdrawn before the drain");
+    tap_select(IR_MBIST_STATUS);
+    tap_status(status, unused);
+    if (status[0] !== 1'b0)
+      fail("MBIST_STATUS done after start was withdrawn before the run");
+    access(1, 0, half_of(line, 0));
+
+    // rst_n during BIST: the held start must not run it again
+    tap_set_start(1, unused);
+    repeat (1500) @(posedge clk);
+    assert_rst_n();
+    release_rst_n(8);
+    sync_image();
+    wait_ready(500, "after rst_n during BIST");
+    waited = 0;
+    while (waited < 7000) begin
+      @(posedge clk);
+      waited++;
+      if (req_ready !== 2'b11) begin
+        fail("BIST ran again after rst_n with start still set");
+        break;
+      end
+    end
+    tap_select(IR_MBIST_STATUS);
+    tap_status(status, unused);
+    if (status[0] !== 1'b0)
+      fail("MBIST_STATUS done after rst_n abandoned the run");
+    clear_start();
+    run_bist("BIST after rst_n", cycles);
+    clear_start();
+    wait_ready(500, "after BIST following rst_n");
+
+    // trst_n during BIST with TCK stopped abandons the run
+    tap_set_start(1, unused);
+    repeat (1500) @(posedge clk);
+    tck_enable = 0;
+    #100;
+    trst_n = 1'b0;
+    #50;
+    trst_n = 1'b1;
+    #100;
+    tck_enable = 1;
+    sync_image();
+    wait_ready(600, "after trst_n during BIST");
+    tms = 1'b0;
+    tap_expect_idcode("first scan after trst_n during BIST");
+    tap_select(IR_MBIST_STATUS);
+    tap_status(status, unused);
+    if (status[0] !== 1'b0)
+      fail("MBIST_STATUS done after trst_n abandoned the run");
+    access(0, 0, half_of(line, 1));
+    final_check(pool);
+  endtask
+
+  // AXI error responses that need concurrency: uncached accesses in a set with no free way
+  task automatic test_errors();
+    logic [25:0] held [$];
+    logic [25:0] missing;
+    logic [25:0] other;
+    run_cases("tests/cases/errors.hex");
+
+    for (int tag = 1; tag <= 3; tag++)
+      held.push_back(line_in_set(30, 'h40 + tag));
+    lock_lines(held);
+    missing = line_in_set(30, 'h50);
+    other = line_in_set(30, 'h51);
+    u_axi.slow_low = {missing, 6'h0};
+    u_axi.slow_high = {missing, 6'h3F};
+    u_axi.slow_cycles = 300;
+    u_axi.add_error({other, 6'h0}, {other, 6'h3F}, 1, 1);
+    send(0, 0, half_of(missing, 0));
+    while (inflight_q[0].size() == 0)
+      @(posedge clk);
+    repeat (40) @(posedge clk);
+    send_expect(1, 0, half_of(other, 1), '0, '0, '0, 1);
+    send_expect(1, 1, half_of(other, 0), random_data(), 32'h0F0F_0F0F, '0, 1);
+    wait_ports_idle();
+    if (u_axi.uncached_reads == 0 || u_axi.uncached_writes == 0)
+      fail("no uncached access while the only free way was reserved");
+    u_axi.clear_errors();
+    u_axi.slow_cycles = 0;
+    pool_add_line(other);
+    pool_add_line(missing);
+    final_check(pool);
+  endtask
+
+  // Hazards from the design review
+  task automatic test_hazards();
+    logic [25:0] x;
+    logic [25:0] y;
+    logic [25:0] held [$];
+    u_axi.read_latency_min = 10;
+    u_axi.read_latency_max = 10;
+
+    // Isolated load hit takes exactly six cycles
+    x = line_in_set(2, 'h10);
+    y = line_in_set(3, 'h10);
+    pool_add_line(x);
+    pool_add_line(y);
+    access(0, 0, half_of(x, 0));
+    access(1, 0, half_of(y, 1));
+    access(0, 0, half_of(x, 1));
+    if (last_latency[0] != 6)
+      fail($sformatf("isolated load hit took %0d cycles", last_latency[0]));
+    access(1, 1, half_of(y, 1), random_data(), 32'hFFFF_FFFF);
+    if (last_latency[1] != 6)
+      fail($sformatf("isolated store hit took %0d cycles", last_latency[1]));
+
+    // DR-1: stores then a load in the other half; a miss then three hits
+    for (int variant = 0; variant < 4; variant++) begin
+      send(0, 1, half_of(x, 0), random_data(), variant[0] ? random32() : 32'hFFFF_FFFF);
+      send(0, 1, half_of(x, 1), random_data(), variant[1] ? random32() : 32'hFFFF_FFFF);
+      send(0, 0, half_of(y, 0));
+      send(0, 0, half_of(x, 1));
+      wait_ports_idle();
+    end
+    for (int k = 0; k < 4; k++) begin
+      logic [25:0] fresh;
+      fresh = line_in_set(4 + k, 'h11);
+      pool_add_line(fresh);
+      send(0, 0, half_of(fresh, k % 2));
+      send(0, 0, half_of(x, 0));
+      send(0, 1, half_of(y, 1), random_data(), 32'h00FF_FF00);
+      send(0, 0, half_of(y, 1));
+      wait_ports_idle();
+    end
+
+    // DR-2: port accesses to the victim at every offset from reservation to install plus 3
+    for (int tag = 1; tag <= 3; tag++)
+      held.push_back(line_in_set(9, 'h20 + tag));
+    lock_lines(held);
+    for (int op = 0; op < 3; op++)
+      for (int dirty = 0; dirty < 2; dirty++)
+        for (int offset = 0; offset < 24; offset++) begin
+          logic [25:0] victim;
+          logic [25:0] incoming;
+          victim = line_in_set(9, 'h30 + (offset % 2));
+          incoming = line_in_set(9, 'h30 + 1 - (offset % 2));
+          access(1, dirty, half_of(victim, 0), random_data(), 32'hFFFF_FFFF);
+          send(0, 0, half_of(incoming, 1));
+          while (inflight_q[0].size() == 0)
+            @(posedge clk);
+          repeat (offset) @(posedge clk);
+          case (op)
+            0: send(1, 0, half_of(victim, 0));
+            1: send(1, 1, half_of(victim, 1), random_data(), 32'hFFFF_FFFF);
+            default: send(1, 1, half_of(victim, 0), random_data(), random32());
+          endcase
+          wait_ports_idle();
+          access(1, 0, half_of(victim, offset % 2));
+        end
+    pool_add_line(line_in_set(9, 'h30));
+    pool_add_line(line_in_set(9, 'h31));
+    foreach (held[i])
+      release_line(held[i]);
+
+    // DR-2: lock or pin of the victim; two free ways, so the PLRU picks the victim
+    held.delete();
+    held.push_back(line_in_set(10, 'h21));
+    held.push_back(line_in_set(10, 'h22));
+    lock_lines(held);
+    for (int op = 0; op < 2; op++)
+      for (int offset = 0; offset < 20; offset += 2) begin
+        logic [25:0] victim;
+        logic [25:0] spare;
+        logic [25:0] incoming;
+        logic [2:0] status;
+        logic [255:0] old_data [2];
+        victim = line_in_set(10, 'h40);
+        spare = line_in_set(10, 'h41);
+        incoming = line_in_set(10, 'h42 + offset);
+        access(1, 1, half_of(victim, 0), random_data(), 32'hFFFF_FFFF);
+        access(1, 1, half_of(victim, 1), random_data(), 32'hFFFF_FFFF);
+        access(1, 0, half_of(spare, 0));
+        wait_ports_idle();
+        old_data[0] = image_of(half_of(victim, 0));
+        old_data[1] = image_of(half_of(victim, 1));
+        send(0, 0, half_of(incoming, 0));
+        while (inflight_q[0].size() == 0)
+          @(posedge clk);
+        repeat (offset) @(posedge clk);
+        dsc_issue(op ? OP_PIN : OP_LOCK, victim, victim, next_dsc_id);
+        next_dsc_id++;
+        dsc_wait(status);
+        if (status !== 3'd0)
+          fail($sformatf("%s of the victim at offset %0d: status %0d", pick_text(op, "pin", "lock"), offset, status));
+        wait_ports_idle();
+        if (op) begin
+          // A pinned line holds its old data, or zeros if it was evicted first.
+          u_axi.pinned[victim] = 1;
+          for (int half = 0; half < 2; half++) begin
+            send_unchecked(0, 0, half_of(victim, half));
+            wait_ports_idle();
+            if (last_rdata[0] != old_data[half] && last_rdata[0] != '0)
+              fail($sformatf("pinned victim at offset %0d returned %h", offset, last_rdata[0]));
+            image[half_of(victim, half)] = last_rdata[0];
+          end
+        end
+        descriptor(OP_RELEASE, victim, victim, 3'd0, "release of the victim");
+        if (op) begin
+          u_axi.pinned.delete(victim);
+          image.delete(half_of(victim, 0));
+          image.delete(half_of(victim, 1));
+        end
+        pool_add_line(incoming);
+      end
+    foreach (held[i])
+      release_line(held[i]);
+    pool_add_line(line_in_set(10, 'h40));
+    pool_add_line(line_in_set(10, 'h41));
+
+    // DR-3: uncached store to a line whose writeback waits for a slow B
+    held.delete();
+    for (int tag = 1; tag <= 3; tag++)
+      held.push_back(line_in_set(11, 'h20 + tag));
+    lock_lines(held);
+    begin
+      logic [25:0] dirty;
+      logic [25:0] incoming;
+      int uncached;
+      dirty = line_in_set(11, 'h30);
+      incoming = line_in_set(11, 'h31);
+      access(0, 1, half_of(dirty, 0), random_data(), 32'hFFFF_FFFF);
+      u_axi.slow_b_low = {dirty, 6'h0};
+      u_axi.slow_b_high = {dirty, 6'h3F};
+      u_axi.slow_b_cycles = 150;
+      u_axi.slow_low = {incoming, 6'h0};
+      u_axi.slow_high = {incoming, 6'h3F};
+      u_axi.slow_cycles = 400;
+      uncached = u_axi.writebacks;
+      send(1, 0, half_of(incoming, 0));
+      while (u_axi.writebacks == uncached)
+        @(posedge clk);
+      uncached = u_axi.uncached_writes;
+      send(0, 1, half_of(dirty, 0), random_data(), 32'h3C3C_3C3C);
+      send(0, 0, half_of(dirty, 0));
+      wait_ports_idle();
+      if (u_axi.uncached_writes == uncached)
+        fail("store to the line being written back did not go uncached");
+      u_axi.slow_b_cycles = 0;
+      u_axi.slow_cycles = 0;
+      pool_add_line(dirty);
+      pool_add_line(incoming);
+    end
+    foreach (held[i])
+      release_line(held[i]);
+
+    // DR-4: back-to-back partial stores to one half-line
+    for (int k = 0; k < 12; k++)
+      send(0, 1, half_of(x, 0), random_data(), random32());
+    send(0, 0, half_of(x, 0));
+    for (int k = 0; k < 6; k++) begin
+      send(1, 1, half_of(y, 1), random_data(), k % 2 ? 32'hFFFF_FFFF : random32());
+      send(1, 0, half_of(y, 1));
+    end
+    wait_ports_idle();
+
+    // DR-5: port 1 streams one bank pair; port 0 misses in that half with a dirty victim
+    begin
+      logic [25:0] stream;
+      int started;
+      stream = line_in_set(20, 'h10);
+      access(1, 0, half_of(stream, 0));
+      access(1, 0, half_of(stream + 4, 0));
+      for (int k = 0; k < 4; k++)
+        access(0, 1, half_of(line_in_set(22, 'h10 + k), 0), random_data(), 32'hFFFF_FFFF);
+      for (int k = 0; k < 300; k++)
+        send(1, 0, half_of(stream + 26'(4 * (k % 2)), 0));
+      repeat (20) @(posedge clk);
+      send(0, 0, half_of(line_in_set(22, 'h20), 0));
+      started = int'(cycle);
+      while (inflight_q[0].size() > 0 || send_q[0].size() > 0 || presenting[0])
+        @(posedge clk);
+      $display("run %s: miss beside a port streaming its bank pair answered after %0d cycles", run_name,
+               int'(cycle) - started);
+      if (int'(cycle) - started > 120)
+        fail($sformatf("miss beside a streaming port took %0d cycles", int'(cycle) - started));
+      wait_ports_idle();
+      pool_add_line(stream);
+      pool_add_line(stream + 4);
+      for (int k = 0; k < 4; k++)
+        pool_add_line(line_in_set(22, 'h10 + k));
+      pool_add_line(line_in_set(22, 'h20));
+    end
+
+    // R2-1: lock, pin or maintenance just behind a store to a clean line
+    for (int op = 0; op < 3; op++)
+      for (int offset = 0; offset < 10; offset++) begin
+        logic [25:0] line;
+        line = line_in_set(24 + op, 'h10 + offset);
+        access(0, 0, half_of(line, 0));
+        send(0, 1, half_of(line, 0), random_data(), 32'hFFFF_FFFF);
+        if (op < 2) begin
+          repeat (offset) @(posedge clk);
+          descriptor(op ? OP_PIN : OP_LOCK, line, line, 3'd0, "hold behind a store");
+          wait_ports_idle();
+          if (op) begin
+            // The pin writes the stored data back, so release loses nothing.
+            repeat (200) @(posedge clk);
+            if (u_axi.read_half(half_of(line, 0)) != image_of(half_of(line, 0)))
+              fail($sformatf("pin at offset %0d behind a store left memory %h, expected %h", offset,
+                             u_axi.read_half(half_of(line, 0)), image_of(half_of(line, 0))));
+          end
+          descriptor(OP_RELEASE, line, line, 3'd0, "release behind a store");
+        end else begin
+          fork
+            maintenance();
+            begin
+              repeat (offset * 3) @(posedge clk);
+              send(0, 1, half_of(line, 1), random_data(), 32'hFFFF_FFFF);
+            end
+          join
+          wait_ports_idle();
+        end
+        maintenance();
+        if (u_axi.read_half(half_of(line, 0)) != image_of(half_of(line, 0)))
+          fail($sformatf("store lost behind %s at offset %0d", hold_names[op],
+                         offset));
+        pool_add_line(line);
+      end
+
+    // R2-3: a load from the other port meets the dirty-bit write of a store
+    reg_write(REG_ECC_CORR_CNT, 0);
+    reg_write(REG_ECC_UNCORR_CNT, 0);
+    for (int offset = 0; offset < 8; offset++) begin
+      logic [25:0] line;
+      int reads;
+      line = line_in_set(30, 'h10 + offset);
+      access(0, 0, half_of(line, 0));
+      reads = u_axi.reads_of_line[line];
+      send(0, 1, half_of(line, 0), random_data(), 32'hFFFF_FFFF);
+      repeat (offset) @(posedge clk);
+      send(1, 0, half_of(line, 0));
+      send(1, 0, half_of(line, 1));
+      wait_ports_idle();
+      if (u_axi.reads_of_line[line] != reads)
+        fail($sformatf("line fetched again after a load met a store's tag write (offset %0d)", offset));
+      pool_add_line(line);
+    end
+    reg_expect(REG_ECC_CORR_CNT, 32'h0, 32'hFFFF_FFFF, "tag read during write: ");
+    reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, "tag read during write: ");
+
+    // R2-6: partial store, then a full store to the other pair of the same half
+    for (int offset = 0; offset < 5; offset++)
+      for (int port = 0; port < 2; port++) begin
+        logic [25:0] line;
+        line = line_in_set(40 + 2 * offset, 'h10 + port);
+        access(0, 0, half_of(line, 0));
+        access(0, 0, half_of(line, 1));
+        send(0, 1, half_of(line, 0), random_data(), 32'h00FF_F00F);
+        repeat (offset) @(posedge clk);
+        send(port, 1, half_of(line, 1), random_data(), 32'hFFFF_FFFF);
+        wait_ports_idle();
+        send(0, 0, half_of(line, 0));
+        send(1, 0, half_of(line, 1));
+        wait_ports_idle();
+        pool_add_line(line);
+      end
+    final_check(pool);
+  endtask
+
+  // Throughput and power workload
+  task automatic phase_mark(string name, bit start);
+    $display("FIGURE %s_%s_ns %0.3f", name, pick_text(start, "start", "end"), $realtime);
+  endtask
+
+  // Streams walk 32 lines of one tag half, both pairs of each line, from the port driver.
+  task automatic port_stream(int port, int half, int passes, int tag, bit stores, bit loads);
+    stream_half[port] = half;
+    stream_tag[port] = tag;
+    stream_stores[port] = stores;
+    stream_loads[port] = loads;
+    stream_step[port] = 0;
+    stream_left[port] = passes * 64;
+  endtask
+
+  task automatic throughput_window(string name, bit stores, bit loads, output real rate, output int longest);
+    int first_cycle;
+    int count;
+    int window;
+    for (int port = 0; port < 2; port++) begin
+      max_latency[port] = 0;
+      port_stream(port, port, 6, 'h10, stores, loads);
+    end
+    repeat (40) @(posedge clk);
+    first_cycle = int'(cycle);
+    count = responses[0] + responses[1];
+    window = 250;
+    repeat (window) @(posedge clk);
+    rate = real'(responses[0] + responses[1] - count) / real'(window);
+    wait_ports_idle();
+    longest = max_latency[0] > max_latency[1] ? max_latency[0] : max_latency[1];
+    $display("run %s: %s window of %0d cycles from cycle %0d: %0.3f hits per cycle, longest load %0d cycles",
+             run_name, name, window, first_cycle, rate, longest);
+  endtask
+
+  task automatic test_workload();
+    real rate;
+    real lowest;
+    int longest;
+    int load_longest;
+    u_axi.read_latency_min = 8;
+    u_axi.read_latency_max = 24;
+
+    phase_mark("warmup", 1);
+    for (int port = 0; port < 2; port++)
+      port_stream(port, port, 1, 'h10, 1, 1);
+    wait_ports_idle();
+    for (int port = 0; port < 2; port++)
+      port_stream(port, port, 1, 'h10, 0, 1);
+    wait_ports_idle();
+    phase_mark("warmup", 0);
+
+    phase_mark("throughput", 1);
+    throughput_window("loads", 0, 1, rate, load_longest);
+    lowest = rate;
+    throughput_window("stores", 1, 0, rate, longest);
+    if (rate < lowest)
+      lowest = rate;
+    throughput_window("mixed", 1, 1, rate, longest);
+    if (rate < lowest)
+      lowest = rate;
+    phase_mark("throughput", 0);
+    access(0, 0, half_of(line_in_set(0, 'h10), 1));
+    if (last_latency[0] > load_longest)
+      load_longest = last_latency[0];
+    figure("hits_per_cycle", lowest);
+    $display("FIGURE load_hit_cycles %0d", load_longest);
+    if (load_longest != 6)
+      fail($sformatf("longest conflict-free load hit took %0d cycles", load_longest));
+
+    // Peak power: alternating-bank stores on both ports while a fetch fills
+    phase_mark("peak", 1);
+    fork
+      descriptor(OP_FETCH, line_in_set(64, 'h30), line_in_set(64, 'h30) + 63, 3'd0, "fetch under stores");
+      begin
+        for (int port = 0; port < 2; port++)
+          port_stream(port, port, 6, 'h10, 1, 0);
+        wait_ports_idle();
+      end
+    join
+    wait_ports_idle();
+    phase_mark("peak", 0);
+    for (int k = 0; k < 32; k++) begin
+      pool_add_line(line_in_set(2 * k, 'h10));
+      pool_add_line(line_in_set(2 * k + 1, 'h10));
+    end
+    final_check(pool);
+  endtask
+
+  // Watchdog
+  initial begin
+    #300us;
+    fail("watchdog: run did not finish");
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    run_name = test_name;
+    u_axi.run_name = test_name;
+    for (int port = 0; port < 2; port++) begin
+      presenting[port] = 0;
+      traffic_on[port] = 0;
+      traffic_left[port] = 0;
+      responses[port] = 0;
+      error_responses[port] = 0;
+      max_latency[port] = 0;
+    end
+    bring_up();
+    case (test_name)
+      "random": test_random();
+      "descriptors": test_descriptors();
+      "resets": test_resets();
+      "ecc": test_ecc();
+      "bist": test_bist();
+      "errors": test_errors();
+      "hazards": test_hazards();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_ports_idle();
+    repeat (20) @(posedge clk);
+    if (u_axi.outstanding() != 0)
+      fail($sformatf("%0d AXI transactions still open at the end", u_axi.outstanding()));
+    finish_run();
+  end
+
+endmodule
