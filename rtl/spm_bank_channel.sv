@@ -154,6 +154,16 @@ module spm_bank_channel
     end
   end
 
+  // One user of each half bus a cycle
+  always_comb begin
+    if (rst_n) begin
+      assert (!(bank_valid && bank_write && (merge_valid || pass_store)));
+      assert (!(merge_valid && pass_store));
+      assert (!(pass_load && (access4_valid && access4_write)));
+      assert (!(pass_store && access5_valid && !access5_write));
+    end
+  end
+
   assign read_bus = pass_load ? fill_bus : pair_rdata[response_pair];
   assign capture_valid = access5_valid && !access5_write;
   assign capture_beat = access5_pair;

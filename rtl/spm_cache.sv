@@ -1,4 +1,4 @@
-// spm_cache: scratchpad and line-locking cache of one vector core
+// Scratchpad and line-locking cache of one vector core
 module spm_cache
   import spm_pkg::*;
 #(
@@ -353,7 +353,7 @@ module spm_cache
     wake[WAIT_UNCACHED0 +: 2] = uncached_done;
   end
 
-  // MSHR choice of each lane; lane 1 takes the last free MSHR when lane 0 may allocate
+  // MSHR choice of each lane, where lane 1 takes the last free MSHR when lane 0 may allocate
   logic [1:0]       mshr_available;
   logic [1:0][1:0]  mshr_pick;
   logic [1:0]       mshr_contended;
@@ -1223,7 +1223,7 @@ module spm_cache
     .axi_rlast         (axi_rlast)
   );
 
-  // Everything idle: BIST may take the macros
+  // Nothing in flight, so BIST may take the macros
   assign drained = (&port_idle) && !(|lane_busy) && !(|channel_busy) && !(|mshr_valid) &&
                    !writeback_valid && !(|uncached_valid) && axi_idle && descriptor_idle &&
                    !maint_busy && init_done;

@@ -5,7 +5,7 @@
 // All tag writes of the half leave from stage 4, so a lookup only has to match the
 // writes in stages 4 to 6 to know what its read missed. A single-bit error is
 // scrubbed, and the corrected set is held here so that the replay reads it instead
-// of the macro; a stuck bit therefore cannot make a request replay for ever.
+// of the macro. A stuck bit therefore cannot make a request replay for ever.
 module spm_lookup_lane
   import spm_pkg::*;
 #(
@@ -123,16 +123,18 @@ module spm_lookup_lane
   endfunction
 
   function automatic logic [1:0] first_of(input logic [3:0] ways);
-    if (ways[0]) begin
-      return 2'd0;
+    logic [1:0] way;
+    way = 2'd3;
+    if (ways[2]) begin
+      way = 2'd2;
     end
     if (ways[1]) begin
-      return 2'd1;
+      way = 2'd1;
     end
-    if (ways[2]) begin
-      return 2'd2;
+    if (ways[0]) begin
+      way = 2'd0;
     end
-    return 2'd3;
+    return way;
   endfunction
 
   // Pipeline stages 2 and 3
@@ -488,7 +490,8 @@ module spm_lookup_lane
           code = OUT_WAIT;
           wait_mask[WAIT_UNCACHED0 +: 2] = 2'b11;
         end else if (!any_free) begin
-          code = (|mshr_valid) ? OUT_WAIT : OUT_HOLD;
+          // With at most three held ways, a set without a free way has a reserved one.
+          code = OUT_WAIT;
           wait_mask = busy_mshrs;
         end else if (!mshr_available) begin
           code = mshr_contended ? OUT_REPLAY : OUT_WAIT;

@@ -3,7 +3,7 @@
 // The MSHR reserves one way of a set from the lookup that allocates it until its
 // install. It reads the line on AXI (fill), or takes zeros (pin of an absent line),
 // or brings nothing (clean in place). A dirty victim is first read into the
-// writeback buffer; only then are the fill beats written to the two pairs, and
+// writeback buffer. Only then are the fill beats written to the two pairs, and
 // the tag entry is installed last through the lookup lane. A fill with a bus
 // error writes no bank and leaves the way invalid.
 module spm_mshr
@@ -128,7 +128,7 @@ module spm_mshr
         install_sent <= 1'b1;
       end
       // An installed line stays reserved for everyone but its owner until the
-      // owner has looked it up once; otherwise two misses that share the last
+      // owner has looked it up once. Otherwise two misses that share the last
       // free way of a set can evict each other's line for ever.
       if (install_done) begin
         valid <= !failed && (mode != MODE_CLEAN);

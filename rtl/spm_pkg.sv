@@ -3,7 +3,7 @@ package spm_pkg;
 
   localparam int QUEUE_DEPTH = 5;
 
-  // Wait mask: bits 2:0 one per MSHR, then the writeback buffer and the two uncached paths
+  // Wait mask, one bit per MSHR, then the writeback buffer and the two uncached paths
   localparam int WAIT_BITS = 6;
   localparam int WAIT_WRITEBACK = 3;
   localparam int WAIT_UNCACHED0 = 4;
@@ -29,14 +29,14 @@ package spm_pkg;
   localparam logic [1:0] OP_RELEASE = 2'd3;
 
   // Lookup outcomes
-  localparam logic [2:0] OUT_COMMIT = 3'd0;   // port: the response follows down the pipeline
-  localparam logic [2:0] OUT_REPLAY = 3'd1;   // issue the same lookup again at once
-  localparam logic [2:0] OUT_WAIT = 3'd2;     // issue it again after an event of the wait mask
-  localparam logic [2:0] OUT_UNCACHED = 3'd3; // port: the access goes to AXI uncached
-  localparam logic [2:0] OUT_DONE = 3'd4;     // descriptor: line finished; maintenance: set finished
-  localparam logic [2:0] OUT_AGAIN = 3'd5;    // maintenance: look at the same set again
-  localparam logic [2:0] OUT_HOLD = 3'd6;     // descriptor: holding limit
-  localparam logic [2:0] OUT_ECC = 3'd7;      // descriptor: double-bit tag error
+  localparam logic [2:0] OUT_COMMIT = 3'd0;   // the port's response follows down the pipeline
+  localparam logic [2:0] OUT_REPLAY = 3'd1;   // same lookup again at once
+  localparam logic [2:0] OUT_WAIT = 3'd2;     // again after an event of the wait mask
+  localparam logic [2:0] OUT_UNCACHED = 3'd3; // the port access goes to AXI uncached
+  localparam logic [2:0] OUT_DONE = 3'd4;     // descriptor line or maintenance set finished
+  localparam logic [2:0] OUT_AGAIN = 3'd5;    // maintenance looks at the same set again
+  localparam logic [2:0] OUT_HOLD = 3'd6;     // descriptor holding limit
+  localparam logic [2:0] OUT_ECC = 3'd7;      // descriptor double-bit tag error
 
   // MSHR modes
   localparam logic [1:0] MODE_FILL = 2'd0;    // AXI read of the line

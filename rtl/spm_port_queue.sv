@@ -1,7 +1,7 @@
 // Request queue and response register of one load/store port
 //
 // A request stays in the queue from acceptance until its data has been used in
-// cycle 4. Requests issue in order; the oldest one that has not passed compare is
+// cycle 4. Requests issue in order, and the oldest one that has not passed compare is
 // the head. When the head replays, waits or goes uncached, the younger ones
 // already issued are squashed in cycles 2 and 3 and issue again behind it, so the
 // responses keep the request order.

@@ -1,6 +1,6 @@
 // Tag write port of the four tag macros: encoders, error injection and sweep
 //
-// Each lane hands over its stage-4 write as data bits and a way mask; the check
+// Each lane hands over its stage-4 write as data bits and a way mask. The check
 // bits are added here and an armed injection flips its bits after encoding. The
 // initialization sweep writes every word of the four macros as zero after reset
 // and after every BIST run, while the arbiter grants nothing.
