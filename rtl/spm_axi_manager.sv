@@ -289,12 +289,12 @@ module spm_axi_manager
   always_ff @(posedge clk) begin
     if (axi_rvalid) begin
       r_id <= axi_rid;
-      r_error <= axi_rresp[1];
+      r_error <= |axi_rresp;
       r_last <= axi_rlast;
     end
     if (axi_bvalid) begin
       b_id <= axi_bid;
-      b_error <= axi_bresp[1];
+      b_error <= |axi_bresp;
     end
   end
 

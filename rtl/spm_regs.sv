@@ -1,7 +1,7 @@
 // Register file of the core domain, reached through the cfg bridge.
 // An access is one reg_req cycle. Writes take effect at that edge and the read value is registered there,
-// then held until the next access. Counters wrap, and a write to a counter clears it while an event in the
-// same cycle still counts.
+// then held until the next access. Counters wrap, and a write to a counter loads the written value (0 clears it)
+// while an event in the same cycle still counts.
 module spm_regs (
   input  logic        clk,
   input  logic        rst_sync_n,
@@ -52,7 +52,7 @@ module spm_regs (
   localparam int COUNTERS = 8;
 
   logic [COUNTERS-1:0] counter_event;
-  logic [COUNTERS-1:0] counter_clear;
+  logic [COUNTERS-1:0] counter_load;
   logic [31:0]         counter_value [COUNTERS];
   logic [5:0]          counter_addr [COUNTERS];
 
@@ -81,13 +81,13 @@ module spm_regs (
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     logic [31:0] count;
 
-    assign counter_clear[k] = write_access && (reg_addr == counter_addr[k]);
+    assign counter_load[k] = write_access && (reg_addr == counter_addr[k]);
 
     always_ff @(posedge clk) begin
       if (!rst_sync_n) begin
         count <= 32'd0;
-      end else if (counter_clear[k]) begin
-        count <= {31'd0, counter_event[k]};
+      end else if (counter_load[k]) begin
+        count <= reg_wdata + {31'd0, counter_event[k]};
       end else if (counter_event[k]) begin
         count <= count + 32'd1;
       end
