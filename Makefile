@@ -1,0 +1,176 @@
+# spm_cache: synthesis, layout, equivalence and sign-off
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+FLOW_HOME ?= /opt/orfs/flow
+include tools/tools.mk
+
+TOP := spm_cache
+SIGNOFF_CONFIG := signoff/spm_cache.toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# On the team's machines build/ is a link into /var/cache. A fresh checkout has
+# neither, so a plain folder is made, or the link's target if it dangles.
+BUILD := build
+$(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
+
+# Content stamps
+# A stamp holds the sha256 of a stage's inputs and settings and is rewritten only
+# when that changes, so a stage is redone when its inputs change, whatever their dates.
+STAMPS := $(BUILD)/stamps
+
+define content_stamp
+$(STAMPS)/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.next
+	@if cmp -s $$@.next $$@; then rm $$@.next; else mv $$@.next $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := constraints/flow.sdc
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+$(eval $(call content_stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE)))
+
+$(NETLIST): $(STAMPS)/synth
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_SOURCES="$(RTL)" \
+	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/cell_counts.py $(NETLIST) --top $(TOP) | tee $(SYNTH_DIR)/counts.txt
+
+.PHONY: synth
+synth: $(NETLIST)
+
+# The floorplan script is generated from the netlist and committed.
+.PHONY: floorplan-script
+floorplan-script: $(NETLIST)
+	python3 flow/floorplan.py --netlist $(NETLIST)
+
+# Layout
+LAYOUT_DIR := $(BUILD)/pnr
+RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
+FLOW_FILES := $(sort $(wildcard flow/*))
+FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) NETLIST=$(CURDIR)/$(NETLIST) SDC=$(CURDIR)/$(SYNTH_SDC)
+
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
+$(eval $(call content_stamp,place,$(RESULTS)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
+$(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
+$(eval $(call content_stamp,groute,$(RESULTS)/4_cts.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
+$(eval $(call content_stamp,route,$(RESULTS)/5_1_grt.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place
+	$(FLOW) do-place
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(FLOW) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/groute
+	$(FLOW) do-grt
+
+$(RESULTS)/5_route.odb $(RESULTS)/6_final.odb &: $(STAMPS)/route
+	$(FLOW) do-route do-finish do-gds
+
+# DEF and Verilog of a stage, for sign-off and the equivalence check
+$(RESULTS)/%.def $(RESULTS)/%.v: $(RESULTS)/%.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$(RESULTS)/$*.def LAYOUT_NETLIST=$(RESULTS)/$*.v \
+	  $(LAYOUT) scripts/export_layout.tcl > $(RESULTS)/$*.export.log 2>&1 || { tail -20 $(RESULTS)/$*.export.log; exit 1; }
+
+.PHONY: floorplan place cts groute route
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.def
+cts: $(RESULTS)/4_cts.def
+groute: $(RESULTS)/5_1_grt.def
+route: $(RESULTS)/5_route.def $(RESULTS)/6_final.def
+
+# The flow's own logs must show no unconstrained endpoint, no constraint that
+# matches nothing, no illegal macro and no unconnected supply.
+.PHONY: flow-log
+flow-log: $(RESULTS)/3_place.odb
+	python3 scripts/check_flow_log.py --patterns tools/flow_log_patterns.txt $(LAYOUT_DIR)/logs/asap7/$(TOP)/base
+
+# Equivalence of the last netlist of the flow with the RTL
+EQUIV_NETLIST ?= $(RESULTS)/3_place.v
+EQUIV_DIR := $(BUILD)/equiv
+
+.PHONY: equivalence
+equivalence: $(EQUIV_NETLIST) $(NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in)
+	python3 scripts/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --top $(TOP) --port scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call EQUIV_RUN,$(EQUIV_DIR))
+
+# Sign-off
+.PHONY: early bench signoff
+early: $(RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
+
+BENCH_CHECKS ?= lock,design,bench,mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
+
+signoff: $(RESULTS)/6_final.def
+	$(MAKE) equivalence EQUIV_NETLIST=$(RESULTS)/6_final.v
+	$(MAKE) scan-chains scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
+	signoff run $(SIGNOFF_CONFIG)
+
+# Scan chains of a layout netlist: the chain map with its rules, and a shift
+# simulation through every chain
+SCAN_NETLIST ?= $(RESULTS)/3_place.v
+CHAIN_MAP := $(BUILD)/scan_chains.tsv
+CELL_MODELS := sim/macros/fakeram_256x128.v sim/macros/fakeregfile_64x64.v sim/cells/ICGx1_ASAP7_75t_L.sv
+
+.PHONY: scan-chains scan-shift
+scan-chains: $(SCAN_NETLIST)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --map $(CHAIN_MAP)
+
+scan-shift: scan-chains
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --map $(CHAIN_MAP) --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) \
+	  --model $(CELL_MODELS) --out $(BUILD)/scan_shift --simulate "$(SCAN_SIMULATE)"
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	formal/run_models.sh
+
+# What CI runs. The steps after place take its results as they are, and are
+# counted as failed without running when place fails.
+TEST_STEPS := bench model-tests place flow-log equivalence early floorplan-check scan-chains
+AFTER_PLACE := -o $(NETLIST) -o $(RESULTS)/3_place.odb
+
+.PHONY: test model-tests floorplan-check
+test:
+	@passed=0; failed=0; options=; placed=yes; \
+	for step in $(TEST_STEPS); do \
+	  echo "== $$step"; \
+	  if [ $$placed = no ]; then failed=$$((failed + 1)); echo "== $$step not run"; continue; fi; \
+	  if $(MAKE) --no-print-directory $$options $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; [ $$step != place ] || placed=no; fi; \
+	  [ $$step != place ] || options="$(AFTER_PLACE)"; \
+	done; \
+	echo "test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+model-tests:
+	python3 -m pytest -q tests
+
+floorplan-check: $(RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --netlist $(NETLIST)
