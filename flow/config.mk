@@ -19,11 +19,20 @@ export CORNER       = WC
 export ASAP7_USE_VT = LVT SLVT
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
 PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBS   = $(PLATFORM_LIB)/fakeram_256x128.lib \
+               $(PLATFORM_LIB)/fakeregfile_64x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_LEF)/fakeram_256x128.lef \
                          $(PLATFORM_LEF)/fakeregfile_64x64.lef
-export ADDITIONAL_LIBS = $(PLATFORM_LIB)/fakeram_256x128.lib \
-                         $(PLATFORM_LIB)/fakeregfile_64x64.lib \
+export ADDITIONAL_LIBS = $(MACRO_LIBS) \
                          $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+
+# Repair and timing see the slow and the fast corner together. The macros have a typical
+# view only, which both corners read.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) \
+                        $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) \
+                        $(PLATFORM_LIB)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
 # The platform sets this list outright after reading this file, so it is overridden as a whole:
 # the kit's entries plus the RVT cells, which are read only for the ports' driving cell.
@@ -47,11 +56,28 @@ export MACRO_ROWS_HALO_Y = 1.0
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL     = $(FLOW_DIR)/pdn.tcl
 
-# Placement
+# Placement, with the scan chains stitched once the cells have their places
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+
+# Clock trees. The SRAM clock pins join the register tree after it is built, and the
+# constraints are read again there so that the port budgets follow the tree.
+export PRE_CTS_TCL  = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(SDC)
+# ps ahead of the nearby registers at the fast corner, for the SRAMs' input hold
+export SRAM_CLOCK_PULL = 31
+
+# Hold repair aims this far past the fast corner's hold checks (ps)
+export HOLD_SLACK_MARGIN = 5
 
 # Global route, with signals on M2 to M7 (M8 and M9 carry power only)
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+
+# Final report, whose drop analysis needs a resistance on the mesh layers
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

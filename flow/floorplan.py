@@ -20,6 +20,9 @@ KEEPOUT_X_SHARE = 0.40
 CHANNEL_WIDTH = 12.0
 EAST_STRIP = 20.0
 MACRO_GAP = 2.16
+# Macros that stand back to back keep this apart, since their M4 obstructions are wide metal,
+# which needs 72 nm of space
+MACRO_SPACING = 0.192
 CORE_MARGIN = 2.16
 ROW_MARGIN = 0.6
 
@@ -224,7 +227,7 @@ def plan(netlist, top, platform):
     # Bank rows east of the keep-out: w0 of pair 0 (MY), lo channel, w0 of pair 1 (R0),
     # w1 of pair 0 (MY), hi channel, w1 of pair 1 (R0)
     bank_width, bank_height = sizes[BANK_MASTER]
-    row_width = 4 * bank_width + 2 * CHANNEL_WIDTH
+    row_width = 4 * bank_width + 2 * CHANNEL_WIDTH + MACRO_SPACING
     row_x = snap_down(core[2] - EAST_STRIP - row_width, M4_PITCH)
     if row_x < keepout[2] + MACRO_GAP:
         fail(f"bank rows start at {row_x:.2f} um, inside the keep-out's margin (ends at {keepout[2]:.2f} um)")
@@ -232,7 +235,7 @@ def plan(netlist, top, platform):
     north_y = snap_down(core[3] - bank_height, M4_PITCH)
     if north_y < south_y + bank_height:
         fail("the two bank rows overlap")
-    columns = [(0, 0, "MY", 0.0), (1, 0, "R0", CHANNEL_WIDTH), (0, 1, "MY", 0.0), (1, 1, "R0", CHANNEL_WIDTH)]
+    columns = [(0, 0, "MY", 0.0), (1, 0, "R0", CHANNEL_WIDTH), (0, 1, "MY", MACRO_SPACING), (1, 1, "R0", CHANNEL_WIDTH)]
     bank_places = []
     for half, y in ((0, south_y), (1, north_y)):
         x = row_x
@@ -245,10 +248,10 @@ def plan(netlist, top, platform):
     tag_width, tag_height = sizes[TAG_MASTER]
     tag_x = snap_down(keepout[0] - MACRO_GAP - tag_width, M4_PITCH)
     tag_places = []
-    y = snap_down(center_y - 2 * tag_height, M4_PITCH)
+    y = snap_down(center_y - 2 * tag_height - 1.5 * MACRO_SPACING, M4_PITCH)
     for half, macro_index in ((0, 0), (0, 1), (1, 0), (1, 1)):
         tag_places.append((tags[(half, macro_index)], tag_x, y, "R0", f"h{half}_m{macro_index}"))
-        y = snap_up(y + tag_height, M4_PITCH)
+        y = snap_up(y + tag_height + MACRO_SPACING, M4_PITCH)
 
     return {
         "netlist": netlist, "cells": len(cells), "flops": flops, "standard": standard, "macro": macro,

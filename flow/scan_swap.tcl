@@ -13,18 +13,19 @@ if {$scan_enable eq "NULL"} {
   $scan_port connect $scan_enable
 }
 
-# The flow's own scan_replace fails on ASAP7, so each DFF[HL]QNx1..3 is rebuilt here as the
-# SDF[HL] flop of the same drive and flavour under the same name. Flops with an asynchronous
-# reset (reset synchronizers, TAP) have no scan twin and stay.
+# The flow's own scan_replace fails on ASAP7, so each DFFHQNx1..3 is rebuilt here as the
+# SDFH flop of the same drive and flavour under the same name. Flops with an asynchronous
+# reset (reset synchronizers, TAP) have no scan twin and stay. Falling-edge flops (TDO) stay
+# plain too, since their scan enable would have half a shift cycle against scan_en's 5 ns budget.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> edge drive flavour]} {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
     continue
   }
-  set twin [$db findMaster "SDF${edge}x${drive}_ASAP7_75t_${flavour}"]
+  set twin [$db findMaster "SDFHx${drive}_ASAP7_75t_${flavour}"]
   if {$twin eq "NULL"} {
-    error "scan swap: no SDF${edge}x${drive}_ASAP7_75t_${flavour} in the libraries"
+    error "scan swap: no SDFHx${drive}_ASAP7_75t_${flavour} in the libraries"
   }
 
   set name [$inst getName]

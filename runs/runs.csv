@@ -2,3 +2,9 @@ run,source,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 first_placement_halo10,faa52f0 netlist 794f6a58,grt,-77.6,-1936.6,0.7,27785,,20310,first_placement.rst
 first_placement,faa52f0 netlist 794f6a58,grt,-0.4,-0.4,1.5,10875,,20274,first_placement.rst
 power_grid,faa52f0 netlist 794f6a58,grt,-0.4,-0.4,1.5,10875,,20274,power_grid.rst
+hold_ports_fixed,faa52f0 netlist 794f6a58,grt,10.8,0.0,,11069,,19159,hold_repair.rst
+chains_stitched,faa52f0 netlist 794f6a58,grt,32.2,0.0,,15704,,19752,hold_repair.rst
+first_route_macro_spacing,c30cebfa (faa52f0 with uncached data in the channels),route,,,,,5,19639,first_route.rst
+first_route_shift,c30cebfa (faa52f0 with uncached data in the channels),route,11.2,0.0,2.2,,0,19664,first_route.rst
+first_route,c30cebfa (faa52f0 with uncached data in the channels),grt,-15.9,-36.2,4.6,22,,19637,first_route.rst
+first_route,c30cebfa (faa52f0 with uncached data in the channels),route,13.5,0.0,3.9,,0,19637,first_route.rst

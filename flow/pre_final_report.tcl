@@ -1,0 +1,6 @@
+# Resistance of M8 and M9 for the drop analysis
+
+# The platform gives the two mesh layers no resistance, which stops the analysis. The values
+# are those of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
