@@ -119,7 +119,7 @@ A request fails when the fill or uncached access made for it ends in an AXI erro
 Timing and throughput
 ---------------------
 
-A load or store that hits, without a conflict, has ``rsp_valid`` high at edge 6, which is exactly 6 cycles. With both ports hitting in different tag halves (``addr[6]``), the block sustains two hits per cycle and ``req_ready`` can stay high at full rate. A port whose request misses answers nothing further until that miss completes, and its ready falls once its queue is full. The other port keeps hitting meanwhile.
+A load or store that hits, without a conflict, has ``rsp_valid`` high at edge 6, which is exactly 6 cycles. With both ports hitting in different tag halves (``addr[6]``), the block sustains two hits per cycle and ``req_ready`` can stay high at full rate. A port whose request misses answers nothing further until that miss completes, and its ready falls once its queue is full. The other port keeps hitting meanwhile. A request that hits a line just installed for another request can wait up to 64 cycles, until that request has looked the line up again. Uncached accesses have no fixed latency.
 
 Memory semantics
 ----------------
@@ -144,9 +144,9 @@ port 0 uncached   4          0    5     INCR   ``{addr[31:5], 5'b0}``      reque
 port 1 uncached   5          0    5     INCR   ``{addr[31:5], 5'b0}``      request strobes
 ================= ========== ==== ===== ====== =========================== ===============
 
-MSHR k uses ID k, for k from 0 to FILLS - 1 (at most 2). Beat 0 of a line carries bytes 0 to 31. ``WLAST`` is set on the last beat. ``ARCACHE`` and ``AWCACHE`` are always 4'b0011 and ``ARPROT`` and ``AWPROT`` always 3'b000, because the block's use of the protocol fixes them, and likewise the sizes and bursts above.
+MSHR k uses ID k, for k from 0 to FILLS - 1. FILLS is 2, so fills use IDs 0 and 1, and IDs 2, 6 and 7 are never used. Beat 0 of a line carries bytes 0 to 31. ``WLAST`` is set on the last beat. ``ARCACHE`` and ``AWCACHE`` are always 4'b0011 and ``ARPROT`` and ``AWPROT`` always 3'b000, because the block's use of the protocol fixes them, and likewise the sizes and bursts above.
 
-From the moment a write of a line is decided (a victim is captured or an uncached store is taken) until its B response, the block issues no other read or write of that line. A fill answered with SLVERR or DECERR on either beat installs nothing and fails its request. An uncached access answered with an error fails its request. A writeback answered with an error has lost its data, and ``WB_ERR_CNT`` counts it.
+From the moment a write of a line is decided (a victim is captured or an uncached store is taken) until its B response, the block issues no other read or write of that line. Any response other than OKAY is an error, EXOKAY included, since the block makes no exclusive access. A fill answered with an error on either beat installs nothing, leaves its reserved way invalid and fails its request. An uncached access answered with an error fails its request. A writeback answered with an error has lost its data, and ``WB_ERR_CNT`` counts it.
 
 Descriptors
 ===========
@@ -175,7 +175,7 @@ The lines from first to last, both included, are handled in ascending order.
    * - lock
      - As fetch, then lock is set. A locked line is ordinary in every other way.
    * - pin
-     - A pinned line is left as it is, with no writeback. A present unpinned line is written back first if dirty, then gets pin = 1 and dirty = 0 and keeps its data. An absent line gets a free way with no AXI read, 64 zero bytes and pin = 1.
+     - A pinned line is left as it is, with no writeback. A present unpinned line gets pin = 1 and dirty = 0 and keeps its data. If it was dirty, its data is written back, and the pin completes without waiting for the B response. A store that meets the pin either lands before it (and is written back) or after it (and stays in the scratchpad only). An absent line gets a free way with no AXI read, 64 zero bytes and pin = 1.
    * - release
      - Lock and pin are cleared. A pinned line is invalidated and its data discarded. An absent line is left as it is.
 
@@ -198,7 +198,7 @@ status name           when
 
 A descriptor stops at the line that gives a non-zero status, and earlier lines keep their new state. A single-bit tag error is corrected and the descriptor carries on. A writeback B error during a pin is counted in ``WB_ERR_CNT`` and does not change the status, because the pin itself has taken effect. ``CTRL.cache_enable`` does not apply to descriptors.
 
-A fetch, lock or pin to a set whose unheld ways are all reserved by fills waits until one is free. A lock, pin or release of a way that a fill has reserved as its victim waits for that fill.
+A fetch, lock or pin to a set whose unheld ways are all reserved by fills waits until one is free. A lock, pin or release of a way that a fill has reserved as its victim waits for that fill. A fetch, lock or pin of an absent line whose writeback or uncached store has not had its B response waits for that B. A lock or pin that hits the holding limit on an absent line fetches nothing.
 
 Register port
 =============
@@ -215,7 +215,7 @@ The registers sit in the core domain, so an access takes a few ``clk`` and ``cfg
 Registers
 ---------
 
-``cfg_addr`` is the 32-bit word index. Unmapped addresses read 0 and ignore writes. Registers marked "write clears" reset to 0 on a write of any value. Read-only registers ignore writes. The counters are 32 bits and wrap, and each counts at most one per request or descriptor.
+``cfg_addr`` is the 32-bit word index. Unmapped addresses read 0 and ignore writes. Read-only registers ignore writes. The counters are 32 bits and wrap, and each counts at most one per request or descriptor. A write to a counter loads the written value, so writing 0 clears it. A counted event in the cycle of the write adds one to the written value. ``ECC_LAST`` clears on a write of any value.
 
 .. list-table::
    :header-rows: 1
@@ -239,11 +239,11 @@ Registers
      - [4:0] bit_a, [12:8] bit_b, [16] double, [31] arm
    * - 0x03
      - ECC_CORR_CNT
-     - RO, write clears
+     - RW, write loads
      - requests or descriptor lines that corrected a single-bit tag error
    * - 0x04
      - ECC_UNCORR_CNT
-     - RO, write clears
+     - RW, write loads
      - requests or descriptor lines that met a double-bit tag error
    * - 0x05
      - ECC_LAST
@@ -251,23 +251,23 @@ Registers
      - [6:0] set (``addr[12:6]``), [8:7] way, [9] double, [10] dirty, [11] lock, [12] pin, [31] valid
    * - 0x06
      - DSC_ERR_CNT
-     - RO, write clears
+     - RW, write loads
      - descriptors completed with a non-zero status
    * - 0x07
      - LS0_HIT_CNT
-     - RO, write clears
+     - RW, write loads
      - port 0 requests answered without any miss
    * - 0x08
      - LS0_MISS_CNT
-     - RO, write clears
+     - RW, write loads
      - port 0 requests that found their line absent at least once (fill, wait on a fill, or uncached)
    * - 0x09
      - LS1_HIT_CNT
-     - RO, write clears
+     - RW, write loads
      - as LS0_HIT_CNT for port 1
    * - 0x0A
      - LS1_MISS_CNT
-     - RO, write clears
+     - RW, write loads
      - as LS0_MISS_CNT for port 1
    * - 0x0B
      - MAINT
@@ -279,12 +279,12 @@ Registers
      - [0] initialization sweep done, [1] BIST running, [2] BIST done
    * - 0x0D
      - WB_ERR_CNT
-     - RO, write clears
+     - RW, write loads
      - writebacks whose B response was an error
 
 A request that ends with ``rsp_error`` counts as neither a hit nor a miss. A request that waited on a hazard but never found its line absent counts as a hit.
 
-While ``ECC_INJECT.arm`` is set, the next tag entry write by an install, a dirty update, a lock, pin or release, or an invalidate has entry bit ``bit_a`` inverted after encoding, and ``bit_b`` as well when ``double`` is set. ``arm`` then clears by itself. The initialization sweep and scrubs are not injected. A single injected bit reads back as a corrected error, and two as a double-bit error.
+While ``ECC_INJECT.arm`` is set, the next tag entry write by an install, a dirty update, a lock, pin or release, or an invalidate has entry bit ``bit_a`` inverted after encoding, and ``bit_b`` as well when ``double`` is set. ``arm`` then clears by itself. The initialization sweep and scrubs are not injected. A single injected bit reads back as a corrected error, and two as a double-bit error. An error injected into the install of a miss is met by the replay of the request that missed. A single error is then corrected and counted within that request, and a double error ends that request with ``rsp_error`` (or a descriptor with status 4). An error injected into any other tag write shows at the next lookup of the set.
 
 ``ECC_LAST`` is written on every corrected error (double = 0) and every double-bit error (double = 1). It names the lowest failing way of the set, with the dirty, lock and pin bits of its entry as corrected or, for a double error, as stored. When a set has both kinds, only the double errors are handled, and the single errors are corrected at the next lookup of the set.
 
@@ -312,7 +312,7 @@ A start is taken only after the core has seen start low since its own reset. Fro
 Scan
 ====
 
-In shift and capture, ``test_mode`` is 1 and the reset synchronizers pass ``rst_n``, ``cfg_rst_n`` and ``trst_n`` straight through. ``scan_en`` selects shift in the scan flops and enables the clock gates. There are 16 chains, one from each ``scan_in[i]`` to ``scan_out[i]``, and each chain inverts its data at every flop, since ASAP7 scan flops have only an inverting output. Their order, length and polarity are in the chain map written by the build. In the RTL, ``scan_out`` is driven 0 and ``scan_in`` is unread until the chains are stitched.
+In shift and capture, ``test_mode`` is 1 and the reset synchronizers pass ``rst_n``, ``cfg_rst_n`` and ``trst_n`` straight through. ``scan_en`` selects shift in the scan flops and enables the clock gates. There are 16 chains, one from each ``scan_in[i]`` to ``scan_out[i]``, and each chain inverts its data at every flop, since ASAP7 scan flops have only an inverting output. Their order, length and polarity are in the chain map written by the build. Every chain ends on a clk flop. The reset synchronizers, the TAP flops that ``trst_n`` resets and the falling-edge TDO flop are in no chain. In the RTL, ``scan_out`` is driven 0 and ``scan_in`` is unread until the chains are stitched.
 
 Resets
 ======
@@ -373,8 +373,8 @@ Where requests meet
      - Never together. The second is not accepted until the first completes.
    * - register write and traffic (``CTRL``, ``ECC_INJECT``)
      - Requests that reach their lookup after the write sees the core half see the new value. Those already past it are order free.
-   * - counter clear and a counted event in the same cycle
-     - Order free. The counter reads 0 or 1 afterwards.
+   * - counter write and a counted event in the same cycle
+     - The counter holds the written value plus one.
    * - BIST start and traffic
      - Accepted requests and a running descriptor and maintenance walk complete, then the march runs. Nothing is accepted until the sweep after it ends. Register accesses are served throughout.
    * - BIST and any reset

@@ -6,7 +6,7 @@ spm_cache is the scratchpad and line-locking cache that sits beside each vector 
 
 The block is hardened flat as one level, ``spm_cache``, on ASAP7 at 850 MHz, and the cluster top places it four times. There are no partitions, so flat timing across a hierarchy does not apply to it, and the whole IR-drop budget belongs to this level.
 
-Everything seen at the ports (handshakes, registers, the descriptor format, AXI use and the outcome where requests meet) is in the spm_cache interface specification. This document covers how the block works inside and how it is laid out.
+Everything seen at the ports (handshakes, registers, the descriptor format, AXI use and the outcome where requests meet) is in the spm_cache interface specification, and what the chip top needs is in the spm_cache integration notes. This document covers how the block works inside and how it is laid out.
 
 Address, tags and banks
 =======================
@@ -48,12 +48,12 @@ The four tag macros are ``fakeregfile_64x64`` (one read port, one write port, bi
 
 The eight data banks are ``fakeram_256x128``, single port, read data registered in the macro. Bank b = {half, pair, w} is instance ``u_bank_h{H}_p{P}_w{W}``, where w = 0 holds bytes 0 to 15 of the half-line (data bits 127:0) and w = 1 bytes 16 to 31. The row is {``addr[12:7]``, way}. The two banks with the same half and pair form a bank pair and are always accessed together.
 
-Because the way is part of the row, the bank access comes after the tag compare and touches only the way that hit. Ports in different tag halves use different tag macros and different bank pairs, which is what lets both ports hit in the same cycle. For each half, the crossbar has one port bus (used by whichever port holds that half's lookup in the cycle) and one fill bus (fill writes and victim reads), each 256 bits in both directions. A half can therefore serve one port access and one fill or victim access per cycle, as long as they go to different pairs.
+Because the way is part of the row, the bank access comes after the tag compare and touches only the way that hit. Ports in different tag halves use different tag macros and different bank pairs, which is what lets both ports hit in the same cycle. For each half, the crossbar has one port bus (used by whichever port holds that half's lookup in the cycle) and one fill bus (fill writes, victim reads and uncached data), each 256 bits in both directions. A half can therefore serve one port access and one fill or victim access per cycle, as long as they go to different pairs.
 
 Lookup pipeline
 ===============
 
-Each port has its own request queue and lookup lane. The two lanes share the tag macros and bank pairs by half through the lookup arbiter, which also takes requests from the descriptor engine, maintenance and miss replays. Cycles count from the clock edge that accepts the request.
+Each port has its own request queue, and each tag half has its own lookup lane. The lookup arbiter grants a request into the lane of its half, whichever port or engine it comes from, so a lane reads its own two tag macros without a mux. Besides the two ports, the arbiter takes lookups from the MSHR installs, the descriptor engine and the maintenance walk. Cycles count from the clock edge that accepts the request.
 
 ===== ============ ================================================================
 cycle stage        work
@@ -80,7 +80,7 @@ Banks have no write mask. A store with all 32 strobes set writes the pair in cyc
 Request queues and order
 ------------------------
 
-A request keeps its queue entry from acceptance until it has passed compare. At full rate that is four requests in cycles 0 to 3, and ``req_ready`` is registered, so the queue has five entries to keep ready high without gaps. When a request replays or misses, the port's younger requests in cycles 1 to 3 are squashed and reissued from the queue behind it. Nothing overtakes an older request of the same port, and a port whose request misses issues nothing further until the miss completes. The other port carries on.
+A request keeps its queue entry from acceptance until cycle 4, where its store data is used, so the port can reissue it until it has passed compare. The queue has five entries, and ``req_ready`` comes from a register that counts the entries of the next cycle, which keeps ready high at full rate. When a request replays or misses, the port's younger requests in cycles 1 to 3 are squashed and reissued from the queue behind it, in whichever lane they were. The queue also returns the responses, so they leave in request order even when consecutive requests of a port run in different lanes. Nothing overtakes an older request of the same port, and a port whose request misses issues nothing further until the miss completes. The other port carries on.
 
 Lookup arbiter
 --------------
@@ -92,7 +92,7 @@ Neither kind of background work can be starved. Once an install, descriptor or m
 Hazards and replays
 ===================
 
-A lookup in flight may read tags that an older operation is still changing (an install, a descriptor update, a scrub or a dirty bit). The compare stage therefore checks its set against the tag writes that its read could not see, and against the other tables below. A replay sends the request back to cycle 1 through the arbiter. A wait is a replay that repeats until its cause has gone.
+A lookup in flight may read tags that an older operation is still changing (an install, a descriptor update, a scrub or a dirty bit). The compare stage therefore checks its set against the tag writes that its read could not see, and against the other tables below. Every tag write of a half leaves from stage 4 of that half's lane, so a lookup only has to match the writes in stages 4 to 6 of its own lane. A replay sends the request back to cycle 1 through the arbiter. A wait is a replay that repeats until its cause has gone.
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +108,8 @@ A lookup in flight may read tags that an older operation is still changing (an i
      - wait for that MSHR
    * - line that an MSHR is fetching
      - wait for that MSHR
+   * - hit on a line that an MSHR has just installed, by anyone but the request that missed, before that request has looked it up again
+     - wait, at most 64 cycles
    * - line with a write in flight (victim captured or uncached store, until its B response)
      - wait for the B response
    * - miss with a free way but no free MSHR
@@ -129,12 +131,19 @@ Loads to the other pair may go ahead, since they use the read bus.
 
 No logic depends on the data of a tag word read at the edge it is written. Our macro model returns X there, so a four-state simulation exposes any such use.
 
+Installs and the PLRU
+---------------------
+
+An install leaves its way reserved for everyone except the request that missed (port 0, port 1 or the descriptor engine), until that request has looked the line up once, or for at most 64 cycles. Without this, two misses that share the last free way of a set can evict each other's line for ever. For example, set S has three locked ways and one free way W. Port 0 misses on A and installs it in W. Before port 0 replays, port 1 misses on B, takes W as its victim and evicts A. Port 0's replay then misses and evicts B, and neither port ever completes.
+
+The PLRU update at allocation makes the reserved way the most recent of its set, and the owner's hit after the install touches it again. So when the install reservation ends, the just-installed way is the last that a miss in that set would pick. The lane model found a milder form of the same case. With the PLRU left alone at install, the other port's next miss picked the just-installed way, and the line was fetched twice.
+
 ECC handling
 ------------
 
 Any non-zero syndrome in the four ways of the looked-up set stops the request before its hit, masks, victim or hazard outcome is used. Masks, hold counts and re-encoded writes therefore only ever see clean entries.
 
-A single-bit error is corrected in place. The corrected entries are written back (a scrub), and the same request is evaluated again from the corrected entries that it already holds, without reading the macro again. A stuck tag bit therefore cannot hang a port. It shows up as a correction on every request that reads the set. ``ECC_CORR_CNT`` counts one per request, however many ways were corrected, and ``ECC_LAST`` logs the lowest corrected way.
+A single-bit error is corrected in place. The corrected entries are written back (a scrub), and the lane keeps the corrected set. Every lookup of that set reads the kept copy in place of the macro until the next tag write to the set, or until a scrub of another set replaces it. The replay of the scrubbing request is one of those lookups, so a stuck tag bit cannot make it replay for ever. The stuck bit shows up again as a correction once the kept copy has gone. ``ECC_CORR_CNT`` counts one per request that corrects, however many ways were corrected, and ``ECC_LAST`` logs the lowest corrected way.
 
 A double-bit error invalidates the way (the entry is written as zero), counts in ``ECC_UNCORR_CNT`` and logs set, way and the entry's dirty, lock and pin bits in ``ECC_LAST``. The request ends with ``rsp_error``, or a descriptor with status 4. Every way of the set with a double error is invalidated and the lowest is logged. Single errors in other ways of that set are left for the next lookup to correct. Note that a dirty or pinned line that loses its entry this way loses its data, which is why ``ECC_LAST`` records those bits.
 
@@ -143,18 +152,20 @@ For test, ``ECC_INJECT`` inverts one or two bits of the next tag write after enc
 Misses, fills and the uncached path
 ===================================
 
-The block has FILLS miss status holding registers (MSHRs), each with a 512-bit fill buffer. FILLS may be 1 to 3 and was planned as 2, and trial synthesis sets it from the cell count. Each MSHR is about 600 flops and 1,400 cells.
+The block has FILLS miss status holding registers (MSHRs), each with a 512-bit fill buffer. FILLS may be 1 to 3, and trial synthesis with each value set it to 2, which comes nearest the planned 47,000 placed cells (record Cell count and the choice of FILLS). Each MSHR costs about 615 flops and 1,750 cells there.
 
 A free way is one that is neither locked, pinned nor reserved by an MSHR, valid or not. On a miss with a free way and a free MSHR, the MSHR reserves the victim and sends a 2-beat read of the line. The victim is the first invalid free way, or else the PLRU choice among the free ways. The PLRU state is a 3-bit tree per set (384 flops), updated in cycle 3 on each hit and allocation to point away from the way used. To pick a victim, the tree is walked from the root, and at each node the pointed branch is taken unless it holds no free way. Held lines are not picked, so they are not rewritten.
 
-A dirty victim is first read out of its two pairs into the 512-bit writeback buffer on the fill bus, and leaves as a 2-beat write. Fill data goes into the banks only after the victim data has been captured. The tag is then installed clean (valid, not dirty, not held) and the waiting request replays from cycle 1 and hits. A store sets dirty on that replay.
+A dirty victim is first read out of its two pairs into the 512-bit writeback buffer on the fill bus, and leaves as a 2-beat write. Fill data goes into the banks only after the victim data has been captured. The tag is then installed clean (valid, not dirty, not held) and the waiting request replays from cycle 1 and hits. A store sets dirty on that replay. Victim reads, fill writes and installs use slots that the ports leave free, with the 8-cycle bound of the lookup arbiter.
 
-The holding limit keeps one way of every set unheld, so a set lacks a free way only while MSHRs reserve it. A miss to such a set goes out uncached. A load becomes a 1-beat 32-byte read whose data goes straight to the port, and a store a 1-beat write with the request's strobes. With ``CTRL.cache_enable`` = 0 all misses take the uncached path, while hits are still served from the cache.
+The holding limit keeps one way of every set unheld, so a set lacks a free way only while MSHRs reserve it. A miss to such a set goes out uncached. A load becomes a 1-beat 32-byte read, and a store a 1-beat write with the request's strobes. With ``CTRL.cache_enable`` = 0 all misses take the uncached path, while hits are still served from the cache.
+
+Uncached data travels through the bank channels like fill data, so no AXI data crosses the bank rows outside them. Each port has at most one uncached access at a time, and the two ports share one 288-bit buffer (256 data and 32 strobe bits) in the east strip. Store data enters a channel from the west on the port write bus and leaves east on the capture bus into the buffer, and only the strobes run to the buffer directly. Load data goes from the buffer west over the fill bus and the port read bus of a channel into the port's response register. Each pass takes a cycle in which one half's buses are free, which is known a cycle ahead from the lanes and the MSHR bank accesses. This adds a few cycles to an uncached access and about 300 flops to the block, and keeps about 830 nets of uncached data off the bank rows.
 
 Bus errors
 ----------
 
-An SLVERR or DECERR in either beat of a fill installs nothing. The reserved way is left invalid (after any victim writeback has been sent), the MSHR is freed and the waiting request gets ``rsp_error`` with no store performed. An uncached access that ends in error gets ``rsp_error`` too. A writeback whose B response is an error has lost its data, and ``WB_ERR_CNT`` counts it.
+Any AXI response other than OKAY (EXOKAY, SLVERR or DECERR) counts as an error, since the block never makes an exclusive access. An error in either beat of a fill installs nothing. The reserved way is left invalid (after any victim writeback has been sent), also when the victim was clean, the MSHR is freed and the waiting request gets ``rsp_error`` with no store performed. An uncached access that ends in error gets ``rsp_error`` too. A writeback whose B response is an error has lost its data, and ``WB_ERR_CNT`` counts it.
 
 Ordering rules
 --------------
@@ -170,9 +181,9 @@ Descriptors and holding
 
 The descriptor engine takes one descriptor at a time and walks its lines in order through the lookup arbiter, below the ports but with the 8-cycle bound. Each line is a lookup like a port request, with the same hazards and waits, and its tag update is a masked write of that way. A lock or pin is checked against the holding limit at compare, counting the ways of the set that are locked or pinned. A fourth held way stops the descriptor at that line with status 1, and earlier lines keep their new state.
 
-Pinning an absent line allocates a free way with no AXI read, writes 64 zero bytes through the fill bus and installs the entry with pin = 1. Pinning a present unpinned line keeps its data, and if the line is dirty its data is captured for a writeback in the same tag update that sets pin and clears dirty. Doing both in one update leaves no slot in which a store could set dirty again between the capture and the pin. When the way chosen for an absent line holds a dirty victim, the victim leaves first and the pin replays behind it. Pinning an already pinned line changes nothing. A pinned line is therefore not written back at all.
+Pinning an absent line allocates a free way with no AXI read, writes 64 zero bytes through the fill bus and installs the entry with pin = 1. Pinning a present, clean, unpinned line sets pin in one tag write. A dirty one is handed to an MSHR, which reserves its way, captures its data into the writeback buffer and then writes the entry with pin = 1 and dirty = 0. A store to the line meanwhile waits on the reserved way, so no store can set dirty again between the capture and the pin, and a store after the pin changes only the scratchpad copy. The pin completes without waiting for the writeback's B response. When the way chosen for an absent line holds a dirty victim, the victim leaves first and the pin completes behind it. Pinning an already pinned line changes nothing. A pinned line is therefore not written back at all.
 
-Release clears lock and pin. A released pinned line is invalidated and its data discarded, since it is not a copy of memory. The op table, statuses and edge cases are in the spm_cache interface specification, section Descriptors.
+Release clears lock and pin. A released pinned line is invalidated and its data discarded, since it is not a copy of memory. A fetch, lock or pin of an absent line whose writeback or uncached store still waits for its B response waits for that B, as a port access does. The protocol models needed this rule for a pin, which issues no AXI read, because memory under the new scratchpad line would otherwise depend on a B that can still fail. A lock or pin of an absent line in a set that already holds three ways ends with status 1 before anything is fetched. The op table, statuses and edge cases are in the spm_cache interface specification, section Descriptors.
 
 Maintenance
 -----------
@@ -191,7 +202,7 @@ Memory BIST
 
 One controller in the core domain runs March C- on all 12 macros in parallel at the full core clock. The elements are {up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0}, run once with a solid background and once with the alternating 0101 background. Banks are tested over 256 words and tag macros over 64 words, through their write and read ports. Each macro wrapper holds the collar mux and a comparator that checks read data one cycle after the read and sets a sticky fail flag on any mismatch.
 
-``MBIST_CTRL.start`` crosses to the core clock through a two-flop synchronizer. The core takes a start only after it has seen start low since its own reset, so a start left set through ``rst_n`` does not rerun BIST. On a start, the ports and the descriptor port go not ready, and the march begins once the block has drained (queues, lanes, MSHRs, writeback, uncached path, AXI, descriptor engine and maintenance all idle). At the end, done is set and the initialization sweep rewrites all tag words as zero. The cache is empty after BIST, and dirty and held lines are lost. Done and the fail flags hold until start is seen low. Done then clears, and the flags clear at the next start. If start falls while the march runs (for example through ``trst_n``), BIST is abandoned and the sweep runs.
+``MBIST_CTRL.start`` crosses to the core clock through a two-flop synchronizer. The core takes a start only after it has seen start low since its own reset, so a start left set through ``rst_n`` does not rerun BIST. For this to hold, the start synchronizer is not cleared by ``rst_n`` and follows ``MBIST_CTRL`` through a core reset. When it was cleared, the controller saw start low for two cycles after ``rst_n`` and took the still-set start as a new one. Only ``trst_n`` or Test-Logic-Reset brings start low. On a start, the ports and the descriptor port go not ready, and the march begins once the block has drained (queues, lanes, MSHRs, writeback, uncached path, AXI, descriptor engine and maintenance all idle). At the end, done is set and the initialization sweep rewrites all tag words as zero. The cache is empty after BIST, and dirty and held lines are lost. Done and the fail flags hold until start is seen low. Done then clears, and the flags clear at the next start. If start falls while the march runs (for example through ``trst_n``), BIST is abandoned and the sweep runs.
 
 The procedure through the TAP is:
 
@@ -207,7 +218,7 @@ Macro k = 0 to 7 are the banks (k = {H,P,W}) and k = 8 to 11 the tag macros (8 +
 Cycle estimate
 --------------
 
-March C- makes 10 accesses per word. The banks set the length at 10 x 256 = 2,560 cycles per background, or 5,120 for two, and the tag macros finish well inside that. With turnaround between elements, the march takes about 5,200 core cycles. The TAP scans take about 70 TCK cycles (6 to reach Run-Test/Idle, 10 per IR scan, 6 for the start and stop scans, 18 for the status scan). One TCK cycle of 40 ns is 34 core cycles, so the scans cost about 2,400 core cycles. The whole procedure is about 7,600 core cycles against the limit of 50,000. The sweep that follows adds about 70 core cycles before the ports are ready again.
+March C- makes 10 accesses per word. The banks set the length at 10 x 256 = 2,560 cycles per background, or 5,120 for two, and the tag macros finish well inside that. With turnaround between elements, the march takes about 5,200 core cycles. The TAP scans take about 70 TCK cycles (6 to reach Run-Test/Idle, 10 per IR scan, 6 for the start and stop scans, 18 for the status scan). One TCK cycle of 40 ns is 34 core cycles, so the scans cost about 2,400 core cycles. The whole procedure is about 7,600 core cycles against the limit of 50,000. The sweep that follows adds about 70 core cycles before the ports are ready again. The ``bist`` run of the testbench measures 5,868 core cycles from the start to the status read back, on the RTL.
 
 Clocks and resets
 =================
@@ -243,76 +254,125 @@ Sign-off times the modes in the order func, bist, shift, capture. Scan ports are
 Test
 ====
 
-Every flop is a mux-scan flop except the six reset synchronizer flops and the TAP flops that ``trst_n`` resets. The chains are stitched by placement after global placement, so in the RTL ``scan_in`` is unread and ``scan_out`` is driven low. The RTL, LEF and netlist all carry the same ports.
+Every flop is a mux-scan flop except the six reset synchronizer flops, the TAP flops that ``trst_n`` resets and the TDO flop. TDO is a plain flop on the falling edge of TCK in no chain, because its SE pin would have half a shift cycle against the 5 ns budget of ``scan_en`` (sign-off's shift setup check missed by 705 ps at SS there, run ``first_route_macro_spacing``). The chains are stitched by placement after global placement, so in the RTL ``scan_in`` is unread and ``scan_out`` is driven low. The RTL, LEF and netlist all carry the same ports.
 
-There are 16 chains of about 600 flops each, and the longest is within 8 flops of the shortest. A chain may cross clock domains where placement leads it, and each crossing gets a lockup latch (DLLx1, transparent while the launching clock is low). Chains split around the keep-out and still balance. No chain ends on a synchronizer's first stage. ASAP7 scan flops have only a QN output, so the chains invert, and the chain map written by the build records the polarity with the order, flop, clock and lockups.
+The stitch takes each clock's flops in vertical strips of equal count, walks them up and down in turn from west to east, and puts the clocks one after another (tck, then cfg_clk, then clk) before cutting the result into 16 chains. The small clocks come first so that every chain ends on a clk flop, which is what the ``scan_out`` budget counts from. A chain crosses a clock only where one clock's flops end, and each crossing gets a lockup latch (DLLx1, clocked by the launching clock and transparent while it is low). A synchronizer's first stage is always followed by its own second stage, so no chain ends on it. ASAP7 scan flops have only a QN output, so the chains invert, and the chain map written by the build records the polarity with the order, flop, cell, clock and lockups.
+
+After the clock tree, each chain is reordered between its ends and lockups so that flops on one leaf of the tree follow each other. Stitched by placement alone, neighbouring flops on different leaves added about 5,300 hold buffers on shift paths, and the reorder took the shift ends within 10 ps of a hold miss at the fast corner from 4,601 to 758 (record Hold repair after the clock tree).
+
+=================================  ===========================  ==============================
+item                               measured                     run
+=================================  ===========================  ==============================
+scan flops                         9,194                        ``first_route``
+chains                             16, of 574 and 575 flops     ``first_route``
+lockup latches                     2, both in chain 0           ``first_route``
+``scan_en`` buffer tree            about 430 cells, 64 loads    ``first_route``
+                                   a net at most
+shift simulation, every chain      pass, 1,214 cycles           ``first_route``
+=================================  ===========================  ==============================
+
+These come from the record Scan chains, on the netlist of the first routed layout. Capture and ATPG are not covered yet.
 
 In test mode the reset synchronizers pass their raw reset port through, so the tester controls reset directly. Clock gates take ``scan_en`` as their test enable, and ``scan_en`` reaches its flops through a buffer tree within its 5 ns budget.
 
 Floorplan
 =========
 
-The outline is sized for 52% utilization at a width to height ratio of 1.25 and fixed at RTL freeze. The standard-cell estimate is about 3,500 um² of scan flops, 2,600 um² of other cells and 250 um² of taps. The macros add 8 x 16.72 x 84 = 11,236 um² for the banks and 4 x 8.36 x 28 = 936 um² for the tag macros.
+The outline has a width to height ratio of 1.25 and is sized for 52% utilization by the synthesized netlist with scan flops, taps and macros. It is fixed at RTL freeze, which has not been declared yet, so the figures below are those of the current netlists.
 
-================================ ================
-quantity                         value
-================================ ================
-cells and macros                 18,522 um²
-core area at 52%                 35,620 um²
-core height (area / 1.25, root)  168.8 um
-core width                       211.0 um
-two bank rows                    168 um (at least 169 um with row rounding)
-================================ ================
+The two bank rows need a core at least 169 um tall (2 x 84 um plus row rounding). On the netlist of the first placement, 5,866 um² of cells, about 194 um² of taps and 12,172 um² of macros would fill 52% of a core only 167.0 um tall. The rows therefore set the height, which is the DR-12 case, and the starting utilization of 50.8% is listed as a miss of the 52% target with that cause. On the netlist of the first routed layout the floorplan generator gives 51.7% with the same outline.
 
-The two bank rows need a core at least 169 um tall, and the estimate leaves about 1 um to spare. If the frozen netlist gives a shorter core, the rows set the height and the starting utilization is listed as a miss with that reason. The figures are recomputed from the frozen netlist at RTL freeze.
+=============================== ================================= ===================
+quantity                        value                             run
+=============================== ================================= ===================
+die                             216.702 x 173.340 um (1.2502:1)   ``first_placement``
+core                            212.382 x 169.020 um              ``first_placement``
+core height at 52%              167.0 um                          ``first_placement``
+starting utilization            50.8% (listed miss)               ``first_placement``
+placed cell area after routing  19,637 um² (55% of the core)      ``first_route``
+=============================== ================================= ===================
+
+The first placement figures are in the record First placement and global route, and the routed one in First routed layout. All coordinates below are in um from the die origin.
 
 Keep-out
 --------
 
-The thermal and process monitor needs a 24 x 24 um keep-out, centered at 40% of the width and half the height, which puts it at x = 72.4 to 96.4 um and y = 72.5 to 96.5 um in a 211 x 169 um core. It is a placement blockage and an M1 to M5 routing blockage. The core is shorter than 2 x 84 + 24 = 192 um, so no bank fits above or below the keep-out, and both bank rows sit east of it.
+The thermal and process monitor needs a 24 x 24 um keep-out, centered at about 40% of the width and half the height. It spans x = 74.628 to 98.628 and y = 74.520 to 98.520, and is a placement blockage and an M1 to M5 routing blockage. No cell row comes within 0.6 um of it, because the M5 straps stop short of the keep-out and such rows would be fed only from their far ends. The core is shorter than 2 x 84 + 24 = 192 um, so no bank fits above or below the keep-out, and both bank rows sit east of it.
 
 Bank rows and channels
 ----------------------
 
-A bank is 16.72 x 84 um with all its pins on one long edge on M4, so banks stay in R0 or MY, whose pin edges the router reaches along M4. Half 0 sits flush with the south core edge and half 1 flush with the north edge. Each row runs west to east as follows.
+A bank is 16.72 x 84 um with all its pins on one long edge on M4, so banks stay in R0 or MY, whose pin edges the router reaches along M4. Half 0 sits flush with the south core edge (y = 2.160) and half 1 at the north edge (y = 87.168, on the M4 track grid). Each row runs west to east as follows.
 
-============================ ============ ===========
-item                         orientation  width (um)
-============================ ============ ===========
-pair 0, w = 0                MY           16.72
-lo channel                   none         12
-pair 1, w = 0                R0           16.72
-pair 0, w = 1                MY           16.72
-hi channel                   none         12
-pair 1, w = 1                R0           16.72
-total                                     90.9
-============================ ============ ===========
+============================ ============ ==========
+item                         orientation  x (um)
+============================ ============ ==========
+pair 0, w = 0                MY           103.440
+lo channel, 12.03 um         none         120.160
+pair 1, w = 0                R0           132.192
+pair 0, w = 1                MY           149.136
+hi channel, 12.03 um         none         165.856
+pair 1, w = 1                R0           177.888
+east strip, 19.9 um          none         194.608
+============================ ============ ==========
 
-The lo channel serves bits 127:0 of both pairs of its half and the hi channel bits 255:128. Port data enters the channels from the west and fill data from the east, so each channel takes one 128-bit write and read bus from each side. The channels hold their banks' collars, write data muxes, BIST comparators and hold buffers. The row plus the 20 um east strip takes 110.9 um of the 114.6 um between the keep-out and the east edge, which leaves about 3.7 um of slack.
+The lo channel serves bits 127:0 of both pairs of its half and the hi channel bits 255:128. Port data enters the channels from the west and fill and uncached data from the east, so each channel takes one 128-bit write and read bus from each side. The channels hold their banks' collars, write data muxes, BIST comparators and hold buffers. Banks that stand back to back are 0.192 um apart, because the router left M4 spacing faults between their wide obstructions when they touched.
 
 Channel rows are shorter than 14 um, which the stock tap placement skips, so our own script places a tap cell in each channel row. Nothing is placed between the two bank rows.
 
 Routing over the banks
 ----------------------
 
-The banks block M1 to M4, and only M6 runs east-west over them. 84 um of M6 at a 64 nm pitch gives 1,312 tracks, of which about 850 remain after the straps and the router's adjustment. With the channel arrangement, the worst bank carries four 128-bit buses (for example, over the westmost bank both port buses of the lo channel and both of the hi channel) plus about 28 address and control lines, which is about 540 signals or 64% of the usable tracks. Without channels it was about 1,500. M6 use over each bank row is recorded from global route of every placed netlist.
+The banks block M1 to M4, and only M6 runs east-west over them. A bank has 1,313 M6 tracks, of which 1,121 are clear of the power straps. The spm_cache architecture plan counted about 540 signals over any bank: four 128-bit channel buses and about 28 address and control lines.
+
+================================ ====================== ============== ====================
+netlist                          nets over the two      other banks    run
+                                 westmost banks
+================================ ====================== ============== ====================
+uncached data across the rows    920 and 910            378 to 529     ``first_placement``
+uncached data in the channels    740 to 907             not recorded   ``first_route``
+================================ ====================== ============== ====================
+
+Uncached data crossing the rows made most of the excess on the first netlist, and global route overflowed on M6 over the two westmost banks only. With that data in the channels, the rest of the excess comes from synthesis merging the channel's bus selects into the pair muxes, so that some bits cross as two or three nets. Over a bank, M6 and M7 carry only straight runs and reach no pins, so the router keeps 10% of their tracks in reserve instead of 25%. Global route then left 22 tracks over the reduced capacity, scattered over M2 to M6 with physical tracks free, and detailed routing closed with no violation (record First routed layout).
 
 Rest of the floorplan
 ---------------------
 
-The four tag macros form a column just west of the keep-out, half 0 below its center line and half 1 above, pins facing west toward the lookup lanes. The port queues and response registers lie along the west edge (port 0 on the north half), with the lanes between them and the tag column. The port bus muxes and store merge sit beside the keep-out, the PLRU table, descriptor engine and registers toward the north edge, and the TAP toward the south. The AXI channel registers, MSHRs, fill buffers, writeback buffer and uncached path take a 20 um strip on the east edge, so AXI data does not cross the banks. Port buses reach the south row below the keep-out and the north row above it, and cross the keep-out only on M6 and M7. North and south pins stay west of the bank rows.
+The four tag macros form a column at x = 64.080, about 2.2 um west of the keep-out, in R0 with their pins facing west toward the lookup lanes. Half 0 sits below the keep-out's center line and half 1 above it, 0.192 um apart. The port queues and response registers lie along the west edge (port 0 on the north half), with the lanes between them and the tag column. The port bus muxes and store merge sit beside the keep-out, the PLRU table, descriptor engine and registers toward the north edge, and the TAP toward the south. The AXI channel registers, MSHRs, fill buffers, writeback buffer and uncached buffer take the east strip. Port buses reach the south row below the keep-out and the north row above it, and cross the keep-out only on M6 and M7. North and south pins stay west of the bank rows. The pin regions are listed in the spm_cache integration notes.
 
 Power grid
 ==========
 
-The grid has M1 and M2 rails and M5 and M6 straps in the kit's pattern, M7 straps and an M8/M9 mesh fed from VDD and VSS bumps. Each rail has its own bumps on a 50 um grid. Rails and M5 straps stop at the keep-out, and M5 straps cross the macros to reach their M4 power pins. Signals use M1 to M7 only. The bump pad size is not given, so each bump feeds the grid at one point, which is the conservative reading.
+The grid is fed from VDD and VSS bumps on M9. Each rail has 16 bumps on its own 50 um grid, with the VSS columns 31.25 um east of the VDD columns, and each bump feeds the grid at one point on the M9 strap under it. The bump pad size is not given, so one point a bump is the conservative reading. Rails and M5 straps stop at the keep-out, and M5 straps cross the macros to reach their M4 power pins. Signals use M1 to M7 only.
 
-The static drop limit is 3% at 1.25 times peak power. Static drop is linear in current, so this is 3% / 1.25 = 2.4% at peak power, and the sign-off limit is 2.4% on whichever of the two peak workloads draws more: at-speed BIST, or both ports storing to alternating banks while fills run. Each bank counts 3.0 mW and each tag macro 0.8 mW on top of its Liberty power, which is 27.2 mW of the estimated 70 mW peak. On 0.036 mm² that is about 2 W/mm², so the M8/M9 mesh is dense. The block is the only level and is fed straight from its bumps, so the whole budget is its own. The top places the four copies at different offsets to its bump grid, and we repeat the analysis with the bumps shifted by half a pitch. The power and drop figures rest on typical-only SRAM models and are estimates.
+========= ============ ============ ==========================================
+layer     width (um)   pitch (um)   note
+========= ============ ============ ==========================================
+M1, M2    rails                     the kit's pattern
+M5        0.12         5.4          1.08 over the tag macros
+M6        0.288        5.4          the kit's pattern
+M7        0.544        10.8         2.7 over the tag macros
+M8        2.0          6.25
+M9        4.0          12.5         bumps
+========= ============ ============ ==========================================
+
+A tag macro draws about 5.5 mW through an 8.36 um wide footprint, so the straps over the tag column are four to five times as dense as elsewhere.
+
+The static drop limit is 3% at 1.25 times peak power. Static drop is linear in current, so this is 3% / 1.25 = 2.4% at peak power, and the sign-off limit is 2.4% on whichever of the two peak workloads draws more: at-speed BIST, or both ports storing to alternating banks while fills run. Each bank counts 3.0 mW and each tag macro 0.8 mW on top of its Liberty power. The block is the only level and is fed straight from its bumps, so the whole budget is its own. The top places the four copies at different offsets to its bump grid, so we repeat the analysis with every bump moved by half a pitch (25 um in x and y).
+
+========================== ======= ======= =================
+case                       VDD     VSS     run
+========================== ======= ======= =================
+bumps as placed            1.26%   1.39%   ``power_grid``
+bumps moved by 25 um       1.49%   1.60%   ``power_grid``
+========================== ======= ======= =================
+
+These are estimates from the record Power grid drop estimate: typical corner, cells toggling at a flat 15% in place of the workload, and 87 mW in all with the SRAMs on their typical-only models. The sign-off drop analysis on the peak workload has not been run yet.
 
 Clocking and timing budgets
 ===========================
 
-The clk tree starts at the west edge. The SRAM clock pins join the register tree, since a separate macro tree would clock them far apart from the flops that drive them. The macros need 50 ps of input hold, which at FF takes an early clock pull of about 31 ps at their clock pins. That pull comes out of cycles 1 and 4, which have setup to spare.
+The clk tree starts at the west edge. The SRAM clock pins join the register tree, since the tree builder's own macro tree clocked them 292 to 305 ps late, after the registers that drive them. The macros need 50 ps of input hold, which at FF takes an early clock pull of about 31 ps at their clock pins. Each SRAM gets a buffer of its own, fed from the level of the register tree whose arrival comes nearest to its local registers less that pull. The pull comes out of cycles 1 and 4, which have setup to spare.
 
 At SS a stage has the 1,176 ps period less 35 ps of uncertainty, and the 5% derate then leaves about 1,141 / 1.05 = 1,087 ps for clock-to-output, logic, wire and setup.
 
@@ -347,10 +407,30 @@ tdo          5 ns       14 ns
 scan         5 ns       4.7 ns (shift)
 ============ ========== ====================
 
-All load/store, AXI and descriptor ports are registered at the edge. ``tdo`` is launched on the falling edge of TCK, so it has half the period less its budget. The placed design must be within 5% of the period (59 ps) before routing.
+All load/store, AXI and descriptor ports are registered at the edge. ``tdo`` is launched on the falling edge of TCK, so it has half the period less its budget. Port budgets count from the mean clock arrival at the block's registers, so the constraints are read again once the tree is built. The placed design must be within 5% of the period (59 ps) before routing.
+
+Measured trees
+--------------
+
+The record Hold repair after the clock tree measures the register sinks of each tree on the routed and extracted layout of run ``first_route`` (latency midway between early and late, in ps).
+
+======== ======= ======= ======= =======
+clock    corner  mean    skew    range
+======== ======= ======= ======= =======
+clk      SS      301.1   37.4    287 to 325
+clk      FF      178.3   27.1    168 to 195
+cfg_clk  SS      69.8    1.0     69 to 70
+cfg_clk  FF      39.1    2.2     38 to 40
+tck      SS      116.9   1.0     116 to 117
+tck      FF      74.0    1.2     73 to 75
+======== ======= ======= ======= =======
+
+Sign-off's clock check passed on that layout, with the port registers at most 22 ps from the mean (limit 30 ps). The SRAM clock pins arrive 35 to 70 ps ahead of the clk mean at FF and 55 to 133 ps at SS, well beyond the planned 31 ps. Setup still holds in every mode (+13.9 ps at SS in sign-off), but cycles 1 and 4 pay about twice the planned pull, and this is open. The macro timing rests on the typical-only SRAM models with a doubled derate, so every slack on a path through a macro is an estimate.
 
 Size
 ====
+
+The spm_cache architecture plan sized the block per unit before any synthesis (section Budgets).
 
 =================================================== ======= =========
 unit                                                flops   cells
@@ -370,4 +450,43 @@ MBIST controller, TAP, synchronizers, clock gates   270     1,100
 total                                               9,500   35,400
 =================================================== ======= =========
 
-Placement adds hold buffers on the 1,672 SRAM inputs (1,104 on the banks and 568 on the tag macros), the clock tree and repair, about 30%, for about 46,000 placed cells against the planned 47,000. These are estimates until trial synthesis. At most 32% of cells may be SLVT, and LVT is the main flavour.
+It expected hold buffers mainly at the 1,672 SRAM inputs (1,104 on the banks and 568 on the tag macros) and about 47,000 placed cells in all. The measured counts are close.
+
+================================ =========== =========== ===================
+quantity                         planned     measured    run
+================================ =========== =========== ===================
+flops at synthesis               9,500       9,210       ``first_route``
+cells at synthesis               35,400      35,864      ``first_route``
+hold buffers at the clock tree               4,265       ``first_route``
+hold buffers at global route                 4,921       ``first_route``
+cells at global route            47,000      47,647      ``first_route``
+================================ =========== =========== ===================
+
+Before the SRAM clock pins joined the register tree and the port budgets were counted from the tree's mean arrival, the same netlist took 14,955 hold buffers (record Hold repair after the clock tree). At most 32% of cells may be SLVT, and LVT is the main flavour. The SLVT share has not been measured on a routed layout yet.
+
+Verification
+============
+
+A Python reference model states the behaviour seen at the ports, and its tests and the directed cases it generates feed the testbench. The self-checking top-level testbench was written from this specification and the interface specification, apart from the RTL. Its runs are named by their ``+test=`` plusarg in the spm_cache design review. On the RTL, the ``workload`` run measures 2.0 hits per cycle and a 6-cycle load hit, and the ``bist`` run measures the BIST procedure (section Cycle estimate).
+
+Protocol models
+---------------
+
+Two Murphi models check the miss and replay rules at the smallest size at which requests collide, and ``make model`` runs them outside CI. The message model follows the ports, MSHRs, writeback buffer, uncached path and descriptor engine against an AXI subordinate that reorders across IDs and delays B. The lane model follows the lookup lanes cycle by cycle through cycles 1 to 6 with their tag, PLRU and MSHR tables. Both stand in two ways with a holding limit of one for four ways with a limit of three.
+
+================= ============ ========= ===========
+model             states       time      result
+================= ============ ========= ===========
+message model     6,326,834    270 s     no error
+lane model        5,640,272    142 s     no error
+================= ============ ========= ===========
+
+Each check was seen to fail on a copy of a model with one rule removed, except the DR-5 withholding, which three requests a port never reach. The message model's deadlock check finds a total deadlock but not one requester starving while others move. The models leave out ECC and scrubs, maintenance, the cache-disabled case, uncached bus errors, the two beats of a burst, descriptor ranges, the fetch descriptor, BIST and resets (Protocol models, section What the models leave out).
+
+Note that the models were written and run alongside the RTL, not before it, and from the spm_cache architecture plan and this specification rather than from the RTL. What they found was then checked against the RTL:
+
+* A filled line could be evicted by the other port's miss before its request replayed. The RTL makes the reserved way the most recent at allocation and keeps the installed way reserved until its owner has looked it up, which is stronger (section Installs and the PLRU).
+* A pin of a present dirty line needs its capture and its pin without a gap in which a store can set dirty again. The RTL keeps the way reserved from the pin's compare to the tag write that sets pin (section Descriptors and holding). This case was reasoned, not run.
+* A pin of an absent line whose writeback or uncached store is still open must wait for its B. The RTL's miss path already waits for it.
+
+The other decisions that the models needed agree with the RTL: a lock or pin at the holding limit fetches nothing, a failed fill leaves its way invalid also behind a clean victim, and the merge-write hold is taken at grant. Each counterexample is a directed case of the testbench (LANE-1 to LANE-7 and MSG-1 to MSG-6, in the ``protocol`` run).
