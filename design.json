@@ -86,7 +86,9 @@
       "+test=ecc",
       "+test=bist",
       "+test=errors",
-      "+test=hazards"
+      "+test=hazards",
+      "+test=victims",
+      "+test=protocol"
     ]
   },
   "spec": "doc/plan.rst",

@@ -482,25 +482,25 @@ class SpmModel:
         elif address == REG_ECC_INJECT:
             self.ecc_inject = value & ECC_INJECT_MASK
         elif address == REG_ECC_CORR_CNT:
-            self.ecc_corr = 0
+            self.ecc_corr = value
         elif address == REG_ECC_UNCORR_CNT:
-            self.ecc_uncorr = 0
+            self.ecc_uncorr = value
         elif address == REG_ECC_LAST:
             self.ecc_last = 0
         elif address == REG_DSC_ERR_CNT:
-            self.dsc_err = 0
+            self.dsc_err = value
         elif address == REG_LS0_HIT_CNT:
-            self.hits[0] = 0
+            self.hits[0] = value
         elif address == REG_LS0_MISS_CNT:
-            self.misses[0] = 0
+            self.misses[0] = value
         elif address == REG_LS1_HIT_CNT:
-            self.hits[1] = 0
+            self.hits[1] = value
         elif address == REG_LS1_MISS_CNT:
-            self.misses[1] = 0
+            self.misses[1] = value
         elif address == REG_MAINT and value & 1:
             self.maintenance()
         elif address == REG_WB_ERR_CNT:
-            self.wb_err = 0
+            self.wb_err = value
 
     # Views for tests
 

@@ -8,6 +8,7 @@ module spm_cache_tb;
   logic cfg_clk = 1'b0;
   logic tck = 1'b0;
   bit tck_enable = 1;
+  bit cfg_clk_enable = 1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -17,7 +18,11 @@ module spm_cache_tb;
 
   initial begin
     #0.37;
-    forever #2.5 cfg_clk = ~cfg_clk;
+    forever begin
+      #2.5;
+      if (cfg_clk_enable)
+        cfg_clk = ~cfg_clk;
+    end
   end
 
   initial begin
@@ -760,7 +765,12 @@ module spm_cache_tb;
     end
   end
 
+  // Runs that never arm ECC_INJECT must end with both ECC counters at 0.
+  bit injected = 0;
+
   task automatic reg_access(bit write, logic [5:0] address, logic [31:0] data, output logic [31:0] value);
+    if (write && address == REG_ECC_INJECT && data[31])
+      injected = 1;
     reg_request_write = write;
     reg_request_address = address;
     reg_request_data = data;
@@ -964,6 +974,18 @@ module spm_cache_tb;
   always @(posedge cfg_clk)
     if (cfg_rst_n === 1'b0 && cfg_ack !== 1'b0)
       fail("cfg_ack not low in cfg_rst_n");
+
+  // The read data crosses from the core clock held under the synchronized acknowledge, so
+  // cfg_rdata may change only at the edge where cfg_ack rises, never between accesses.
+  logic [31:0] rdata_seen;
+  logic ack_seen = 1'b0;
+
+  always @(negedge cfg_clk) begin
+    if (cfg_rdata !== rdata_seen && !$isunknown(rdata_seen) && !(cfg_ack === 1'b1 && ack_seen !== 1'b1))
+      fail($sformatf("cfg_rdata changed from %h to %h without a rising cfg_ack", rdata_seen, cfg_rdata));
+    rdata_seen = cfg_rdata;
+    ack_seen = cfg_ack;
+  end
 
   // Control outputs must be known once reset has acted
   int core_up = 0;
@@ -1356,7 +1378,62 @@ module spm_cache_tb;
     // trst_n in each TAP phase, then IDCODE in the first scan
     for (int phase = 0; phase < 4; phase++)
       trst_in_tap_phase(phase);
+
+    cfg_release_edges();
     final_check(pool);
+  endtask
+
+  // The cfg half leaves reset through a two-flop synchronizer and resets synchronously from it,
+  // so a request held high across the release of cfg_rst_n cannot be taken at the first two
+  // cfg_clk edges. We stop cfg_clk after those two edges with a write of CTRL = 0 held: a port
+  // miss must still allocate. Once the clock runs again the write lands and misses go uncached.
+  task automatic cfg_release_edges();
+    logic [25:0] early;
+    logic [25:0] late;
+    int fills;
+    int uncached;
+    early = line_in_set(17, 'h61);
+    late = line_in_set(17, 'h62);
+    pool_add_line(early);
+    pool_add_line(late);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    repeat (3) @(posedge cfg_clk);
+    @(negedge cfg_clk);
+    cfg_clk_enable = 0;
+    cfg_req = 1'b1;
+    cfg_write = 1'b1;
+    cfg_addr = REG_CTRL;
+    cfg_wdata = 32'h0;
+    #5;
+    cfg_rst_n = 1'b1;
+    repeat (2) begin
+      #2.5;
+      cfg_clk = 1'b1;
+      #2.5;
+      cfg_clk = 1'b0;
+    end
+    repeat (60) @(posedge clk);
+    fills = u_axi.fills;
+    uncached = u_axi.uncached_reads;
+    access(0, 0, half_of(early, 0));
+    if (u_axi.fills != fills + 1 || u_axi.uncached_reads != uncached)
+      fail("a request held across cfg_rst_n was taken within two cfg_clk edges of the release");
+
+    // Finish the held handshake with the clock running.
+    #1.2;
+    cfg_clk_enable = 1;
+    while (cfg_ack !== 1'b1)
+      @(posedge cfg_clk);
+    cfg_req <= 1'b0;
+    while (cfg_ack !== 1'b0)
+      @(posedge cfg_clk);
+    reg_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "held write after the cfg_rst_n release: ");
+    uncached = u_axi.uncached_reads;
+    access(1, 0, half_of(late, 1));
+    if (u_axi.uncached_reads != uncached + 1)
+      fail("miss with the cache disabled by the held write did not go uncached");
+    reg_write(REG_CTRL, 32'h1);
   endtask
 
   // phase 0: req high, ack low; 1: req high, ack high; 2: req low, ack high; 3: idle
@@ -1710,6 +1787,51 @@ module spm_cache_tb;
     u_axi.slow_cycles = 0;
     pool_add_line(other);
     pool_add_line(missing);
+    foreach (held[i])
+      release_line(held[i]);
+
+    // EXOKAY and DECERR are errors like SLVERR: on a fill, on an uncached store and on a writeback.
+    for (int kind = 0; kind < 2; kind++) begin
+      logic [25:0] line;
+      logic [25:0] lines [4];
+      logic [31:0] count;
+      u_axi.error_response = kind ? 2'b11 : 2'b01;
+      line = line_in_set(31, 'h60 + kind);
+      u_axi.add_error({line, 6'h0}, {line, 6'h3F}, 1, 0);
+      send_expect(0, 0, half_of(line, 1), '0, '0, '0, 1);
+      wait_ports_idle();
+      u_axi.clear_errors();
+      reg_write(REG_CTRL, 32'h0);
+      u_axi.add_error({line, 6'h0}, {line, 6'h3F}, 0, 1);
+      send_expect(1, 1, half_of(line, 0), random_data(), 32'hFFFF_FFFF, '0, 1);
+      wait_ports_idle();
+      u_axi.clear_errors();
+      reg_write(REG_CTRL, 32'h1);
+      reg_read(REG_WB_ERR_CNT, count);
+      fill_set(33 + 2 * kind, 'h60, 1, lines);
+      u_axi.add_error({lines[0], 6'h0}, {lines[0], 6'h3F}, 0, 1);
+      access(0, 0, half_of(line_in_set(33 + 2 * kind, 'h70), 0));
+      wait_axi_quiet();
+      u_axi.clear_errors();
+      image[half_of(lines[0], 0)] = u_axi.read_half(half_of(lines[0], 0));
+      image[half_of(lines[0], 1)] = u_axi.read_half(half_of(lines[0], 1));
+      reg_expect(REG_WB_ERR_CNT, count + 1, 32'hFFFF_FFFF, "writeback answered with a non-OKAY B: ");
+      pool_add_line(line_in_set(33 + 2 * kind, 'h70));
+    end
+    u_axi.error_response = 2'b10;
+
+    // A write to a counter loads the written value, and events count on from it.
+    reg_write(REG_LS0_HIT_CNT, 32'h1234_5678);
+    reg_expect(REG_LS0_HIT_CNT, 32'h1234_5678, 32'hFFFF_FFFF, "loaded counter: ");
+    access(0, 0, half_of(line_in_set(33, 'h70), 0));
+    reg_expect(REG_LS0_HIT_CNT, 32'h1234_5679, 32'hFFFF_FFFF, "loaded counter after a hit: ");
+    reg_write(REG_WB_ERR_CNT, 32'hFFFF_FFFF);
+    reg_expect(REG_WB_ERR_CNT, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "loaded counter: ");
+    reg_write(REG_WB_ERR_CNT, 32'h0);
+    reg_write(REG_DSC_ERR_CNT, 32'hA5A5_0003);
+    reg_expect(REG_DSC_ERR_CNT, 32'hA5A5_0003, 32'hFFFF_FFFF, "loaded counter: ");
+    reg_write(REG_ECC_LAST, 32'hFFFF_FFFF);
+    reg_expect(REG_ECC_LAST, 32'h0, 32'hFFFF_FFFF, "ECC_LAST after a write: ");
     final_check(pool);
   endtask
 
@@ -1988,6 +2110,649 @@ module spm_cache_tb;
     final_check(pool);
   endtask
 
+  // Victim choice, MSHR pressure and writeback claims
+
+  // Tree model of the specification: bit 0 points to the victim half (1: ways 2 and 3),
+  // bit 1 to the victim among ways 0 and 1, bit 2 among ways 2 and 3.
+  logic [2:0] plru_tree [128];
+  logic [25:0] resident [128][4];
+  logic [25:0] expected_victims [128][$];
+  int next_tag [128];
+  logic [25:0] made_lines [128][$];
+
+  function automatic void plru_touch(int set_index, int way);
+    plru_tree[set_index][0] = !way[1];
+    if (way[1])
+      plru_tree[set_index][2] = !way[0];
+    else
+      plru_tree[set_index][1] = !way[0];
+  endfunction
+
+  function automatic int plru_victim(int set_index);
+    if (plru_tree[set_index][0])
+      return plru_tree[set_index][2] ? 3 : 2;
+    return plru_tree[set_index][1] ? 1 : 0;
+  endfunction
+
+  // Fresh tags carry random upper bits, so that every tag bit of every way is written both
+  // ways. A stray bit in a masked tag write then shows as a corrected error.
+  function automatic logic [25:0] fresh_line(int set_index);
+    logic [18:0] tag;
+    next_tag[set_index]++;
+    tag = {11'(random32()), 8'(next_tag[set_index])};
+    made_lines[set_index].push_back({tag, 7'(set_index)});
+    return {tag, 7'(set_index)};
+  endfunction
+
+  task automatic wait_port(int port);
+    while (!port_idle(port))
+      @(posedge clk);
+  endtask
+
+  // A store miss into a full set of dirty lines: the tree names the victim, whose writeback follows.
+  task automatic store_miss(int port, int set_index);
+    int way;
+    way = plru_victim(set_index);
+    expected_victims[set_index].push_back(resident[set_index][way]);
+    resident[set_index][way] = fresh_line(set_index);
+    send(port, 1, half_of(resident[set_index][way], random_range(0, 1)), random_data(), 32'hFFFF_FFFF);
+    plru_touch(set_index, way);
+  endtask
+
+  task automatic load_miss(int port, int set_index);
+    int way;
+    way = plru_victim(set_index);
+    expected_victims[set_index].push_back(resident[set_index][way]);
+    resident[set_index][way] = fresh_line(set_index);
+    send(port, 0, half_of(resident[set_index][way], random_range(0, 1)));
+    plru_touch(set_index, way);
+  endtask
+
+  task automatic store_hit(int port, int set_index, int way);
+    send(port, 1, half_of(resident[set_index][way], random_range(0, 1)), random_data(), 32'hFFFF_FFFF);
+    plru_touch(set_index, way);
+  endtask
+
+  // Exact victim order in every set. Each set takes four store misses into its invalid ways
+  // (ways 0 to 3 in order), then four misses that evict ways 0, 2, 1 and 3 and set every tree
+  // bit both ways at a decision, then random hits and misses. Every line is dirty, so each
+  // eviction is a writeback that names its victim. Port 0 walks half 0 and port 1 half 1.
+  task automatic plru_walk(int port);
+    for (int index = 0; index < 64; index++) begin
+      int set_index;
+      set_index = 2 * index + port;
+      for (int way = 0; way < 4; way++) begin
+        resident[set_index][way] = fresh_line(set_index);
+        send(port, 1, half_of(resident[set_index][way], way % 2), random_data(), 32'hFFFF_FFFF);
+        plru_touch(set_index, way);
+        wait_port(port);
+      end
+      for (int k = 0; k < 10; k++) begin
+        if (k >= 4 && chance(40))
+          store_hit(port, set_index, random_range(0, 3));
+        else
+          store_miss(port, set_index);
+        wait_port(port);
+      end
+    end
+  endtask
+
+  task automatic check_victims(string what);
+    wait_ports_idle();
+    wait_axi_quiet();
+    while (u_axi.writeback_order.size() > 0) begin
+      logic [25:0] line;
+      int set_index;
+      line = u_axi.writeback_order.pop_front();
+      set_index = int'(line[6:0]);
+      if (expected_victims[set_index].size() == 0)
+        fail($sformatf("%s: writeback of %h, no eviction expected in set %0d", what, {line, 6'h0}, set_index));
+      else if (expected_victims[set_index][0] != line)
+        fail($sformatf("%s: set %0d wrote back %h, PLRU victim is %h", what, set_index, {line, 6'h0},
+                       {expected_victims[set_index][0], 6'h0}));
+      else
+        void'(expected_victims[set_index].pop_front());
+    end
+    for (int set_index = 0; set_index < 128; set_index++)
+      if (expected_victims[set_index].size() > 0) begin
+        fail($sformatf("%s: set %0d never wrote back %h", what, set_index, {expected_victims[set_index][0], 6'h0}));
+        expected_victims[set_index].delete();
+      end
+  endtask
+
+  task automatic test_victims();
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 8;
+    u_axi.write_latency_max = 12;
+    for (int set_index = 0; set_index < 128; set_index++)
+      next_tag[set_index] = 0;
+    fork
+      plru_walk(0);
+      plru_walk(1);
+    join
+    check_victims("PLRU order");
+
+    // Writeback claims from both MSHRs. Both ports miss over dirty victims in different halves,
+    // port 1 from 0 to 4 cycles behind. At offset 0 both MSHRs claim the one writeback buffer in
+    // the same cycle, and each victim must still leave with its own data.
+    for (int offset = 0; offset < 5; offset++) begin
+      store_miss(0, 8 + 4 * offset);
+      repeat (offset) @(posedge clk);
+      store_miss(1, 9 + 4 * offset);
+      wait_ports_idle();
+    end
+    for (int offset = 0; offset < 5; offset++) begin
+      load_miss(0, 28 + 4 * offset);
+      repeat (offset) @(posedge clk);
+      store_miss(1, 29 + 4 * offset);
+      wait_ports_idle();
+    end
+    check_victims("two MSHRs claiming the writeback buffer");
+
+    // No free MSHR. A fetch of an absent line holds one MSHR on a slow fill, and both ports then
+    // miss in the same cycle in different halves: one takes the last MSHR and the other must wait
+    // for a free one (it has a free way, so it may not go uncached). Repeated with the second port
+    // 1 to 3 cycles behind and with either port first.
+    for (int variant = 0; variant < 8; variant++) begin
+      logic [25:0] fetched;
+      logic [25:0] lines [2];
+      int uncached;
+      int first;
+      first = variant % 2;
+      fetched = line_in_set(60 + 2 * variant, 'h7C);
+      lines[0] = fresh_line(40 + 2 * variant);
+      lines[1] = fresh_line(41 + 2 * variant);
+      u_axi.slow_low = {fetched, 6'h0};
+      u_axi.slow_high = {fetched, 6'h3F};
+      u_axi.slow_cycles = 120;
+      uncached = u_axi.uncached_reads + u_axi.uncached_writes;
+      fork
+        descriptor(OP_FETCH, fetched, fetched, 3'd0, "fetch holding an MSHR");
+        begin
+          repeat (12) @(posedge clk);
+          send(first, 1, half_of(lines[first], 0), random_data(), 32'hFFFF_FFFF);
+          repeat (variant / 2) @(posedge clk);
+          send(1 - first, 0, half_of(lines[1 - first], 1));
+          wait_ports_idle();
+        end
+      join
+      if (u_axi.uncached_reads + u_axi.uncached_writes != uncached)
+        fail($sformatf("no free MSHR (variant %0d): a miss with a free way went uncached", variant));
+      u_axi.slow_cycles = 0;
+      pool_add_line(fetched);
+      pool_add_line(lines[0]);
+      pool_add_line(lines[1]);
+    end
+    u_axi.writeback_order.delete();
+
+    // Maintenance meets reserved ways. In an emptied cache a set takes four dirty lines, which
+    // leaves the tree on way 0, and a load miss reserves way 0 (dirty, and the first way the
+    // walk would clean) on a slow fill. The walk reaches the set while the fill is out, must wait
+    // for that MSHR and then clean the rest. The fill latency moves the wake-up against the walk.
+    maintenance();
+    u_axi.writeback_order.delete();
+    for (int step = 0; step < 12; step++) begin
+      int set_index;
+      logic [25:0] incoming;
+      set_index = 2 + 2 * step;
+      for (int way = 0; way < 4; way++)
+        access(0, 1, half_of(fresh_line(set_index), way % 2), random_data(), 32'hFFFF_FFFF);
+      incoming = fresh_line(set_index);
+      u_axi.slow_low = {incoming, 6'h0};
+      u_axi.slow_high = {incoming, 6'h3F};
+      u_axi.slow_cycles = 150 + 7 * step;
+      send(0, 0, half_of(incoming, 0));
+      maintenance();
+      wait_ports_idle();
+      wait_axi_quiet();
+      u_axi.slow_cycles = 0;
+      foreach (made_lines[set_index][i]) begin
+        logic [25:0] line;
+        line = made_lines[set_index][i];
+        pool_add_line(line);
+        for (int half = 0; half < 2; half++)
+          if (u_axi.read_half(half_of(line, half)) != image_of(half_of(line, half)))
+            fail($sformatf("maintenance beside a reserved way (step %0d) left memory at %h stale", step,
+                           {half_of(line, half), 5'h0}));
+      end
+    end
+
+    // Background work while both MSHRs are busy. Two slow port misses hold the MSHRs while a
+    // pin of a dirty line and a maintenance walk over another dirty line both need one; each
+    // waits for a free MSHR and then writes its line back.
+    maintenance();
+    for (int step = 0; step < 2; step++) begin
+      logic [25:0] dirty;
+      logic [25:0] slow [2];
+      dirty = line_in_set(step ? 1 : 3, 'h5A);
+      access(1, 1, half_of(dirty, 0), random_data(), 32'hFFFF_FFFF);
+      slow[0] = line_in_set(50, 'h5B);
+      slow[1] = line_in_set(51, 'h5B);
+      u_axi.slow_low = {slow[0], 6'h0};
+      u_axi.slow_high = {slow[1], 6'h3F};
+      u_axi.slow_cycles = 250;
+      send(0, 0, half_of(slow[0], 0));
+      send(1, 0, half_of(slow[1], 1));
+      wait_accepted(0);
+      wait_accepted(1);
+      repeat (8) @(posedge clk);
+      if (step == 0) begin
+        descriptor(OP_PIN, dirty, dirty, 3'd0, "pin of a dirty line with no free MSHR");
+        held_line[dirty] = 1;
+        u_axi.pinned[dirty] = 1;
+      end else begin
+        maintenance();
+      end
+      wait_ports_idle();
+      wait_axi_quiet();
+      u_axi.slow_cycles = 0;
+      if (u_axi.read_half(half_of(dirty, 0)) != image_of(half_of(dirty, 0)))
+        fail($sformatf("%s with no free MSHR did not write the dirty line back", step ? "maintenance" : "pin"));
+      if (step == 0) begin
+        descriptor(OP_RELEASE, dirty, dirty, 3'd0, "release of the pinned line");
+        held_line.delete(dirty);
+        u_axi.pinned.delete(dirty);
+        image.delete(half_of(dirty, 0));
+        image.delete(half_of(dirty, 1));
+      end
+      pool_add_line(dirty);
+      pool_add_line(slow[0]);
+      pool_add_line(slow[1]);
+    end
+
+    // A fetch meets an uncached store to its own line. Three locked ways and a slow miss leave no
+    // free way, so a store to Z goes uncached with its B held; the fetch of Z must wait for that B
+    // (the AXI model flags an earlier read) and then for a way, and the line holds the store.
+    begin
+      logic [25:0] held [$];
+      logic [25:0] filling;
+      logic [25:0] target;
+      for (int tag = 1; tag <= 3; tag++)
+        held.push_back(line_in_set(57, 'h50 + tag));
+      lock_lines(held);
+      filling = line_in_set(57, 'h58);
+      target = line_in_set(57, 'h59);
+      u_axi.slow_low = {filling, 6'h0};
+      u_axi.slow_high = {filling, 6'h3F};
+      u_axi.slow_cycles = 120;
+      u_axi.slow_b_low = {target, 6'h0};
+      u_axi.slow_b_high = {target, 6'h3F};
+      u_axi.slow_b_cycles = 200;
+      send(0, 0, half_of(filling, 1));
+      wait_accepted(0);
+      repeat (6) @(posedge clk);
+      send(1, 1, half_of(target, 0), random_data(), 32'hFFFF_FFFF);
+      wait_port(1);
+      descriptor(OP_FETCH, target, target, 3'd0, "fetch of a line under an uncached store");
+      wait_ports_idle();
+      u_axi.slow_cycles = 0;
+      u_axi.slow_b_cycles = 0;
+      foreach (held[i])
+        release_line(held[i]);
+      pool_add_line(filling);
+      pool_add_line(target);
+    end
+    u_axi.writeback_order.delete();
+    for (int set_index = 1; set_index < 128; set_index += 9)
+      foreach (made_lines[set_index][i])
+        pool_add_line(made_lines[set_index][i]);
+    final_check(pool);
+  endtask
+
+  // Counterexamples of the protocol models, one directed case each. Cycle offsets count from
+  // the acceptance of the first request; ranges of offsets stand in for exact pipeline slots.
+
+  task automatic wait_accepted(int port);
+    while (inflight_q[port].size() == 0)
+      @(posedge clk);
+  endtask
+
+  function automatic int count_of(ref int counts [logic [25:0]], input logic [25:0] line);
+    if (counts.exists(line))
+      return counts[line];
+    return 0;
+  endfunction
+
+  // Four dirty lines in ways 0 to 3 of an empty set, which leaves the tree on way 0
+  task automatic fill_set(int set_index, int tag, bit dirty, output logic [25:0] lines [4]);
+    for (int way = 0; way < 4; way++) begin
+      lines[way] = line_in_set(set_index, tag + way);
+      access(0, dirty, half_of(lines[way], way % 2), random_data(), 32'hFFFF_FFFF);
+      pool_add_line(lines[way]);
+    end
+  endtask
+
+  task automatic lane_cases();
+    logic [25:0] a;
+    logic [25:0] c;
+    logic [255:0] data;
+    logic [25:0] lines [4];
+
+    // LANE-1: a load miss between two stores of one port; the second store is squashed and
+    // reissued behind the miss, so the responses keep their order.
+    a = line_in_set(70, 'h10);
+    c = line_in_set(70, 'h11);
+    access(0, 0, half_of(a, 0));
+    send(0, 1, half_of(a, 0), random_data(), 32'hFFFF_FFFF);
+    send(0, 0, half_of(c, 0));
+    data = random_data();
+    send(0, 1, half_of(a, 0), data, 32'hFFFF_FFFF);
+    send_expect(0, 0, half_of(a, 0), '0, '0, data, 0);
+    wait_ports_idle();
+    pool_add_line(a);
+    pool_add_line(c);
+
+    // LANE-2: a lock granted just behind a store to a clean line must keep the dirty bit, so
+    // the line is written back exactly once, with the store's data, after release and clean.
+    for (int offset = 0; offset < 6; offset++) begin
+      int writes;
+      a = line_in_set(71, 'h10 + offset);
+      access(1, 0, half_of(a, 0));
+      data = random_data();
+      send(1, 1, half_of(a, 0), data, 32'hFFFF_FFFF);
+      wait_accepted(1);
+      repeat (offset) @(posedge clk);
+      descriptor(OP_LOCK, a, a, 3'd0, "LANE-2 lock behind a store");
+      wait_ports_idle();
+      writes = count_of(u_axi.writes_of_line, a);
+      descriptor(OP_RELEASE, a, a, 3'd0, "LANE-2 release");
+      maintenance();
+      wait_axi_quiet();
+      if (count_of(u_axi.writes_of_line, a) != writes + 1 || u_axi.read_half(half_of(a, 0)) != data)
+        fail($sformatf("LANE-2 offset %0d: %0d writebacks of the locked line, memory %h", offset,
+                       count_of(u_axi.writes_of_line, a) - writes, u_axi.read_half(half_of(a, 0))));
+      pool_add_line(a);
+    end
+
+    // LANE-3: loads two and three cycles behind a store to a clean line, the later one reading
+    // its tag in the cycle of the dirty-bit write. Both see the store, nothing is refetched.
+    for (int port = 0; port < 2; port++) begin
+      int reads;
+      a = line_in_set(72, 'h10 + port);
+      access(1, 0, half_of(a, 0));
+      reads = count_of(u_axi.reads_of_line, a);
+      data = random_data();
+      send(1, 1, half_of(a, 0), data, 32'hFFFF_FFFF);
+      wait_accepted(1);
+      @(posedge clk);
+      if (port == 1) begin
+        send_expect(1, 0, half_of(a, 0), '0, '0, data, 0);
+        send_expect(1, 0, half_of(a, 0), '0, '0, data, 0);
+      end else begin
+        send(0, 0, half_of(a, 0));
+        @(posedge clk);
+        send(0, 0, half_of(a, 0));
+      end
+      wait_ports_idle();
+      if (count_of(u_axi.reads_of_line, a) != reads)
+        fail("LANE-3: line fetched again after a load met the store's tag write");
+      maintenance();
+      wait_axi_quiet();
+      if (u_axi.read_half(half_of(a, 0)) != data)
+        fail("LANE-3: store lost, line not dirty after the loads");
+      pool_add_line(a);
+    end
+    reg_expect(REG_ECC_CORR_CNT, 32'h0, 32'hFFFF_FFFF, "LANE-3: ");
+    reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, "LANE-3: ");
+
+    // LANE-4 and LANE-5: a partial store to A0, then a full store from the other port to A1
+    // (the write bus case) or to A0 itself (the merge case), 1 to 4 cycles behind.
+    for (int same = 0; same < 2; same++)
+      for (int offset = 1; offset < 5; offset++) begin
+        a = line_in_set(73, 'h10 + 4 * same + offset);
+        access(0, 0, half_of(a, 0));
+        access(0, 0, half_of(a, 1));
+        send(0, 1, half_of(a, 0), random_data(), 32'h0FF0_33CC);
+        repeat (offset) @(posedge clk);
+        send(1, 1, half_of(a, same ? 0 : 1), random_data(), 32'hFFFF_FFFF);
+        wait_ports_idle();
+        send(0, 0, half_of(a, 0));
+        send(1, 0, half_of(a, 1));
+        wait_ports_idle();
+        pool_add_line(a);
+      end
+
+    // LANE-6: a miss reserves way 0, which holds A, and the other port stores to A 0 to 6 cycles
+    // later. The store waits for the fill, misses and refetches A, and is kept. Clean and dirty A.
+    for (int dirty = 0; dirty < 2; dirty++)
+      for (int offset = 0; offset < 7; offset++) begin
+        int set_index;
+        set_index = 74 + 2 * (7 * dirty + offset);
+        fill_set(set_index, 'h10, dirty, lines);
+        c = line_in_set(set_index, 'h20);
+        data = random_data();
+        send(0, 0, half_of(c, 0));
+        wait_accepted(0);
+        repeat (offset) @(posedge clk);
+        send(1, 1, half_of(lines[0], 0), data, 32'hFFFF_FFFF);
+        wait_ports_idle();
+        send_expect(0, 0, half_of(lines[0], 0), '0, '0, data, 0);
+        wait_ports_idle();
+        pool_add_line(c);
+      end
+
+    // LANE-7: with every way valid, a miss installs C into way 0 after a 3-cycle fill, and a miss
+    // of the other port in the same set compares around that install. It must pick another way,
+    // and C is fetched once and then hits.
+    u_axi.read_latency_min = 3;
+    u_axi.read_latency_max = 3;
+    for (int offset = 0; offset < 13; offset++) begin
+      int set_index;
+      logic [25:0] d;
+      set_index = 102 + 2 * offset;
+      fill_set(set_index, 'h10, 0, lines);
+      c = line_in_set(set_index, 'h20);
+      d = line_in_set(set_index, 'h21);
+      send(0, 0, half_of(c, 0));
+      wait_accepted(0);
+      repeat (offset) @(posedge clk);
+      send(1, 0, half_of(d, 1));
+      wait_ports_idle();
+      send(0, 0, half_of(c, 1));
+      wait_ports_idle();
+      if (count_of(u_axi.reads_of_line, c) != 1)
+        fail($sformatf("LANE-7 offset %0d: line C read %0d times", offset, count_of(u_axi.reads_of_line, c)));
+      pool_add_line(c);
+      pool_add_line(d);
+    end
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 30;
+  endtask
+
+  task automatic message_cases();
+    logic [25:0] held [$];
+    logic [25:0] x;
+    logic [25:0] y;
+    logic [25:0] z;
+    logic [25:0] lines [4];
+    logic [255:0] data;
+    logic [31:0] count;
+
+    // MSG-1: two held ways, a port miss and a descriptor lock reserve the other two, so a store
+    // to absent Z goes uncached and its B is held. A later load of Z must not read Z before that
+    // B (the AXI model flags it) and returns the stored bytes. Once with the port's fill failing.
+    for (int failing = 0; failing < 2; failing++) begin
+      int uncached;
+      held.delete();
+      held.push_back(line_in_set(81 + 2 * failing, 'h21));
+      held.push_back(line_in_set(81 + 2 * failing, 'h22));
+      lock_lines(held);
+      x = line_in_set(81 + 2 * failing, 'h30);
+      y = line_in_set(81 + 2 * failing, 'h31);
+      z = line_in_set(81 + 2 * failing, 'h38);
+      u_axi.slow_low = {x, 6'h0};
+      u_axi.slow_high = {y, 6'h3F};
+      u_axi.slow_cycles = 150;
+      u_axi.slow_b_low = {z, 6'h0};
+      u_axi.slow_b_high = {z, 6'h3F};
+      u_axi.slow_b_cycles = 200;
+      if (failing) begin
+        u_axi.add_error({x, 6'h0}, {x, 6'h3F}, 1, 0);
+        send_expect(0, 0, half_of(x, 0), '0, '0, '0, 1);
+      end else begin
+        send(0, 0, half_of(x, 0));
+      end
+      wait_accepted(0);
+      repeat (10) @(posedge clk);
+      fork
+        descriptor(OP_LOCK, y, y, 3'd0, "MSG-1 lock of Y");
+      join_none
+      repeat (20) @(posedge clk);
+      uncached = u_axi.uncached_writes;
+      send(1, 1, half_of(z, 0), random_data(), 32'hFFFF_FFFF);
+      wait_port(1);
+      if (u_axi.uncached_writes != uncached + 1)
+        fail("MSG-1: store with every unheld way reserved did not go uncached");
+      wait_port(0);
+      send(0, 0, half_of(z, 0));
+      wait_ports_idle();
+      while (dsc_busy || dsc_pending)
+        @(posedge clk);
+      u_axi.clear_errors();
+      u_axi.slow_cycles = 0;
+      u_axi.slow_b_cycles = 0;
+      held.push_back(y);
+      foreach (held[i])
+        release_line(held[i]);
+      pool_add_line(x);
+      pool_add_line(z);
+    end
+
+    // MSG-2: dirty X is evicted with its B held while every unheld way is reserved; a store to X
+    // goes uncached and its AW may only follow the writeback's B. A load of X then sees it.
+    held.delete();
+    for (int tag = 1; tag <= 3; tag++)
+      held.push_back(line_in_set(85, 'h20 + tag));
+    lock_lines(held);
+    x = line_in_set(85, 'h30);
+    y = line_in_set(85, 'h31);
+    access(0, 1, half_of(x, 0), random_data(), 32'hFFFF_FFFF);
+    u_axi.slow_b_low = {x, 6'h0};
+    u_axi.slow_b_high = {x, 6'h3F};
+    u_axi.slow_b_cycles = 150;
+    u_axi.slow_low = {y, 6'h0};
+    u_axi.slow_high = {y, 6'h3F};
+    u_axi.slow_cycles = 400;
+    count = u_axi.writebacks;
+    send(1, 0, half_of(y, 0));
+    while (u_axi.writebacks == count)
+      @(posedge clk);
+    count = u_axi.uncached_writes;
+    send(0, 1, half_of(x, 0), random_data(), 32'hC3C3_3C3C);
+    send(0, 0, half_of(x, 0));
+    wait_ports_idle();
+    if (u_axi.uncached_writes == count)
+      fail("MSG-2: store to the line under writeback did not go uncached");
+    u_axi.slow_b_cycles = 0;
+    u_axi.slow_cycles = 0;
+    foreach (held[i])
+      release_line(held[i]);
+    pool_add_line(x);
+    pool_add_line(y);
+
+    // MSG-3: port 1 stores to absent X, which takes way 2 behind two locks while a slow miss of
+    // port 0 holds way 3. A lock of absent Y waits for a free way, and when X's fill frees its
+    // MSHR it races port 1's replay for X's way. The store must not be lost.
+    for (int step = 0; step < 3; step++) begin
+      held.delete();
+      held.push_back(line_in_set(87 + 2 * step, 'h21));
+      held.push_back(line_in_set(87 + 2 * step, 'h22));
+      lock_lines(held);
+      x = line_in_set(87 + 2 * step, 'h30);
+      y = line_in_set(87 + 2 * step, 'h31);
+      z = line_in_set(87 + 2 * step, 'h38);
+      u_axi.read_latency_min = 20 + 10 * step;
+      u_axi.read_latency_max = 20 + 10 * step;
+      u_axi.slow_low = {z, 6'h0};
+      u_axi.slow_high = {z, 6'h3F};
+      u_axi.slow_cycles = 150;
+      send(1, 1, half_of(x, 1), random_data(), 32'hFFFF_FFFF);
+      wait_accepted(1);
+      repeat (2) @(posedge clk);
+      send(0, 0, half_of(z, 0));
+      wait_accepted(0);
+      repeat (2) @(posedge clk);
+      descriptor(OP_LOCK, y, y, 3'd0, "MSG-3 lock of Y");
+      wait_ports_idle();
+      send(1, 0, half_of(x, 1));
+      wait_ports_idle();
+      u_axi.slow_cycles = 0;
+      held.push_back(y);
+      foreach (held[i])
+        release_line(held[i]);
+      pool_add_line(x);
+      pool_add_line(z);
+    end
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 30;
+
+    // MSG-4: a pinned line that was stored to is pinned again by a range; it is never written
+    // (the AXI model flags any access to a pinned line), and after release it reads memory again.
+    x = line_in_set(93, 'h30);
+    count = count_of(u_axi.writes_of_line, x);
+    begin
+      logic [255:0] earlier;
+      earlier = u_axi.read_half(half_of(x, 0));
+      pin_line(x);
+      access(0, 1, half_of(x, 0), random_data(), 32'hFFFF_FFFF);
+      descriptor(OP_PIN, x, x + 1, 3'd0, "MSG-4 pin over a pinned line");
+      held_line[x + 1] = 1;
+      u_axi.pinned[x + 1] = 1;
+      image[half_of(x + 1, 0)] = '0;
+      image[half_of(x + 1, 1)] = '0;
+      release_line(x);
+      release_line(x + 1);
+      send_expect(0, 0, half_of(x, 0), '0, '0, earlier, 0);
+      wait_ports_idle();
+      if (count_of(u_axi.writes_of_line, x) != count)
+        fail("MSG-4: pinned line written to memory");
+    end
+
+    // MSG-5: a fill fails behind a dirty victim. The victim still leaves once with its data,
+    // and the port gets exactly one response, with rsp_error.
+    fill_set(95, 'h10, 1, lines);
+    y = line_in_set(95, 'h20);
+    count = count_of(u_axi.writes_of_line, lines[0]);
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 2;
+    u_axi.add_error({y, 6'h0}, {y, 6'h3F}, 1, 0);
+    send_expect(1, 0, half_of(y, 1), '0, '0, '0, 1);
+    wait_ports_idle();
+    wait_axi_quiet();
+    u_axi.clear_errors();
+    u_axi.read_latency_max = 30;
+    if (count_of(u_axi.writes_of_line, lines[0]) != count + 1)
+      fail("MSG-5: dirty victim of a failed fill not written back once");
+    for (int half = 0; half < 2; half++)
+      if (u_axi.read_half(half_of(lines[0], half)) != image_of(half_of(lines[0], half)))
+        fail("MSG-5: victim of a failed fill written back with wrong data");
+    pool_add_line(y);
+
+    // MSG-6: a writeback answered with SLVERR loses its data and counts in WB_ERR_CNT; the block
+    // then leaves the line alone until it is asked for again.
+    reg_write(REG_WB_ERR_CNT, 0);
+    fill_set(97, 'h10, 1, lines);
+    x = lines[0];
+    u_axi.add_error({x, 6'h0}, {x, 6'h3F}, 0, 1);
+    access(0, 0, half_of(line_in_set(97, 'h20), 0));
+    wait_axi_quiet();
+    u_axi.clear_errors();
+    image[half_of(x, 0)] = u_axi.read_half(half_of(x, 0));
+    image[half_of(x, 1)] = u_axi.read_half(half_of(x, 1));
+    count = count_of(u_axi.writes_of_line, x) + count_of(u_axi.reads_of_line, x);
+    repeat (200) @(posedge clk);
+    if (count_of(u_axi.writes_of_line, x) + count_of(u_axi.reads_of_line, x) != count)
+      fail("MSG-6: line accessed again after its writeback failed");
+    reg_expect(REG_WB_ERR_CNT, 32'h1, 32'hFFFF_FFFF, "MSG-6: ");
+    pool_add_line(line_in_set(97, 'h20));
+  endtask
+
+  task automatic test_protocol();
+    lane_cases();
+    message_cases();
+    final_check(pool);
+  endtask
+
   // Throughput and power workload
   task automatic phase_mark(string name, bit start);
     $display("FIGURE %s_%s_ns %0.3f", name, pick_text(start, "start", "end"), $realtime);
@@ -2106,9 +2871,15 @@ module spm_cache_tb;
       "errors": test_errors();
       "hazards": test_hazards();
       "workload": test_workload();
+      "victims": test_victims();
+      "protocol": test_protocol();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_ports_idle();
+    if (!injected) begin
+      reg_expect(REG_ECC_CORR_CNT, 32'h0, 32'hFFFF_FFFF, "end of a run without injection: ");
+      reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, "end of a run without injection: ");
+    end
     repeat (20) @(posedge clk);
     if (u_axi.outstanding() != 0)
       fail($sformatf("%0d AXI transactions still open at the end", u_axi.outstanding()));

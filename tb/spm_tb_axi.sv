@@ -54,6 +54,8 @@ module spm_tb_axi (
   logic [31:0] slow_b_low = 32'hFFFF_FFFF;
   logic [31:0] slow_b_high = 32'h0;
   int slow_b_cycles = 0;
+  // Every response other than OKAY is an error, EXOKAY included.
+  logic [1:0] error_response = SLVERR;
 
   // Error ranges (byte addresses, inclusive)
   localparam int MAX_RANGES = 8;
@@ -74,6 +76,8 @@ module spm_tb_axi (
   int read_errors = 0;
   int write_errors = 0;
   int reads_of_line [logic [25:0]];
+  int writes_of_line [logic [25:0]];
+  logic [25:0] writeback_order [$];
   int violations = 0;
   string run_name = "";
   longint unsigned cycle = 0;
@@ -222,7 +226,7 @@ module spm_tb_axi (
           logic [31:0] beat_address;
           beat_address = axi_araddr + 32'(32 * beat);
           read_data[id][beat] = read_half(beat_address[31:5]);
-          read_resp[id][beat] = in_error(beat_address, beat_address + 31, 0) ? SLVERR : OKAY;
+          read_resp[id][beat] = in_error(beat_address, beat_address + 31, 0) ? error_response : OKAY;
           if (read_resp[id][beat] != OKAY)
             read_data[id][beat] = {8{32'hDEAD_BEEF}};
         end
@@ -307,10 +311,16 @@ module spm_tb_axi (
           lines_in_write[axi_awaddr[31:6]]++;
         else
           lines_in_write[axi_awaddr[31:6]] = 1;
-        if (axi_awlen == 8'd1)
-          writebacks++;
+        if (writes_of_line.exists(axi_awaddr[31:6]))
+          writes_of_line[axi_awaddr[31:6]]++;
         else
+          writes_of_line[axi_awaddr[31:6]] = 1;
+        if (axi_awlen == 8'd1) begin
+          writebacks++;
+          writeback_order.push_back(axi_awaddr[31:6]);
+        end else begin
           uncached_writes++;
+        end
       end
       if (axi_wvalid && axi_wready) begin
         w_data_q.push_back(axi_wdata);
@@ -348,7 +358,7 @@ module spm_tb_axi (
         if (failed)
           write_errors++;
         b_pending[id] = 1;
-        b_resp[id] = failed ? SLVERR : OKAY;
+        b_resp[id] = failed ? error_response : OKAY;
         b_ready_at[id] = cycle + longint'(latency(address, 1));
         b_line[id] = address[31:6];
       end

@@ -298,7 +298,15 @@ def test_register_map(spm):
     assert spm.reg_read(0x3F) == 0
     spm.load(0, 0)
     spm.reg_write(m.REG_LS0_MISS_CNT, 5)
+    assert spm.reg_read(m.REG_LS0_MISS_CNT) == 5
+    spm.load(0, 32)
+    assert spm.reg_read(m.REG_LS0_HIT_CNT) == 1 and spm.reg_read(m.REG_LS0_MISS_CNT) == 5
+    spm.reg_write(m.REG_LS0_MISS_CNT, 0)
     assert spm.reg_read(m.REG_LS0_MISS_CNT) == 0
+    spm.reg_write(m.REG_WB_ERR_CNT, 0xFFFF_FFFF)
+    assert spm.reg_read(m.REG_WB_ERR_CNT) == 0xFFFF_FFFF
+    spm.reg_write(m.REG_ECC_LAST, 7)
+    assert spm.reg_read(m.REG_ECC_LAST) == 0
 
 
 def test_reset_empties_cache_and_keeps_memory(spm):
