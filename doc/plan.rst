@@ -87,7 +87,7 @@ Lookup arbiter
 
 Each half grants one lookup per cycle. The ports come first and take turns when both want the same half. When no port is granted, the half goes to an MSHR install, then the descriptor engine, then the maintenance walk, in that order. Separately, each half gives one MSHR bank access per cycle (a victim read or a fill write) on the fill bus, to a pair that the port lookup leaves free.
 
-Neither kind of background work can be starved. Once an install, descriptor or maintenance lookup, or an MSHR bank access, has waited 8 cycles, the arbiter withholds the port grants of that half until it is served.
+Neither kind of background work can be starved. The arbiter counts, for each half and each kind (lookups of installs, descriptor and maintenance, and MSHR bank accesses), the cycles in which work of that kind waits without a grant. Once the count reaches 8, port grants in that half are withheld until no work of that kind waits there, and a grant does not reset the count while more of the same kind waits. The first waiting request is therefore served within 9 cycles and each further one of its kind in the cycles that follow (at most 4 lookups or 2 bank accesses wait in one half).
 
 Hazards and replays
 ===================

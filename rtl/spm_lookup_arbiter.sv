@@ -6,7 +6,7 @@
 // lookup reaches its pair three cycles after the grant, and a partial store
 // writes its pair again two cycles later, so the grant checks the partial stores
 // of the last two cycles. Work that has waited eight cycles withholds the port
-// grants of its half until it is served.
+// grants of its half until no work of its kind is left waiting there.
 module spm_lookup_arbiter
   import spm_pkg::*;
 #(
@@ -66,8 +66,10 @@ module spm_lookup_arbiter
   logic [1:0]      contested;
   logic [1:0]      background_any;
   logic [1:0]      background_granted;
+  logic [1:0]      background_more;
   logic [1:0]      bank_any;
   logic [1:0]      bank_granted;
+  logic [1:0]      bank_more;
 
   always_comb begin
     port_ack = '0;
@@ -87,8 +89,10 @@ module spm_lookup_arbiter
     contested = '0;
     background_any = '0;
     background_granted = '0;
+    background_more = '0;
     bank_any = '0;
     bank_granted = '0;
+    bank_more = '0;
 
     for (int h = 0; h < 2; h++) begin
       logic [1:0] eligible;
@@ -133,6 +137,9 @@ module spm_lookup_arbiter
       // Installs, then the descriptor engine, then maintenance
       picked = 1'b0;
       for (int k = 0; k < FILLS; k++) begin
+        if (picked && install_request[k] && (install_half[k] == h[0])) begin
+          background_more[h] = 1'b1;
+        end
         if (!picked && install_request[k] && (install_half[k] == h[0])) begin
           picked = 1'b1;
           background_any[h] = 1'b1;
@@ -144,6 +151,9 @@ module spm_lookup_arbiter
           end
         end
       end
+      if (picked && descriptor_request && (descriptor_half == h[0])) begin
+        background_more[h] = 1'b1;
+      end
       if (!picked && descriptor_request && (descriptor_half == h[0])) begin
         picked = 1'b1;
         background_any[h] = 1'b1;
@@ -153,6 +163,9 @@ module spm_lookup_arbiter
           grant[h] = descriptor_lookup;
           background_granted[h] = 1'b1;
         end
+      end
+      if (picked && maintenance_request && (maintenance_half == h[0])) begin
+        background_more[h] = 1'b1;
       end
       if (!picked && maintenance_request && (maintenance_half == h[0])) begin
         background_any[h] = 1'b1;
@@ -170,6 +183,9 @@ module spm_lookup_arbiter
       bank_pick_pair = 1'b0;
       bank_pick_write = 1'b0;
       for (int k = 0; k < FILLS; k++) begin
+        if (bank_found && bank_request[k] && (bank_half[k] == h[0])) begin
+          bank_more[h] = 1'b1;
+        end
         if (!bank_found && bank_request[k] && (bank_half[k] == h[0])) begin
           bank_found = 1'b1;
           bank_pick = 2'(k);
@@ -209,18 +225,20 @@ module spm_lookup_arbiter
         if (contested[h]) begin
           round_robin[h] <= !port_winner[h];
         end
+        // A grant leaves the count as it is while more work of the same kind waits, so the
+        // withheld port grants serve the whole backlog rather than one request every eight cycles.
         if (background_any[h] && !background_granted[h]) begin
           if (background_wait[h] != 3'd7) begin
             background_wait[h] <= background_wait[h] + 3'd1;
           end
-        end else begin
+        end else if (!background_more[h]) begin
           background_wait[h] <= '0;
         end
         if (bank_any[h] && !bank_granted[h]) begin
           if (bank_wait[h] != 3'd7) begin
             bank_wait[h] <= bank_wait[h] + 3'd1;
           end
-        end else begin
+        end else if (!bank_more[h]) begin
           bank_wait[h] <= '0;
         end
       end
