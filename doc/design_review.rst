@@ -42,7 +42,7 @@ Review of the architecture
      - Port 1 streams one pair every cycle, and port 0's miss in that half never gets a bank or tag-write slot.
      - serious
      - No fill, victim read or install waits more than 8 cycles, after which the arbiter withholds one port grant in the half.
-     - ``hazards`` (completion bound). The withholding itself is not exercised yet. The lane model never reaches it at its size, and in the streaming case of ``hazards`` no wait reaches 8 cycles.
+     - ``hazards``: a port streams into the pair that another port's miss needs for its victim read, fill write and install, alone and beside a fetch descriptor that holds the other MSHR. The miss must finish within the bound the arbiter rule gives beyond its line fill (26 and 52 cycles); it takes 16 to 17 more cycles than without the stream, and over 350 with the withholding removed. The lane model never reaches the withholding at its size. Two bank accesses and an install waiting in one half at the same moment were not reached.
    * - DR-6
      - BIST starts with a fill in flight, which lands in march data. After ``rst_n`` mid-BIST the still-set start reruns it. ``trst_n`` with TCK stopped leaves the TAP unreset.
      - serious

@@ -1835,6 +1835,124 @@ module spm_cache_tb;
     final_check(pool);
   endtask
 
+  // DR-5 starvation bound
+  //
+  // Port 1 streams loads into pair 0 of half 0 while port 0 misses there over a dirty victim, so
+  // the victim read and fill write of pair 0 and the install can only take withheld slots. The
+  // second case adds a fetch in the same half on the other MSHR. The miss path itself has no
+  // stated length, so each case also runs without the stream, and the stream may add only the
+  // arbiter's waits to it.
+
+  function automatic void fail_bound(string what, int measured, int allowed);
+    errors++;
+    $display("BENCH FAIL run %s cycle %0d: %s took %0d cycles beyond its line fill, allowed %0d", run_name, cycle,
+             what, measured, allowed);
+  endfunction
+
+  logic [25:0] stream_lines [2];
+  int dr5_tag = 'h100;
+
+  // Fetch leads at which both MSHRs' bank accesses, or an install and the other MSHR's bank
+  // access, wait together
+  int fetch_leads [4] = '{6, 15, 18, 27};
+
+  task automatic starved_miss(bit two_fills, int latency, int lead, bit streamed, output int overhead);
+    logic [25:0] missing;
+    logic [25:0] fetched;
+
+    // Four dirty lines fill set 22, so the miss has a dirty victim
+    for (int k = 0; k < 4; k++) begin
+      logic [25:0] line;
+      line = line_in_set(22, dr5_tag + k);
+      access(0, 1, half_of(line, k % 2), random_data(), 32'hFFFF_FFFF);
+      pool_add_line(line);
+    end
+    missing = line_in_set(22, dr5_tag + 4);
+    fetched = line_in_set(34, dr5_tag + 5);
+    dr5_tag += 8;
+    pool_add_line(missing);
+    pool_add_line(fetched);
+    wait_axi_quiet();
+
+    u_axi.read_latency_min = latency;
+    u_axi.read_latency_max = latency;
+    if (streamed) begin
+      for (int k = 0; k < 400; k++)
+        send(1, 0, half_of(stream_lines[k % 2], 0));
+      repeat (20) @(posedge clk);
+    end
+    fork
+      begin
+        repeat (lead) @(posedge clk);
+        send(0, 0, half_of(missing, 0));
+        wait_port(0);
+      end
+      if (two_fills)
+        descriptor(OP_FETCH, fetched, fetched, 3'd0, "fetch beside a starved miss");
+    join
+    overhead = last_latency[0] - int'(u_axi.read_done[missing] - u_axi.read_issued[missing]);
+    send_q[1].delete();
+    wait_ports_idle();
+  endtask
+
+  task automatic starved_misses();
+    int ready_percent;
+    int gap_percent;
+    bit interleave;
+    ready_percent = u_axi.ready_percent;
+    gap_percent = u_axi.gap_percent;
+    interleave = u_axi.interleave;
+    u_axi.ready_percent = 100;
+    u_axi.gap_percent = 0;
+    u_axi.interleave = 0;
+
+    // Both stream lines sit in pair 0 of half 0
+    stream_lines[0] = line_in_set(20, 'h10);
+    stream_lines[1] = line_in_set(24, 'h10);
+    for (int k = 0; k < 2; k++) begin
+      access(1, 0, half_of(stream_lines[k], 0));
+      pool_add_line(stream_lines[k]);
+    end
+
+    for (int variant = 0; variant < 6; variant++) begin
+      bit two_fills;
+      int latency;
+      int lead;
+      int quiet;
+      int starved;
+      int allowance;
+      string what;
+      two_fills = variant >= 2;
+      latency = two_fills ? 16 : 2 + 22 * variant;
+      lead = two_fills ? fetch_leads[variant - 2] : 0;
+
+      // A starved access is served in the 9th cycle of its wait, and each further one of its
+      // kind in the cycles after it. Port 0 loses at most one turn at its lookup and its replay.
+      if (two_fills) begin
+        // Any of the four bank accesses may follow the other MSHR's, the install may follow the
+        // other install and the fetch, and the replay may follow all four of the fetch's items.
+        allowance = 4 * (8 + 1) + (8 + 2) + 1 + (1 + 4);
+        what = $sformatf("DR-5 miss beside a fetch, fill latency %0d, fetch %0d cycles ahead", latency, lead);
+      end else begin
+        allowance = 2 * 8 + 8 + 1 + 1;
+        what = $sformatf("DR-5 miss, fill latency %0d", latency);
+      end
+
+      starved_miss(two_fills, latency, lead, 0, quiet);
+      starved_miss(two_fills, latency, lead, 1, starved);
+      $display("run %s: %s: %0d cycles beyond the line fill, %0d without the stream, allowed %0d", run_name, what,
+               starved, quiet, quiet + allowance);
+      if (starved > quiet + allowance)
+        fail_bound(what, starved, quiet + allowance);
+    end
+
+    u_axi.ready_percent = ready_percent;
+    u_axi.gap_percent = gap_percent;
+    u_axi.interleave = interleave;
+    u_axi.read_latency_min = 10;
+    u_axi.read_latency_max = 10;
+  endtask
+
   // Hazards from the design review
   task automatic test_hazards();
     logic [25:0] x;
@@ -2006,33 +2124,8 @@ module spm_cache_tb;
     end
     wait_ports_idle();
 
-    // DR-5: port 1 streams one bank pair; port 0 misses in that half with a dirty victim
-    begin
-      logic [25:0] stream;
-      int started;
-      stream = line_in_set(20, 'h10);
-      access(1, 0, half_of(stream, 0));
-      access(1, 0, half_of(stream + 4, 0));
-      for (int k = 0; k < 4; k++)
-        access(0, 1, half_of(line_in_set(22, 'h10 + k), 0), random_data(), 32'hFFFF_FFFF);
-      for (int k = 0; k < 300; k++)
-        send(1, 0, half_of(stream + 26'(4 * (k % 2)), 0));
-      repeat (20) @(posedge clk);
-      send(0, 0, half_of(line_in_set(22, 'h20), 0));
-      started = int'(cycle);
-      while (inflight_q[0].size() > 0 || send_q[0].size() > 0 || presenting[0])
-        @(posedge clk);
-      $display("run %s: miss beside a port streaming its bank pair answered after %0d cycles", run_name,
-               int'(cycle) - started);
-      if (int'(cycle) - started > 120)
-        fail($sformatf("miss beside a streaming port took %0d cycles", int'(cycle) - started));
-      wait_ports_idle();
-      pool_add_line(stream);
-      pool_add_line(stream + 4);
-      for (int k = 0; k < 4; k++)
-        pool_add_line(line_in_set(22, 'h10 + k));
-      pool_add_line(line_in_set(22, 'h20));
-    end
+    // DR-5: one miss, then two fills, beside a port streaming its bank pair
+    starved_misses();
 
     // R2-1: lock, pin or maintenance just behind a store to a clean line
     for (int op = 0; op < 3; op++)

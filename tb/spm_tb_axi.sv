@@ -78,6 +78,9 @@ module spm_tb_axi (
   int reads_of_line [logic [25:0]];
   int writes_of_line [logic [25:0]];
   logic [25:0] writeback_order [$];
+  // Cycles of the last read of each line: its AR handshake and its last R beat
+  longint unsigned read_issued [logic [25:0]];
+  longint unsigned read_done [logic [25:0]];
   int violations = 0;
   string run_name = "";
   longint unsigned cycle = 0;
@@ -155,6 +158,7 @@ module spm_tb_axi (
   int read_beats [IDS];
   int read_sent [IDS];
   longint unsigned read_ready_at [IDS];
+  logic [25:0] read_line [IDS];
   logic [255:0] read_data [IDS][2];
   logic [1:0] read_resp [IDS][2];
 
@@ -219,6 +223,8 @@ module spm_tb_axi (
         if (axi_arlen == 8'd0 && id < 3'd4)
           violation($sformatf("AR single beat on id %0d", id));
         read_busy[id] = 1;
+        read_line[id] = axi_araddr[31:6];
+        read_issued[axi_araddr[31:6]] = cycle;
         read_beats[id] = int'(axi_arlen) + 1;
         read_sent[id] = 0;
         read_ready_at[id] = cycle + longint'(latency(axi_araddr, 0));
@@ -246,6 +252,7 @@ module spm_tb_axi (
         if (read_resp[current_read][read_sent[current_read] - 1] != OKAY)
           read_errors++;
         if (read_sent[current_read] == read_beats[current_read]) begin
+          read_done[read_line[current_read]] = cycle;
           read_busy[current_read] = 0;
           current_read = -1;
         end else if (interleave) begin
