@@ -8,6 +8,7 @@ MAKEFLAGS += --no-builtin-rules
 
 FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
+include tools/checks.mk
 
 TOP := spm_cache
 SIGNOFF_CONFIG := signoff/spm_cache.toml
@@ -93,7 +94,7 @@ $(RESULTS)/%.def $(RESULTS)/%.v: $(RESULTS)/%.odb
 	  $(LAYOUT) scripts/export_layout.tcl > $(RESULTS)/$*.export.log 2>&1 || { tail -20 $(RESULTS)/$*.export.log; exit 1; }
 
 .PHONY: floorplan place cts groute route
-floorplan: $(RESULTS)/2_floorplan.odb
+floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.def
 groute: $(RESULTS)/5_1_grt.def
@@ -127,10 +128,18 @@ BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
+# The own checks run first, each to the end, and the sign-off command last. Its
+# memory allows no other layout job beside it.
+SIGNOFF_CHECKS := equivalence scan-chains scan-shift reset-xcheck slvt-share clock-report workload-power ir-shifted
+
 signoff: $(RESULTS)/6_final.def
-	$(MAKE) equivalence EQUIV_NETLIST=$(RESULTS)/6_final.v
-	$(MAKE) scan-chains scan-shift SCAN_NETLIST=$(RESULTS)/6_final.v
-	signoff run $(SIGNOFF_CONFIG)
+	failed=; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(RESULTS)/6_final.v SCAN_NETLIST=$(RESULTS)/6_final.v \
+	    || failed="$$failed $$check"; \
+	done; \
+	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Scan chains of a layout netlist: the chain map with its rules, and a shift
 # simulation through every chain
@@ -146,6 +155,49 @@ scan-shift: scan-chains
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) --map $(CHAIN_MAP) --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) \
 	  --model $(CELL_MODELS) --out $(BUILD)/scan_shift --simulate "$(SCAN_SIMULATE)"
 
+# Four-state simulation of the RTL in which no control output may be unknown
+# after reset
+.PHONY: reset-xcheck
+reset-xcheck:
+	python3 scripts/reset_xcheck.py --simulate "$(RESET_SIMULATE)" --out $(BUILD)/reset_xcheck
+
+# Checks of the final layout that the sign-off command does not make
+FINAL := $(RESULTS)/6_final
+CHECKS_DIR := $(BUILD)/checks
+
+.PHONY: slvt-share clock-report workload-power ir-shifted
+slvt-share: $(FINAL).v
+	python3 scripts/cell_counts.py $< --top $(TOP) --slvt-max 32
+
+# Insertion delay and skew at each corner, from extracted wires. Every register
+# must lie within 30 ps of its tree's mean arrival, the window that sign-off
+# gives the port registers.
+clock-report: $(FINAL).odb
+	mkdir -p $(CHECKS_DIR)
+	for corner in slow fast; do \
+	  $(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner \
+	    ODB_FILE=$(CURDIR)/$< CORNER_NAME=$$corner PARASITICS=extraction > $(CHECKS_DIR)/clock_report_$$corner.log 2>&1; \
+	done
+	python3 scripts/check_clocks.py $(CHECKS_DIR)/clock_report_slow.log $(CHECKS_DIR)/clock_report_fast.log --max-offset 30
+
+# Power of the two peak workloads on the final netlist, and the check that
+# sign-off's power window is the larger
+POWER_DIR := $(CHECKS_DIR)/power
+workload-power: $(FINAL).v $(FINAL).odb
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/workload_power.py $(FINAL).v --db $(FINAL).odb \
+	  --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) --model $(CELL_MODELS) --config $(SIGNOFF_CONFIG) \
+	  --workload peak +test=workload peak_start_ns peak_end_ns \
+	  --workload bist +test=bist march_start_ns march_end_ns --probe scripts/bist_window.sv "$(WORKLOAD_PROBE)" \
+	  --simulate "$(WORKLOAD_SIMULATE)" --activity "$(WORKLOAD_ACTIVITY)" \
+	  --power "$(LAYOUT) scripts/layout_power.tcl" --out $(POWER_DIR)
+
+# Static drop under the larger workload with every bump grid shifted by half
+# its pitch, as where the top places a copy off its bump grid
+ir-shifted: workload-power
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/ir_shifted.py $(FINAL).odb --sources flow/power_sources.toml \
+	  --saif $(POWER_DIR)/$$(cat $(POWER_DIR)/larger.txt).saif --limit-pct 2.4 --supply 0.7 \
+	  --power "$(LAYOUT) scripts/layout_power.tcl" --out $(CHECKS_DIR)/ir_shifted
+
 # Protocol models, outside CI
 .PHONY: model
 model:
@@ -153,7 +205,7 @@ model:
 
 # What CI runs. The steps after place take its results as they are, and are
 # counted as failed without running when place fails.
-TEST_STEPS := bench model-tests place flow-log equivalence early floorplan-check scan-chains
+TEST_STEPS := bench model-tests reset-xcheck place flow-log equivalence early floorplan-check scan-chains scan-shift
 AFTER_PLACE := -o $(NETLIST) -o $(RESULTS)/3_place.odb
 
 .PHONY: test model-tests floorplan-check

@@ -64,3 +64,25 @@ set_output_delay {*}$tap -min 0 [get_ports tdo]
 # period.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n cfg_rst_n trst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n trst_n}]
+
+# Crossings
+# The functional crossings are bounded by one destination period with no hold
+# check, as in the at-speed modes, but only into D pins. scan_en deselects every
+# D pin for the whole shift, so nothing is captured there. The paths into SI pins,
+# through the lockup latches where a chain changes clock, keep setup and hold.
+set clk_data [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set cfg_data [get_pins -of_objects [all_registers -clock cfg_clk -edge_triggered] -filter "lib_pin_name == D"]
+set tap_data [get_pins -of_objects [all_registers -clock tck -edge_triggered] -filter "lib_pin_name == D"]
+
+# Register bridge: request level, address and write data to clk, acknowledge
+# level and read data back to cfg_clk
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks cfg_clk] -to $clk_data
+set_false_path -hold -from [get_clocks cfg_clk] -to $clk_data
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to $cfg_data
+set_false_path -hold -from [get_clocks clk] -to $cfg_data
+
+# MBIST: start from tck to clk, done and the fail flags back to tck
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks tck] -to $clk_data
+set_false_path -hold -from [get_clocks tck] -to $clk_data
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to $tap_data
+set_false_path -hold -from [get_clocks clk] -to $tap_data

@@ -3,6 +3,7 @@
 export DESIGN_NAME     = spm_cache
 export DESIGN_NICKNAME = spm_cache
 export PLATFORM        = asap7
+export NUM_CORES      ?= 8
 
 FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)

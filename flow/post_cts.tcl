@@ -160,6 +160,7 @@ if {$result != 0} {
   error "Detailed placement failed after repair in CTS: $message"
 }
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max

@@ -188,3 +188,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 set lengths [lmap members $chains {llength $members}]
 puts "scan stitch: [llength $flops] flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
+
+# The port buffers and lockups were created after the power grid's own global_connect
+global_connect

@@ -44,6 +44,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--slvt-max", type=float, help="fail when SLVT cells exceed this share of all cells, in percent")
     args = parser.parse_args()
     with open(args.netlist) as source:
         masters, kinds, flavours = count(source.read(), args.top)
@@ -56,6 +57,14 @@ def main():
     for name in ("LVT", "SLVT", "RVT", "other"):
         if flavours[name]:
             print(f"{name} {flavours[name]} ({100.0 * flavours[name] / standard:.1f}%)")
+
+    if args.slvt_max is not None:
+        share = 100.0 * flavours["SLVT"] / standard
+        if share > args.slvt_max:
+            print(f"SLVT share {share:.1f}% is over {args.slvt_max:g}%")
+            return 1
+        print(f"SLVT share {share:.1f}% is within {args.slvt_max:g}%")
+    return 0
 
 
 if __name__ == "__main__":

@@ -28,6 +28,13 @@ model = ["sim/macros/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 model = ["sim/macros/fakeregfile_64x64.v"]
 
+# Power at the peak workload: both ports storing to alternating banks while a
+# fetch descriptor runs fills, which draws more than the at-speed BIST
+[power]
+workload = "test=workload"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
