@@ -144,6 +144,26 @@ module spm_cache_tb;
   logic [31:0] cycle = 0;
   logic [31:0] random_state = 32'h2545_F491;
 
+  // Gate simulation starts every flop at a random value, so a domain's outputs are judged only
+  // once its reset has been asserted. The TAP also needs a TCK fall after trst_n to load tdo.
+  bit core_reset_seen = 0;
+  bit cfg_reset_seen = 0;
+  bit tap_reset_seen = 0;
+  bit tap_up = 0;
+
+  always @(negedge rst_n)
+    core_reset_seen = 1;
+
+  always @(negedge cfg_rst_n)
+    cfg_reset_seen = 1;
+
+  always @(negedge trst_n)
+    tap_reset_seen = 1;
+
+  always @(negedge tck)
+    if (tap_reset_seen)
+      tap_up = 1;
+
   function automatic logic [31:0] random32();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -501,7 +521,7 @@ module spm_cache_tb;
   always @(posedge clk) begin
     bit accepted [2];
     for (int port = 0; port < 2; port++)
-      if (rsp_valid[port] === 1'b1)
+      if (core_reset_seen && rsp_valid[port] === 1'b1)
         on_response(port);
 
     if (bist_armed) begin
@@ -647,22 +667,24 @@ module spm_cache_tb;
   logic [9:0] done_id_q [$];
 
   always @(posedge clk) begin
-    if (dsc_done_valid === 1'b1) begin
-      if (!dsc_busy)
-        fail($sformatf("dsc_done_valid (id %h) with no descriptor outstanding", dsc_done_id));
-      else if (dsc_done_id !== dsc_expect_id)
-        fail($sformatf("dsc_done_id %h, expected %h", dsc_done_id, dsc_expect_id));
-      done_status_q.push_back(dsc_done_status);
-      done_id_q.push_back(dsc_done_id);
-      dsc_busy = 0;
-    end else if (dsc_busy && dsc_ready === 1'b1 && !dsc_ready_reported) begin
-      // Reported once, so that the rest of the run is still seen
-      fail("dsc_ready high while a descriptor is running");
-      dsc_ready_reported = 1;
-    end
-    if (dsc_valid && dsc_ready === 1'b1) begin
-      dsc_busy = 1;
-      dsc_expect_id = dsc_data[9:0];
+    if (core_reset_seen) begin
+      if (dsc_done_valid === 1'b1) begin
+        if (!dsc_busy)
+          fail($sformatf("dsc_done_valid (id %h) with no descriptor outstanding", dsc_done_id));
+        else if (dsc_done_id !== dsc_expect_id)
+          fail($sformatf("dsc_done_id %h, expected %h", dsc_done_id, dsc_expect_id));
+        done_status_q.push_back(dsc_done_status);
+        done_id_q.push_back(dsc_done_id);
+        dsc_busy = 0;
+      end else if (dsc_busy && dsc_ready === 1'b1 && !dsc_ready_reported) begin
+        // Reported once, so that the rest of the run is still seen
+        fail("dsc_ready high while a descriptor is running");
+        dsc_ready_reported = 1;
+      end
+      if (dsc_valid && dsc_ready === 1'b1) begin
+        dsc_busy = 1;
+        dsc_expect_id = dsc_data[9:0];
+      end
     end
   end
 
@@ -832,7 +854,7 @@ module spm_cache_tb;
       bit bit_out;
       realtime when;
       @(posedge clk);
-      if (tap_command == 0)
+      if (tap_command == 0 || !tap_up)
         continue;
       tap_captured = '0;
       case (tap_command)
@@ -977,20 +999,24 @@ module spm_cache_tb;
 
   // The read data crosses from the core clock held under the synchronized acknowledge, so
   // cfg_rdata may change only at the edge where cfg_ack rises, never between accesses.
+  // cfg_rdata has no reset, and the first sample after cfg_rst_n is only a reference.
   logic [31:0] rdata_seen;
   logic ack_seen = 1'b0;
+  bit rdata_watched = 0;
 
   always @(negedge cfg_clk) begin
-    if (cfg_rdata !== rdata_seen && !$isunknown(rdata_seen) && !(cfg_ack === 1'b1 && ack_seen !== 1'b1))
+    if (rdata_watched && cfg_rdata !== rdata_seen && !$isunknown(rdata_seen)
+        && !(cfg_ack === 1'b1 && ack_seen !== 1'b1))
       fail($sformatf("cfg_rdata changed from %h to %h without a rising cfg_ack", rdata_seen, cfg_rdata));
     rdata_seen = cfg_rdata;
     ack_seen = cfg_ack;
+    rdata_watched = cfg_reset_seen;
   end
 
   // Control outputs must be known once reset has acted
   int core_up = 0;
   always @(posedge clk) begin
-    core_up = rst_n === 1'b1 ? core_up + 1 : 0;
+    core_up = core_reset_seen && rst_n === 1'b1 ? core_up + 1 : 0;
     if (core_up > 4 && $isunknown({req_ready, rsp_valid, dsc_ready, dsc_done_valid, axi_awvalid, axi_wvalid,
                                    axi_arvalid, axi_rready, axi_bready}))
       fail("control output unknown after reset");
@@ -1026,10 +1052,6 @@ module spm_cache_tb;
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
     trst_n = 1'b1;
-    #1;
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    trst_n = 1'b0;
     tms = 1'b1;
     tdi = 1'b0;
     scan_in = '0;
@@ -1048,6 +1070,10 @@ module spm_cache_tb;
       req_wdata[port] = '0;
       req_wstrb[port] = '0;
     end
+    #1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    trst_n = 1'b0;
     repeat (10) @(posedge clk);
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
@@ -2948,12 +2974,17 @@ module spm_cache_tb;
     u_axi.run_name = test_name;
     for (int port = 0; port < 2; port++) begin
       presenting[port] = 0;
+      presented[port] = '0;
       traffic_on[port] = 0;
       traffic_left[port] = 0;
       responses[port] = 0;
       error_responses[port] = 0;
       max_latency[port] = 0;
+      last_latency[port] = 0;
+      last_rdata[port] = '0;
     end
+    for (int set_index = 0; set_index < 128; set_index++)
+      plru_tree[set_index] = '0;
     bring_up();
     case (test_name)
       "random": test_random();

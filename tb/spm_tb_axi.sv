@@ -178,6 +178,13 @@ module spm_tb_axi (
 
   int current_read = -1;
 
+  // The model stays in reset until rst_n has been asserted once, so that the random outputs of
+  // a gate-level design before its reset are neither judged nor stored.
+  bit reset_seen = 0;
+
+  always @(negedge rst_n)
+    reset_seen = 1;
+
   function automatic void check_fields(string channel, logic [2:0] id, logic [31:0] address, logic [7:0] len,
                                        logic [2:0] size, logic [1:0] burst, logic [3:0] cache, logic [2:0] prot);
     if (size != 3'd5 || burst != 2'b01 || cache != 4'b0011 || prot != 3'b000)
@@ -206,10 +213,13 @@ module spm_tb_axi (
 
   // Read channels
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !reset_seen) begin
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
       axi_rlast <= 1'b0;
+      axi_rid <= '0;
+      axi_rdata <= {8{32'hBAD0_BAD0}};
+      axi_rresp <= OKAY;
       current_read = -1;
       for (int id = 0; id < IDS; id++)
         read_busy[id] = 0;
@@ -288,10 +298,12 @@ module spm_tb_axi (
 
   // Write channels
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !reset_seen) begin
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
       axi_bvalid <= 1'b0;
+      axi_bid <= '0;
+      axi_bresp <= OKAY;
       aw_id_q.delete();
       aw_address_q.delete();
       aw_len_q.delete();
