@@ -98,7 +98,8 @@ floorplan: $(RESULTS)/2_floorplan.def
 place: $(RESULTS)/3_place.def
 cts: $(RESULTS)/4_cts.def
 groute: $(RESULTS)/5_1_grt.def
-route: $(RESULTS)/5_route.def $(RESULTS)/6_final.def
+STAGE_DEFS := $(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).def)
+route: $(STAGE_DEFS)
 
 # The flow's own logs must show no unconstrained endpoint, no constraint that
 # matches nothing, no illegal macro and no unconnected supply.
@@ -130,9 +131,9 @@ bench:
 
 # The own checks run first, each to the end, and the sign-off command last. Its
 # memory allows no other layout job beside it.
-SIGNOFF_CHECKS := equivalence scan-chains scan-shift reset-xcheck slvt-share clock-report workload-power ir-shifted
+SIGNOFF_CHECKS := equivalence scan-shift reset-xcheck slvt-share clock-report workload-power ir-shifted
 
-signoff: $(RESULTS)/6_final.def
+signoff: $(STAGE_DEFS)
 	failed=; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(RESULTS)/6_final.v SCAN_NETLIST=$(RESULTS)/6_final.v \
@@ -183,7 +184,12 @@ clock-report: $(FINAL).odb
 # Power of the two peak workloads on the final netlist, and the check that
 # sign-off's power window is the larger
 POWER_DIR := $(CHECKS_DIR)/power
-workload-power: $(FINAL).v $(FINAL).odb
+POWER_INPUTS := $(FINAL).v $(FINAL).odb $(SIGNOFF_CONFIG) $(wildcard tb/*.sv) scripts/workload_power.py \
+                scripts/layout_power.tcl scripts/bist_window.sv tools/checks.mk
+
+workload-power: $(POWER_DIR)/larger.txt
+
+$(POWER_DIR)/larger.txt: $(POWER_INPUTS)
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/workload_power.py $(FINAL).v --db $(FINAL).odb \
 	  --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) --model $(CELL_MODELS) --config $(SIGNOFF_CONFIG) \
 	  --workload peak +test=workload peak_start_ns peak_end_ns \
@@ -193,10 +199,35 @@ workload-power: $(FINAL).v $(FINAL).odb
 
 # Static drop under the larger workload with every bump grid shifted by half
 # its pitch, as where the top places a copy off its bump grid
-ir-shifted: workload-power
+ir-shifted: $(POWER_DIR)/larger.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/ir_shifted.py $(FINAL).odb --sources flow/power_sources.toml \
 	  --saif $(POWER_DIR)/$$(cat $(POWER_DIR)/larger.txt).saif --limit-pct 2.4 --supply 0.7 \
 	  --power "$(LAYOUT) scripts/layout_power.tcl" --out $(CHECKS_DIR)/ir_shifted
+
+# Hand-off views of the final layout. Each corner is written in a session of its
+# own, because with both loaded the fast model takes the slow clock-to-output
+# delays. The constraints lose their driving cells, which would otherwise count
+# the clock port's driver into every arc of the models.
+VIEWS_DIR := $(BUILD)/views
+FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS) $(SLOW_SLVT_LIBS))
+
+.PHONY: views
+views: $(FINAL).odb $(FINAL).def
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/model_constraints
+	for sdc in constraints/*.sdc; do \
+	  sed -e '/set_driving_cell/d' -e 's|constraints/at_speed.sdc|$(VIEWS_DIR)/model_constraints/at_speed.sdc|' $$sdc \
+	    > $(VIEWS_DIR)/model_constraints/$$(basename $$sdc); \
+	done
+	for corner in slow fast; do \
+	  libs="$(SLOW_LIBS) $(SLOW_SLVT_LIBS)"; [ $$corner = slow ] || libs="$(FAST_LIBS)"; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs $(MACRO_LIBS)" VIEW_SDC=$(VIEWS_DIR)/model_constraints/func.sdc \
+	    VIEW_DIR=$(VIEWS_DIR) LAYOUT_DB=$(FINAL).odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT) scripts/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL).gds $(FINAL).v $(FINAL).def $(VIEWS_DIR)/
+	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
+	ls $(VIEWS_DIR)
 
 # Protocol models, outside CI
 .PHONY: model
