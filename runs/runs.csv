@@ -8,3 +8,5 @@ first_route_macro_spacing,c30cebfa (faa52f0 with uncached data in the channels),
 first_route_shift,c30cebfa (faa52f0 with uncached data in the channels),route,11.2,0.0,2.2,,0,19664,first_route.rst
 first_route,c30cebfa (faa52f0 with uncached data in the channels),grt,-15.9,-36.2,4.6,22,,19637,first_route.rst
 first_route,c30cebfa (faa52f0 with uncached data in the channels),route,13.5,0.0,3.9,,0,19637,first_route.rst
+first_signoff,53e4ce9,grt,13.0,0.0,5.1,62,,19683,first_signoff.rst
+first_signoff,53e4ce9,route,36.9,0.0,0.4,,0,19683,first_signoff.rst
