@@ -59,7 +59,7 @@ export PDN_TCL     = $(FLOW_DIR)/pdn.tcl
 
 # Placement, with the scan chains stitched once the cells have their places
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 
 # Clock trees. The SRAM clock pins join the register tree after it is built, and the
