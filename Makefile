@@ -125,7 +125,7 @@ equivalence: $(EQUIV_NETLIST) $(NETLIST)
 early: $(RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.def
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
@@ -133,13 +133,14 @@ bench:
 # memory allows no other layout job beside it.
 SIGNOFF_CHECKS := equivalence scan-shift reset-xcheck slvt-share clock-report workload-power ir-shifted
 
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: $(STAGE_DEFS)
 	failed=; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(RESULTS)/6_final.v SCAN_NETLIST=$(RESULTS)/6_final.v \
 	    || failed="$$failed $$check"; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Scan chains of a layout netlist: the chain map with its rules, and a shift
