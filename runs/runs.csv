@@ -10,3 +10,4 @@ first_route,c30cebfa (faa52f0 with uncached data in the channels),grt,-15.9,-36.
 first_route,c30cebfa (faa52f0 with uncached data in the channels),route,13.5,0.0,3.9,,0,19637,first_route.rst
 first_signoff,53e4ce9,grt,13.0,0.0,5.1,62,,19683,first_signoff.rst
 first_signoff,53e4ce9,route,36.9,0.0,0.4,,0,19683,first_signoff.rst
+second_signoff,53e4ce9 flow 8e31921,route,16.4,0.0,2.2,,0,19606,second_signoff.rst
