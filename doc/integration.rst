@@ -18,28 +18,28 @@ The hand-off views come from the final routed database. ``make views`` writes th
      - state
    * - GDS
      - The standard cells as instances of the kit's layouts, and the 12 SRAMs as empty cells. The top's merge must bring the layouts of ``fakeram_256x128`` and ``fakeregfile_64x64``.
-     - merged in run ``first_route``
+     - built by ``make views`` from the layout of run ``second_signoff``
    * - LEF
      - Abstract of the block with its pins, obstructions per layer and the keep-out opening on M1 to M5
-     - not built yet
+     - built by ``make views`` from the layout of run ``second_signoff``
    * - Liberty
      - Timing model for the slow corner and for the fast corner, one file each, with the clock insertion delays of the block
-     - not built yet
+     - built by ``make views`` from the layout of run ``second_signoff``
    * - netlist
      - Final routed netlist with scan flops, lockup latches, clock tree and hold buffers
-     - written in run ``first_route``
+     - built by ``make views`` from the layout of run ``second_signoff``
    * - SPEF
      - Parasitics of the routed block, one file per corner
-     - not built yet
+     - built by ``make views`` from the layout of run ``second_signoff``
    * - SDC
      - The block's constraints for the modes func, bist, shift and capture
      - in the repository
    * - chain map
      - One line per scan flop: chain, order, flop, cell, clock, edge, lockup and the polarity of the ``scan_in`` bit it holds
-     - written in run ``first_route``
+     - written to ``build/scan_chains.tsv`` by the chain check of ``make signoff`` for the layout of run ``second_signoff``
    * - BIST procedure
      - The spm_cache specification, section Memory BIST
-     - simulated on the RTL only
+     - simulated through the TAP on the RTL and, in sign-off's gate simulation, on the final netlist of run ``second_signoff``
 
 The SRAM views of the kit are typical only, so every timing and power figure that passes through a macro is an estimate. The mode constraints take the port budgets from the mean clock arrival at the block's registers, which sign-off's constraint helper computes after the clock tree. A top that reads them elsewhere must supply that arrival itself.
 
@@ -124,11 +124,11 @@ Each reset is active low, asserted asynchronously and released inside the block 
 Scan
 ====
 
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 574 and 575 flops (run ``first_route``). ASAP7 scan flops have only an inverting output, so the chain map gives the polarity of every bit. Two lockup latches sit in chain 0, where it passes from tck to cfg_clk and from cfg_clk to clk. Every chain ends on a clk flop.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 575 and 576 flops (run ``second_signoff``). ASAP7 scan flops have only an inverting output, so the chain map gives the polarity of every bit. Two lockup latches sit in chain 0, where it passes from tck to cfg_clk and from cfg_clk to clk. Every chain ends on a clk flop.
 
 In shift and capture ``test_mode`` is 1, and the reset synchronizers pass ``rst_n``, ``cfg_rst_n`` and ``trst_n`` straight through to their registers, so the tester drives the resets. In shift, all three clocks run at 10 ns in one phase, and ``scan_en`` has a 5 ns budget against them, like the scan ports. Inside, ``scan_en`` reaches the SE pins of the flops and the clock gates through a tree of about 430 buffers. The reset synchronizers, the TAP flops that ``trst_n`` resets and the falling-edge TDO flop are in no chain.
 
-A shift simulation through every chain passed on the routed netlist of run ``first_route``. No capture patterns have been made.
+A shift simulation through every chain passed on the routed netlist of run ``second_signoff``. No capture patterns have been made.
 
 Memory BIST
 ===========
@@ -138,4 +138,4 @@ BIST runs March C- on all 12 SRAMs at the full core clock and is started and rea
 What is not signed off
 ======================
 
-The block is not signed off. The README's table of targets gives each target with its measured figure, its run and whether it is met. The items that were still open when these notes were written are the shift-mode hold on the register bridge's crossing paths, the sign-off drop analysis on the peak workload, DRC and LVS on the merged GDS, BIST and the four-state reset simulation on the final netlist, the early clock pull of the SRAMs, RTL freeze with its outline, and the LEF, Liberty and SPEF views.
+The block is not signed off. The README's table of targets gives each target with its measured figure, its run and whether it is met, and ``signoff/pending`` lists the misses. At the last whole run these were one input port without a port buffer (``axi_awready``), one clk register 41 ps from its tree's mean against our own 30 ps bar, and the 52% starting utilization, which the two bank rows cannot meet.
