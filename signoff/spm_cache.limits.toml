@@ -102,3 +102,9 @@ max = 6
 [[goal]]
 figure = "bench_bist_cycles"
 max = 49999
+
+# Outline fixed at RTL freeze: die 216.702 x 173.340 um at 1.25:1, the two bank
+# rows setting the core height.
+[[goal]]
+figure = "die_area_um2"
+max = 37564
