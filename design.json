@@ -79,12 +79,12 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=descriptors",
       "+test=resets",
       "+test=ecc",
       "+test=bist",
+      "+test=bist_bank +stuck_macro=u_bank_h1_p0_w1 +stuck_addr=77 +stuck_bit=100 +stuck_value=1",
+      "+test=bist_tag +stuck_macro=u_tag_h0_m1 +stuck_addr=7 +stuck_bit=40 +stuck_value=0",
       "+test=errors",
       "+test=hazards",
       "+test=victims",

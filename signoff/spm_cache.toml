@@ -19,6 +19,13 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# Two more random seeds, on the RTL only. The design's own list holds at most 12 runs,
+# and the gate-level runs keep the BIST fault runs in their place.
+[[extra_bench]]
+top = "spm_cache_tb"
+files = ["tb/spm_tb_axi.sv", "tb/spm_cache_tb.sv"]
+plusargs = ["+test=random +seed=2", "+test=random +seed=3"]
+
 # SRAM macros of the kit, with our own behavioural models
 [[macro]]
 name = "fakeram_256x128"

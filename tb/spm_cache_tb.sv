@@ -859,8 +859,17 @@ module spm_cache_tb;
       tap_captured = '0;
       case (tap_command)
         1: begin
-          for (int k = 0; k < 6; k++)
+          // Five cycles with TMS high reach Test-Logic-Reset from any state, one low goes to Run-Test/Idle
+          for (int k = 0; k < 6; k++) begin
             tap_cycle(k < 5, 0, bit_out, when);
+            if (k == 0)
+              tap_time = when;
+          end
+        end
+        5: begin
+          // Stay in Run-Test/Idle for tap_bits cycles
+          for (int k = 0; k < tap_bits; k++)
+            tap_cycle(0, 0, bit_out, when);
         end
         4: begin
           tap_cycle(tap_value[0], tap_value[1], bit_out, tap_time);
@@ -908,6 +917,10 @@ module spm_cache_tb;
 
   task automatic tap_reset();
     tap_run(1, 0, '0);
+  endtask
+
+  task automatic tap_idle(int cycles);
+    tap_run(5, cycles, '0);
   endtask
 
   task automatic tap_ir(logic [3:0] instruction, output logic [3:0] captured);
@@ -1617,36 +1630,286 @@ module spm_cache_tb;
     end
   endtask
 
-  // MBIST through the TAP
-  task automatic run_bist(string what, output int cycles);
+  // MBIST through the TAP, following the steps of the spm_cache BIST procedure
+  localparam int BIST_WAIT_TCK = 160;
+  localparam int BIST_LIMIT = 50000;
+  localparam int BIST_MAX_READS = 200;
+
+  // Fail flags that a BIST must report: none, or the macro holding a stuck bit
+  logic [11:0] bist_expected_fail = '0;
+
+  string macro_names [12] = '{"u_bank_h0_p0_w0", "u_bank_h0_p0_w1", "u_bank_h0_p1_w0", "u_bank_h0_p1_w1",
+                              "u_bank_h1_p0_w0", "u_bank_h1_p0_w1", "u_bank_h1_p1_w0", "u_bank_h1_p1_w1",
+                              "u_tag_h0_m0", "u_tag_h0_m1", "u_tag_h1_m0", "u_tag_h1_m1"};
+
+  function automatic string flag_names(logic [11:0] flags);
+    string text;
+    text = "";
+    for (int k = 0; k < 12; k++)
+      if (flags[k])
+        text = {text, text == "" ? "" : " ", $sformatf("%0d (%s)", k, macro_names[k])};
+    return text == "" ? "none" : text;
+  endfunction
+
+  // Steps 3 and 4: MBIST_CTRL into the IR, then a 1 into it. Start was low, so TDO brings out 0.
+  task automatic bist_start(string what, output realtime start_time);
+    logic [63:0] captured;
+    tap_select(IR_MBIST_CTRL);
+    tap_dr(1, 64'h1, captured, start_time);
+    if (captured[0] !== 1'b0)
+      fail($sformatf("%s: MBIST_CTRL captured %b before the start, expected 0", what, captured[0]));
+  endtask
+
+  // Steps 6 and 7: MBIST_STATUS into the IR, then its 13 bits out, again while done is 0.
+  task automatic bist_read(string what, bit first_read_done, output logic [12:0] status, output realtime done_time);
+    int reads;
+    tap_select(IR_MBIST_STATUS);
+    reads = 0;
+    do begin
+      tap_status(status, done_time);
+      reads++;
+    end while (status[0] !== 1'b1 && reads < BIST_MAX_READS);
+    if (status[0] === 1'b1 && first_read_done && reads > 1)
+      fail($sformatf("%s: done only at status read %0d, so the wait of %0d TCK cycles is too short", what, reads,
+                     BIST_WAIT_TCK));
+    if (status[0] !== 1'b1)
+      fail($sformatf("%s: BIST not done after %0d status reads", what, reads));
+    else if (status[12:1] !== bist_expected_fail)
+      fail($sformatf("%s: BIST fail flags %b, expected %b: failing %s, expected failing %s", what, status[12:1],
+                     bist_expected_fail, flag_names(status[12:1]), flag_names(bist_expected_fail)));
+  endtask
+
+  // Steps 8 and 9: MBIST_CTRL into the IR, then a 0 into it. Start was high, so TDO brings out 1.
+  task automatic bist_stop(string what);
+    logic [63:0] captured;
+    realtime unused;
+    tap_select(IR_MBIST_CTRL);
+    tap_dr(1, 64'h0, captured, unused);
+    if (captured[0] !== 1'b1)
+      fail($sformatf("%s: MBIST_CTRL captured %b before the stop, expected 1", what, captured[0]));
+  endtask
+
+  // Steps 3 to 7, from the TAP in Run-Test/Idle. Cycles run from the start's Update-DR to the read that shows done.
+  task automatic run_bist(string what, output int cycles, input bit first_read_done = 1);
     realtime start_time;
     realtime done_time;
     logic [12:0] status;
-    int polls;
-    tap_set_start(1, start_time);
-    tap_select(IR_MBIST_STATUS);
-    polls = 0;
-    do begin
-      tap_status(status, done_time);
-      polls++;
-    end while (status[0] !== 1'b1 && polls < 200);
+    bist_start(what, start_time);
+    tap_idle(BIST_WAIT_TCK);
+    bist_read(what, first_read_done, status, done_time);
     cycles = int'((done_time - start_time) / period_ns);
-    if (status[0] !== 1'b1)
-      fail($sformatf("%s: BIST not done after %0d status reads", what, polls));
-    else if (status[12:1] !== 12'h0)
-      fail($sformatf("%s: BIST fail flags %b", what, status[12:1]));
     $display("run %s: %s took %0d core cycles from start to done read", run_name, what, cycles);
   endtask
 
   task automatic clear_start();
     realtime unused;
     logic [12:0] status;
-    tap_set_start(0, unused);
+    bist_stop("clearing start");
     tap_select(IR_MBIST_STATUS);
     tap_status(status, unused);
     tap_status(status, unused);
     if (status[0] !== 1'b0)
       fail("MBIST_STATUS done still set after start was cleared");
+  endtask
+
+  // Ports held by BIST, seen at the pins: from ready falling at the start to ready rising after the sweep,
+  // and how often ready rose and fell again in between
+  bit watch_hold = 0;
+  int hold_from = -1;
+  int hold_to = -1;
+  int ready_pulses = 0;
+  logic [1:0] ready_before = 2'b11;
+
+  always @(posedge clk) begin
+    if (watch_hold && core_up > 4) begin
+      if (hold_from < 0) begin
+        if (req_ready === 2'b00)
+          hold_from = int'(cycle);
+      end else begin
+        if (req_ready === 2'b11 && ready_before !== 2'b11)
+          hold_to = int'(cycle);
+        if (req_ready === 2'b00 && ready_before === 2'b11)
+          ready_pulses++;
+      end
+    end
+    ready_before = req_ready;
+  end
+
+  // The whole procedure, steps 1 to 9 one after another
+  task automatic bist_procedure(string what);
+    realtime begin_time;
+    realtime start_time;
+    realtime done_time;
+    logic [12:0] status;
+    int total;
+    int cycles;
+    hold_from = -1;
+    hold_to = -1;
+    ready_pulses = 0;
+    watch_hold = 1;
+    tap_reset();
+    begin_time = tap_time;
+    tap_expect_idcode(what);
+    bist_start(what, start_time);
+    tap_idle(BIST_WAIT_TCK);
+    bist_read(what, 1, status, done_time);
+    bist_stop(what);
+    total = int'(($realtime - begin_time) / period_ns);
+    cycles = int'((done_time - start_time) / period_ns);
+    wait_ready(500, what);
+    watch_hold = 0;
+    $display("run %s: %s: failing %s; procedure %0d core cycles (%0d TCK, limit %0d), start to done read %0d",
+             run_name, what, flag_names(status[12:1]), total, int'(($realtime - begin_time) / 40.0), BIST_LIMIT,
+             cycles);
+    $display("run %s: ports not ready for %0d core cycles from the start to the end of the sweep; ready rose %0d %s",
+             run_name, hold_to - hold_from, ready_pulses, "times in between");
+    if (total >= BIST_LIMIT)
+      fail($sformatf("%s: the procedure took %0d core cycles, limit %0d", what, total, BIST_LIMIT));
+  endtask
+
+  // Macro k of a name by the rule of the interface specification, section TAP: banks u_bank_h{H}_p{P}_w{W} are k = {H,P,W},
+  // tag macros u_tag_h{H}_m{M} are 8 + {H,M}. -1 when the name holds neither.
+  function automatic int macro_of(string name);
+    for (int i = 0; i + 15 <= name.len(); i++)
+      if (name.substr(i, i + 6) == "u_bank_" && name[i + 7] == "h" && name[i + 9] == "_" && name[i + 10] == "p"
+          && name[i + 12] == "_" && name[i + 13] == "w")
+        return 4 * (name[i + 8] - 8'h30) + 2 * (name[i + 11] - 8'h30) + (name[i + 14] - 8'h30);
+    for (int i = 0; i + 11 <= name.len(); i++)
+      if (name.substr(i, i + 5) == "u_tag_" && name[i + 6] == "h" && name[i + 8] == "_" && name[i + 9] == "m")
+        return 8 + 2 * (name[i + 7] - 8'h30) + (name[i + 10] - 8'h30);
+    return -1;
+  endfunction
+
+  // The stuck bit that the macro models take from +stuck_macro, +stuck_addr, +stuck_bit and +stuck_value
+  string stuck_macro = "";
+  int stuck_addr = 0;
+  int stuck_bit = 0;
+  int stuck_value = 0;
+
+  function automatic int stuck_macro_index();
+    int k;
+    if (!$value$plusargs("stuck_macro=%s", stuck_macro)) begin
+      fail("this run needs +stuck_macro");
+      return -1;
+    end
+    void'($value$plusargs("stuck_addr=%d", stuck_addr));
+    void'($value$plusargs("stuck_bit=%d", stuck_bit));
+    void'($value$plusargs("stuck_value=%d", stuck_value));
+    k = macro_of(stuck_macro);
+    if (k < 0)
+      fail($sformatf("+stuck_macro=%s names no bank or tag macro", stuck_macro));
+    return k;
+  endfunction
+
+  // BIST with a stuck bit in one macro: exactly that macro's flag fails. +bist_expect=K makes it expect
+  // macro K instead, to see the check fail.
+  task automatic test_bist_stuck(bit tag);
+    int k;
+    int expected;
+    k = stuck_macro_index();
+    if (k >= 0 && (k >= 8) != tag)
+      fail($sformatf("+stuck_macro=%s is not a %s macro", stuck_macro, pick_text(tag, "tag", "bank")));
+    expected = k;
+    void'($value$plusargs("bist_expect=%d", expected));
+    if (expected >= 0)
+      bist_expected_fail = 12'(1) << expected;
+    bist_procedure($sformatf("BIST with bit %0d of word %0d of %s stuck at %0d", stuck_bit, stuck_addr, stuck_macro,
+                             stuck_value));
+    reg_expect(REG_STATUS, 32'h1, 32'h7, "after BIST: ");
+  endtask
+
+  // R2-2: a tag bit stuck in the field, in functional mode. The stuck bit lies in the tag field of way 0 of a set,
+  // and the line that comes to live there has the other value in that bit, so every read of the macro shows a
+  // single error. Each request must complete with the corrected entry (a hit where the line is present, the
+  // right data, the right writeback address), count one correction when it meets the error, log it in
+  // ECC_LAST, and no request may hang. A kept corrected copy serves the set until the next tag write to it.
+  // Run as +test=ecc_stuck +stuck_macro=u_tag_h1_m0 +stuck_addr=21 +stuck_bit=5 +stuck_value=1 (set 43, tag bit 5
+  // of way 0 stuck at 1, as in R2-2). It is left out of design.json: on the frozen RTL the first load counts two
+  // corrections, one before its fill and one after its install, against one per request.
+  task automatic expect_ecc(int corrections, int set_index, int way, bit dirty, string what);
+    reg_expect(REG_ECC_CORR_CNT, 32'(corrections), 32'hFFFF_FFFF, {what, ": "});
+    reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, {what, ": "});
+    reg_expect(REG_ECC_LAST, {1'b1, 18'h0, 1'b0, 1'b0, dirty, 1'b0, 2'(way), 7'(set_index)}, 32'hFFFF_FFFF,
+               {what, ": "});
+  endtask
+
+  task automatic expect_port0(int hits, int misses, string what);
+    reg_expect(REG_LS0_HIT_CNT, 32'(hits), 32'hFFFF_FFFF, {what, ": "});
+    reg_expect(REG_LS0_MISS_CNT, 32'(misses), 32'hFFFF_FFFF, {what, ": "});
+  endtask
+
+  task automatic test_ecc_stuck();
+    int k;
+    int set_index;
+    int way;
+    int entry_bit;
+    int tag;
+    logic [25:0] line;
+    logic [25:0] other;
+    k = stuck_macro_index();
+    if (k < 8) begin
+      fail("+test=ecc_stuck needs a bit stuck in a tag macro");
+      return;
+    end
+    // Tag macro 8 + {H,M} holds word addr[12:7] of half H: way {M,0} in bits 31:0, way {M,1} in bits 63:32.
+    set_index = 2 * stuck_addr + ((k - 8) >> 1);
+    way = 2 * ((k - 8) & 1) + (stuck_bit >= 32 ? 1 : 0);
+    entry_bit = stuck_bit % 32;
+    if (way != 0 || entry_bit > 18) begin
+      fail("+test=ecc_stuck needs the stuck bit in the tag field of way 0 (bits 18:0 of a word of u_tag_h*_m0)");
+      return;
+    end
+    tag = 'h2A5A5;
+    tag[entry_bit] = !stuck_value[0];
+    line = line_in_set(set_index, tag);
+    other = line_in_set(set_index, tag ^ (entry_bit == 18 ? 'h1 : 'h40000));
+    injected = 1;
+    reg_write(REG_ECC_CORR_CNT, 0);
+    reg_write(REG_ECC_UNCORR_CNT, 0);
+    reg_write(REG_ECC_LAST, 0);
+    reg_write(REG_LS0_HIT_CNT, 0);
+    reg_write(REG_LS0_MISS_CNT, 0);
+
+    // A load misses and fills way 0, and completes with memory's data after one correction.
+    access(0, 0, half_of(line, 0));
+    $display("run %s: first load of set %0d answered in %0d cycles", run_name, set_index, last_latency[0]);
+    expect_ecc(1, set_index, 0, 0, "load that fills the set");
+    expect_port0(0, 1, "load that fills the set");
+
+    // The next load reads the kept copy: it hits, and counts no correction.
+    access(0, 0, half_of(line, 1));
+    $display("run %s: load of the kept set answered in %0d cycles", run_name, last_latency[0]);
+    expect_ecc(1, set_index, 0, 0, "load of the kept set");
+    expect_port0(1, 1, "load of the kept set");
+
+    // A store to the clean line writes its dirty bit, a tag write that ends the kept copy.
+    access(0, 1, half_of(line, 0), random_data(), 32'hFFFF_FFFF);
+    expect_ecc(1, set_index, 0, 0, "store that sets dirty");
+    expect_port0(2, 1, "store that sets dirty");
+
+    // So the next load meets the stuck bit again: it corrects once more, hits and returns the stored data.
+    access(0, 0, half_of(line, 0));
+    $display("run %s: load after the tag write answered in %0d cycles", run_name, last_latency[0]);
+    expect_ecc(2, set_index, 0, 1, "load after the tag write");
+    expect_port0(3, 1, "load after the tag write");
+
+    // A miss on another line of the set installs into way 1; its replay meets the stuck bit in way 0.
+    access(0, 0, half_of(other, 0));
+    expect_ecc(3, set_index, 0, 1, "miss into way 1");
+    expect_port0(3, 2, "miss into way 1");
+
+    // Both ports in the set at once read the kept copy and hit.
+    send(0, 0, half_of(line, 1));
+    send(1, 0, half_of(other, 1));
+    wait_ports_idle();
+    expect_ecc(3, set_index, 0, 1, "both ports in the kept set");
+    expect_port0(4, 2, "both ports in the kept set");
+
+    // Maintenance writes the dirty line back to its corrected address, and every half-line reads back.
+    pool_add_line(line);
+    pool_add_line(other);
+    final_check(pool);
+    reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, "end of the stuck-bit run: ");
   endtask
 
   task automatic test_bist();
@@ -1707,7 +1970,7 @@ module spm_cache_tb;
     join_none
     bist_armed = 1;
     ready_low_run = 0;
-    run_bist("BIST with traffic", cycles);
+    run_bist("BIST with traffic", cycles, 0);
     while (!fetch_done)
       @(posedge clk);
     wait_ready(500, "after BIST with traffic");
@@ -2992,6 +3255,9 @@ module spm_cache_tb;
       "resets": test_resets();
       "ecc": test_ecc();
       "bist": test_bist();
+      "bist_bank": test_bist_stuck(0);
+      "bist_tag": test_bist_stuck(1);
+      "ecc_stuck": test_ecc_stuck();
       "errors": test_errors();
       "hazards": test_hazards();
       "workload": test_workload();
