@@ -207,28 +207,64 @@ ir-shifted: $(POWER_DIR)/larger.txt
 
 # Hand-off views of the final layout. Each corner is written in a session of its
 # own, because with both loaded the fast model takes the slow clock-to-output
-# delays. The constraints lose their driving cells, which would otherwise count
-# the clock port's driver into every arc of the models.
+# delays. The model constraints lose their driving cells, which would otherwise count
+# the clock port's driver into every arc of the models. The mode constraints are
+# handed off without sign-off's helper, their port budgets counted from a virtual
+# clock as late as the helper's reference register at that corner.
 VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS) $(SLOW_SLVT_LIBS))
+FAST_DRIVER_LIB := $(subst _SS_,_FF_,$(DRIVER_LIB))
+MODES := func bist shift capture
 
-.PHONY: views
-views: $(FINAL).odb $(FINAL).def
+.PHONY: views views-check
+views: $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)/constraints $(VIEWS_DIR)/model_constraints
+	mkdir -p $(VIEWS_WORK)/model_constraints $(VIEWS_DIR)/constraints
 	for sdc in constraints/*.sdc; do \
-	  sed -e '/set_driving_cell/d' -e 's|constraints/at_speed.sdc|$(VIEWS_DIR)/model_constraints/at_speed.sdc|' $$sdc \
-	    > $(VIEWS_DIR)/model_constraints/$$(basename $$sdc); \
+	  sed -e '/set_driving_cell/d' -e 's|constraints/at_speed.sdc|$(VIEWS_WORK)/model_constraints/at_speed.sdc|' $$sdc \
+	    > $(VIEWS_WORK)/model_constraints/$$(basename $$sdc); \
 	done
 	for corner in slow fast; do \
-	  libs="$(SLOW_LIBS) $(SLOW_SLVT_LIBS)"; [ $$corner = slow ] || libs="$(FAST_LIBS)"; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs $(MACRO_LIBS)" VIEW_SDC=$(VIEWS_DIR)/model_constraints/func.sdc \
-	    VIEW_DIR=$(VIEWS_DIR) LAYOUT_DB=$(FINAL).odb PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(LAYOUT) scripts/write_views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	  libs="$(SLOW_LIBS) $(SLOW_SLVT_LIBS) $(MACRO_LIBS)"; driver=$(DRIVER_LIB); \
+	  [ $$corner = slow ] || { libs="$(FAST_LIBS) $(MACRO_LIBS)"; driver=$(FAST_DRIVER_LIB); }; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_SDC=$(VIEWS_WORK)/model_constraints/func.sdc \
+	    VIEW_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEWS_WORK) LAYOUT_DB=$(FINAL).odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT) scripts/write_views.tcl > $(VIEWS_WORK)/$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/$$corner.log; exit 1; }; \
+	  for mode in $(MODES); do \
+	    arrivals=$(VIEWS_WORK)/$$mode.$$corner.arrivals.tsv; \
+	    VIEW_CORNER=$$corner VIEW_LIBS="$$libs $$driver" VIEW_SDC=constraints/$$mode.sdc VIEW_ARRIVALS=$$arrivals \
+	      VIEW_SPEF=$(VIEWS_DIR)/spm_cache.$$corner.spef LAYOUT_DB=$(FINAL).odb \
+	      $(LAYOUT) scripts/budget_arrivals.tcl > $(VIEWS_WORK)/$$mode.$$corner.log 2>&1 \
+	      || { tail -20 $(VIEWS_WORK)/$$mode.$$corner.log; exit 1; }; \
+	    python3 scripts/standalone_sdc.py constraints/$$mode.sdc --arrivals $$arrivals --corner $$corner \
+	      --out $(VIEWS_DIR)/constraints/$$mode.$$corner.sdc; \
+	  done; \
 	done
-	cp $(FINAL).gds $(FINAL).v $(FINAL).def $(VIEWS_DIR)/
-	cp constraints/*.sdc $(VIEWS_DIR)/constraints/
-	ls $(VIEWS_DIR)
+	python3 scripts/abstract_lef.py $(VIEWS_WORK)/abstract.lef --shapes $(VIEWS_WORK)/abstract_shapes.tsv \
+	  --out $(VIEWS_DIR)/spm_cache.lef
+	cp $(FINAL).gds $(VIEWS_DIR)/spm_cache.gds
+	cp $(FINAL).v $(VIEWS_DIR)/spm_cache.v
+	cp $(FINAL).def $(VIEWS_DIR)/spm_cache.def
+	python3 scripts/gds_note.py $(VIEWS_DIR)/spm_cache.gds --top $(TOP) --out $(VIEWS_DIR)/sram_layouts.txt
+	python3 scripts/scan_chains.py $(FINAL).v --map $(VIEWS_DIR)/scan_chains.tsv > $(VIEWS_WORK)/scan_chains.log \
+	  || { cat $(VIEWS_WORK)/scan_chains.log; exit 1; }
+	if [ -f doc/bist_procedure.rst ]; then cp doc/bist_procedure.rst $(VIEWS_DIR)/; fi
+	ls $(VIEWS_DIR) $(VIEWS_DIR)/constraints
+
+# Read-back of the views: the abstract and models linked twice in a test top, an
+# arc in the models for every check that the block makes at a port, the models
+# against the block's own timing at each corner, the keep-out and supply pins of
+# the abstract against the GDS, and the plain mode constraints against sign-off's
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEWS_TOLERANCE_PS := 2
+
+views-check:
+	python3 scripts/check_views.py --views $(VIEWS_DIR) --db $(FINAL).odb \
+	  --corner slow "$(SLOW_LIBS) $(SLOW_SLVT_LIBS) $(MACRO_LIBS) $(DRIVER_LIB)" \
+	  --corner fast "$(FAST_LIBS) $(MACRO_LIBS) $(FAST_DRIVER_LIB)" \
+	  --tech-lef $(TECH_LEF) --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --top-netlist tests/cases/views_top.v \
+	  --tolerance $(VIEWS_TOLERANCE_PS) --layout "$(LAYOUT)" --out $(BUILD)/views_check
 
 # Protocol models, outside CI
 .PHONY: model

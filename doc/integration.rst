@@ -7,41 +7,71 @@ spm_cache is hardened flat as one block, and the cluster top places it four time
 Views
 =====
 
-The hand-off views come from the final routed database. ``make views`` writes them into ``build/views/``.
+The hand-off views come from the final routed database. ``make views`` writes them into ``build/views/`` in about two minutes, and ``make views-check`` reads them back in about two more (both with four threads).
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 30 70
 
-   * - view
+   * - file
      - content
-     - state
-   * - GDS
-     - The standard cells as instances of the kit's layouts, and the 12 SRAMs as empty cells. The top's merge must bring the layouts of ``fakeram_256x128`` and ``fakeregfile_64x64``.
-     - built by ``make views`` from the layout of run ``second_signoff``
-   * - LEF
-     - Abstract of the block with its pins, obstructions per layer and the keep-out opening on M1 to M5
-     - built by ``make views`` from the layout of run ``second_signoff``
-   * - Liberty
-     - Timing model for the slow corner and for the fast corner, one file each, with the clock insertion delays of the block
-     - built by ``make views`` from the layout of run ``second_signoff``
-   * - netlist
+   * - ``spm_cache.gds``
+     - The flow's final GDS, with the standard cells as instances of the kit's layouts and the 12 SRAMs as empty cells.
+   * - ``sram_layouts.txt``
+     - The cells that the GDS places but does not draw, with their counts. The kit ships ``fakeram_256x128`` and ``fakeregfile_64x64`` as LEF, Liberty and Verilog with empty GDS stubs, so the top's merge must bring a layout for each.
+   * - ``spm_cache.v``
      - Final routed netlist with scan flops, lockup latches, clock tree and hold buffers
-     - built by ``make views`` from the layout of run ``second_signoff``
-   * - SPEF
-     - Parasitics of the routed block, one file per corner
-     - built by ``make views`` from the layout of run ``second_signoff``
-   * - SDC
-     - The block's constraints for the modes func, bist, shift and capture
-     - in the repository
-   * - chain map
+   * - ``spm_cache.pg.v``
+     - The same netlist with the ``VDD`` and ``VSS`` connections and the tap, filler and decap cells, for the top's LVS
+   * - ``spm_cache.def``
+     - Final routed layout
+   * - ``spm_cache.lef``
+     - Abstract of the block (see below)
+   * - ``spm_cache.slow.lib``, ``spm_cache.fast.lib``
+     - Timing models, one for each corner, each written in a session of its own from the func constraints without driving cells
+   * - ``spm_cache.slow.spef``, ``spm_cache.fast.spef``
+     - Parasitics of the routed block
+   * - ``constraints/MODE.CORNER.sdc``
+     - The constraints of the modes func, bist, shift and capture at each corner, readable without sign-off's helper (see below)
+   * - ``scan_chains.tsv``
      - One line per scan flop: chain, order, flop, cell, clock, edge, lockup and the polarity of the ``scan_in`` bit it holds
-     - written to ``build/scan_chains.tsv`` by the chain check of ``make signoff`` for the layout of run ``second_signoff``
-   * - BIST procedure
-     - The spm_cache specification, section Memory BIST
-     - simulated through the TAP on the RTL and, in sign-off's gate simulation, on the final netlist of run ``second_signoff``
+   * - ``bist_procedure.rst``
+     - A copy of the spm_cache BIST procedure, when the repository has it
 
-The SRAM views of the kit are typical only, so every timing and power figure that passes through a macro is an estimate. The mode constraints take the port budgets from the mean clock arrival at the block's registers, which sign-off's constraint helper computes after the clock tree. A top that reads them elsewhere must supply that arrival itself.
+The SRAM views of the kit are typical only, so every timing and power figure that passes through a macro is an estimate.
+
+Abstract
+--------
+
+The abstract blocks every layer over the whole die, because the block's wiring fills it, with two exceptions. The keep-out is open on M1 to M5, and the M8 and M9 straps of ``VDD`` and ``VSS`` are pins. The gaps between the straps stay blocked, so the top joins the straps and routes nothing else on M8 and M9. Signal pins are on M4 and M5 as listed under Outline and pins.
+
+Note that M6 and M7 stay blocked over the keep-out, where the block's wires cover about a third of each. The monitor's wires therefore cannot leave the opening upward through the abstract, and how they leave it is not settled yet.
+
+Timing models
+-------------
+
+The models' clock-to-output arcs and clock tree paths are nominal, while their setup and hold already carry the block's derates. The top must derate the block's cells by the same 5% early and late as its own, and the models then agree with the block. With ideal clocks the top's timer takes the clock to reach the block's registers at time zero, and moves each copy's clock pin early by the insertion of the model's clock tree paths.
+
+Mode constraints
+----------------
+
+The mode constraints in the repository count the port budgets from the clock arrival at a reference register that sign-off's helper picks near the mean. ``make views`` measures that arrival in each mode at each corner, and writes constraints that any timer reads. Each clock gets a virtual twin (``clk_ports`` for ``clk``) whose source latency is the measured arrival, early and late, the port delays name the twin, and every exception that names a clock names its twin too. We use a twin rather than adding the arrival to the port delays, because ``set_max_delay -ignore_clock_latency`` must drop the arrival as it drops the reference register's. Added to the delays, it gave the reset-to-output paths 280 ps of room that sign-off does not give.
+
+Against sign-off's own constraints, the plain files give the same slack at every input. At outputs they are stricter by the common-path credit that the reference register earns, which is at most the early-to-late spread of its arrival (45 ps for ``clk`` at the slow corner).
+
+Read-back
+---------
+
+``make views-check`` compares the views with the routed database at both corners, and fails on any miss:
+
+- two copies of the block, from the abstract and the model, link in a test top;
+- every port check that the block's own timing makes in the func mode has an arc of that side in the model;
+- at 16 sample ports on the four edges (``ls*``, ``axi*``, ``dsc*``, ``cfg*``, ``tdi``, ``tms`` and ``tdo``), setup and hold at inputs and clock-to-output at outputs agree between the test top and the block within 2 ps, with zero external delay and no uncertainty;
+- the earliest and latest clock arrival at the registers and macros of each clock, rising and falling, agrees with the model's clock tree paths within the same 2 ps;
+- the plain mode constraints give every port the slack of sign-off's constraints, within the common-path credit above;
+- where the abstract leaves a layer open the GDS has no metal, and every pin of the abstract lies on metal.
+
+The largest gap between the models and the block has been 0.5 ps, in the clock-to-output arcs. The tolerance of 2 ps leaves room for interpolation in the models' tables and still catches a missing derate, which is 5% of a 300 ps insertion. Sign-off reads these views only at the top, where it compares their pins and corners, and the read-back does not repeat that.
 
 Outline and pins
 ================
