@@ -79,3 +79,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 close $report
 puts [exec cat $::env(REPORTS_DIR)/m6_over_banks.rpt]
+
+# Port buffers, after the last repair that could have moved a load
+set ::env(PORT_BUFFERS_CHECK) 1
+source [file join [file dirname [file normalize [info script]]] port_buffers.tcl]

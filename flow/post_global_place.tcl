@@ -1,4 +1,4 @@
-# After global placement: stitch the scan chains, then keep the port buffers
+# After global placement: stitch the scan chains, then buffer and keep the ports
 set hook_dir [file dirname [file normalize [info script]]]
 source [file join $hook_dir scan_stitch.tcl]
-source [file join $hook_dir keep_port_buffers.tcl]
+source [file join $hook_dir port_buffers.tcl]
