@@ -50,7 +50,7 @@ LAYOUT = $(OPENROAD_EXE) -no_splash -exit
 
 # laypnr's tree builder spends skew on timing unless it is bounded. The bound
 # keeps port registers within the 30 ps that sign-off allows on ASAP7.
-export CTS_ARGS = -max_skew 30
+export CTS_ARGS = -max_skew 30 -sink_clustering_max_diameter 20
 
 # Simulation: the scan shift run fills in its file list and bench
 SCAN_SIMULATE = poppy sim -f {files} --top {top} --seed 1
