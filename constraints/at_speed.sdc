@@ -30,6 +30,9 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Fanout, which the kit's libraries leave unbounded
+set_max_fanout 64 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # Load/store ports (west)

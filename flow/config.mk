@@ -72,7 +72,7 @@ export FLOW_SDC_FILE = $(SDC)
 export SRAM_CLOCK_PULL = 31
 
 # Hold repair aims this far past the fast corner's hold checks (ps)
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # Global route, with signals on M2 to M7 (M8 and M9 carry power only)
 export MIN_ROUTING_LAYER     = M2

@@ -411,9 +411,10 @@ add_pdn_connect -grid core -layers {{M6 M7}} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {{M7 M8}} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {{M8 M9}} -cut_pitch 0.114
 
-# Tag macros draw about 5 mW each through an 8.36 um wide footprint, more than the core pattern's
-# one or two M5 straps and single M7 strap can carry within the drop budget. They get M5 straps
-# five times as dense and M7 straps four times as dense.
+# The kit's view of a tag macro takes 1.345 pJ on each edge of each of its two clocks, which is
+# 4.6 mW at 850 MHz, against the 0.8 mW that the drop analysis uses. Through an 8.36 um wide
+# footprint that is more than the core pattern's one or two M5 straps and single M7 strap carry
+# within the drop budget, so the tags get M5 straps five times and M7 straps four times as dense.
 define_pdn_grid -name tags -macro -cells {TAG_MASTER} -voltage_domains CORE -halo {{1.0 1.0 1.0 1.0}}
 add_pdn_stripe -grid tags -layer M5 -width 0.12 -spacing 0.072 -pitch {TAG_M5_PITCH} -offset 0.300
 add_pdn_stripe -grid tags -layer M7 -width {M7_WIDTH} -spacing 0.8 -pitch {TAG_M7_PITCH} -offset 0.500

@@ -92,5 +92,5 @@ What failed or went unchecked
 -----------------------------
 
 The shift-mode hold misses on the crossing D paths remain until the shift constraints carry the
-crossing exceptions. The two faults that the router does not count are unread. The netlist's RTL is not committed yet, and eqcheck, the DRC
+crossing exceptions. The two faults that the router does not count are unread. The netlist's RTL is not committed yet, and the equivalence checker, the DRC
 deck and the drop figures have not been run on this layout.
