@@ -107,7 +107,7 @@ Review of the architecture
      - A tag bit stuck at 1 in set S gives a single error on every read. Scrub and replay read the same error again, without end, and the port hangs.
      - serious
      - The lane keeps the corrected set, and lookups of that set read it in place of the macro until the next tag write to the set. The replay of the scrubbing request always finds it.
-     - ``ecc`` covers what the pins reach: a single error on every field of a held way, repeated single errors in one set (each request completes and counts once), and both ports meeting a corrected set at once. The stuck bit itself is not simulated. The testbench drives only the block's pins, and an injected error is cleared by its scrub. The simulation that held a tag bit stuck while the RTL was written was not kept. The lane model leaves out ECC.
+     - ``ecc`` covers what the pins reach: a single error on every field of a held way, repeated single errors in one set (each request completes and counts once), and both ports meeting a corrected set at once. ``ecc_stuck`` holds tag bit 5 of way 0 in set 43 stuck at 1 in the macro model: every request completes with the corrected entry, hits and data are right, ``ECC_LAST`` logs each error and nothing hangs. It fails on the count, and is a listed miss kept out of the sign-off list: the first load counts two corrections, one before its fill and one after its install, because the install's tag write ends the kept copy, while the interface specification counts at most one per request. With the bit stuck at 0, where the error appears only after the install, the run passes. The lane model leaves out ECC.
    * - R2-3
      - Load B to L is granted in the cycle that store A writes L's tag, so B reads an undefined word. The dirty-bit exception accepts it, and B may miss and fetch a stale copy or see a double error and drop A's store.
      - serious
@@ -215,3 +215,33 @@ Each change below was reviewed like the architecture: the case that made it nece
      - ``rst_n`` during BIST with start still set. The cleared synchronizer showed start low for two cycles after the reset, the controller took the set start as new, and BIST ran again.
      - The synchronizer now holds X after power-up until ``trst_n`` has cleared ``MBIST_CTRL`` and two core cycles have passed, so a reset sequence without ``trst_n`` leaves start unknown.
      - ``bist`` (``rst_n`` mid-BIST with start held). The four-state reset simulation, which asserts every reset, has not been recorded yet.
+   * - C-9
+     - Every clock gate whose registers spread beyond 40 x 40 um is split before the tree into copies with the same inputs, one at the centre of each group of registers.
+     - The 256-bit registers behind one gate spread over both bank channels and the east strip, and their gated branch reached the far registers 40 to 50 ps after the rest of the clk tree (record Clock trees).
+     - The copies share the enable, so each enable net now drives up to 43 gates, and its path to a far copy is timed and repaired like any other. The equivalence check sees each copy as the same gate.
+     - Equivalence of the final netlist, sign-off's clocks check and our clock report (every register within 30 ps of the mean at SS and FF) in the closing run.
+
+Open findings
+=============
+
+Later runs found the following, and they stay open with the RTL frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - W-1
+     - After a march ends and before the tag sweep starts, both load/store ports and the descriptor port are ready for one cycle. A request offered in that cycle is accepted and answered correctly after the sweep, while the interface specification says that nothing is accepted until the sweep ends.
+     - minor
+     - None yet. The answer is right, so the fix is left for an RTL change that has a reason of its own.
+     - ``bist_bank`` and ``bist_tag`` print the accepted requests but do not fail on them.
+   * - W-2
+     - A tag bit stuck at 1 makes the first load to the set count two corrections (R2-2).
+     - minor
+     - None yet, as for W-1. The data and the logged error are right.
+     - ``ecc_stuck``, a listed miss outside the sign-off list.

@@ -213,12 +213,12 @@ The procedure through the TAP is:
 5. Shift 4'b1001 (``MBIST_STATUS``) into the IR, then capture and shift out the 13-bit register. Bit 0 is done and bit k+1 is the fail flag of macro k. If done is still 0, repeat the data register scan.
 6. Shift IR 4'b1000 and a 0 into ``MBIST_CTRL`` to drop start.
 
-Macro k = 0 to 7 are the banks (k = {H,P,W}) and k = 8 to 11 the tag macros (8 + {H,M}).
+Macro k = 0 to 7 are the banks (k = {H,P,W}) and k = 8 to 11 the tag macros (8 + {H,M}). The spm_cache BIST procedure gives the tester these steps bit by bit, with the expected TDO, and the testbench's ``bist``, ``bist_bank`` and ``bist_tag`` runs follow it exactly. The last two hold one bit of one bank or one tag macro stuck in the macro model and expect exactly that macro's flag to fail.
 
 Cycle estimate
 --------------
 
-March C- makes 10 accesses per word. The banks set the length at 10 x 256 = 2,560 cycles per background, or 5,120 for two, and the tag macros finish well inside that. With turnaround between elements, the march takes about 5,200 core cycles. The TAP scans take about 70 TCK cycles (6 to reach Run-Test/Idle, 10 per IR scan, 6 for the start and stop scans, 18 for the status scan). One TCK cycle of 40 ns is 34 core cycles, so the scans cost about 2,400 core cycles. The whole procedure is about 7,600 core cycles against the limit of 50,000. The sweep that follows adds about 70 core cycles before the ports are ready again. The ``bist`` run of the testbench measures 5,868 core cycles from the start to the status read back, on the RTL.
+March C- makes 10 accesses per word. The banks set the length at 10 x 256 = 2,560 cycles per background, or 5,120 for two, and the tag macros finish well inside that. With turnaround between elements, the march takes about 5,200 core cycles. The TAP scans take about 70 TCK cycles (6 to reach Run-Test/Idle, 10 per IR scan, 6 for the start and stop scans, 18 for the status scan). One TCK cycle of 40 ns is 34 core cycles, so the scans cost about 2,400 core cycles. The whole procedure is about 7,600 core cycles against the limit of 50,000. The sweep that follows adds about 70 core cycles before the ports are ready again. The ``bist`` run of the testbench waits a fixed 160 TCK cycles and measures 6,412 core cycles from the start to the status read back, on the RTL. The whole procedure takes 263 TCK cycles, about 8,950 core cycles.
 
 Clocks and resets
 =================
@@ -278,17 +278,16 @@ In test mode the reset synchronizers pass their raw reset port through, so the t
 Floorplan
 =========
 
-The outline has a width to height ratio of 1.25 and is sized for 52% utilization by the synthesized netlist with scan flops, taps and macros. It is fixed at RTL freeze, which has not been declared yet, so the figures below are those of the current netlists.
+The outline has a width to height ratio of 1.25 and is sized for 52% utilization by the synthesized netlist with scan flops, taps and macros. It was fixed at RTL freeze (commit 53e4ce9, record RTL freeze).
 
-The two bank rows need a core at least 169 um tall (2 x 84 um plus row rounding). On the netlist of the first placement, 5,866 um² of cells, about 194 um² of taps and 12,172 um² of macros would fill 52% of a core only 167.0 um tall. The rows therefore set the height, which is the DR-12 case, and the starting utilization of 50.8% is listed as a miss of the 52% target with that cause. On the netlist of the first routed layout the floorplan generator gives 51.7% with the same outline.
+The two bank rows need a core at least 169 um tall (2 x 84 um, the 1 um between them and row rounding), and 52% of the frozen netlist's content asks for 169.0 um, so the rows and the target give the same height. Starting utilization is measured as sign-off counts it, on the floorplan database after the scan swap and the taps: standard cells, taps and macros over the core area. It is 52.0% (52.01%) with the fanout limit of the Design rules section in place, and was 51.86% before it. Abutting the two bank rows would have given 52.0% without the limit, but in three attempts the abutted layout either stopped in global route or missed setup, so the frozen outline stays (record Starting utilization and abutted bank rows).
 
 =============================== ================================= ===================
 quantity                        value                             run
 =============================== ================================= ===================
 die                             216.702 x 173.340 um (1.2502:1)   ``first_placement``
 core                            212.382 x 169.020 um              ``first_placement``
-core height at 52%              167.0 um                          ``first_placement``
-starting utilization            50.8% (listed miss)               ``first_placement``
+starting utilization            52.0% (52.01%)                    ``starting_utilization``
 placed cell area after routing  19,637 um² (55% of the core)      ``first_route``
 =============================== ================================= ===================
 
@@ -356,7 +355,7 @@ M8        2.0          6.25
 M9        4.0          12.5         bumps
 ========= ============ ============ ==========================================
 
-A tag macro draws about 5.5 mW through an 8.36 um wide footprint, so the straps over the tag column are four to five times as dense as elsewhere.
+The grid over the tag column was sized for the kit's Liberty view of a tag macro, which takes 1.345 pJ on each edge of each of its two clocks, or 4.6 mW at 850 MHz. That is almost six times the 0.8 mW that the drop analysis counts for a tag macro, so the straps over the tag column, four to five times as dense as elsewhere, carry the tags with room to spare.
 
 The static drop limit is 3% at 1.25 times peak power. Static drop is linear in current, so this is 3% / 1.25 = 2.4% at peak power, and the sign-off limit is 2.4% on whichever of the two peak workloads draws more: at-speed BIST, or both ports storing to alternating banks while fills run. Each bank counts 3.0 mW and each tag macro 0.8 mW on top of its Liberty power. The block is the only level and is fed straight from its bumps, so the whole budget is its own. The top places the four copies at different offsets to its bump grid, so we repeat the analysis with every bump moved by half a pitch (25 um in x and y).
 
@@ -373,6 +372,10 @@ Clocking and timing budgets
 ===========================
 
 The clk tree starts at the west edge. The SRAM clock pins join the register tree, since the tree builder's own macro tree clocked them 292 to 305 ps late, after the registers that drive them. The macros need 50 ps of input hold, which at FF takes an early clock pull of about 31 ps at their clock pins. Each SRAM gets a buffer of its own, fed from the level of the register tree whose arrival comes nearest to its local registers less that pull. The pull comes out of cycles 1 and 4, which have setup to spare.
+
+Every register of a tree must arrive within 30 ps of the tree's mean at SS and at FF. The figure comes from the port budgets. They count from the mean arrival at the block's registers, and sign-off holds the port registers to 30 ps of that mean, which is 2.6% of the clk period and under the 35 ps of setup uncertainty that the top keeps for its own skew and jitter. We hold every register to the same window and not only the port registers, because the integration notes give the top one insertion delay per clock, and because any register may end a port path after an ECO. Within the window two registers of one tree differ by at most 60 ps, and hold repair pads the paths between them.
+
+The clock gates of the 256-bit registers (port queue entries, response registers, fill, writeback, uncached and merge buffers) each drive 256 to 317 registers spread over both bank channels and the east strip, or over the whole west side. Global placement puts such a gate at the centre of its registers, and its branch then reached the far ones 40 to 50 ps after the rest of the tree. Before the tree is built, each such gate is split into copies with the same inputs, one for each group of registers that fits in 40 x 40 um, placed at the group's centre. The tree's sink clusters are held to 20 um across, so that no leaf wire runs along a channel or across a bank.
 
 At SS a stage has the 1,176 ps period less 35 ps of uncertainty, and the 5% derate then leaves about 1,141 / 1.05 = 1,087 ps for clock-to-output, logic, wire and setup.
 
@@ -408,6 +411,15 @@ scan         5 ns       4.7 ns (shift)
 ============ ========== ====================
 
 All load/store, AXI and descriptor ports are registered at the edge. ``tdo`` is launched on the falling edge of TCK, so it has half the period less its budget. Port budgets count from the mean clock arrival at the block's registers, so the constraints are read again once the tree is built. The placed design must be within 5% of the period (59 ps) before routing.
+
+Design rules
+------------
+
+Liberty limits transition and capacitance at every pin but not fanout, so every mode sets a maximum fanout of 64. An x4 buffer, the strongest that repair uses widely, reaches the kit's 320 ps transition limit at SS with about 107 fF. A sink costs about 0.6 fF of pin and 1 to 1.5 fF of wire in a register cluster, so 64 sinks are about as many as one such buffer drives within the limit. Synthesis buffers 481 nets for it, and the flow repairs the rest.
+
+Transition stays at the kit's limit of 320 ps, the top of its tables. A tighter 240 ps, a fifth of the period, was tried and dropped. The nets that cross the bank rows have no rows for repeaters but the 12 um channels, and the repeaters that the tighter limit asked for doubled the buffers in the lo channel and stopped global routing (record Starting utilization and abutted bank rows).
+
+Every input port drives exactly one buffer and every output port is driven by one. The step that makes this true runs after global placement and the scan stitch, because timing-driven placement rebuffers port nets and removed a port buffer in the second whole run. It finds the ports by query, inserts a buffer beside any port that lacks one, and keeps the port nets so that no later repair moves a load onto them. The global route step checks the rule again and stops on a fault (record Port buffers).
 
 Measured trees
 --------------
