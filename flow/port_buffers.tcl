@@ -74,11 +74,13 @@ if {![info exists ::env(PORT_BUFFERS_CHECK)] || $::env(PORT_BUFFERS_CHECK) != 1}
     }
     $net setDoNotTouch 0
     set name [$bterm getName]
+    # Bus brackets would need escaping in every netlist and SPEF, so the new names drop them
+    set stem [string map {[ _ ] {}} $name]
     set location [port_location $bterm]
     if {[$bterm getIoType] eq "INPUT"} {
       # The new buffer takes every load of the port net
-      set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_in_$name"]
-      set inner [odb::dbNet_create $block "port_buffer_in_${name}_net"]
+      set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_in_$stem"]
+      set inner [odb::dbNet_create $block "port_buffer_in_${stem}_net"]
       foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $inner
@@ -87,8 +89,8 @@ if {![info exists ::env(PORT_BUFFERS_CHECK)] || $::env(PORT_BUFFERS_CHECK) != 1}
       [$buffer findITerm Y] connect $inner
     } else {
       # The old driver and its other loads stay on an inner net, the port gets the buffer
-      set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_out_$name"]
-      set inner [odb::dbNet_create $block "port_buffer_out_${name}_net"]
+      set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_out_$stem"]
+      set inner [odb::dbNet_create $block "port_buffer_out_${stem}_net"]
       foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $inner
