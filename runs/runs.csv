@@ -11,3 +11,11 @@ first_route,c30cebfa (faa52f0 with uncached data in the channels),route,13.5,0.0
 first_signoff,53e4ce9,grt,13.0,0.0,5.1,62,,19683,first_signoff.rst
 first_signoff,53e4ce9,route,36.9,0.0,0.4,,0,19683,first_signoff.rst
 second_signoff,53e4ce9 flow 8e31921,route,16.4,0.0,2.2,,0,19606,second_signoff.rst
+setup_drift_first,53e4ce9 flow feb886f,route,36.9,0.0,0.4,,0,19683,setup_drift.rst
+port_buffer_step,53e4ce9 flow ea3d61a (port step only),route,17.5,0.0,,6,0,19798,port_buffers.rst
+abutted_run1,53e4ce9 abutted rows max transition 240 fanout 32,grt,,,,11491,,,starting_utilization.rst
+frozen_transition_240,53e4ce9 max transition 240 fanout 32,grt,,,,3273,,,starting_utilization.rst
+abutted_run2,53e4ce9 abutted rows fanout 32,route,-16.5,-27.5,,1316,0,20005,starting_utilization.rst
+abutted_e3,53e4ce9 abutted rows no fanout limit,route,-13.1,-32.5,,18,0,20129,clock_trees.rst
+abutted_run4,53e4ce9 abutted rows fanout 64 gates split,route,-13.9,-13.9,,266,0,,starting_utilization.rst
+gates_split_e4,53e4ce9 flow 6ce0a10,route,14.6,0.0,,34,0,20017,clock_trees.rst
