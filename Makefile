@@ -266,6 +266,23 @@ views-check:
 	  --tech-lef $(TECH_LEF) --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --top-netlist tests/cases/views_top.v \
 	  --tolerance $(VIEWS_TOLERANCE_PS) --layout "$(LAYOUT)" --out $(BUILD)/views_check
 
+# Starting utilization as sign-off counts it, on the floorplan database
+.PHONY: starting-utilization
+starting-utilization: $(RESULTS)/2_floorplan.odb
+	LAYOUT_DB=$< $(LAYOUT) scripts/starting_utilization.tcl | grep "^starting utilization"
+
+# Picture of the final layout, for the README and the run records
+LAYOUT_PICTURE := $(BUILD)/layout.png
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+.PHONY: picture
+picture: $(FINAL).def
+	LEF_FILES="$(PICTURE_LEFS)" DEF_FILE=$(FINAL).def IMAGE_FILE=$(LAYOUT_PICTURE) IMAGE_WIDTH=400 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/picture.log; exit 1; }
+
 # Protocol models, outside CI
 .PHONY: model
 model:

@@ -76,7 +76,7 @@ The largest gap between the models and the block has been 0.5 ps, in the clock-t
 Outline and pins
 ================
 
-The die is 216.702 x 173.340 um and the core 212.382 x 169.020 um, with 2.16 um on every side (run ``first_placement``). The outline is fixed at RTL freeze, which has not been declared yet.
+The die is 216.702 x 173.340 um (37,563 um²) and the core 212.382 x 169.020 um, with 2.16 um on every side. The outline was fixed at RTL freeze (commit 53e4ce9). Standard cells with the scan flops, taps and macros fill 52.0% of the core at the floorplan, measured as sign-off counts it (run ``third_signoff``).
 
 Pins sit on M4 on the west and east edges and on M5 on the north and south edges, in the regions below.
 
