@@ -116,7 +116,8 @@ equivalence: $(EQUIV_NETLIST) $(NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in)
-	python3 scripts/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/netlist.v --top $(TOP) --port scan_out
+	python3 scripts/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/scan_out_dropped.v --top $(TOP) --port scan_out
+	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/scan_out_dropped.v $(EQUIV_DIR)/in/netlist.v --top $(TOP)
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(call EQUIV_RUN,$(EQUIV_DIR))
 
