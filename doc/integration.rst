@@ -132,7 +132,18 @@ VDD    18.75, 68.75, 118.75, 168.75           11.67, 61.67, 111.67, 161.67
 VSS    50.00, 100.00, 150.00, 200.00          11.67, 61.67, 111.67, 161.67
 ====== ====================================== ======================================
 
-The block takes the whole static drop limit of 3% at 1.25 times peak power, so the top must add no drop of its own between a bump and the block's M9. Because the four copies sit at different offsets to the top's bump grid, the drop is analysed with the bumps as listed and with every bump moved by 25 um in x and y, where bumps that fall off the die are dropped. A copy whose offset differs from both should be checked with its own feed points.
+The peak workload is both ports storing to alternating banks while fills run (73.9 mW on the final netlist, against 71.7 mW for at-speed BIST, our own workload power check). Sign-off's static drop on that workload, with the bumps as listed, is below. Static drop is linear in current, so the figure at 1.25 times peak power, which the specification limits to 3%, is 1.25 times the figure at peak.
+
+========================== ============ ============ ================
+case                       VDD          VSS          run
+========================== ============ ============ ================
+at peak, bumps as listed   1.00%        1.03%        ``release_1_0``
+at 1.25 x peak             1.25%        1.29%        ``release_1_0``
+at peak, bumps moved 25 um 1.29%        1.29%        ``release_1_0``
+at 1.25 x peak, moved      1.61%        1.61%        ``release_1_0``
+========================== ============ ============ ================
+
+The block takes the whole 3% at 1.25 times peak power, and uses at most 1.61% of it, so the top must add no more than 1.39% between a bump and the block's M9 straps at that power, and nothing if its bumps feed the straps directly as listed. Because the four copies sit at different offsets to the top's bump grid, the drop is analysed with the bumps as listed and with every bump moved by 25 um in x and y, where bumps that fall off the die are dropped (12 of 16 a rail stay). A copy whose offset differs from both should be checked with its own feed points.
 
 Clocks and resets
 =================
@@ -147,25 +158,45 @@ clock           edge    period     reset
 ``tck``         south   40 ns      ``trst_n``
 =============== ======= ========== =================================================================
 
-The tree insertion delays are in the spm_cache specification, section Measured trees, and the Liberty models carry them. Port budgets count from the mean arrival at the block's registers, and the registers on port paths sit within 30 ps of that mean.
+The registers' clock arrival on the routed and extracted layout (run ``release_1_0``, our clock report, latency midway between early and late, in ps):
+
+======== ======= ======= ============ =======
+clock    corner  mean    range        skew
+======== ======= ======= ============ =======
+clk      SS      292.4   266.8-319.3  52.4
+clk      FF      173.3   158.4-187.3  28.9
+cfg_clk  SS      78.8    77.8-79.4    1.6
+cfg_clk  FF      43.0    41.5-44.2    2.8
+tck      SS      97.0    96.8-97.2    0.5
+tck      FF      56.5    56.3-56.8    0.5
+======== ======= ======= ============ =======
+
+Every register lies within 30 ps of its tree's mean (26.9 ps at most, at SS). The Liberty models carry the same insertion. Port budgets count from the mean arrival at the block's registers. The SRAM clock pins hang on the register tree and arrive up to 118 ps ahead of the clk mean at SS and 80 ps at FF, which covers the macros' input hold.
+
+The block closes hold with +6.4 ps at FF and +19.1 ps at SS in every mode, and setup with +21.2 ps at SS in func, bist and capture (run ``release_1_0``). Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone. The block's +6.4 ps at FF covers that, so the top's own flat timing must not take more than 6.4 ps of hold from paths inside the block, for example through the skew between its clock and each copy's clock port. Where a top finds less, the margin has to come from its own clock tree.
 
 Each reset is active low, asserted asynchronously and released inside the block through a two-flop synchronizer in its own domain, so the top needs no synchronizer of its own. The top must assert ``trst_n`` at power-up. Until it does, the TAP and the MBIST start are unknown. In functional operation ``test_mode``, ``scan_en`` and ``scan_in`` must be held low.
 
 Scan
 ====
 
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 575 and 576 flops (run ``second_signoff``). ASAP7 scan flops have only an inverting output, so the chain map gives the polarity of every bit. Two lockup latches sit in chain 0, where it passes from tck to cfg_clk and from cfg_clk to clk. Every chain ends on a clk flop.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 575 and 576 flops, 9,214 in all (run ``release_1_0``). ASAP7 scan flops have only an inverting output, so the chain map gives the polarity of every bit. Two lockup latches sit in chain 0, where it passes from tck to cfg_clk and from cfg_clk to clk. Every chain ends on a clk flop.
 
 In shift and capture ``test_mode`` is 1, and the reset synchronizers pass ``rst_n``, ``cfg_rst_n`` and ``trst_n`` straight through to their registers, so the tester drives the resets. In shift, all three clocks run at 10 ns in one phase, and ``scan_en`` has a 5 ns budget against them, like the scan ports. Inside, ``scan_en`` reaches the SE pins of the flops and the clock gates through a tree of about 430 buffers. The reset synchronizers, the TAP flops that ``trst_n`` resets and the falling-edge TDO flop are in no chain.
 
-A shift simulation through every chain passed on the routed netlist of run ``second_signoff``. No capture patterns have been made.
+A shift simulation through every chain passed on the routed netlist of run ``release_1_0`` (1,216 cycles). In capture mode the block meets setup by +21.2 ps at SS and +258.3 ps at FF, and hold by +19.1 ps at SS and +6.4 ps at FF. No capture patterns have been made.
 
 Memory BIST
 ===========
 
-BIST runs March C- on all 12 SRAMs at the full core clock and is started and read back through the TAP (``MBIST_CTRL`` 4'b1000, ``MBIST_STATUS`` 4'b1001). The procedure and the cycle estimate are in the spm_cache specification, section Memory BIST, and the fail flag of each macro in the interface specification, section TAP. The block drains its traffic before the march and comes back with an empty cache, so the top must not run BIST while the vector core expects its data to stay.
+BIST runs March C- on all 12 SRAMs at the full core clock and is started and read back through the TAP (``MBIST_CTRL`` 4'b1000, ``MBIST_STATUS`` 4'b1001). The tester's steps, with the TDO bits to expect and the fail flag of each macro, are in the spm_cache BIST procedure. The whole procedure takes 263 TCK cycles, about 8,950 core cycles, and the march from the start to the status read 6,412 core cycles, against the limit of 50,000. It passes on the final netlist, and with one bit stuck in one bank or one tag macro it fails exactly that macro's flag and no other (runs ``bist_bank`` and ``bist_tag``). The block drains its traffic before the march and comes back with an empty cache, so the top must not run BIST while the vector core expects its data to stay.
 
 What is not signed off
 ======================
 
-The block is not signed off. The README's table of targets gives each target with its measured figure, its run and whether it is met, and ``signoff/pending`` lists the misses. At the last whole run these were one input port without a port buffer (``axi_awready``), one clk register 41 ps from its tree's mean against our own 30 ps bar, and the 52% starting utilization, which the two bank rows cannot meet.
+The whole sign-off passed on the layout of commit b760f28 (run ``release_1_0``), and ``signoff/pending`` is empty. The README's table of targets gives each target with its measured figure and the run behind it. Outside what sign-off and our own checks cover:
+
+- the SRAM views are typical only, so timing and power through a macro are estimates;
+- the sign-off DRC draws a sample of windows, 207 of its 396 windows (52.3%) of the die over five draws, and the SRAMs have no layout in the kit;
+- a tag bit stuck in the field counts two corrections on the first load (review finding W-2), and the ports take a request in the one cycle between a march and the tag sweep (W-1);
+- no capture patterns have been made, and no flat timing of the top with four copies has been run.

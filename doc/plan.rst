@@ -263,15 +263,13 @@ After the clock tree, each chain is reordered between its ends and lockups so th
 =================================  ===========================  ==============================
 item                               measured                     run
 =================================  ===========================  ==============================
-scan flops                         9,194                        ``first_route``
-chains                             16, of 574 and 575 flops     ``first_route``
-lockup latches                     2, both in chain 0           ``first_route``
-``scan_en`` buffer tree            about 430 cells, 64 loads    ``first_route``
-                                   a net at most
-shift simulation, every chain      pass, 1,214 cycles           ``first_route``
+scan flops                         9,214                        ``release_1_0``
+chains                             16, of 575 and 576 flops     ``release_1_0``
+lockup latches                     2, both in chain 0           ``release_1_0``
+shift simulation, every chain      pass, 1,216 cycles           ``release_1_0``
 =================================  ===========================  ==============================
 
-These come from the record Scan chains, on the netlist of the first routed layout. Capture and ATPG are not covered yet.
+These come from our chain and shift checks on the final netlist. Capture and ATPG are not covered yet.
 
 In test mode the reset synchronizers pass their raw reset port through, so the tester controls reset directly. Clock gates take ``scan_en`` as their test enable, and ``scan_en`` reaches its flops through a buffer tree within its 5 ns budget.
 
@@ -288,7 +286,7 @@ quantity                        value                             run
 die                             216.702 x 173.340 um (1.2502:1)   ``first_placement``
 core                            212.382 x 169.020 um              ``first_placement``
 starting utilization            52.0% (52.01%)                    ``starting_utilization``
-placed cell area after routing  19,637 um² (55% of the core)      ``first_route``
+placed cell area after routing  20,017 um² (56% of the core)      ``release_1_0``
 =============================== ================================= ===================
 
 The first placement figures are in the record First placement and global route, and the routed one in First routed layout. All coordinates below are in um from the die origin.
@@ -424,20 +422,20 @@ Every input port drives exactly one buffer and every output port is driven by on
 Measured trees
 --------------
 
-The record Hold repair after the clock tree measures the register sinks of each tree on the routed and extracted layout of run ``first_route`` (latency midway between early and late, in ps).
+Our clock report measures the register sinks of each tree on the routed and extracted layout of run ``release_1_0`` (latency midway between early and late, in ps). Every register lies within the 30 ps window, at most 26.9 ps from the mean at SS and 14.9 ps at FF.
 
-======== ======= ======= ======= =======
+======== ======= ======= ======= ==============
 clock    corner  mean    skew    range
-======== ======= ======= ======= =======
-clk      SS      301.1   37.4    287 to 325
-clk      FF      178.3   27.1    168 to 195
-cfg_clk  SS      69.8    1.0     69 to 70
-cfg_clk  FF      39.1    2.2     38 to 40
-tck      SS      116.9   1.0     116 to 117
-tck      FF      74.0    1.2     73 to 75
-======== ======= ======= ======= =======
+======== ======= ======= ======= ==============
+clk      SS      292.4   52.4    266.8 to 319.3
+clk      FF      173.3   28.9    158.4 to 187.3
+cfg_clk  SS      78.8    1.6     77.8 to 79.4
+cfg_clk  FF      43.0    2.8     41.5 to 44.2
+tck      SS      97.0    0.5     96.8 to 97.2
+tck      FF      56.5    0.5     56.3 to 56.8
+======== ======= ======= ======= ==============
 
-Sign-off's clock check passed on that layout, with the port registers at most 22 ps from the mean (limit 30 ps). The SRAM clock pins arrive 35 to 70 ps ahead of the clk mean at FF and 55 to 133 ps at SS, well beyond the planned 31 ps. Setup still holds in every mode (+13.9 ps at SS in sign-off), but cycles 1 and 4 pay about twice the planned pull, and this is open. The macro timing rests on the typical-only SRAM models with a doubled derate, so every slack on a path through a macro is an estimate.
+The SRAM clock pins arrive between 118 ps ahead of the clk mean and 2 ps after it at SS, and 15 to 80 ps ahead at FF, against the planned pull of 31 ps. The largest pull is on ``u_tag_h0_m1``. Setup still holds in every mode (+21.2 ps at SS in sign-off), but cycles 1 and 4 of the affected macros pay up to four times the planned pull, and this is open. The macro timing rests on the typical-only SRAM models with a doubled derate, so every slack on a path through a macro is an estimate.
 
 Size
 ====
