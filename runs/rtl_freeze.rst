@@ -13,11 +13,12 @@ FILLS                       2 (synthesis_fills.rst)
 placed cells                47,914 and 12 macros
 die                         216.702 x 173.340 um, 37,563 um2, ratio 1.2502:1
 core                        212.382 x 169.020 um, 35,897 um2
-starting utilization        50.8% (the two bank rows set the core height)
+starting utilization        52.0% (52.01%), measured as sign-off counts it
 keep-out                    24 x 24 um, centred at 40% of the die width and half its height
 ==========================  ==========================================================
 
-At 52% the content would give a core 167.0 um tall, under the 168 um that the two bank rows
-and their spacing need, so the rows set the height and the width follows from the 1.25:1 ratio
-(first_placement.rst, and DR-12 in the design review). The starting utilization therefore stays
-a listed miss, and the outline above is the one to fix in the limits.
+The figure of 50.8% first given here was an estimate from the netlist of the first placement.
+Measured on the floorplan database with sign-off's definition (cells with the scan flops, taps
+and macros over the core), the frozen netlist fills 51.86% of this outline, and 52.01% once the
+fanout limit of 64 is in the constraints (record Starting utilization and abutted bank rows). The
+outline above is the one fixed in the limits.
