@@ -77,7 +77,7 @@ Review of the architecture
      - The 52% outline gives a core about 169 um tall, 1 um above two bank rows, and a smaller netlist leaves none.
      - serious
      - The outline follows 52%. If its core is under 169 um tall, the rows set the height and the utilization is listed as a miss with that cause.
-     - Floorplan check in CI. Run ``first_placement`` estimated 50.8% with the rows setting the height at 169.020 um. Measured as sign-off counts it, the frozen netlist fills 52.0% of that core once the fanout limit is in place, and abutting the rows missed setup in three attempts (run ``starting_utilization``).
+     - Floorplan check in CI. Run ``first_placement`` estimated 50.8% with the rows setting the height at 169.020 um. Measured as sign-off counts it, the frozen netlist fills 52.0% of that core once the fanout limit is in place, and abutting the rows failed in three attempts, global route once and setup twice (run ``starting_utilization``).
    * - DR-13
      - The 12 um channel rows get no taps, and the band between the rows has no rows, yet logic was planned in both.
      - serious

@@ -278,7 +278,7 @@ Floorplan
 
 The outline has a width to height ratio of 1.25 and is sized for 52% utilization by the synthesized netlist with scan flops, taps and macros. It was fixed at RTL freeze (commit 53e4ce9, record RTL freeze).
 
-The two bank rows need a core at least 169 um tall (2 x 84 um, the 1 um between them and row rounding), and 52% of the frozen netlist's content asks for 169.0 um, so the rows and the target give the same height. Starting utilization is measured as sign-off counts it, on the floorplan database after the scan swap and the taps: standard cells, taps and macros over the core area. It is 52.0% (52.01%) with the fanout limit of the Design rules section in place, and was 51.86% before it. Abutting the two bank rows would have given 52.0% without the limit, but in three attempts the abutted layout either stopped in global route or missed setup, so the frozen outline stays (record Starting utilization and abutted bank rows).
+The two bank rows need a core at least 169 um tall (2 x 84 um, the 1 um between them and row rounding), and 52% of the frozen netlist's content asks for 169.0 um, so the rows and the target give the same height. Starting utilization is measured as sign-off counts it, on the floorplan database after the scan swap and the taps: standard cells, taps and macros over the core area. It is 52.0% (52.01%) with the fanout limit of the Design rules section in place, and was 51.86% before it. Abutting the two bank rows would have given 52.0% without the limit, but in three attempts the abutted layout stopped in global route once and missed setup twice, so the frozen outline stays (record Starting utilization and abutted bank rows).
 
 =============================== ================================= ===================
 quantity                        value                             run
