@@ -97,6 +97,21 @@ The five runs drew 207 of the 396 windows (52.3%) and judged no marker in any of
 saw only their LEF pins, and the markers of the rules that stock blocks break too are not judged.
 Windows never drawn were not checked by the deck.
 
+Views
+-----
+
+``make views`` and ``make views-check`` ran on this build. The read-back passed 75 checks, with
+the largest gap between the models and the block 0.68 ps against the tolerance of 2 ps. The
+read-back was seen to fail on a copy of an earlier slow model with the setup arc of
+``axi_arready`` removed::
+
+    FAIL  arcs/slow: 3891 port checks of the block, 1 without an arc in the model: axi_arready setup
+    FAIL  timing/slow/axi_arready: setup/hold block 58.1/189.9, west untimed, east untimed
+    views-check: 73 passed, 2 failed
+
+The window count of the DRC runs stops on a folder without windows
+(``drc_windows: no windows in ...``), and counts a run given twice only once.
+
 What is not covered
 -------------------
 
