@@ -33,12 +33,14 @@ cycles, the four-state reset run, SLVT share 5.2%, every clk register within 26.
 at SS and 14.9 ps at FF, the workload power comparison (stores with fills 73.9 mW, BIST 71.7 mW)
 and the drop with the bumps shifted half a pitch (1.29% on each rail, limit 2.4% at peak).
 
-The release run on this build had not finished when this record was written. An earlier release
-run on the same layout, started before the first run had renewed ``runs/signoff.csv``, passed
-lock, placement, size, structure, design, grid, crossings, macros, equivalence, LVS, coverage,
-bench, parasitics, electrical, corners, slack, RTL comparison, gate simulation, DRC, routing,
-power, mutants and drop under the release bars, and was stopped while the clock, constraint and
-goal checks were at work, since its record check would have compared against the old record.
+The release run on this build started ten minutes before the first run ended. Its record check,
+which comes last, compared against the renewed ``runs/signoff.csv``. It gave::
+
+    SIGNOFF PASS spm_cache: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+An earlier release run on the same layout, started before the record was renewed, was stopped
+after the drop analysis, since its record check would have compared against the old record.
+Every check it had reached passed under the release bars.
 
 Timing
 ------

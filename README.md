@@ -61,7 +61,7 @@ notes.
 | equivalence of the final netlist | proven | proven, with the clock gate copies merged back first | met |
 | placed cells | about 47,000 | 51,200 and 12 macros | 9% over the estimate |
 | stuck tag bit in the field (R2-2) | completes, corrects, logs | completes, corrects and logs, but counts two corrections on the first load | listed miss |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, none open | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks), and SIGNOFF PASS (29 checks) in the release run | met |
 
 ## Building and testing
 
@@ -89,10 +89,8 @@ and their versions, is in [tools/README.rst](tools/README.rst).
 
 Release 1.0 is commit b760f28, with the RTL frozen at commit 53e4ce9. The sign-off run is
 ``release_1_0`` ([runs/release_1_0.rst](runs/release_1_0.rst)): `make signoff` from a clean
-checkout, which gave SIGNOFF PASS (28 checks passed, none open), and the release run of the sign-off command on that build.
-The release run had not finished when this was written; an earlier release run on the same
-layout passed every check up to the drop analysis and was stopped there, because its record
-check would have read the record from before this run.
+checkout, which gave SIGNOFF PASS (28 checks passed, none open), and the release run of the sign-off command on that build,
+which also gave SIGNOFF PASS under the release bars.
 
 `make views` builds into `build/views/`: the GDS with the cells as instances and a note of the
 SRAM layouts that the top's merge must bring, the final netlist and one with supply pins, the LEF
