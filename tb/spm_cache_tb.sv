@@ -1626,8 +1626,45 @@ module spm_cache_tb;
       wait_ports_idle();
       reg_expect(REG_ECC_CORR_CNT, 32'h1, 32'hFFFF_FFFF, "corrected set met by both ports: ");
       pool_add_line(line);
-      final_check(pool);
     end
+
+    // A pin of a dirty line writes it back, and its MSHR then rewrites the entry. That rewrite is an install, so
+    // the kept copy of the set takes the entry. An error injected into it stays hidden until the next tag write
+    // other than an install ends the kept copy, and then shows exactly once.
+    begin
+      logic [25:0] dirty;
+      logic [25:0] clean;
+      logic [31:0] corrections;
+      dirty = line_in_set(35, 'h14);
+      clean = line_in_set(35, 'h15);
+      access(0, 1, half_of(dirty, 0), random_data(), 32'hFFFF_FFFF);
+      access(1, 0, half_of(clean, 0));
+      reg_write(REG_ECC_INJECT, 32'h8000_0003);
+      access(1, 1, half_of(clean, 1), random_data(), 32'hFFFF_FFFF);
+      reg_read(REG_ECC_CORR_CNT, corrections);
+      access(0, 0, half_of(dirty, 1));
+      reg_expect(REG_ECC_CORR_CNT, corrections + 1, 32'hFFFF_FFFF, "load that keeps the corrected set: ");
+      reg_write(REG_ECC_INJECT, 32'h8000_0004);
+      descriptor(OP_PIN, dirty, dirty, 3'd0, "pin of a dirty line in the kept set");
+      held_line[dirty] = 1;
+      reg_expect(REG_ECC_INJECT, 32'h0, 32'h8000_0000, "pin of a dirty line in the kept set: ");
+      access(0, 0, half_of(dirty, 0));
+      reg_expect(REG_ECC_CORR_CNT, corrections + 1, 32'hFFFF_FFFF,
+                 "pin of a dirty line in the kept set, with an injected error, and the load after it: ");
+      descriptor(OP_LOCK, clean, clean, 3'd0, "lock that ends the kept copy");
+      held_line[clean] = 1;
+      access(0, 0, half_of(dirty, 1));
+      reg_expect(REG_ECC_CORR_CNT, corrections + 2, 32'hFFFF_FFFF, "load after the kept copy has gone: ");
+      access(0, 0, half_of(dirty, 0));
+      reg_expect(REG_ECC_CORR_CNT, corrections + 2, 32'hFFFF_FFFF, "load of the set kept again: ");
+      descriptor(OP_RELEASE, dirty, dirty, 3'd0, "release of the pinned line");
+      descriptor(OP_RELEASE, clean, clean, 3'd0, "release of the locked line");
+      held_line.delete(dirty);
+      held_line.delete(clean);
+      pool_add_line(dirty);
+      pool_add_line(clean);
+    end
+    final_check(pool);
   endtask
 
   // MBIST through the TAP, following the steps of the spm_cache BIST procedure
@@ -1637,6 +1674,9 @@ module spm_cache_tb;
 
   // Fail flags that a BIST must report: none, or the macro holding a stuck bit
   logic [11:0] bist_expected_fail = '0;
+
+  // Update-DR of the last start
+  realtime hold_start_time;
 
   string macro_names [12] = '{"u_bank_h0_p0_w0", "u_bank_h0_p0_w1", "u_bank_h0_p1_w0", "u_bank_h0_p1_w1",
                               "u_bank_h1_p0_w0", "u_bank_h1_p0_w1", "u_bank_h1_p1_w0", "u_bank_h1_p1_w1",
@@ -1658,6 +1698,7 @@ module spm_cache_tb;
     tap_dr(1, 64'h1, captured, start_time);
     if (captured[0] !== 1'b0)
       fail($sformatf("%s: MBIST_CTRL captured %b before the start, expected 0", what, captured[0]));
+    hold_start_time = start_time;
   endtask
 
   // Steps 6 and 7: MBIST_STATUS into the IR, then its 13 bits out, again while done is 0.
@@ -1712,28 +1753,145 @@ module spm_cache_tb;
       fail("MBIST_STATUS done still set after start was cleared");
   endtask
 
-  // Ports held by BIST, seen at the pins: from ready falling at the start to ready rising after the sweep,
-  // and how often ready rose and fell again in between
-  bit watch_hold = 0;
-  int hold_from = -1;
-  int hold_to = -1;
-  int ready_pulses = 0;
-  logic [1:0] ready_before = 2'b11;
+  // Ports held by BIST, seen at the pins. From the start until the sweep after the march has ended,
+  // no port may be ready or take a request. Every edge is recorded and judged once the ports are back,
+  // because the end of the window is only known afterwards.
+  typedef struct {
+    int cycle;
+    realtime at;
+    logic [2:0] ready;
+    logic [2:0] taken;
+    logic [2:0] offered;
+  } hold_sample_t;
+
+  // The sweep writes all 64 tag words, so a port that is ready and then not ready again for this many
+  // cycles has not seen the end of the sweep. Traffic after a BIST must never stall all three ports this long.
+  localparam int SWEEP_GAP = 40;
+
+  string port_names [3] = '{"ls0", "ls1", "descriptor"};
+  hold_sample_t hold_samples [$];
+  bit hold_recording = 0;
+  int hold_first_taken [3];
 
   always @(posedge clk) begin
-    if (watch_hold && core_up > 4) begin
-      if (hold_from < 0) begin
-        if (req_ready === 2'b00)
-          hold_from = int'(cycle);
+    if (hold_recording) begin
+      hold_sample_t sample;
+      sample.cycle = int'(cycle);
+      sample.at = $realtime;
+      sample.ready = {dsc_ready === 1'b1, req_ready[1] === 1'b1, req_ready[0] === 1'b1};
+      sample.offered = {dsc_valid === 1'b1, req_valid[1] === 1'b1, req_valid[0] === 1'b1};
+      sample.taken = sample.ready & sample.offered;
+      hold_samples.push_back(sample);
+    end
+  end
+
+  task automatic hold_watch();
+    hold_samples.delete();
+    hold_recording = 1;
+  endtask
+
+  // Judge the recording from the start at start_time. With offered set, every port must have offered a
+  // request in every cycle of the window, and each must take one after it.
+  task automatic check_hold(string what, realtime start_time, bit offered = 0);
+    int open;
+    int close;
+    int stretch;
+    int longest;
+    int first [3];
+    int count [3];
+    hold_recording = 0;
+    open = -1;
+    close = -1;
+    stretch = 0;
+
+    // Opens with the first long stretch after the start with every port not ready. The start crosses from
+    // TCK first, and traffic can hold all three ports for a few cycles on its own.
+    foreach (hold_samples[i]) begin
+      if (hold_samples[i].at <= start_time || hold_samples[i].ready != 3'b000) begin
+        stretch = 0;
       end else begin
-        if (req_ready === 2'b11 && ready_before !== 2'b11)
-          hold_to = int'(cycle);
-        if (req_ready === 2'b00 && ready_before === 2'b11)
-          ready_pulses++;
+        stretch++;
+        if (stretch == SWEEP_GAP) begin
+          open = i - SWEEP_GAP + 1;
+          break;
+        end
       end
     end
-    ready_before = req_ready;
-  end
+    if (open < 0) begin
+      fail($sformatf("%s: the ports were never all not ready for %0d cycles after the start", what, SWEEP_GAP));
+      return;
+    end
+
+    // Closes at the first ready edge after the last such stretch
+    stretch = 0;
+    for (int i = open; i < hold_samples.size(); i++) begin
+      if (hold_samples[i].ready == 3'b000) begin
+        stretch++;
+      end else begin
+        if (stretch >= SWEEP_GAP)
+          close = i;
+        stretch = 0;
+      end
+    end
+    if (close < 0) begin
+      fail($sformatf("%s: the ports did not come back after the sweep (from cycle %0d)", what,
+                     hold_samples[open].cycle));
+      return;
+    end
+
+    for (int port = 0; port < 3; port++) begin
+      first[port] = -1;
+      count[port] = 0;
+      hold_first_taken[port] = -1;
+    end
+    for (int i = open; i < close; i++)
+      for (int port = 0; port < 3; port++)
+        if (hold_samples[i].ready[port]) begin
+          count[port]++;
+          if (first[port] < 0 || (hold_samples[i].taken[port] && !hold_samples[first[port]].taken[port]))
+            first[port] = i;
+        end
+    if (first[0] >= 0 || first[1] >= 0 || first[2] >= 0) begin
+      string text;
+      text = "";
+      for (int port = 0; port < 3; port++)
+        if (first[port] >= 0)
+          text = {text, text == "" ? "" : ", ", $sformatf("%s %s at cycle %0d (ready in %0d cycles)", port_names[port],
+                  pick_text(hold_samples[first[port]].taken[port], "accepted a request", "was ready"),
+                  hold_samples[first[port]].cycle, count[port])};
+      fail($sformatf("%s: inside the BIST window from cycle %0d to the end of the sweep at %0d, %s", what,
+                     hold_samples[open].cycle, hold_samples[close].cycle, text));
+    end
+
+    if (offered) begin
+      for (int i = open > 0 ? open - 1 : 0; i <= close; i++)
+        if (hold_samples[i].offered != 3'b111) begin
+          fail($sformatf("%s: offers %b at cycle %0d, expected all three ports offering", what,
+                         hold_samples[i].offered, hold_samples[i].cycle));
+          break;
+        end
+      for (int i = close; i < hold_samples.size(); i++)
+        for (int port = 0; port < 3; port++)
+          if (hold_samples[i].taken[port] && hold_first_taken[port] < 0)
+            hold_first_taken[port] = hold_samples[i].cycle;
+      for (int port = 0; port < 3; port++)
+        if (hold_first_taken[port] < 0)
+          fail($sformatf("%s: %s took no request after the sweep", what, port_names[port]));
+    end
+
+    stretch = 0;
+    longest = 0;
+    for (int i = close; i < hold_samples.size(); i++) begin
+      stretch = hold_samples[i].ready == 3'b000 ? stretch + 1 : 0;
+      if (stretch > longest)
+        longest = stretch;
+    end
+    $display("run %s: %s: ports not ready from cycle %0d to %0d (%0d core cycles), %0d cycles after the start; longest stall after it %0d cycles",
+             run_name, what, hold_samples[open].cycle, hold_samples[close].cycle,
+             hold_samples[close].cycle - hold_samples[open].cycle,
+             int'((hold_samples[open].at - start_time) / period_ns), longest);
+    hold_samples.delete();
+  endtask
 
   // The whole procedure, steps 1 to 9 one after another
   task automatic bist_procedure(string what);
@@ -1743,10 +1901,7 @@ module spm_cache_tb;
     logic [12:0] status;
     int total;
     int cycles;
-    hold_from = -1;
-    hold_to = -1;
-    ready_pulses = 0;
-    watch_hold = 1;
+    hold_watch();
     tap_reset();
     begin_time = tap_time;
     tap_expect_idcode(what);
@@ -1757,12 +1912,10 @@ module spm_cache_tb;
     total = int'(($realtime - begin_time) / period_ns);
     cycles = int'((done_time - start_time) / period_ns);
     wait_ready(500, what);
-    watch_hold = 0;
+    check_hold(what, start_time);
     $display("run %s: %s: failing %s; procedure %0d core cycles (%0d TCK, limit %0d), start to done read %0d",
              run_name, what, flag_names(status[12:1]), total, int'(($realtime - begin_time) / 40.0), BIST_LIMIT,
              cycles);
-    $display("run %s: ports not ready for %0d core cycles from the start to the end of the sweep; ready rose %0d %s",
-             run_name, hold_to - hold_from, ready_pulses, "times in between");
     if (total >= BIST_LIMIT)
       fail($sformatf("%s: the procedure took %0d core cycles, limit %0d", what, total, BIST_LIMIT));
   endtask
@@ -1821,21 +1974,39 @@ module spm_cache_tb;
   // R2-2: a tag bit stuck in the field, in functional mode. The stuck bit lies in the tag field of way 0 of a set,
   // and the line that comes to live there has the other value in that bit, so every read of the macro shows a
   // single error. Each request must complete with the corrected entry (a hit where the line is present, the
-  // right data, the right writeback address), count one correction when it meets the error, log it in
-  // ECC_LAST, and no request may hang. A kept corrected copy serves the set until the next tag write to it.
+  // right data, the right writeback address), count at most one correction, log it in ECC_LAST, and no request
+  // may hang. A kept corrected copy serves the set until the next tag write to it other than an install, and an
+  // install into the set goes into the kept copy too.
   // Run as +test=ecc_stuck +stuck_macro=u_tag_h1_m0 +stuck_addr=21 +stuck_bit=5 +stuck_value=1 (set 43, tag bit 5
-  // of way 0 stuck at 1, as in R2-2). It is left out of design.json: on the frozen RTL the first load counts two
-  // corrections, one before its fill and one after its install, against one per request.
+  // of way 0 stuck at 1, as in R2-2). On the 1.0 RTL an install ended the kept copy, so the first load counted
+  // two corrections, one before its fill and one after its install, and the miss into way 1 counted one.
+  // Each step is judged by how far the counters moved in it, so that one wrong count does not hide the next.
+  logic [31:0] stuck_corrections;
+  logic [31:0] stuck_hits;
+  logic [31:0] stuck_misses;
+
   task automatic expect_ecc(int corrections, int set_index, int way, bit dirty, string what);
-    reg_expect(REG_ECC_CORR_CNT, 32'(corrections), 32'hFFFF_FFFF, {what, ": "});
+    logic [31:0] value;
+    reg_read(REG_ECC_CORR_CNT, value);
+    if (value !== stuck_corrections + 32'(corrections))
+      fail($sformatf("%s: ECC_CORR_CNT rose by %0d (from %0d to %0d), expected %0d", what,
+                     value - stuck_corrections, stuck_corrections, value, corrections));
+    stuck_corrections = value;
     reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, {what, ": "});
     reg_expect(REG_ECC_LAST, {1'b1, 18'h0, 1'b0, 1'b0, dirty, 1'b0, 2'(way), 7'(set_index)}, 32'hFFFF_FFFF,
                {what, ": "});
   endtask
 
   task automatic expect_port0(int hits, int misses, string what);
-    reg_expect(REG_LS0_HIT_CNT, 32'(hits), 32'hFFFF_FFFF, {what, ": "});
-    reg_expect(REG_LS0_MISS_CNT, 32'(misses), 32'hFFFF_FFFF, {what, ": "});
+    logic [31:0] hit_count;
+    logic [31:0] miss_count;
+    reg_read(REG_LS0_HIT_CNT, hit_count);
+    reg_read(REG_LS0_MISS_CNT, miss_count);
+    if (hit_count !== stuck_hits + 32'(hits) || miss_count !== stuck_misses + 32'(misses))
+      fail($sformatf("%s: port 0 counted %0d hits and %0d misses, expected %0d and %0d", what,
+                     hit_count - stuck_hits, miss_count - stuck_misses, hits, misses));
+    stuck_hits = hit_count;
+    stuck_misses = miss_count;
   endtask
 
   task automatic test_ecc_stuck();
@@ -1869,6 +2040,9 @@ module spm_cache_tb;
     reg_write(REG_ECC_LAST, 0);
     reg_write(REG_LS0_HIT_CNT, 0);
     reg_write(REG_LS0_MISS_CNT, 0);
+    stuck_corrections = 0;
+    stuck_hits = 0;
+    stuck_misses = 0;
 
     // A load misses and fills way 0, and completes with memory's data after one correction.
     access(0, 0, half_of(line, 0));
@@ -1879,31 +2053,32 @@ module spm_cache_tb;
     // The next load reads the kept copy: it hits, and counts no correction.
     access(0, 0, half_of(line, 1));
     $display("run %s: load of the kept set answered in %0d cycles", run_name, last_latency[0]);
-    expect_ecc(1, set_index, 0, 0, "load of the kept set");
-    expect_port0(1, 1, "load of the kept set");
+    expect_ecc(0, set_index, 0, 0, "load of the kept set");
+    expect_port0(1, 0, "load of the kept set");
 
     // A store to the clean line writes its dirty bit, a tag write that ends the kept copy.
     access(0, 1, half_of(line, 0), random_data(), 32'hFFFF_FFFF);
-    expect_ecc(1, set_index, 0, 0, "store that sets dirty");
-    expect_port0(2, 1, "store that sets dirty");
+    expect_ecc(0, set_index, 0, 0, "store that sets dirty");
+    expect_port0(1, 0, "store that sets dirty");
 
     // So the next load meets the stuck bit again: it corrects once more, hits and returns the stored data.
     access(0, 0, half_of(line, 0));
     $display("run %s: load after the tag write answered in %0d cycles", run_name, last_latency[0]);
-    expect_ecc(2, set_index, 0, 1, "load after the tag write");
-    expect_port0(3, 1, "load after the tag write");
+    expect_ecc(1, set_index, 0, 1, "load after the tag write");
+    expect_port0(1, 0, "load after the tag write");
 
-    // A miss on another line of the set installs into way 1; its replay meets the stuck bit in way 0.
+    // A miss on another line of the set reads the kept copy, installs into way 1 and into the kept copy,
+    // and its replay hits there without a correction.
     access(0, 0, half_of(other, 0));
-    expect_ecc(3, set_index, 0, 1, "miss into way 1");
-    expect_port0(3, 2, "miss into way 1");
+    expect_ecc(0, set_index, 0, 1, "miss into way 1");
+    expect_port0(0, 1, "miss into way 1");
 
     // Both ports in the set at once read the kept copy and hit.
     send(0, 0, half_of(line, 1));
     send(1, 0, half_of(other, 1));
     wait_ports_idle();
-    expect_ecc(3, set_index, 0, 1, "both ports in the kept set");
-    expect_port0(4, 2, "both ports in the kept set");
+    expect_ecc(0, set_index, 0, 1, "both ports in the kept set");
+    expect_port0(1, 0, "both ports in the kept set");
 
     // Maintenance writes the dirty line back to its corrected address, and every half-line reads back.
     pool_add_line(line);
@@ -1917,6 +2092,7 @@ module spm_cache_tb;
     logic [31:0] value;
     logic [25:0] line;
     realtime unused;
+    realtime start_time;
     logic [12:0] status;
     int waited;
     bit fetch_done;
@@ -1938,6 +2114,7 @@ module spm_cache_tb;
     tap_pause = 0;
     tap_capture_update();
     access(0, 1, half_of(line, 0), random_data(), 32'hFFFF_FFFF);
+    hold_watch();
     fork
       run_bist("quiet BIST", cycles);
       begin
@@ -1952,6 +2129,7 @@ module spm_cache_tb;
     $display("FIGURE bist_cycles %0d", cycles);
     reg_expect(REG_STATUS, 32'h5, 32'h7, "after BIST: ");
     wait_ready(500, "after BIST");
+    check_hold("quiet BIST", hold_start_time);
     sync_image();
     access(1, 0, half_of(line, 0));
     clear_start();
@@ -1970,10 +2148,12 @@ module spm_cache_tb;
     join_none
     bist_armed = 1;
     ready_low_run = 0;
+    hold_watch();
     run_bist("BIST with traffic", cycles, 0);
     while (!fetch_done)
       @(posedge clk);
     wait_ready(500, "after BIST with traffic");
+    check_hold("BIST with traffic", hold_start_time);
     repeat (400) @(posedge clk);
     if (bist_armed)
       fail("ports never paused for BIST with traffic");
@@ -2021,12 +2201,15 @@ module spm_cache_tb;
     if (status[0] !== 1'b0)
       fail("MBIST_STATUS done after rst_n abandoned the run");
     clear_start();
+    hold_watch();
     run_bist("BIST after rst_n", cycles);
     clear_start();
     wait_ready(500, "after BIST following rst_n");
+    check_hold("BIST after rst_n", hold_start_time);
 
-    // trst_n during BIST with TCK stopped abandons the run
-    tap_set_start(1, unused);
+    // trst_n during BIST with TCK stopped abandons the run, and the sweep still holds the ports
+    hold_watch();
+    tap_set_start(1, start_time);
     repeat (1500) @(posedge clk);
     tck_enable = 0;
     #100;
@@ -2037,6 +2220,7 @@ module spm_cache_tb;
     tck_enable = 1;
     sync_image();
     wait_ready(600, "after trst_n during BIST");
+    check_hold("BIST abandoned by trst_n", start_time);
     tms = 1'b0;
     tap_expect_idcode("first scan after trst_n during BIST");
     tap_select(IR_MBIST_STATUS);
@@ -2044,6 +2228,110 @@ module spm_cache_tb;
     if (status[0] !== 1'b0)
       fail("MBIST_STATUS done after trst_n abandoned the run");
     access(0, 0, half_of(line, 1));
+    final_check(pool);
+  endtask
+
+  // Descriptors offered in every cycle: valid stays high, and the next one is loaded on the falling edge
+  // after each transfer. Fetches of lines that are already present complete quickly.
+  bit dsc_offering = 0;
+  int dsc_offers_taken = 0;
+
+  task automatic offer_descriptors(logic [25:0] lines [$]);
+    int next;
+    bit transfer;
+    next = 0;
+    @(negedge clk);
+    dsc_data = {OP_FETCH, lines[next], lines[next], next_dsc_id};
+    dsc_valid = 1'b1;
+    while (dsc_offering) begin
+      transfer = dsc_ready === 1'b1;
+      @(negedge clk);
+      if (transfer) begin
+        dsc_offers_taken++;
+        next = (next + 1) % lines.size();
+        next_dsc_id = next_dsc_id + 10'h0B1;
+        dsc_data = {OP_FETCH, lines[next], lines[next], next_dsc_id};
+      end
+    end
+    dsc_valid = 1'b0;
+  endtask
+
+  // Both load/store ports and the descriptor port offer in every cycle from before the BIST start until
+  // after the sweep. Nothing may be taken in between, and afterwards each port takes requests and every
+  // one is answered correctly.
+  task automatic test_bist_window();
+    string what;
+    logic [25:0] fetched [$];
+    logic [12:0] status;
+    realtime start_time;
+    realtime done_time;
+    int completed;
+    what = "BIST with every port offering";
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 4;
+    u_axi.write_latency_max = 4;
+    u_axi.ready_percent = 100;
+    u_axi.gap_percent = 0;
+
+    // Loads only, since the march drops dirty lines. Port 0 stays in tag half 0 and port 1 in half 1,
+    // so that both hit at full rate before the start.
+    for (int k = 0; k < 2; k++)
+      for (int port = 0; port < 2; port++) begin
+        logic [25:0] line;
+        line = line_in_set(20 + 2 * k + port, 'h30);
+        pool_add_line(line);
+        for (int half = 0; half < 2; half++) begin
+          port_pool[port].push_back(half_of(line, half));
+          access(port, 0, half_of(line, half));
+        end
+      end
+    for (int k = 0; k < 4; k++) begin
+      fetched.push_back(line_in_set(40 + k, 'h31));
+      pool_add_line(fetched[k]);
+    end
+
+    use_port_pool = 1;
+    store_percent = 0;
+    idle_percent = 0;
+    start_traffic(1000000);
+    dsc_offers_taken = 0;
+    dsc_offering = 1;
+    fork
+      offer_descriptors(fetched);
+    join_none
+    repeat (100) @(posedge clk);
+
+    hold_watch();
+    bist_start(what, start_time);
+    tap_idle(BIST_WAIT_TCK);
+    bist_read(what, 0, status, done_time);
+    repeat (300) @(posedge clk);
+    stop_traffic();
+    dsc_offering = 0;
+    wait_ports_idle();
+    while (dsc_busy || dsc_valid)
+      @(posedge clk);
+    check_hold(what, start_time, 1);
+    $display("run %s: %s: first transfers after the sweep at cycles %0d (ls0), %0d (ls1), %0d (descriptor)",
+             run_name, what, hold_first_taken[0], hold_first_taken[1], hold_first_taken[2]);
+
+    completed = 0;
+    while (done_status_q.size() > 0) begin
+      logic [2:0] done_status;
+      done_status = done_status_q.pop_front();
+      void'(done_id_q.pop_front());
+      completed++;
+      if (done_status !== 3'd0)
+        fail($sformatf("%s: fetch completed with status %0d", what, done_status));
+    end
+    if (completed != dsc_offers_taken)
+      fail($sformatf("%s: %0d descriptors taken, %0d completed", what, dsc_offers_taken, completed));
+    $display("run %s: %s: %0d and %0d loads answered, %0d fetches completed", run_name, what, responses[0],
+             responses[1], completed);
+
+    clear_start();
+    reg_expect(REG_STATUS, 32'h1, 32'h7, "after BIST with every port offering: ");
+    use_port_pool = 0;
     final_check(pool);
   endtask
 
@@ -2242,6 +2530,60 @@ module spm_cache_tb;
     u_axi.read_latency_max = 10;
   endtask
 
+  // One background lookup beside a port stream in its half (specification, section Lookup arbiter).
+  // The lookup waits its eight cycles and then takes exactly one grant from the port. Nothing else
+  // waits in that half, so the port is granted again in the next cycle.
+  task automatic background_share();
+    logic [25:0] target;
+    int counted;
+    int first;
+    int last;
+    int seen;
+    int holes;
+    int requests;
+
+    // Resident stream lines of half 0 and a resident line for the fetch
+    port_stream(0, 0, 1, 'h10, 0, 1);
+    wait_ports_idle();
+    target = line_in_set(66, 'h10);
+    access(0, 0, half_of(target, 0));
+    pool_add_line(target);
+    wait_axi_quiet();
+
+    requests = 2 * 64;
+    counted = responses[0];
+    seen = counted;
+    first = -1;
+    last = -1;
+    port_stream(0, 0, 2, 'h10, 0, 1);
+    fork
+      begin
+        repeat (30) @(posedge clk);
+        descriptor(OP_FETCH, target, target, 3'd0, "fetch of a present line beside a port stream");
+      end
+      for (int step = 0; step < requests + 400 && seen < counted + requests; step++) begin
+        @(negedge clk);
+        if (responses[0] != seen) begin
+          if (first < 0)
+            first = step;
+          last = step;
+          seen = responses[0];
+        end
+      end
+    join
+    wait_ports_idle();
+
+    if (first < 0 || seen != counted + requests) begin
+      fail($sformatf("port stream beside a fetch: %0d of %0d responses seen", seen - counted, requests));
+    end else begin
+      holes = last - first + 1 - requests;
+      $display("run %s: %0d loads beside one fetch lookup answered over %0d cycles, %0d without a response",
+               run_name, requests, last - first + 1, holes);
+      if (holes != 1)
+        fail($sformatf("one fetch lookup beside a port stream cost the port %0d grants, expected 1", holes));
+    end
+  endtask
+
   // Hazards from the design review
   task automatic test_hazards();
     logic [25:0] x;
@@ -2415,6 +2757,7 @@ module spm_cache_tb;
 
     // DR-5: one miss, then two fills, beside a port streaming its bank pair
     starved_misses();
+    background_share();
 
     // R2-1: lock, pin or maintenance just behind a store to a clean line
     for (int op = 0; op < 3; op++)
@@ -2602,6 +2945,76 @@ module spm_cache_tb;
       end
   endtask
 
+  // A port whose miss waits for an MSHR issues nothing further, and the other port's hits in the
+  // same half keep their six cycles (specification, section Request queues and order). The walk and
+  // a fetch hold both MSHRs meanwhile. The walk cleans a dirty line of set 2, and its MSHR cannot
+  // claim the writeback buffer while a slow B holds it.
+  task automatic waiting_port_quiet();
+    logic [25:0] victims [4];
+    logic [25:0] hits [4];
+    logic [25:0] dirty;
+    logic [25:0] incoming;
+    logic [25:0] fetched;
+    logic [25:0] missing;
+    logic [2:0] status;
+    int requests;
+
+    maintenance();
+    for (int k = 0; k < 4; k++) begin
+      hits[k] = line_in_set(81 + 2 * k, 'h6A);
+      access(0, 0, half_of(hits[k], 0));
+      pool_add_line(hits[k]);
+    end
+    dirty = line_in_set(2, 'h6A);
+    access(1, 1, half_of(dirty, 0), random_data(), 32'hFFFF_FFFF);
+    pool_add_line(dirty);
+
+    // The miss evicts way 0 of set 4, whose B is held
+    fill_set(4, 'h6B, 1, victims);
+    incoming = line_in_set(4, 'h6F);
+    u_axi.slow_b_low = {victims[0], 6'h0};
+    u_axi.slow_b_high = {victims[0], 6'h3F};
+    u_axi.slow_b_cycles = 700;
+    access(0, 0, half_of(incoming, 0));
+    pool_add_line(incoming);
+
+    // Walk to set 2, fetch on a slow fill, then a miss of port 1 in half 1
+    reg_write(REG_MAINT, 32'h1);
+    fetched = line_in_set(6, 'h6A);
+    missing = line_in_set(89, 'h6A);
+    u_axi.slow_low = {fetched, 6'h0};
+    u_axi.slow_high = {fetched, 6'h3F};
+    u_axi.slow_cycles = 700;
+    dsc_issue(OP_FETCH, fetched, fetched, next_dsc_id);
+    next_dsc_id++;
+    repeat (20) @(posedge clk);
+    send(1, 0, half_of(missing, 1));
+    wait_accepted(1);
+    repeat (20) @(posedge clk);
+
+    max_latency[0] = 0;
+    requests = 96;
+    for (int k = 0; k < requests; k++)
+      send(0, 0, half_of(hits[k % 4], (k / 4) % 2));
+    wait_port(0);
+    if (inflight_q[1].size() == 0 || done_status_q.size() != 0)
+      fail("port 1 or the fetch finished before the stream beside the waiting miss ended");
+    else if (max_latency[0] != 6)
+      fail($sformatf("port 0 hits beside a port 1 miss waiting for an MSHR took up to %0d cycles",
+                     max_latency[0]));
+
+    dsc_wait(status);
+    if (status !== 3'd0)
+      fail($sformatf("fetch beside a waiting miss: status %0d", status));
+    wait_ports_idle();
+    maintenance();
+    wait_axi_quiet();
+    u_axi.slow_cycles = 0;
+    u_axi.slow_b_cycles = 0;
+    pool_add_line(fetched);
+    pool_add_line(missing);
+  endtask
+
   task automatic test_victims();
     u_axi.read_latency_min = 2;
     u_axi.read_latency_max = 8;
@@ -2666,6 +3079,8 @@ module spm_cache_tb;
       pool_add_line(lines[1]);
     end
     u_axi.writeback_order.delete();
+
+    waiting_port_quiet();
 
     // Maintenance meets reserved ways. In an emptied cache a set takes four dirty lines, which
     // leaves the tree on way 0, and a load miss reserves way 0 (dirty, and the first way the
@@ -3224,47 +3639,66 @@ module spm_cache_tb;
     final_check(pool);
   endtask
 
-  // Watchdog
-  initial begin
-    #300us;
-    fail("watchdog: run did not finish");
-    finish_run();
-  end
+  // Several tests can share one run, as +test=hazards,victims. Between them the whole block is reset and the
+  // bench and memory model start afresh, so that each test meets the state it would meet in a run of its own.
+  string tests [$];
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    run_name = test_name;
-    u_axi.run_name = test_name;
+  function automatic void split_tests(string text);
+    int from;
+    from = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (i > from)
+          tests.push_back(text.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  function automatic void clear_bench();
     for (int port = 0; port < 2; port++) begin
+      send_q[port].delete();
+      inflight_q[port].delete();
+      port_pool[port].delete();
       presenting[port] = 0;
       presented[port] = '0;
       traffic_on[port] = 0;
       traffic_left[port] = 0;
+      stream_left[port] = 0;
       responses[port] = 0;
       error_responses[port] = 0;
       max_latency[port] = 0;
       last_latency[port] = 0;
       last_rdata[port] = '0;
     end
-    for (int set_index = 0; set_index < 128; set_index++)
+    pool.delete();
+    sync_image();
+    idle_percent = 20;
+    store_percent = 50;
+    collide_percent = 0;
+    use_port_pool = 0;
+    random_state = 32'h2545_F491;
+    bist_armed = 0;
+    ready_low_run = 0;
+    bist_expected_fail = '0;
+    injected = 0;
+    next_dsc_id = 10'h001;
+    dsc_busy = 0;
+    dsc_ready_reported = 0;
+    done_status_q.delete();
+    done_id_q.delete();
+    tap_pause = 0;
+    tck_enable = 1;
+    cfg_clk_enable = 1;
+    dr5_tag = 'h100;
+    for (int set_index = 0; set_index < 128; set_index++) begin
       plru_tree[set_index] = '0;
-    bring_up();
-    case (test_name)
-      "random": test_random();
-      "descriptors": test_descriptors();
-      "resets": test_resets();
-      "ecc": test_ecc();
-      "bist": test_bist();
-      "bist_bank": test_bist_stuck(0);
-      "bist_tag": test_bist_stuck(1);
-      "ecc_stuck": test_ecc_stuck();
-      "errors": test_errors();
-      "hazards": test_hazards();
-      "workload": test_workload();
-      "victims": test_victims();
-      "protocol": test_protocol();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+      next_tag[set_index] = 0;
+      expected_victims[set_index].delete();
+      made_lines[set_index].delete();
+    end
+  endfunction
+
+  task automatic end_test();
     wait_ports_idle();
     if (!injected) begin
       reg_expect(REG_ECC_CORR_CNT, 32'h0, 32'hFFFF_FFFF, "end of a run without injection: ");
@@ -3273,6 +3707,59 @@ module spm_cache_tb;
     repeat (20) @(posedge clk);
     if (u_axi.outstanding() != 0)
       fail($sformatf("%0d AXI transactions still open at the end", u_axi.outstanding()));
+  endtask
+
+  // Watchdog, 300 us for each test of the run
+  initial begin
+    string names;
+    int count;
+    names = "";
+    void'($value$plusargs("test=%s", names));
+    count = 1;
+    for (int i = 0; i < names.len(); i++)
+      if (names[i] == ",")
+        count++;
+    repeat (count) #300us;
+    fail("watchdog: run did not finish");
+    finish_run();
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name);
+    clear_bench();
+    foreach (tests[i]) begin
+      run_name = tests[i];
+      u_axi.run_name = tests[i];
+      if (i > 0) begin
+        wait_axi_quiet();
+        clear_bench();
+        u_axi.restart();
+      end
+      bring_up();
+      $display("run %s: test %0d of %0d, from cycle %0d", run_name, i + 1, tests.size(), cycle);
+      case (tests[i])
+        "random": test_random();
+        "descriptors": test_descriptors();
+        "resets": test_resets();
+        "ecc": test_ecc();
+        "bist": test_bist();
+        "bist_window": test_bist_window();
+        "bist_bank": test_bist_stuck(0);
+        "bist_tag": test_bist_stuck(1);
+        "ecc_stuck": test_ecc_stuck();
+        "errors": test_errors();
+        "hazards": test_hazards();
+        "workload": test_workload();
+        "victims": test_victims();
+        "protocol": test_protocol();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+      end_test();
+    end
+    if (tests.size() == 0)
+      fail("no test named");
+    run_name = test_name;
     finish_run();
   end
 

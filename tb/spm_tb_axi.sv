@@ -407,6 +407,38 @@ module spm_tb_axi (
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // A fresh memory and the first settings, for the next test of a run. Violations are kept.
+  function automatic void restart();
+    read_latency_min = 2;
+    read_latency_max = 30;
+    write_latency_max = 40;
+    ready_percent = 75;
+    gap_percent = 20;
+    interleave = 1;
+    slow_low = 32'hFFFF_FFFF;
+    slow_high = 32'h0;
+    slow_cycles = 0;
+    slow_b_low = 32'hFFFF_FFFF;
+    slow_b_high = 32'h0;
+    slow_b_cycles = 0;
+    error_response = SLVERR;
+    error_count = 0;
+    seed = 32'h1234_5678;
+    memory.delete();
+    pinned.delete();
+    fills = 0;
+    writebacks = 0;
+    uncached_reads = 0;
+    uncached_writes = 0;
+    read_errors = 0;
+    write_errors = 0;
+    reads_of_line.delete();
+    writes_of_line.delete();
+    writeback_order.delete();
+    read_issued.delete();
+    read_done.delete();
+  endfunction
+
   function automatic int outstanding();
     int count;
     count = aw_id_q.size() + w_data_q.size();
