@@ -221,10 +221,10 @@ Each change below was reviewed like the architecture: the case that made it nece
      - The copies share the enable, so each enable net now drives up to 43 gates, and its path to a far copy is timed and repaired like any other. The equivalence check sees each copy as the same gate.
      - Equivalence of the final netlist, sign-off's clocks check and our clock report (every register within 30 ps of the mean at SS and FF) in the closing run.
 
-Open findings
-=============
+Findings after release 1.0
+==========================
 
-Later runs found the following, and they stay open with the RTL frozen.
+Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carries the change into the routed release 1.0 layout as an ECO (record Release 1.1). The others stay open.
 
 .. list-table::
    :header-rows: 1
@@ -236,12 +236,23 @@ Later runs found the following, and they stay open with the RTL frozen.
      - fix or reason for none
      - covered by
    * - W-1
-     - After a march ends and before the tag sweep starts, both load/store ports and the descriptor port are ready for one cycle. A request offered in that cycle is accepted and answered correctly after the sweep, while the interface specification says that nothing is accepted until the sweep ends.
+     - After a march ends and before the tag sweep starts, both load/store ports and the descriptor port are ready for one cycle. A request offered in that cycle was accepted and answered correctly after the sweep, while the interface specification says that nothing is accepted until the sweep ends.
      - minor
-     - None yet. The answer is right, so the fix is left for an RTL change that has a reason of its own.
-     - ``bist_bank`` and ``bist_tag`` print the accepted requests but do not fail on them.
+     - Fixed in 1.1. ``init_done`` is low in the cycle between, so the ports and the arbiter hold through it. No register changed.
+     - ``bist_window`` (every port offers a request in every cycle across the window), and the window check in ``bist``, ``bist_bank`` and ``bist_tag``. Each failed on the 1.0 RTL.
    * - W-2
-     - A tag bit stuck at 1 makes the first load to the set count two corrections (R2-2).
+     - A tag bit stuck at 1 made the first load to the set count two corrections (R2-2). The install of its fill ended the kept copy, and the replay met the stuck bit again.
      - minor
-     - None yet, as for W-1. The data and the logged error are right.
-     - ``ecc_stuck``, a listed miss outside the sign-off list.
+     - Fixed in 1.1. An install into the kept set updates the kept copy instead of ending it (specification, section ECC handling). An error injected into such an install shows once the kept copy has gone.
+     - ``ecc_stuck``, now in the sign-off list, which failed on the 1.0 RTL. ``ecc`` covers an injected error hidden by the kept copy.
+   * - W-3
+     - ``MAINT[0]`` reads 0 once the walk's state machine is idle, before the B response of the walk's last writeback and before that MSHR rewrites the entry. The specification says it reads 1 until that B arrives. Seen in a directed simulation outside the bench with a 400-cycle B.
+     - minor
+     - None yet. Software that polls ``MAINT`` and then reads memory behind the cache can see the old line for the length of one write response.
+     - Not covered. The bench's AXI model updates memory at the W beat, so no run checks the order of the B response against ``MAINT``.
+   * - W-4
+     - ``MBIST_CTRL`` takes its new value on the rising TCK edge that leaves Update-DR, not on the falling edge inside Update-DR that IEEE 1149.1 names.
+     - minor
+     - None. The start reaches the core through a synchronizer, so the half TCK cycle does not change what the core sees.
+     - Not covered by a check.
+

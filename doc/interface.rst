@@ -284,7 +284,7 @@ Registers
 
 A request that ends with ``rsp_error`` counts as neither a hit nor a miss. A request that waited on a hazard but never found its line absent counts as a hit.
 
-While ``ECC_INJECT.arm`` is set, the next tag entry write by an install, a dirty update, a lock, pin or release, or an invalidate has entry bit ``bit_a`` inverted after encoding, and ``bit_b`` as well when ``double`` is set. ``arm`` then clears by itself. The initialization sweep and scrubs are not injected. A single injected bit reads back as a corrected error, and two as a double-bit error. An error injected into the install of a miss is met by the replay of the request that missed. A single error is then corrected and counted within that request, and a double error ends that request with ``rsp_error`` (or a descriptor with status 4). An error injected into any other tag write shows at the next lookup of the set.
+While ``ECC_INJECT.arm`` is set, the next tag entry write by an install, a dirty update, a lock, pin or release, or an invalidate has entry bit ``bit_a`` inverted after encoding, and ``bit_b`` as well when ``double`` is set. ``arm`` then clears by itself. The initialization sweep and scrubs are not injected. A single injected bit reads back as a corrected error, and two as a double-bit error. An error injected into the install of a miss is met by the replay of the request that missed. A single error is then corrected and counted within that request, and a double error ends that request with ``rsp_error`` (or a descriptor with status 4). The exception is an install into the set whose corrected copy the lane keeps after a scrub: the replay reads the kept copy, and the injected error shows once that copy has gone. An error injected into any other tag write shows at the next lookup of the set.
 
 ``ECC_LAST`` is written on every corrected error (double = 0) and every double-bit error (double = 1). It names the lowest failing way of the set, with the dirty, lock and pin bits of its entry as corrected or, for a double error, as stored. When a set has both kinds, only the double errors are handled, and the single errors are corrected at the next lookup of the set.
 

@@ -143,7 +143,7 @@ ECC handling
 
 Any non-zero syndrome in the four ways of the looked-up set stops the request before its hit, masks, victim or hazard outcome is used. Masks, hold counts and re-encoded writes therefore only ever see clean entries.
 
-A single-bit error is corrected in place. The corrected entries are written back (a scrub), and the lane keeps the corrected set. Every lookup of that set reads the kept copy in place of the macro until the next tag write to the set, or until a scrub of another set replaces it. The replay of the scrubbing request is one of those lookups, so a stuck tag bit cannot make it replay for ever. The stuck bit shows up again as a correction once the kept copy has gone. ``ECC_CORR_CNT`` counts one per request that corrects, however many ways were corrected, and ``ECC_LAST`` logs the lowest corrected way.
+A single-bit error is corrected in place. The corrected entries are written back (a scrub), and the lane keeps the corrected set. Every lookup of that set reads the kept copy in place of the macro until the next tag write to the set other than an install, or until a scrub of another set replaces it. An install is any tag write that an MSHR makes as it finishes: the entry of a fill, the zeroed line of a pin, the rewritten entry of a line that was written back in place, and the invalid entry after a failed fill. An install into the kept set writes its entry into the kept copy as well, so the request whose miss brought the line does not meet the stuck bit a second time when it replays after the fill. The replay of the scrubbing request is one of those lookups, so a stuck tag bit cannot make it replay for ever. The stuck bit shows up again as a correction once the kept copy has gone. ``ECC_CORR_CNT`` counts one per request that corrects, however many ways were corrected, and ``ECC_LAST`` logs the lowest corrected way.
 
 A double-bit error invalidates the way (the entry is written as zero), counts in ``ECC_UNCORR_CNT`` and logs set, way and the entry's dirty, lock and pin bits in ``ECC_LAST``. The request ends with ``rsp_error``, or a descriptor with status 4. Every way of the set with a double error is invalidated and the lowest is logged. Single errors in other ways of that set are left for the next lookup to correct. Note that a dirty or pinned line that loses its entry this way loses its data, which is why ``ECC_LAST`` records those bits.
 

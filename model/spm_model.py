@@ -182,9 +182,13 @@ class SpmModel:
         self.hits = [0, 0]
         self.misses = [0, 0]
         self.wb_err = 0
+        self.kept = [None, None]
+        self.hidden = [{}, {}]
 
     def bist(self):
         """A finished BIST leaves the cache empty; registers keep their values."""
+        self.kept = [None, None]
+        self.hidden = [{}, {}]
         self.entries = [[0] * WAYS for _ in range(SETS)]
         self.data = [[bytearray(LINE_BYTES) for _ in range(WAYS)] for _ in range(SETS)]
         self.plru = [0] * SETS
@@ -210,21 +214,39 @@ class SpmModel:
 
     # Tag array
 
-    def _tag_write(self, set_index, way, data26):
-        entry = encode(data26)
+    def _tag_write(self, set_index, way, data26, install=False):
+        clean = encode(data26)
+        entry = clean
         if self.ecc_inject >> 31:
             entry ^= 1 << (self.ecc_inject & 0x1F)
             if (self.ecc_inject >> 16) & 1:
                 entry ^= 1 << ((self.ecc_inject >> 8) & 0x1F)
             self.ecc_inject &= ~(1 << 31) & MASK32
+        half = set_index % 2
+        if self.kept[half] == set_index:
+            if install:
+                # Lookups read the kept copy, which takes the entry without an injected error.
+                self.entries[set_index][way] = clean
+                self.hidden[half].pop(way, None)
+                if entry != clean:
+                    self.hidden[half][way] = entry
+                return
+            self._end_kept(half)
         self.entries[set_index][way] = entry
 
-    def _update(self, set_index, way, **bits):
+    def _end_kept(self, half):
+        """The macro's own words show again once the kept copy of a half has gone."""
+        for way, entry in self.hidden[half].items():
+            self.entries[self.kept[half]][way] = entry
+        self.kept[half] = None
+        self.hidden[half] = {}
+
+    def _update(self, set_index, way, install=False, **bits):
         data = self.entries[set_index][way] & ((1 << 26) - 1)
         positions = {"valid": BIT_VALID, "dirty": BIT_DIRTY, "lock": BIT_LOCK, "pin": BIT_PIN}
         for name, value in bits.items():
             data = (data & ~(1 << positions[name])) | (value << positions[name])
-        self._tag_write(set_index, way, data)
+        self._tag_write(set_index, way, data, install)
 
     def _check_set(self, set_index):
         """ECC check of the four ways; returns False when the request must end in error."""
@@ -245,6 +267,10 @@ class SpmModel:
             self.ecc_last = self._last_info(set_index, way, False, decoded[way][0])
             for w in singles:
                 self.entries[set_index][w] = decoded[w][0]
+            half = set_index % 2
+            if self.kept[half] is not None:
+                self._end_kept(half)
+            self.kept[half] = set_index
         return True
 
     @staticmethod
@@ -307,16 +333,16 @@ class SpmModel:
             self._writeback(victim_line, self.data[set_index][way])
         if pin:
             self.data[set_index][way] = bytearray(LINE_BYTES)
-            self._tag_write(set_index, way, entry_data(line >> 7, pin=1))
+            self._tag_write(set_index, way, entry_data(line >> 7, pin=1), install=True)
             self._touch(set_index, way)
             return way, False
         self.bus.fills.append(line)
         if self._read_fails(line * LINE_BYTES, LINE_BYTES):
             if victim_valid:
-                self._tag_write(set_index, way, 0)
+                self._tag_write(set_index, way, 0, install=True)
             return None, True
         self.data[set_index][way] = bytearray(self.memory.line(line))
-        self._tag_write(set_index, way, entry_data(line >> 7))
+        self._tag_write(set_index, way, entry_data(line >> 7), install=True)
         self._touch(set_index, way)
         return way, False
 
@@ -425,7 +451,7 @@ class SpmModel:
                 return ST_OK
             if field_of(entry, BIT_DIRTY):
                 self._writeback(line, self.data[set_index][way])
-            self._update(set_index, way, pin=1, dirty=0)
+            self._update(set_index, way, install=True, pin=1, dirty=0)
             return ST_OK
         if way is None:
             way, failed = self._allocate(line)
@@ -450,9 +476,10 @@ class SpmModel:
                 entry = self.entries[set_index][way]
                 if not field_of(entry, BIT_VALID) or self._held(set_index, way):
                     continue
-                if field_of(entry, BIT_DIRTY):
+                dirty = field_of(entry, BIT_DIRTY)
+                if dirty:
                     self._writeback((tag_of(entry) << 7) | set_index, self.data[set_index][way])
-                self._tag_write(set_index, way, 0)
+                self._tag_write(set_index, way, 0, install=dirty)
 
     # Register port
 

@@ -577,6 +577,8 @@ module spm_lookup_lane
 
   // Held corrected set
   logic [127:0] scrubbed;
+  logic [31:0]  installed;
+  logic         install_held;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -584,12 +586,22 @@ module spm_lookup_lane
     end
   end
 
+  // An install into the held set updates its way there instead of ending the
+  // copy, so the replay of the request that missed does not meet a stuck bit
+  // that it has already corrected and counted.
+  spm_secded_enc u_install_encoder (
+    .data  (s3.entry),
+    .entry (installed)
+  );
+
+  assign install_held = (s3.kind == KIND_INSTALL) && s3.write && (s3.index == held_index);
+
   always_ff @(posedge clk) begin
     if (!rst_n || sweep) begin
       held_valid <= 1'b0;
     end else if (live && scrub) begin
       held_valid <= 1'b1;
-    end else if (live && do_write && (s3.index == held_index)) begin
+    end else if (live && do_write && (s3.index == held_index) && (s3.kind != KIND_INSTALL)) begin
       held_valid <= 1'b0;
     end
   end
@@ -598,6 +610,12 @@ module spm_lookup_lane
     if (live && scrub) begin
       held_index <= s3.index;
       held_data <= scrubbed;
+    end else if (live && install_held) begin
+      for (int w = 0; w < 4; w++) begin
+        if (s3.way == 2'(w)) begin
+          held_data[32*w +: 32] <= installed;
+        end
+      end
     end
   end
 

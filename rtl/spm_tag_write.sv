@@ -62,7 +62,9 @@ module spm_tag_write
     end
   end
 
-  assign init_done = !sweep;
+  // The sweep starts one cycle after BIST stops running, and nothing may be
+  // accepted in the cycle between.
+  assign init_done = !sweep && !(running_q && !bist_running);
 
   // Encode, inject, and place each way in its macro word
   logic [1:0] inject;

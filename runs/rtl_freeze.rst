@@ -22,3 +22,32 @@ Measured on the floorplan database with sign-off's definition (cells with the sc
 and macros over the core), the frozen netlist fills 51.86% of this outline, and 52.01% once the
 fanout limit of 64 is in the constraints (record Starting utilization and abutted bank rows). The
 outline above is the one fixed in the limits.
+
+Changes after freeze
+--------------------
+
+Release 1.0 was signed off on the frozen RTL. Two review findings then changed it, each by the
+smallest change at its cause, and release 1.1 carries them into the routed 1.0 layout as an ECO
+(record Release 1.1). The 1.0 versions of the two files stay in ``release/1.0/rtl``, so the 1.0
+layout still builds from this tree as the start of the ECO.
+
+========  =======================  ==============================================================
+finding   file                     change
+========  =======================  ==============================================================
+W-1       ``spm_tag_write.sv``     ``init_done`` is also low in the cycle after BIST stops
+                                   running (``running_q`` set, ``bist_running`` low), the one
+                                   cycle before the sweep starts, so ``accept_enable`` and
+                                   ``lookup_enable`` hold the ports and the arbiter through it.
+W-2       ``spm_lookup_lane.sv``   An install into the held set writes its encoded entry into
+                                   that way of ``held_data`` and no longer clears
+                                   ``held_valid``. Any other tag write to the set still clears it.
+========  =======================  ==============================================================
+
+W-1 touches no register. The new gate combines ``u_tag_write.running_q`` and
+``u_mbist.running_q`` (``bist_running``) with ``u_tag_write.sweep`` where ``init_done`` is used: the
+ready outputs of both load/store ports and the descriptor port, the accept logic of the port
+queues and the descriptor engine, the arbiter's grant, and ``STATUS[0]``.
+
+W-2 adds no register either. The next-state logic of ``held_data`` (128 flops in each lane) gains
+a select per way and the encoded install entry (a Hsiao encoder on ``s3.entry``), and that of
+``held_valid`` (one flop in each lane) loses its clear on installs. ``held_index`` is unchanged.

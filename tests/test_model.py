@@ -325,6 +325,21 @@ def test_error_injected_into_an_install_is_seen_by_the_replay(spm):
     assert spm.line_state(line)[1]["lock"] == 1
 
 
+def test_install_into_the_kept_set_hides_its_injected_error_until_a_tag_write(spm):
+    first, second = same_set_lines(9, 2)
+    spm.load(0, line_address(first))
+    spm.reg_write(m.REG_ECC_INJECT, (1 << 31) | m.BIT_LOCK)
+    spm.descriptor(m.OP_LOCK, first, first)
+    spm.load(0, line_address(first))
+    assert spm.reg_read(m.REG_ECC_CORR_CNT) == 1
+    spm.reg_write(m.REG_ECC_INJECT, (1 << 31) | 3)
+    assert not spm.load(1, line_address(second)).hit
+    assert spm.reg_read(m.REG_ECC_CORR_CNT) == 1
+    spm.store(0, line_address(first), pattern(2), ONES)
+    assert spm.load(1, line_address(second)).hit
+    assert spm.reg_read(m.REG_ECC_CORR_CNT) == 2
+
+
 def test_maintenance_carries_on_after_a_double_error(spm):
     lines = same_set_lines(21, 2)
     spm.store(0, line_address(lines[0]), pattern(1), ONES)
