@@ -35,7 +35,7 @@ EQCHECK_THREADS ?= 8
 
 define EQUIV_REFERENCE
 gatesyn ref --top $(TOP) --threads $(SYNTH_THREADS) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-  --remove-port scan_out --findings $(1)/reference.found -o $(1)/reference.v $(RTL)
+  --remove-port scan_out --findings $(1)/reference.found -o $(1)/reference.v $(EQUIV_RTL)
 endef
 
 define EQUIV_RUN
