@@ -35,36 +35,50 @@ endef
 FORCE:
 
 # Synthesis
+# The layout of release 1.0 is the start of the release 1.1 ECO. Its RTL is the
+# current RTL with the files under release/1.0 in place of their namesakes.
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
+START_RTL := $(foreach file,$(RTL),$(if $(wildcard release/1.0/$(file)),release/1.0/$(file),$(file)))
+START_SYNTH_DIR := $(BUILD)/synth_1_0
+START_NETLIST := $(START_SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 $(eval $(call content_stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE)))
+$(eval $(call content_stamp,synth_1_0,$(START_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE)))
+
+define synthesize
+rm -rf $(1)
+mkdir -p $(1)
+SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) SYNTH_SOURCES="$(2)" \
+  $(SYNTH) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+python3 scripts/cell_counts.py $(1)/$(TOP).v --top $(TOP) | tee $(1)/counts.txt
+endef
 
 $(NETLIST): $(STAMPS)/synth
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_SOURCES="$(RTL)" \
-	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	python3 scripts/cell_counts.py $(NETLIST) --top $(TOP) | tee $(SYNTH_DIR)/counts.txt
+	$(call synthesize,$(SYNTH_DIR),$(RTL))
 
-.PHONY: synth
+$(START_NETLIST): $(STAMPS)/synth_1_0
+	$(call synthesize,$(START_SYNTH_DIR),$(START_RTL))
+
+.PHONY: synth synth-1.0
 synth: $(NETLIST)
+synth-1.0: $(START_NETLIST)
 
 # The floorplan script is generated from the netlist and committed.
 .PHONY: floorplan-script
-floorplan-script: $(NETLIST)
-	python3 flow/floorplan.py --netlist $(NETLIST)
+floorplan-script: $(START_NETLIST)
+	python3 flow/floorplan.py --netlist $(START_NETLIST)
 
-# Layout
+# Layout of release 1.0
 LAYOUT_DIR := $(BUILD)/pnr
 RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
-FLOW_FILES := $(sort $(wildcard flow/*))
+FLOW_FILES := $(filter-out flow/eco%,$(sort $(wildcard flow/*)))
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-        WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) NETLIST=$(CURDIR)/$(NETLIST) SDC=$(CURDIR)/$(SYNTH_SDC)
+        WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) NETLIST=$(CURDIR)/$(START_NETLIST) SDC=$(CURDIR)/$(SYNTH_SDC)
 
-$(eval $(call content_stamp,floorplan,$(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
+$(eval $(call content_stamp,floorplan,$(START_NETLIST) $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
 $(eval $(call content_stamp,place,$(RESULTS)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
 $(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
 $(eval $(call content_stamp,groute,$(RESULTS)/4_cts.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
@@ -72,7 +86,7 @@ $(eval $(call content_stamp,route,$(RESULTS)/5_1_grt.odb $(CONSTRAINTS) $(FLOW_F
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(RESULTS)
-	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(START_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 
@@ -101,24 +115,79 @@ groute: $(RESULTS)/5_1_grt.def
 STAGE_DEFS := $(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).def)
 route: $(STAGE_DEFS)
 
+# Release 1.1: a functional ECO on the routed release 1.0 database. The patch
+# holds the logic of the resynthesized RTL that no start net already computes.
+ECO_DIR := $(BUILD)/eco
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/eco
+ECO_FLOW := $(FLOW) FLOW_VARIANT=eco
+ECO_FROZEN := signoff/eco_frozen.toml
+
+$(ECO_PATCH): $(RESULTS)/6_final.v $(NETLIST) scripts/eco_patch.py flow/eco_copy.txt
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco_patch.py $(RESULTS)/6_final.v $(NETLIST) --top $(TOP) \
+	  --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) $(DRIVER_LIB) $(MACRO_LIBS) --copy-list flow/eco_copy.txt \
+	  --patch $(ECO_DIR)/patch.json --tcl $@ --netlist $(ECO_DIR)/patched.v --report $(ECO_DIR)/patch.txt \
+	  --frozen $(ECO_DIR)/frozen.toml --start-layout $(RESULTS)/6_final.def \
+	  2> $(ECO_DIR)/patch.log || { tail -20 $(ECO_DIR)/patch.log; exit 1; }
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO_DIR)/patched.v EQUIV_RTL='$$(RTL)' \
+	  EQUIV_SYNTH_DIR=$(SYNTH_DIR) || { rm -f $@; echo "eco: the patched netlist is not proven equal to the RTL"; exit 1; }
+
+$(eval $(call content_stamp,eco,$(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(ECO_PATCH) flow/eco.tcl $(FLOW_FILES) tools/tools.mk))
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco
+	cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || \
+	  { echo "eco: $(ECO_FROZEN) does not list the cells that this patch replaces; run make eco-frozen"; exit 1; }
+	rm -rf $(ECO_RESULTS) $(LAYOUT_DIR)/logs/asap7/$(TOP)/eco $(LAYOUT_DIR)/reports/asap7/$(TOP)/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_start.sdc
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_PATCH=$(CURDIR)/$(ECO_PATCH) \
+	  > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cat $(LAYOUT_DIR)/reports/asap7/$(TOP)/eco/eco_counts.txt
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ECO_FLOW) do-finish do-gds
+
+$(ECO_RESULTS)/%.def $(ECO_RESULTS)/%.v: $(ECO_RESULTS)/%.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$(ECO_RESULTS)/$*.def LAYOUT_NETLIST=$(ECO_RESULTS)/$*.v \
+	  $(LAYOUT) scripts/export_layout.tcl > $(ECO_RESULTS)/$*.export.log 2>&1 || { tail -20 $(ECO_RESULTS)/$*.export.log; exit 1; }
+
+.PHONY: eco-patch eco eco-frozen
+eco-patch: $(ECO_PATCH)
+
+# The frozen section of sign-off names the cells that the patch replaces. It is
+# committed, and the patch step fails when it no longer matches.
+eco-frozen: $(ECO_PATCH)
+	cp $(ECO_DIR)/frozen.toml $(ECO_FROZEN)
+ECO_DEFS := $(ECO_RESULTS)/6_final.def
+eco: $(STAGE_DEFS) $(ECO_DEFS)
+
+# The released layout, on which every check after layout runs
+FINAL := $(ECO_RESULTS)/6_final
+
 # The flow's own logs must show no unconstrained endpoint, no constraint that
 # matches nothing, no illegal macro and no unconnected supply.
 .PHONY: flow-log
 flow-log: $(RESULTS)/3_place.odb
 	python3 scripts/check_flow_log.py --patterns tools/flow_log_patterns.txt $(LAYOUT_DIR)/logs/asap7/$(TOP)/base
 
-# Equivalence of the last netlist of the flow with the RTL
+# Equivalence of a netlist of the flow with its RTL: a layout of release 1.0
+# with the release 1.0 RTL, the ECO's with the current RTL
 EQUIV_NETLIST ?= $(RESULTS)/3_place.v
+EQUIV_RTL ?= $(START_RTL)
+EQUIV_SYNTH_DIR ?= $(START_SYNTH_DIR)
 EQUIV_DIR := $(BUILD)/equiv
 
 .PHONY: equivalence
-equivalence: $(EQUIV_NETLIST) $(NETLIST)
+equivalence: $(EQUIV_NETLIST) $(EQUIV_SYNTH_DIR)/$(TOP).v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in)
 	python3 scripts/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/scan_out_dropped.v --top $(TOP) --port scan_out
 	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/scan_out_dropped.v $(EQUIV_DIR)/in/netlist.v --top $(TOP)
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(call EQUIV_RUN,$(EQUIV_DIR))
 
 # Sign-off
@@ -135,11 +204,11 @@ bench:
 SIGNOFF_CHECKS := equivalence scan-shift reset-xcheck slvt-share clock-report workload-power ir-shifted
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures.
-signoff: $(STAGE_DEFS)
+signoff: $(STAGE_DEFS) $(ECO_DEFS)
 	failed=; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(RESULTS)/6_final.v SCAN_NETLIST=$(RESULTS)/6_final.v \
-	    || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(FINAL).v EQUIV_RTL="$(RTL)" EQUIV_SYNTH_DIR=$(SYNTH_DIR) \
+	    SCAN_NETLIST=$(FINAL).v || failed="$$failed $$check"; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
@@ -165,7 +234,6 @@ reset-xcheck:
 	python3 scripts/reset_xcheck.py --simulate "$(RESET_SIMULATE)" --out $(BUILD)/reset_xcheck
 
 # Checks of the final layout that the sign-off command does not make
-FINAL := $(RESULTS)/6_final
 CHECKS_DIR := $(BUILD)/checks
 
 .PHONY: slvt-share clock-report workload-power ir-shifted
@@ -278,7 +346,14 @@ PICTURE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                 $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 
-.PHONY: picture
+# Floorplan picture of the final layout: bank rows, tag column, keep-out and cell density
+PYTHON_EXE ?= python3
+FLOORPLAN_PICTURE := $(BUILD)/floorplan.png
+
+.PHONY: picture floorplan-picture
+floorplan-picture: $(FINAL).def
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(FINAL).def --lef $(PICTURE_LEFS) --out $(FLOORPLAN_PICTURE)
+
 picture: $(FINAL).def
 	LEF_FILES="$(PICTURE_LEFS)" DEF_FILE=$(FINAL).def IMAGE_FILE=$(LAYOUT_PICTURE) IMAGE_WIDTH=400 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/picture.log 2>&1 \
@@ -292,7 +367,7 @@ model:
 # What CI runs. The steps after place take its results as they are, and are
 # counted as failed without running when place fails.
 TEST_STEPS := bench model-tests reset-xcheck place flow-log equivalence early floorplan-check scan-chains scan-shift
-AFTER_PLACE := -o $(NETLIST) -o $(RESULTS)/3_place.odb
+AFTER_PLACE := -o $(START_NETLIST) -o $(RESULTS)/3_place.odb
 
 .PHONY: test model-tests floorplan-check
 test:
@@ -311,4 +386,4 @@ model-tests:
 	python3 -m pytest -q tests
 
 floorplan-check: $(RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --netlist $(NETLIST)
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --netlist $(START_NETLIST)

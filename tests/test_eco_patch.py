@@ -1,0 +1,84 @@
+import json
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import eco_patch  # noqa: E402
+
+CASES = ROOT / "tests" / "cases"
+LIBERTY = Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
+LIBRARIES = [str(LIBERTY / name) for name in (
+    "asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz",
+    "asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz",
+    "asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib",
+)]
+
+
+def run(start, target, *options):
+    return eco_patch.main([str(start), str(target), "--top", "eco_top", "--liberty", *LIBRARIES,
+                           "--rounds", "2", "--patterns", "1024", *map(str, options)])
+
+
+@pytest.fixture
+def patched(tmp_path):
+    if not all(Path(path).exists() for path in LIBRARIES):
+        pytest.fail("the ASAP7 Liberty files are missing, so the ECO test cannot run")
+    files = {kind: tmp_path / f"eco.{kind}" for kind in ("json", "v", "txt")}
+    code = run(CASES / "eco_start.v", CASES / "eco_target.v", "--patch", files["json"],
+               "--netlist", files["v"], "--report", files["txt"])
+    assert code == 0
+    return files
+
+
+def test_changed_logic_is_copied_and_old_logic_removed(patched):
+    patch = json.loads(patched["json"].read_text())
+    assert patch["endpoints"] == ["u_core.second_q$_DFF_P_/D", "y", "z"]
+    assert sorted(c["master"] for c in patch["cells"]) == ["AND2x2_ASAP7_75t_L", "INVx1_ASAP7_75t_L"]
+    and_gate = next(c for c in patch["cells"] if c["master"].startswith("AND2"))
+    assert sorted([and_gate["pins"]["A"], and_gate["pins"]["B"]]) == ["_02_", "b_buffered"]
+    connections = {(c["inst"], c["pin"]): c["net"] for c in patch["connect"]}
+    assert connections[("hold1", "A")] == and_gate["pins"]["Y"]
+    assert connections[("output2", "A")] == "b_buffered"
+    assert ("output1", "A") in connections
+    assert patch["remove"] == ["_13_"]
+
+
+def test_written_netlist_equals_target(patched, tmp_path):
+    assert run(patched["v"], CASES / "eco_target.v", "--patch", tmp_path / "again.json") == 0
+    assert json.loads((tmp_path / "again.json").read_text())["endpoints"] == []
+
+
+def test_wrong_patch_fails_the_check(patched, capsys):
+    patch = json.loads(patched["json"].read_text())
+    for connection in patch["connect"]:
+        if connection["inst"] == "hold1":
+            connection["net"] = "_01_"
+    patched["json"].write_text(json.dumps(patch))
+    capsys.readouterr()
+    assert run(CASES / "eco_start.v", CASES / "eco_target.v", "--check-patch", patched["json"]) == 1
+    assert "u_core.second_q$_DFF_P_/D" in capsys.readouterr().err
+
+
+def test_new_register_is_refused(tmp_path, capsys):
+    text = (CASES / "eco_target.v").read_text()
+    extra = "  DFFHQNx1_ASAP7_75t_L \\u_core.third_q$_DFF_P_  (.QN(_106_), .CLK(clk), .D(a));\nendmodule"
+    target = tmp_path / "target.v"
+    target.write_text(text.replace("endmodule", extra))
+    assert run(CASES / "eco_start.v", target) == 2
+    assert "third_q" in capsys.readouterr().err
+
+
+@pytest.mark.parametrize("text, a, b, expected", [
+    ("(A * !B) + (!A * B)", 0b1100, 0b1010, 0b0110),
+    ("!(A B)", 0b1100, 0b1010, 0b0111),
+    ("A' | B", 0b1100, 0b1010, 0b1011),
+    ("A ^ B", 0b1100, 0b1010, 0b0110),
+])
+def test_liberty_functions(text, a, b, expected):
+    function = eco_patch.Function(text)
+    values = {"A": a, "B": b}
+    assert function.evaluate(*[values[name] for name in function.inputs], 0b1111) == expected
