@@ -357,14 +357,18 @@ The grid over the tag column was sized for the kit's Liberty view of a tag macro
 
 The static drop limit is 3% at 1.25 times peak power. Static drop is linear in current, so this is 3% / 1.25 = 2.4% at peak power, and the sign-off limit is 2.4% on whichever of the two peak workloads draws more: at-speed BIST, or both ports storing to alternating banks while fills run. Each bank counts 3.0 mW and each tag macro 0.8 mW on top of its Liberty power. The block is the only level and is fed straight from its bumps, so the whole budget is its own. The top places the four copies at different offsets to its bump grid, so we repeat the analysis with every bump moved by half a pitch (25 um in x and y).
 
-========================== ======= ======= =================
-case                       VDD     VSS     run
-========================== ======= ======= =================
-bumps as placed            1.26%   1.39%   ``power_grid``
-bumps moved by 25 um       1.49%   1.60%   ``power_grid``
-========================== ======= ======= =================
+The grid was first sized on estimates (record Power grid drop estimate): typical corner, cells toggling at a flat 15% in place of the workload, and 87 mW in all with the SRAMs on their typical-only models. The sign-off drop analysis has since run on the routed layout with the activity of the peak workload, which is the stores with fills (73.9 mW against 71.7 mW for BIST in our own comparison on the final netlist). Its drop sits well inside the limit, also with the bumps moved.
 
-These are estimates from the record Power grid drop estimate: typical corner, cells toggling at a flat 15% in place of the workload, and 87 mW in all with the SRAMs on their typical-only models. The sign-off drop analysis on the peak workload has not been run yet.
+============================= ======= ======= ===============================
+case, at peak power           VDD     VSS     run
+============================= ======= ======= ===============================
+estimate, bumps as placed     1.26%   1.39%   ``power_grid``
+estimate, bumps moved 25 um   1.49%   1.60%   ``power_grid``
+sign-off, bumps as placed     1.00%   1.03%   ``release_1_0`` (74.4 mW)
+own check, bumps moved 25 um  1.29%   1.29%   ``release_1_0``
+============================= ======= ======= ===============================
+
+At 1.25 times peak power the sign-off figures become 1.25% and 1.29% against the limit of 3%.
 
 Clocking and timing budgets
 ===========================
@@ -472,7 +476,7 @@ hold buffers at global route                 4,921       ``first_route``
 cells at global route            47,000      47,647      ``first_route``
 ================================ =========== =========== ===================
 
-Before the SRAM clock pins joined the register tree and the port budgets were counted from the tree's mean arrival, the same netlist took 14,955 hold buffers (record Hold repair after the clock tree). At most 32% of cells may be SLVT, and LVT is the main flavour. The SLVT share has not been measured on a routed layout yet.
+Before the SRAM clock pins joined the register tree and the port budgets were counted from the tree's mean arrival, the same netlist took 14,955 hold buffers (record Hold repair after the clock tree). At most 32% of cells may be SLVT, and LVT is the main flavour. The routed layout of release 1.0 has 5.2% SLVT cells (run ``release_1_0``).
 
 Verification
 ============
