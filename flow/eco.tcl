@@ -112,6 +112,11 @@ foreach name [dict keys $touched] {
     dict unset touched $name
   }
 }
+
+# The supply rules of the power grid step do not travel with the database, so new
+# gates, repair buffers and fill would stay off VDD and VSS without them.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Each new gate starts at the centre of the start cells on its nets, then the
@@ -267,9 +272,13 @@ route_touched
 
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# Fill and supplies
+# Fill and supplies. The repair marks come off first, since global_connect
+# leaves a cell off a dont_touch supply net.
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
 filler_placement $::env(FILL_CELLS)
 global_connect
+
 
 # Start cells in their places and pins unchanged
 set moved {}
