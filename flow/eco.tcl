@@ -176,6 +176,22 @@ foreach inst $added {
 foreach name [dict keys $touched] {
   unset_dont_touch [get_nets $name]
 }
+
+# A start cell that drives a touched net may take another cell of the same
+# footprint, so that repair can buffer the new loads that it cannot carry without
+# moving anything. A weak start inverter 34 um from its new load broke the slew
+# limit while every start cell was marked.
+set start_masters [dict create]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [dict exists $start_places [$inst getName]]} {
+      dict set start_masters [$inst getName] [[$inst getMaster] getName]
+      unset_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 set patch_masters [dict create]
 foreach inst $added {
@@ -238,9 +254,9 @@ proc route_touched {} {
 # existing net, so design rules come first. The release asks for 10 ps of setup
 # at SS, and repair aims 20 ps past the estimate.
 estimate_parasitics -placement
-repair_design
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+repair_timing -setup -setup_margin 20 -match_cell_footprint
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 collect_new
 set first_places [dict create]
 foreach inst $added {
@@ -257,15 +273,17 @@ foreach inst $added {
 }
 route_touched
 
-# Second round on extracted wires, since estimates of the long new nets run short
+# Second round on extracted wires, since estimates of the long new nets run short.
+# Sign-off found slews up to 342 ps against the kit's 320 after a first round alone.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_4_eco.spef
 write_spef $spef
 read_spef $spef
 global_route -start_incremental
-repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_design -slew_margin 10 -cap_margin 10 -match_cell_footprint
+repair_timing -setup -setup_margin 15 -match_cell_footprint
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint
 collect_new
 legalize_new
 route_touched
@@ -319,7 +337,13 @@ set report [open $::env(REPORTS_DIR)/eco_counts.txt w]
 puts $report "cells added [llength $added], [expr {[llength $added] - [llength $patch_cells]}] of them by repair"
 puts $report "cells removed $removed"
 puts $report "new cells resized by repair $resized"
-puts $report "start cells resized 0"
+set start_resized 0
+dict for {name master} $start_masters {
+  if {[[[$block findInst $name] getMaster] getName] ne $master} {
+    incr start_resized
+  }
+}
+puts $report "start cells resized, same footprint $start_resized"
 puts $report "nets rerouted [dict size $touched]"
 puts $report [format "new gates moved by the legalizer at most %.2f um" [expr {$displaced / double($dbu)}]]
 puts $report "start cells moved 0"
