@@ -286,7 +286,7 @@ FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS) $(SLOW_SLVT_LIBS))
 FAST_DRIVER_LIB := $(subst _SS_,_FF_,$(DRIVER_LIB))
 MODES := func bist shift capture
 
-.PHONY: views views-check
+.PHONY: views views-check views-compare
 views: $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_WORK)/model_constraints $(VIEWS_DIR)/constraints
@@ -334,6 +334,15 @@ views-check:
 	  --corner fast "$(FAST_LIBS) $(MACRO_LIBS) $(FAST_DRIVER_LIB)" \
 	  --tech-lef $(TECH_LEF) --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --top-netlist tests/cases/views_top.v \
 	  --tolerance $(VIEWS_TOLERANCE_PS) --layout "$(LAYOUT)" --out $(BUILD)/views_check
+
+# Timing models and abstract of these views against those of an earlier release,
+# given as VIEWS_BEFORE=folder
+views-compare:
+	test -n "$(VIEWS_BEFORE)" || { echo "views-compare: give VIEWS_BEFORE, the folder of the earlier views"; exit 1; }
+	for corner in slow fast; do \
+	  python3 scripts/compare_models.py --before $(VIEWS_BEFORE)/spm_cache.$$corner.lib $(VIEWS_BEFORE)/spm_cache.lef \
+	    --after $(VIEWS_DIR)/spm_cache.$$corner.lib $(VIEWS_DIR)/spm_cache.lef --show 1.0 || exit 1; \
+	done
 
 # Starting utilization as sign-off counts it, on the floorplan database
 .PHONY: starting-utilization
