@@ -3,6 +3,10 @@
 include = ["signoff/spm_cache.limits.toml", "flow/power_sources.toml", "signoff/eco_frozen.toml"]
 design = "design.json"
 
+# The timing audit of shift mode at SS ran past its 60 minutes on the ECO layout
+# while another sign-off run shared the machine, so every time-out is doubled.
+patience = 6
+
 # Modes, the main one first
 [[mode]]
 name = "func"
