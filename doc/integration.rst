@@ -4,6 +4,24 @@ spm_cache integration notes
 
 spm_cache is hardened flat as one block, and the cluster top places it four times, once beside each vector core. These notes cover what the top needs to place, power, clock and test it. Behaviour at the ports is in the spm_cache interface specification, and the design behind it in the spm_cache specification. Coordinates are in um from the block's origin at its south-west corner.
 
+Release 1.1
+===========
+
+Release 1.1 is the routed layout of release 1.0 with a functional ECO for review findings W-1 and W-2 (record Release 1.1). For the top, nothing physical changed. The outline, the pins and their order, the clock tree and the place of every release 1.0 cell are as they were, which sign-off's frozen check confirms against the release 1.0 DEF, and the 2,026 pins of the LEF abstract are the same shapes on the same layers. The ECO replaced 294 combinational cells and added 591, all in free sites beside their loads, and 104 start cells changed in place to cells of the same footprint.
+
+The timing models moved by a few picoseconds. ``make views-compare`` (``scripts/compare_models.py``) compares the release 1.0 and 1.1 models arc by arc, each arc by the worst value of its tables:
+
+============================= ===================== =====================
+arcs                          slow corner           fast corner
+============================= ===================== =====================
+setup at inputs               -4.3 to +9.6 ps       -2.0 to +4.6 ps
+hold at inputs                -9.4 to +4.2 ps       -4.5 to +1.9 ps
+clock to output               -3.7 to +49.9 ps      -1.6 to +21.1 ps
+clock tree paths              up to +1.6 ps         up to +0.8 ps
+============================= ===================== =====================
+
+The one large move is the clock-to-output arc of ``axi_arvalid``. Its register ``u_axi.ar_valid_q`` now also drives an ECO gate, so its output is 30 ps slower at SS on the block's own timing, and the port still keeps 118 ps of its output budget there. The ready outputs, whose logic the ECO changed, are up to 23 ps slower at SS (``ls1_req_ready`` 23, ``ls0_req_ready`` 21, ``dsc_ready`` 20), 48 bits of ``ls0_rsp_rdata`` and ``ls1_rsp_rdata`` up to 18 ps, and ``scan_out[1]`` 25 ps. Four AXI address and ID bits moved by up to 6 ps, and every other arc by less than 4 ps. We have not traced why the read data bits moved. The read-back of the 1.1 views against the 1.1 block passed (75 checks, largest gap 0.69 ps). The top should read the release 1.1 models rather than reuse the release 1.0 ones.
+
 Views
 =====
 
@@ -137,10 +155,10 @@ The peak workload is both ports storing to alternating banks while fills run (73
 ========================== ============ ============ ================
 case                       VDD          VSS          run
 ========================== ============ ============ ================
-at peak, bumps as listed   1.00%        1.03%        ``release_1_0``
-at 1.25 x peak             1.25%        1.29%        ``release_1_0``
-at peak, bumps moved 25 um 1.29%        1.29%        ``release_1_0``
-at 1.25 x peak, moved      1.61%        1.61%        ``release_1_0``
+at peak, bumps as listed   1.00%        1.03%        ``release_1_1``
+at 1.25 x peak             1.25%        1.29%        ``release_1_1``
+at peak, bumps moved 25 um 1.29%        1.29%        ``release_1_1``
+at 1.25 x peak, moved      1.61%        1.61%        ``release_1_1``
 ========================== ============ ============ ================
 
 The block takes the whole 3% at 1.25 times peak power, and uses at most 1.61% of it, so the top must add no more than 1.39% between a bump and the block's M9 straps at that power, and nothing if its bumps feed the straps directly as listed. Because the four copies sit at different offsets to the top's bump grid, the drop is analysed with the bumps as listed and with every bump moved by 25 um in x and y, where bumps that fall off the die are dropped (12 of 16 a rail stay). A copy whose offset differs from both should be checked with its own feed points.
@@ -158,33 +176,33 @@ clock           edge    period     reset
 ``tck``         south   40 ns      ``trst_n``
 =============== ======= ========== =================================================================
 
-The registers' clock arrival on the routed and extracted layout (run ``release_1_0``, our clock report, latency midway between early and late, in ps):
+The registers' clock arrival on the routed and extracted layout (run ``release_1_1``, our clock report, latency midway between early and late, in ps):
 
 ======== ======= ======= ============ =======
 clock    corner  mean    range        skew
 ======== ======= ======= ============ =======
-clk      SS      292.4   266.8-319.3  52.4
-clk      FF      173.3   158.4-187.3  28.9
+clk      SS      293.4   267.4-319.8  52.4
+clk      FF      173.9   158.8-187.7  28.9
 cfg_clk  SS      78.8    77.8-79.4    1.6
 cfg_clk  FF      43.0    41.5-44.2    2.8
 tck      SS      97.0    96.8-97.2    0.5
 tck      FF      56.5    56.3-56.8    0.5
 ======== ======= ======= ============ =======
 
-Every register lies within 30 ps of its tree's mean (26.9 ps at most, at SS). The Liberty models carry the same insertion. Port budgets count from the mean arrival at the block's registers. The SRAM clock pins hang on the register tree and arrive up to 118 ps ahead of the clk mean at SS and 80 ps at FF, which covers the macros' input hold.
+Every register lies within 30 ps of its tree's mean (26.4 ps at most, at SS). The ECO added no clock cell and no sink, and the arrivals moved by about 1 ps from release 1.0. The Liberty models carry the same insertion. Port budgets count from the mean arrival at the block's registers. The SRAM clock pins hang on the register tree and arrive up to 117 ps ahead of the clk mean at SS and 80 ps at FF, which covers the macros' input hold (record SRAM clock pins).
 
-The block closes hold with +6.4 ps at FF and +19.1 ps at SS in every mode, and setup with +21.2 ps at SS in func, bist and capture (run ``release_1_0``). Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone. The block's +6.4 ps at FF covers that, so the top's own flat timing must not take more than 6.4 ps of hold from paths inside the block, for example through the skew between its clock and each copy's clock port. Where a top finds less, the margin has to come from its own clock tree.
+The block closes hold with +6.3 ps at FF and +19.1 ps at SS in every mode, and setup with +21.0 ps at SS in func, bist and capture (run ``release_1_1``). Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone. The block's +6.3 ps at FF covers that, so the top's own flat timing must not take more than 6.3 ps of hold from paths inside the block, for example through the skew between its clock and each copy's clock port. Where a top finds less, the margin has to come from its own clock tree.
 
 Each reset is active low, asserted asynchronously and released inside the block through a two-flop synchronizer in its own domain, so the top needs no synchronizer of its own. The top must assert ``trst_n`` at power-up. Until it does, the TAP and the MBIST start are unknown. In functional operation ``test_mode``, ``scan_en`` and ``scan_in`` must be held low.
 
 Scan
 ====
 
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 575 and 576 flops, 9,214 in all (run ``release_1_0``). ASAP7 scan flops have only an inverting output, so the chain map gives the polarity of every bit. Two lockup latches sit in chain 0, where it passes from tck to cfg_clk and from cfg_clk to clk. Every chain ends on a clk flop.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 575 and 576 flops, 9,214 in all (run ``release_1_1``; the ECO changed no chain). ASAP7 scan flops have only an inverting output, so the chain map gives the polarity of every bit. Two lockup latches sit in chain 0, where it passes from tck to cfg_clk and from cfg_clk to clk. Every chain ends on a clk flop.
 
 In shift and capture ``test_mode`` is 1, and the reset synchronizers pass ``rst_n``, ``cfg_rst_n`` and ``trst_n`` straight through to their registers, so the tester drives the resets. In shift, all three clocks run at 10 ns in one phase, and ``scan_en`` has a 5 ns budget against them, like the scan ports. Inside, ``scan_en`` reaches the SE pins of the flops and the clock gates through a tree of about 430 buffers. The reset synchronizers, the TAP flops that ``trst_n`` resets and the falling-edge TDO flop are in no chain.
 
-A shift simulation through every chain passed on the routed netlist of run ``release_1_0`` (1,216 cycles). In capture mode the block meets setup by +21.2 ps at SS and +258.3 ps at FF, and hold by +19.1 ps at SS and +6.4 ps at FF. No capture patterns have been made.
+A shift simulation through every chain passed on the routed netlist of run ``release_1_1`` (1,216 cycles). In capture mode the block meets setup by +21.0 ps at SS and +258.1 ps at FF, and hold by +19.1 ps at SS and +6.3 ps at FF. No capture patterns have been made.
 
 Memory BIST
 ===========
@@ -194,9 +212,9 @@ BIST runs March C- on all 12 SRAMs at the full core clock and is started and rea
 What is not signed off
 ======================
 
-The whole sign-off passed on the layout of commit b760f28 (run ``release_1_0``), and ``signoff/pending`` is empty. The README's table of targets gives each target with its measured figure and the run behind it. Outside what sign-off and our own checks cover:
+Every sign-off check but the timing audit passed on the layout of commit 8f1e332 (run ``release_1_1``). The audit ran out of time and is being run again, and ``signoff/pending`` lists its four checks until it ends. The README's table of targets gives each target with its measured figure and the run behind it. Outside what sign-off and our own checks cover:
 
 - the SRAM views are typical only, so timing and power through a macro are estimates;
 - the sign-off DRC draws a sample of windows, 207 of its 396 windows (52.3%) of the die over five draws, and the SRAMs have no layout in the kit;
-- a tag bit stuck in the field counts two corrections on the first load (review finding W-2), and the ports take a request in the one cycle between a march and the tag sweep (W-1);
+- ``MAINT[0]`` reads 0 before the write response of the walk's last writeback (review finding W-3), so software that reads memory behind the cache right after the walk can see the old line for that long;
 - no capture patterns have been made, and no flat timing of the top with four copies has been run.

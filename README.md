@@ -9,9 +9,11 @@ ports hit in 6 cycles and sustain two hits per cycle in different tag halves. Mi
 releases ranges of lines, and memory BIST for all 12 macros runs through an IEEE 1149.1 TAP. The
 block is hardened flat on ASAP7 at 850 MHz and placed four times by the cluster top.
 
-![Routed spm_cache: two bank rows east of the keep-out, the tag column west of it, logic and wiring between](runs/final_layout.png)
+![Floorplan of spm_cache: two rows of four SRAM banks east of the keep-out, the column of four tag macros west of it, and the density of the standard cells](runs/final_floorplan.png)
 
-*The routed layout of run ``release_1_0`` (commit b760f28), power nets hidden.*
+*The final layout of release 1.1 (run ``release_1_1``): the bank rows, the tag column, the
+keep-out for the monitor, the rows kept clear round the macros, and the standard-cell density in
+2.16 um bins. The routed layout is in [runs/final_layout.png](runs/final_layout.png).*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the tester's BIST steps in
@@ -21,27 +23,33 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The block is **signed off**: `make signoff` from a clean checkout of commit b760f28 gave
-SIGNOFF PASS, our own checks passed on that build, and [signoff/pending](signoff/pending) is
-empty. Every target of the specification is met. The placed cell count lies 9% over its estimate
-of about 47,000, one run of the testbench is a listed miss (the stuck tag bit of review finding
-R2-2), and one weakness stays open, see the release section.
+Release 1.1 is **not yet signed off**. The whole run from a clean checkout of commit 8f1e332
+built it, passed every own check and 25 sign-off checks, and failed sdc, exceptions, clocks and
+constrained only because the timing audit of shift mode at SS ran past its 60-minute time-out.
+With every time-out doubled (commit 69b1c63), the sign-off command and the release run are being
+run again on that build; until they end, the four checks stand in
+[signoff/pending](signoff/pending). Release 1.1 is the routed layout of release 1.0
+with a functional ECO that fixes review findings W-1 and W-2 (section Release 1.1). Every target
+of the specification is met. The placed cell count lies 10% over its estimate of about 47,000,
+and two mutants survive within the bars, see the release section.
 
-The figures below come from run ``release_1_0``: `make signoff SIGNOFF_OPTIONS=--record` from a
-clean checkout of commit b760f28 with an empty build folder, and then the release run of the
-sign-off command on that build ([runs/release_1_0.rst](runs/release_1_0.rst)). The RTL is the one
-frozen at commit 53e4ce9. SRAM timing and power rest on the kit's typical-only SRAM views, so
-every figure through a macro is an estimate. spm_cache is a single hardened level, so flat timing
-across a hierarchy does not apply to it; the top's own flat timing is discussed in the integration
-notes.
+The figures below come from run ``release_1_1``: `make signoff SIGNOFF_OPTIONS=--record` from a
+clean checkout of commit 8f1e332 with an empty build folder, and the release run of the sign-off
+command on that build ([runs/release_1_1.rst](runs/release_1_1.rst)). SRAM timing and power rest
+on the kit's typical-only SRAM views, so every figure through a macro is an estimate. spm_cache
+is a single hardened level, so flat timing across a hierarchy does not apply to it; the top's own
+flat timing is discussed in the integration notes.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup at SS, func, bist and capture | >= 0, +10 ps kept for the top | +21.2 ps (TT +176.9 ps, FF +258.3 ps), TNS 0 | met |
+| setup at SS, func, bist and capture | >= 0, +10 ps kept for the top | +21.0 ps (TT +176.8 ps, FF +258.1 ps), TNS 0 | met |
 | setup in shift | >= 0 | +3,625.7 ps at SS | met |
-| hold at SS and FF, every mode | >= 0, +5 ps kept for the top | +19.1 ps at SS, +6.4 ps at FF (TT +12.4 ps) | met |
-| capture mode | setup and hold at SS and FF | setup +21.2 ps SS, +258.3 ps FF; hold +19.1 ps SS, +6.4 ps FF | met |
-| SLVT share of cells | <= 32% | 5.2% (2,674 of 51,200) | met |
+| hold at SS and FF, every mode | >= 0, +5 ps kept for the top | +19.1 ps at SS, +6.3 ps at FF (TT +12.4 ps) | met |
+| capture mode | setup and hold at SS and FF | setup +21.0 ps SS, +258.1 ps FF; hold +19.1 ps SS, +6.3 ps FF | met |
+| W-1: nothing accepted from a BIST start to the end of the sweep | interface specification | ``bist_window``, ``bist``, ``bist_bank``, ``bist_tag`` pass (each failed on 1.0) | met |
+| W-2: one correction per request with a stuck tag bit | specification, ECC handling | ``ecc_stuck`` passes in the sign-off list (failed on 1.0) | met |
+| ECO on the routed 1.0 database | frozen pins, outline, clock tree, placement | frozen check passed: 591 cells added, 294 removed (all excepted), 0 moved, 104 resized in place | met |
+| SLVT share of cells | <= 32% | 5.3% (2,741 of 51,497) | met |
 | load hit latency | <= 6 cycles | 6 (bench run ``workload``) | met |
 | hits per cycle, ports in different halves | >= 2.0 | 2.0 (bench run ``workload``) | met |
 | victim pick | one cycle from registered tag data | cycle 3 of the lookup pipeline, setup met | met |
@@ -51,17 +59,17 @@ notes.
 | BIST catches a bad cell | that macro's flag only | one stuck bit in ``u_bank_h1_p0_w1`` or ``u_tag_h0_m1`` fails exactly its flag, on the RTL and the final netlist | met |
 | static IR drop at 1.25 x peak power | <= 3% per rail | 1.25% VDD, 1.29% VSS (1.00% and 1.03% at peak, 74.4 mW in sign-off); bumps shifted half a pitch 1.61% on each rail | met |
 | peak workload | the larger of BIST and stores with fills | stores with fills, 73.9 mW against 71.7 mW for BIST (own check) | as planned |
-| starting utilization | 52% | 52.0% (52.01%, measured as sign-off counts it) | met |
-| outline | 1.25:1, fixed at freeze | die 216.702 x 173.340 um, 37,563 um2 (1.2502:1) | met |
+| starting utilization | 52% | 52.0% (52.01%, measured as sign-off counts it, release 1.0 floorplan) | met |
+| outline | 1.25:1, fixed at freeze | die 216.702 x 173.340 um, 37,563 um2 (1.2502:1), unchanged by the ECO | met |
 | keep-out, no cells, no M1 to M5 | 24 x 24 um at 40% width, half height | clear | met |
-| signal routing | M1 to M7 | M2 to M7, 0 router violations, 0 DRC markers judged in 5 runs, LVS clean | met |
-| port buffers | one buffer at every port | every port, checked after the last repair | met |
-| fanout | <= 64 in every mode | met in every mode and corner | met |
-| clock trees, own bar | every register within 30 ps of its tree's mean | 26.9 ps at SS, 14.9 ps at FF | met |
-| equivalence of the final netlist | proven | proven, with the clock gate copies merged back first | met |
-| placed cells | about 47,000 | 51,200 and 12 macros | 9% over the estimate |
-| stuck tag bit in the field (R2-2) | completes, corrects, logs | completes, corrects and logs, but counts two corrections on the first load | listed miss |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks), and SIGNOFF PASS (29 checks) in the release run | met |
+| signal routing | M1 to M7 | M2 to M7, 0 DRC markers judged, LVS clean | met |
+| port buffers | one buffer at every port | every port (pins unchanged by the ECO) | met |
+| fanout and slew | <= 64 in every mode, kit's 320 ps | met in every mode and corner | met |
+| clock trees, own bar | every register within 30 ps of its tree's mean | 26.4 ps at SS, 15.1 ps at FF | met |
+| equivalence of the final netlist | proven | proven against the 1.1 RTL, and the patched netlist before layout | met |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.1% lines, 98.6% branches; 29 of 30 and 19 of 20 | met |
+| placed cells | about 47,000 | 51,497 and 12 macros | 10% over the estimate |
+| sign-off verdict | SIGNOFF PASS | 25 checks passed; sdc, exceptions, clocks and constrained timed out, run again with doubled time-outs | open |
 
 ## Building and testing
 
@@ -72,22 +80,68 @@ The test command, which CI runs, is:
 It runs the testbench with mutants and coverage under the sign-off command, the model's unit
 tests, the four-state reset check, synthesis and the flow through global placement with its log
 check, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout,
-and the floorplan, scan-chain and scan shift checks. `make route` builds the routed layout and GDS,
-and `make signoff` rebuilds everything from a clean checkout and runs our own checks of the final
-layout (equivalence, scan shift, four-state reset, SLVT share, clock trees, workload power and the
-drop with shifted bumps) and then the whole sign-off. `make views` writes the hand-off views and
-`make views-check` reads them back, `make starting-utilization` measures the floorplan,
-`make picture` draws the routed layout, and `make model` runs the two protocol models (outside
-CI). Stages are redone when the content of their inputs changes.
+and the floorplan, scan-chain and scan shift checks. The steps after synthesis in CI work on the
+release 1.0 netlist, which is the start of the ECO. `make route` builds the routed release 1.0
+layout and GDS, `make eco` the release 1.1 layout from it, and `make signoff` rebuilds everything
+from a clean checkout and runs our own checks of the final layout (equivalence, scan shift,
+four-state reset, SLVT share, clock trees, workload power and the drop with shifted bumps) and
+then the whole sign-off. `make eco-frozen` writes sign-off's frozen section after a change to the
+patch. `make views` writes the hand-off views and `make views-check` reads them back,
+`make starting-utilization` measures the floorplan, `make floorplan-picture` and `make picture`
+draw the final layout, and `make model` runs the two protocol models (outside CI). Stages are
+redone when the content of their inputs changes.
 
 The project needs the installed `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout, Verilator, Python 3 with pytest,
 and rumur for `make model`. Which synthesis, layout, simulation and equivalence tools run each step,
 and their versions, is in [tools/README.rst](tools/README.rst).
 
+## Release 1.1
+
+Release 1.1 is the layout of commit 8f1e332, signed with the configuration of commit 69b1c63: the routed layout of release 1.0 with a functional ECO for
+review findings W-1 (the ports took a request in the one cycle between a march and the tag
+sweep) and W-2 (a stuck tag bit counted two corrections on the first load). The RTL change after
+freeze is in [runs/rtl_freeze.rst](runs/rtl_freeze.rst), the ECO and its runs in
+[runs/release_1_1.rst](runs/release_1_1.rst). The run is ``release_1_1``: `make signoff
+SIGNOFF_OPTIONS=--record` from a clean checkout of commit 8f1e332, whose timing audit timed out,
+then the sign-off command and its release run again on that build with doubled time-outs.
+
+`make eco` builds it. It synthesizes the release 1.0 RTL (the current RTL with the files under
+`release/1.0` in place), takes it through the same stages to the release 1.0 layout, makes the
+patch from the netlist of the current RTL with `scripts/eco_patch.py`, proves the patched netlist
+equal to the RTL, and runs the ECO stage `flow/eco.tcl` on the routed release 1.0 database. The
+stage adds 591 cells (14 of them repair buffers) in free sites beside their loads, removes the 294
+cells that the patch replaces, moves no start cell, resizes 104 start cells in place to cells of
+the same footprint, keeps every pin, and reroutes 1,349 nets. Sign-off's frozen check compares the result with the release 1.0 DEF, keeping pins,
+pin order, outline, clock tree and placement, with only the replaced cells excepted
+([signoff/eco_frozen.toml](signoff/eco_frozen.toml), written by `make eco-frozen`).
+
+For the top, pins and outline are unchanged and the timing models moved by a few picoseconds,
+except the clock-to-output of `axi_arvalid` (up to 53 ps slower at SS); see the integration
+notes, section Release 1.1. The views were built and read back on this layout (75 checks, largest
+gap 0.68 ps).
+
+Open in this release:
+
+- Mutant `wait_mask[3]` of the maintenance walk survives: it only adds lookups of a waiting walk,
+  which the specification does not bound. Mutant `claim_index == 2'(k)` of the writeback cannot
+  change an output (argument in the record) and also stays a survivor in sign-off.
+- Review findings W-3 (`MAINT[0]` reads 0 before the walk's last write response) and W-4
+  (`MBIST_CTRL` updates on the rising TCK edge), found by this release's tests and reviews, stay
+  open.
+- The SRAM clock pins arrive up to 117 ps ahead of the clk mean at SS, against a planned pull of
+  31 ps. The cause and its cost are in [runs/sram_clock_pins.rst](runs/sram_clock_pins.rst); the
+  layout is unchanged.
+- No capture patterns have been made, the SRAM views are typical only, and the sign-off DRC draws
+  a sample of windows.
+
 ## Release 1.0
 
-Release 1.0 is commit b760f28, with the RTL frozen at commit 53e4ce9. The sign-off run is
+Release 1.0 is commit b760f28, with the RTL frozen at commit 53e4ce9. It is built and signed by
+one command, `git checkout b760f28 && make signoff` in a clean checkout, which was not run again
+for release 1.1. In this tree, `make route` builds the release 1.0 layout as the start of the
+ECO, and its `6_final.def` came out identical to the release build's in the run ``release_1_1``.
+The sign-off run is
 ``release_1_0`` ([runs/release_1_0.rst](runs/release_1_0.rst)): `make signoff` from a clean
 checkout, which gave SIGNOFF PASS (28 checks passed, none open), and the release run of the sign-off command on that build,
 which also gave SIGNOFF PASS under the release bars.
@@ -99,13 +153,15 @@ model and SPEF for each corner, plain constraints for each mode and corner, the 
 the BIST procedure. `make views-check` read them back on the release build with 75 checks passed
 and a largest gap of 0.68 ps between the models and the block.
 
-Open in this release:
+Open in release 1.0, and fixed in release 1.1:
 
 - The stuck tag bit run (`+test=ecc_stuck`) completes, corrects and logs, but counts two
-  corrections on the first load against one per request (review finding W-2). It stays in the
-  testbench as a listed miss and out of the sign-off list.
+  corrections on the first load against one per request (review finding W-2).
 - Between the end of a march and the tag sweep the ports take a request for one cycle, which the
   interface specification does not allow (W-1). The answer is right.
+
+Still open:
+
 - The SRAM clock pins arrive up to 118 ps ahead of the clk mean at SS, against a planned pull of
   31 ps.
 - No capture patterns have been made, the SRAM views are typical only, and the sign-off DRC has
@@ -121,8 +177,9 @@ Open in this release:
 | model/, tests/ | Python reference model, its tests, generated directed cases and the views' test top |
 | formal/ | Murphi models of the messages and of the lookup lanes |
 | constraints/ | SDC by mode (func, bist, shift, capture) and the flow's at-speed set |
-| flow/ | floorplan generator, power grid, scan, port buffer, clock-tree and routing scripts |
-| scripts/ | own checks, the hand-off views and their read-back |
+| flow/ | floorplan generator, power grid, scan, port buffer, clock-tree, routing and ECO scripts |
+| scripts/ | own checks, the ECO patch, the hand-off views and their read-back |
+| release/ | the release 1.0 versions of the RTL files that release 1.1 changed |
 | tools/ | tool commands, synthesis script, equivalence job, tool versions |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
