@@ -34,7 +34,28 @@ exceptions, clocks and constrained on the time-out::
     SIGNOFF FAIL spm_cache (not signed off): 25 passed; failed: clocks, sdc, constrained,
       exceptions; not applicable: antenna, rebuilt, levels, faults, record
 
-The second and third runs had not ended when this record was written.
+The second run gave SIGNOFF PASS, and wrote ``runs/signoff.csv``::
+
+    PASS  exceptions   3 of 3 items passed, 4549 s
+    PASS  clocks       44 of 44 items passed, 4550 s
+    PASS  constrained  33 of 33 items passed, 4551 s
+    PASS  sdc          40 of 40 items passed, 4558 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS spm_cache: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release run, started five minutes after it, compared its figures with that record and gave::
+
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS spm_cache: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Coverage was 99.1% of lines and 98.6% of branches. Our own checks on that build: equivalence of
+the patched netlist before the layout and of the final netlist after it with the 1.1 RTL, 16
+scan chains of 575 and 576 flops with 2 lockups, scan shift through 9,214 stages in 1,216
+cycles, the four-state reset run, SLVT share 5.3%, every clk register within 26.4 ps of the mean
+at SS and 15.1 ps at FF, the workload power comparison (stores with fills 73.9 mW, BIST 71.7
+mW) and the drop with the bumps shifted half a pitch (1.29% on each rail, limit 2.4% at peak).
+CI (``make test``) passed in a fresh clone of 8f1e332: 10 passed, 0 failed, in 31 minutes with
+a sign-off run beside it.
 
 Tests first
 -----------

@@ -23,12 +23,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.1 is **not yet signed off**. The whole run from a clean checkout of commit 8f1e332
-built it, passed every own check and 25 sign-off checks, and failed sdc, exceptions, clocks and
-constrained only because the timing audit of shift mode at SS ran past its 60-minute time-out.
-With every time-out doubled (commit 69b1c63), the sign-off command and the release run are being
-run again on that build; until they end, the four checks stand in
-[signoff/pending](signoff/pending). Release 1.1 is the routed layout of release 1.0
+Release 1.1 is **signed off**. `make signoff` from a clean checkout of commit 8f1e332 built it
+and passed every own check, and the sign-off command on that build, run again with every time-out
+doubled (commit 69b1c63) after its timing audit had run out of time, gave SIGNOFF PASS with 29
+checks passed, the frozen check among them. The release run on the same build gave SIGNOFF PASS with 30 checks passed, the record 24 of 24.
+[signoff/pending](signoff/pending) is empty. Release 1.1 is the routed layout of release 1.0
 with a functional ECO that fixes review findings W-1 and W-2 (section Release 1.1). Every target
 of the specification is met. The placed cell count lies 10% over its estimate of about 47,000,
 and two mutants survive within the bars, see the release section.
@@ -69,7 +68,7 @@ flat timing is discussed in the integration notes.
 | equivalence of the final netlist | proven | proven against the 1.1 RTL, and the patched netlist before layout | met |
 | coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.1% lines, 98.6% branches; 29 of 30 and 19 of 20 | met |
 | placed cells | about 47,000 | 51,497 and 12 macros | 10% over the estimate |
-| sign-off verdict | SIGNOFF PASS | 25 checks passed; sdc, exceptions, clocks and constrained timed out, run again with doubled time-outs | open |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks), and SIGNOFF PASS with 30 checks passed, the record 24 of 24 in the release run | met |
 
 ## Building and testing
 
@@ -103,8 +102,9 @@ review findings W-1 (the ports took a request in the one cycle between a march a
 sweep) and W-2 (a stuck tag bit counted two corrections on the first load). The RTL change after
 freeze is in [runs/rtl_freeze.rst](runs/rtl_freeze.rst), the ECO and its runs in
 [runs/release_1_1.rst](runs/release_1_1.rst). The run is ``release_1_1``: `make signoff
-SIGNOFF_OPTIONS=--record` from a clean checkout of commit 8f1e332, whose timing audit timed out,
-then the sign-off command and its release run again on that build with doubled time-outs.
+SIGNOFF_OPTIONS=--record` from a clean checkout of commit 8f1e332, with the sign-off command run
+again on that build with doubled time-outs (SIGNOFF PASS, 29 checks), and the release run of the
+sign-off command on that build (SIGNOFF PASS with 30 checks passed, the record 24 of 24).
 
 `make eco` builds it. It synthesizes the release 1.0 RTL (the current RTL with the files under
 `release/1.0` in place), takes it through the same stages to the release 1.0 layout, makes the
