@@ -344,6 +344,38 @@ views-compare:
 	    --after $(VIEWS_DIR)/spm_cache.$$corner.lib $(VIEWS_DIR)/spm_cache.lef --show 1.0 || exit 1; \
 	done
 
+# Why the slow model's clock-to-output arcs moved against an earlier release's views
+# (VIEWS_BEFORE=folder): the worst path through each output that moved by more than
+# MODEL_MOVES_PS, timed on both layouts with the views' constraints and parasitics
+MODEL_MOVES_DIR := $(BUILD)/model_moves
+MODEL_MOVES_PS := 4
+
+views-trace:
+	test -n "$(VIEWS_BEFORE)" || { echo "views-trace: give VIEWS_BEFORE, the folder of the earlier views"; exit 1; }
+	rm -rf $(MODEL_MOVES_DIR)
+	mkdir -p $(MODEL_MOVES_DIR)/model_constraints
+	for sdc in constraints/*.sdc; do \
+	  sed -e '/set_driving_cell/d' -e 's|constraints/at_speed.sdc|$(MODEL_MOVES_DIR)/model_constraints/at_speed.sdc|' $$sdc \
+	    > $(MODEL_MOVES_DIR)/model_constraints/$$(basename $$sdc); \
+	done
+	python3 scripts/trace_model_moves.py select --before-lib $(VIEWS_BEFORE)/spm_cache.slow.lib \
+	  --after-lib $(VIEWS_DIR)/spm_cache.slow.lib --moved $(MODEL_MOVES_PS) --out $(MODEL_MOVES_DIR)/ports.txt
+	for side in before after; do \
+	  views=$(VIEWS_BEFORE); [ $$side = before ] || views=$(VIEWS_DIR); \
+	  TRACE_LIBS="$(SLOW_LIBS) $(SLOW_SLVT_LIBS) $(MACRO_LIBS)" TRACE_LEFS="$(PICTURE_LEFS)" \
+	    TRACE_DEF=$$views/spm_cache.def TRACE_SPEF=$$views/spm_cache.slow.spef \
+	    TRACE_SDC=$(MODEL_MOVES_DIR)/model_constraints/func.sdc TRACE_PORTS=$(MODEL_MOVES_DIR)/ports.txt \
+	    TRACE_OUT=$(MODEL_MOVES_DIR)/$$side.paths.txt \
+	    $(LAYOUT) scripts/trace_port_paths.tcl > $(MODEL_MOVES_DIR)/$$side.log 2>&1 \
+	    || { tail -20 $(MODEL_MOVES_DIR)/$$side.log; exit 1; }; \
+	done
+	python3 scripts/trace_model_moves.py trace --derate-sdc $(MODEL_MOVES_DIR)/model_constraints/at_speed.sdc \
+	  --before-lib $(VIEWS_BEFORE)/spm_cache.slow.lib --after-lib $(VIEWS_DIR)/spm_cache.slow.lib \
+	  --before-paths $(MODEL_MOVES_DIR)/before.paths.txt --after-paths $(MODEL_MOVES_DIR)/after.paths.txt \
+	  --before-def $(VIEWS_BEFORE)/spm_cache.def --after-def $(VIEWS_DIR)/spm_cache.def \
+	  --before-spef $(VIEWS_BEFORE)/spm_cache.slow.spef --after-spef $(VIEWS_DIR)/spm_cache.slow.spef \
+	  --table $(MODEL_MOVES_DIR)/table.rst --detail $(MODEL_MOVES_DIR)/detail.txt
+
 # Starting utilization as sign-off counts it, on the floorplan database
 .PHONY: starting-utilization
 starting-utilization: $(RESULTS)/2_floorplan.odb

@@ -20,7 +20,7 @@ clock to output               -3.7 to +49.9 ps      -1.6 to +21.1 ps
 clock tree paths              up to +1.6 ps         up to +0.8 ps
 ============================= ===================== =====================
 
-The one large move is the clock-to-output arc of ``axi_arvalid``. Its register ``u_axi.ar_valid_q`` now also drives an ECO gate, so its output is 30 ps slower at SS on the block's own timing, and the port still keeps 118 ps of its output budget there. The ready outputs, whose logic the ECO changed, are up to 23 ps slower at SS (``ls1_req_ready`` 23, ``ls0_req_ready`` 21, ``dsc_ready`` 20), 48 bits of ``ls0_rsp_rdata`` and ``ls1_rsp_rdata`` up to 18 ps, and ``scan_out[1]`` 25 ps. Four AXI address and ID bits moved by up to 6 ps, and every other arc by less than 4 ps. We have not traced why the read data bits moved. The read-back of the 1.1 views against the 1.1 block passed (75 checks, largest gap 0.69 ps). The top should read the release 1.1 models rather than reuse the release 1.0 ones.
+The one large move is the clock-to-output arc of ``axi_arvalid``. Its register ``u_axi.ar_valid_q`` now also drives an ECO gate, so its output is 30 ps slower at SS on the block's own timing, and the port still keeps 118 ps of its output budget there. The ready outputs, whose logic the ECO changed, are up to 23 ps slower at SS (``ls1_req_ready`` 23, ``ls0_req_ready`` 21, ``dsc_ready`` 20), 48 bits of ``ls0_rsp_rdata`` and ``ls1_rsp_rdata`` up to 18 ps, and ``scan_out[1]`` 25 ps. Five AXI address and ID bits and ``scan_out[4]`` moved by up to 6 ps at SS, and every other clock-to-output arc there by less than 4 ps. Every arc that moved by more than 4 ps is traced in the record Model moves of release 1.1. The ready outputs and ``scan_out[1]`` moved as ``axi_arvalid`` did, because their registers now drive ECO gates. The read data bits moved through capacitance that the incremental routing added to the nets of their paths, where a net was rerouted or new wires run beside it, and through up to 5 ps of later launch clock, since ECO nets now run beside the gated clock nets of the ports. No clock net gained a pin and no cell on these paths was resized, but the router rewired 17 clock nets with their pins unchanged. The read-back of the 1.1 views against the 1.1 block passed (75 checks, largest gap 0.69 ps). The top should read the release 1.1 models rather than reuse the release 1.0 ones.
 
 Views
 =====

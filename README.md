@@ -86,6 +86,8 @@ from a clean checkout and runs our own checks of the final layout (equivalence, 
 four-state reset, SLVT share, clock trees, workload power and the drop with shifted bumps) and
 then the whole sign-off. `make eco-frozen` writes sign-off's frozen section after a change to the
 patch. `make views` writes the hand-off views and `make views-check` reads them back,
+`make views-compare` and `make views-trace` compare their models with an earlier release's
+(`VIEWS_BEFORE=folder`) and trace the paths behind the arcs that moved,
 `make starting-utilization` measures the floorplan, `make floorplan-picture` and `make picture`
 draw the final layout, and `make model` runs the two protocol models (outside CI). Stages are
 redone when the content of their inputs changes.
