@@ -9,3 +9,6 @@ WORKLOAD_PROBE = --top {probe}
 
 # Four-state reset simulation of the RTL with its own bench
 RESET_SIMULATE = poppy sim -f {files} --top {top} --seed 1 --threads 3
+
+# The testbench with its probe as a second top, on the RTL or a netlist
+PROBE_SIMULATE = poppy sim -f {files} --top {top} --top {probe} --timescale 1ns/1ps --seed 1 {plusargs}
