@@ -201,7 +201,7 @@ bench:
 
 # The own checks run first, each to the end, and the sign-off command last. Its
 # memory allows no other layout job beside it.
-SIGNOFF_CHECKS := equivalence scan-shift reset-xcheck slvt-share clock-report workload-power ir-shifted
+SIGNOFF_CHECKS := equivalence scan-shift reset-xcheck probe-netlist slvt-share clock-report workload-power ir-shifted
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: $(STAGE_DEFS) $(ECO_DEFS)
@@ -232,6 +232,22 @@ scan-shift: scan-chains
 .PHONY: reset-xcheck
 reset-xcheck:
 	python3 scripts/reset_xcheck.py --simulate "$(RESET_SIMULATE)" --out $(BUILD)/reset_xcheck
+
+# Bench runs with the probe of the TAP registers and the BIST window. The probe reaches inside the design,
+# which the bench must not, so it is a second top outside the bench's files. It runs on the RTL and on a
+# netlist, the final one unless PROBE_NETLIST names another.
+PROBE_RUNS := "+test=tap_update" "+test=bist_window" "+test=bist"
+PROBE_NETLIST ?= $(FINAL).v
+
+.PHONY: probe-rtl probe-netlist
+probe-rtl:
+	python3 scripts/probe_runs.py $(PROBE_RUNS) --probe tb/spm_tb_probe.sv --model $(CELL_MODELS) \
+	  --simulate "$(PROBE_SIMULATE)" --out $(BUILD)/probe/rtl
+
+probe-netlist: $(PROBE_NETLIST)
+	python3 scripts/probe_runs.py $(PROBE_RUNS) --probe tb/spm_tb_probe.sv --model $(CELL_MODELS) \
+	  --netlist $(PROBE_NETLIST) --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) --simulate "$(PROBE_SIMULATE)" \
+	  --out $(BUILD)/probe/netlist
 
 # Checks of the final layout that the sign-off command does not make
 CHECKS_DIR := $(BUILD)/checks
@@ -407,7 +423,7 @@ model:
 
 # What CI runs. The steps after place take its results as they are, and are
 # counted as failed without running when place fails.
-TEST_STEPS := bench model-tests reset-xcheck place flow-log equivalence early floorplan-check scan-chains scan-shift
+TEST_STEPS := bench probe-rtl model-tests reset-xcheck place flow-log equivalence early floorplan-check scan-chains scan-shift
 AFTER_PLACE := -o $(START_NETLIST) -o $(RESULTS)/3_place.odb
 
 .PHONY: test model-tests floorplan-check

@@ -79,16 +79,15 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=descriptors",
-      "+test=resets",
-      "+test=ecc",
+      "+test=descriptors,resets,ecc",
       "+test=bist",
-      "+test=bist_window",
+      "+test=bist_window,tap_update",
       "+test=bist_bank +stuck_macro=u_bank_h1_p0_w1 +stuck_addr=77 +stuck_bit=100 +stuck_value=1",
       "+test=bist_tag +stuck_macro=u_tag_h0_m1 +stuck_addr=7 +stuck_bit=40 +stuck_value=0",
       "+test=ecc_stuck +stuck_macro=u_tag_h1_m0 +stuck_addr=21 +stuck_bit=5 +stuck_value=1",
-      "+test=errors,protocol",
-      "+test=hazards,victims"
+      "+test=errors,protocol,walk",
+      "+test=hazards,victims",
+      "+test=ordering,maintenance,workload,hazards +axi_late_b"
     ]
   },
   "spec": "doc/plan.rst",

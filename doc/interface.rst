@@ -307,7 +307,7 @@ any other code  others   1       BYPASS (EXTEST 4'b0000 and SAMPLE/PRELOAD 4'b00
 
 Macro k is a data bank for k = 0 to 7 (k = {half, pair, w}) and a tag macro for k = 8 to 11 (8 + {half, way[1]}). The fail flags are stable while done is 1. The BIST procedure is in the spm_cache specification, section Memory BIST.
 
-A start is taken only after the core has seen start low since its own reset. From a start, both load/store ports and the descriptor port go not ready. Requests and descriptors already accepted complete normally, then the march runs, then the tag sweep. The cache is empty afterwards, and dirty, locked and pinned lines are lost without a writeback. Done and the fail flags hold until start goes low. Done then clears, and the flags clear at the next start. If start falls while the march runs, BIST is abandoned and the sweep runs.
+A start is taken only after the core has seen start low since its own reset. From a start, both load/store ports and the descriptor port go not ready. They take no request at a rising ``clk`` edge more than 4 ``clk`` cycles (4.704 ns) after the falling TCK edge in Update-DR that sets start: the two synchronizer flops take start at the first two rising edges after it, the BIST controller leaves idle at the third and the ready registers fall at the fourth. They may be ready again from the edge after the last write of the tag sweep. Requests and descriptors already accepted complete normally, then the march runs, then the tag sweep. The cache is empty afterwards, and dirty, locked and pinned lines are lost without a writeback. Done and the fail flags hold until start goes low. Done then clears, and the flags clear at the next start. If start falls while the march runs, BIST is abandoned and the sweep runs.
 
 Scan
 ====

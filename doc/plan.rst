@@ -188,7 +188,7 @@ Release clears lock and pin. A released pinned line is invalidated and its data 
 Maintenance
 -----------
 
-Writing ``MAINT[0]`` = 1 starts a walk over all 128 sets that cleans and invalidates every valid unheld line. Dirty lines are written back before they are invalidated, through the same victim path and ordering rules as an eviction. Locked and pinned lines are left alone. A set with a double-bit error has its failing ways invalidated and logged, and the walk then goes on with the set's other ways. The walk runs beside port traffic, so a line that a port installs after the walk has passed its set stays valid. ``MAINT[0]`` reads 1 until the last writeback of the walk has had its B response. A write while busy, or while BIST holds traffic, is ignored.
+Writing ``MAINT[0]`` = 1 starts a walk over all 128 sets that cleans and invalidates every valid unheld line. Dirty lines are written back before they are invalidated, through the same victim path and ordering rules as an eviction. Locked and pinned lines are left alone. A set with a double-bit error has its failing ways invalidated and logged, and the walk then goes on with the set's other ways. The walk runs beside port traffic, so a line that a port installs after the walk has passed its set stays valid. A waiting walk looks up its set again only when an MSHR that it waits for installs its line or ends its install reservation, so other events, such as a writeback's B response, cost the ports no lookup. ``MAINT[0]`` reads 1 until the last writeback of the walk has had its B response. A write while busy, or while BIST holds traffic, is ignored.
 
 Registers, TAP and BIST
 =======================

@@ -491,11 +491,37 @@ module spm_cache_tb;
       else if (!request.write)
         check_load(port, request, rsp_rdata[port]);
     end
+    if (rsp_error[port] === 1'b0) begin
+      logic [2:0] id;
+      longint unsigned aw_cycle;
+      if (u_axi.write_open(request.address[26:1], longint'(request.accept_cycle), id, aw_cycle))
+        fail($sformatf("port %0d %s of %h (accepted at %0d) answered before the B of the line's write of id %0d (AW at %0d): %s",
+                       port, pick_text(request.write, "store", "load"), {request.address, 5'b0},
+                       request.accept_cycle, id, aw_cycle, "no access of a line until the B of its write"));
+    end
     if (request.write) begin
       foreach (events[i])
         if (events[i].serial == request.serial)
           events[i].response_cycle = cycle;
     end
+  endfunction
+
+  // An uncached store is answered only after its B, which may carry an error for it. Checked after
+  // the responses of the same edge, which cannot depend on that B.
+  function automatic void check_uncached_b();
+    int port;
+    logic [26:0] address;
+    bit found;
+    if (!(axi_bvalid === 1'b1 && axi_bready === 1'b1 && (axi_bid == 3'd4 || axi_bid == 3'd5)))
+      return;
+    port = int'(axi_bid) - 4;
+    address = u_axi.b_offered_address[axi_bid][31:5];
+    found = 0;
+    foreach (inflight_q[port][k])
+      if (inflight_q[port][k].write && inflight_q[port][k].address == address)
+        found = 1;
+    if (!found)
+      fail($sformatf("port %0d uncached store to %h answered before its B response", port, {address, 5'b0}));
   endfunction
 
   function automatic void on_accept(int port);
@@ -523,6 +549,8 @@ module spm_cache_tb;
     for (int port = 0; port < 2; port++)
       if (core_reset_seen && rsp_valid[port] === 1'b1)
         on_response(port);
+    if (core_reset_seen && rst_n === 1'b1)
+      check_uncached_b();
 
     if (bist_armed) begin
       if (req_ready == 2'b00)
@@ -666,6 +694,34 @@ module spm_cache_tb;
   logic [2:0] done_status_q [$];
   logic [9:0] done_id_q [$];
 
+  logic [63:0] dsc_taken;
+  longint unsigned dsc_taken_cycle;
+
+  // A fetch, lock or pin that completes every line has dealt with each absent line, and an absent
+  // line whose write started before the descriptor must have had its B first. A line with an
+  // uncached store is absent. A line whose writeback has started may still be present as the victim
+  // of a fill that has not installed yet: a lock or pin waits for that fill and then for the B, but a
+  // fetch finds the line present and is done, so a fetch is held to uncached stores alone.
+  function automatic void check_dsc_order(logic [2:0] status);
+    logic [25:0] first_line;
+    logic [25:0] last_line;
+    logic [2:0] id;
+    longint unsigned aw_cycle;
+    first_line = dsc_taken[61:36];
+    last_line = dsc_taken[35:10];
+    if (status !== 3'd0 || dsc_taken[63:62] == OP_RELEASE || last_line < first_line
+        || last_line - first_line > 4095)
+      return;
+    for (logic [25:0] line = first_line; line <= last_line && line >= first_line; line++)
+      if (u_axi.write_open(line, dsc_taken_cycle, id, aw_cycle)
+          && (dsc_taken[63:62] != OP_FETCH || id != 3'd3)) begin
+        fail($sformatf("descriptor op %0d of lines %h..%h completed before the B of line %h's write of id %0d (AW at %0d): %s",
+                       dsc_taken[63:62], first_line, last_line, line, id, aw_cycle,
+                       "a fetch, lock or pin of an absent line waits for that B"));
+        return;
+      end
+  endfunction
+
   always @(posedge clk) begin
     if (core_reset_seen) begin
       if (dsc_done_valid === 1'b1) begin
@@ -673,6 +729,8 @@ module spm_cache_tb;
           fail($sformatf("dsc_done_valid (id %h) with no descriptor outstanding", dsc_done_id));
         else if (dsc_done_id !== dsc_expect_id)
           fail($sformatf("dsc_done_id %h, expected %h", dsc_done_id, dsc_expect_id));
+        else
+          check_dsc_order(dsc_done_status);
         done_status_q.push_back(dsc_done_status);
         done_id_q.push_back(dsc_done_id);
         dsc_busy = 0;
@@ -684,6 +742,8 @@ module spm_cache_tb;
       if (dsc_valid && dsc_ready === 1'b1) begin
         dsc_busy = 1;
         dsc_expect_id = dsc_data[9:0];
+        dsc_taken = dsc_data;
+        dsc_taken_cycle = longint'(cycle);
       end
     end
   end
@@ -819,17 +879,31 @@ module spm_cache_tb;
       fail($sformatf("%sregister %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
   endtask
 
-  task automatic maintenance();
+  // Strict when no port or descriptor can evict a line during the walk: every writeback that
+  // starts after the write of MAINT is then the walk's own, and must have had its B by the
+  // first read of 0.
+  int maint_polls = 0;
+
+  task automatic maintenance(bit strict = 1);
     logic [31:0] value;
-    int polls;
+    logic [25:0] line;
+    longint unsigned start;
+    int open;
+    start = u_axi.cycle;
     reg_write(REG_MAINT, 32'h1);
-    polls = 0;
+    maint_polls = 0;
     do begin
       reg_read(REG_MAINT, value);
-      polls++;
-    end while (value[0] !== 1'b0 && polls < 2000);
-    if (polls >= 2000)
+      maint_polls++;
+    end while (value[0] !== 1'b0 && maint_polls < 2000);
+    if (maint_polls >= 2000) begin
       fail("MAINT stayed busy");
+    end else if (strict) begin
+      open = u_axi.writebacks_open_from(start, line);
+      if (open > 0)
+        fail($sformatf("MAINT[0] read 0 while %0d writeback(s) of the walk had no B response (line %h): %s",
+                       open, {line, 6'h0}, "busy must last until the last writeback of the walk has had its B"));
+    end
   endtask
 
   // TAP, driven on the falling edge and sampled on the rising edge of TCK
@@ -1753,145 +1827,7 @@ module spm_cache_tb;
       fail("MBIST_STATUS done still set after start was cleared");
   endtask
 
-  // Ports held by BIST, seen at the pins. From the start until the sweep after the march has ended,
-  // no port may be ready or take a request. Every edge is recorded and judged once the ports are back,
-  // because the end of the window is only known afterwards.
-  typedef struct {
-    int cycle;
-    realtime at;
-    logic [2:0] ready;
-    logic [2:0] taken;
-    logic [2:0] offered;
-  } hold_sample_t;
-
-  // The sweep writes all 64 tag words, so a port that is ready and then not ready again for this many
-  // cycles has not seen the end of the sweep. Traffic after a BIST must never stall all three ports this long.
-  localparam int SWEEP_GAP = 40;
-
-  string port_names [3] = '{"ls0", "ls1", "descriptor"};
-  hold_sample_t hold_samples [$];
-  bit hold_recording = 0;
-  int hold_first_taken [3];
-
-  always @(posedge clk) begin
-    if (hold_recording) begin
-      hold_sample_t sample;
-      sample.cycle = int'(cycle);
-      sample.at = $realtime;
-      sample.ready = {dsc_ready === 1'b1, req_ready[1] === 1'b1, req_ready[0] === 1'b1};
-      sample.offered = {dsc_valid === 1'b1, req_valid[1] === 1'b1, req_valid[0] === 1'b1};
-      sample.taken = sample.ready & sample.offered;
-      hold_samples.push_back(sample);
-    end
-  end
-
-  task automatic hold_watch();
-    hold_samples.delete();
-    hold_recording = 1;
-  endtask
-
-  // Judge the recording from the start at start_time. With offered set, every port must have offered a
-  // request in every cycle of the window, and each must take one after it.
-  task automatic check_hold(string what, realtime start_time, bit offered = 0);
-    int open;
-    int close;
-    int stretch;
-    int longest;
-    int first [3];
-    int count [3];
-    hold_recording = 0;
-    open = -1;
-    close = -1;
-    stretch = 0;
-
-    // Opens with the first long stretch after the start with every port not ready. The start crosses from
-    // TCK first, and traffic can hold all three ports for a few cycles on its own.
-    foreach (hold_samples[i]) begin
-      if (hold_samples[i].at <= start_time || hold_samples[i].ready != 3'b000) begin
-        stretch = 0;
-      end else begin
-        stretch++;
-        if (stretch == SWEEP_GAP) begin
-          open = i - SWEEP_GAP + 1;
-          break;
-        end
-      end
-    end
-    if (open < 0) begin
-      fail($sformatf("%s: the ports were never all not ready for %0d cycles after the start", what, SWEEP_GAP));
-      return;
-    end
-
-    // Closes at the first ready edge after the last such stretch
-    stretch = 0;
-    for (int i = open; i < hold_samples.size(); i++) begin
-      if (hold_samples[i].ready == 3'b000) begin
-        stretch++;
-      end else begin
-        if (stretch >= SWEEP_GAP)
-          close = i;
-        stretch = 0;
-      end
-    end
-    if (close < 0) begin
-      fail($sformatf("%s: the ports did not come back after the sweep (from cycle %0d)", what,
-                     hold_samples[open].cycle));
-      return;
-    end
-
-    for (int port = 0; port < 3; port++) begin
-      first[port] = -1;
-      count[port] = 0;
-      hold_first_taken[port] = -1;
-    end
-    for (int i = open; i < close; i++)
-      for (int port = 0; port < 3; port++)
-        if (hold_samples[i].ready[port]) begin
-          count[port]++;
-          if (first[port] < 0 || (hold_samples[i].taken[port] && !hold_samples[first[port]].taken[port]))
-            first[port] = i;
-        end
-    if (first[0] >= 0 || first[1] >= 0 || first[2] >= 0) begin
-      string text;
-      text = "";
-      for (int port = 0; port < 3; port++)
-        if (first[port] >= 0)
-          text = {text, text == "" ? "" : ", ", $sformatf("%s %s at cycle %0d (ready in %0d cycles)", port_names[port],
-                  pick_text(hold_samples[first[port]].taken[port], "accepted a request", "was ready"),
-                  hold_samples[first[port]].cycle, count[port])};
-      fail($sformatf("%s: inside the BIST window from cycle %0d to the end of the sweep at %0d, %s", what,
-                     hold_samples[open].cycle, hold_samples[close].cycle, text));
-    end
-
-    if (offered) begin
-      for (int i = open > 0 ? open - 1 : 0; i <= close; i++)
-        if (hold_samples[i].offered != 3'b111) begin
-          fail($sformatf("%s: offers %b at cycle %0d, expected all three ports offering", what,
-                         hold_samples[i].offered, hold_samples[i].cycle));
-          break;
-        end
-      for (int i = close; i < hold_samples.size(); i++)
-        for (int port = 0; port < 3; port++)
-          if (hold_samples[i].taken[port] && hold_first_taken[port] < 0)
-            hold_first_taken[port] = hold_samples[i].cycle;
-      for (int port = 0; port < 3; port++)
-        if (hold_first_taken[port] < 0)
-          fail($sformatf("%s: %s took no request after the sweep", what, port_names[port]));
-    end
-
-    stretch = 0;
-    longest = 0;
-    for (int i = close; i < hold_samples.size(); i++) begin
-      stretch = hold_samples[i].ready == 3'b000 ? stretch + 1 : 0;
-      if (stretch > longest)
-        longest = stretch;
-    end
-    $display("run %s: %s: ports not ready from cycle %0d to %0d (%0d core cycles), %0d cycles after the start; longest stall after it %0d cycles",
-             run_name, what, hold_samples[open].cycle, hold_samples[close].cycle,
-             hold_samples[close].cycle - hold_samples[open].cycle,
-             int'((hold_samples[open].at - start_time) / period_ns), longest);
-    hold_samples.delete();
-  endtask
+  `include "spm_tb_tap.sv"
 
   // The whole procedure, steps 1 to 9 one after another
   task automatic bist_procedure(string what);
@@ -2709,7 +2645,9 @@ module spm_cache_tb;
     pool_add_line(line_in_set(10, 'h40));
     pool_add_line(line_in_set(10, 'h41));
 
-    // DR-3: uncached store to a line whose writeback waits for a slow B
+    // DR-3: uncached store to a line whose writeback waits for a slow B. The eviction's fill is quick,
+    // so the store finds the line absent and waits for the B, not for the fill. By then a slower
+    // fill holds the only unheld way, so the store must go uncached.
     held.delete();
     for (int tag = 1; tag <= 3; tag++)
       held.push_back(line_in_set(11, 'h20 + tag));
@@ -2717,20 +2655,26 @@ module spm_cache_tb;
     begin
       logic [25:0] dirty;
       logic [25:0] incoming;
+      logic [25:0] blocker;
       int uncached;
       dirty = line_in_set(11, 'h30);
       incoming = line_in_set(11, 'h31);
+      blocker = line_in_set(11, 'h32);
       access(0, 1, half_of(dirty, 0), random_data(), 32'hFFFF_FFFF);
+      wait_axi_quiet();
       u_axi.slow_b_low = {dirty, 6'h0};
       u_axi.slow_b_high = {dirty, 6'h3F};
-      u_axi.slow_b_cycles = 150;
-      u_axi.slow_low = {incoming, 6'h0};
-      u_axi.slow_high = {incoming, 6'h3F};
-      u_axi.slow_cycles = 400;
-      uncached = u_axi.writebacks;
-      send(1, 0, half_of(incoming, 0));
-      while (u_axi.writebacks == uncached)
-        @(posedge clk);
+      u_axi.slow_b_cycles = 300;
+      u_axi.slow_low = {blocker, 6'h0};
+      u_axi.slow_high = {blocker, 6'h3F};
+      u_axi.slow_cycles = 700;
+      access(1, 0, half_of(incoming, 0));
+      send(1, 0, half_of(blocker, 0));
+      wait_accepted(1);
+      repeat (10) @(posedge clk);
+      if (count_of(u_axi.writes_of_line, dirty) != 1 || !u_axi.lines_in_write.exists(dirty)
+          || u_axi.lines_in_write[dirty] != 1)
+        fail("DR-3: the dirty line's writeback is not in flight when the store comes");
       uncached = u_axi.uncached_writes;
       send(0, 1, half_of(dirty, 0), random_data(), 32'h3C3C_3C3C);
       send(0, 0, half_of(dirty, 0));
@@ -2741,6 +2685,7 @@ module spm_cache_tb;
       u_axi.slow_cycles = 0;
       pool_add_line(dirty);
       pool_add_line(incoming);
+      pool_add_line(blocker);
     end
     foreach (held[i])
       release_line(held[i]);
@@ -2771,8 +2716,9 @@ module spm_cache_tb;
           descriptor(op ? OP_PIN : OP_LOCK, line, line, 3'd0, "hold behind a store");
           wait_ports_idle();
           if (op) begin
-            // The pin writes the stored data back, so release loses nothing.
-            repeat (200) @(posedge clk);
+            // The pin writes the stored data back without waiting for its B, so release loses nothing
+            // once that B has come.
+            wait_axi_quiet();
             if (u_axi.read_half(half_of(line, 0)) != image_of(half_of(line, 0)))
               fail($sformatf("pin at offset %0d behind a store left memory %h, expected %h", offset,
                              u_axi.read_half(half_of(line, 0)), image_of(half_of(line, 0))));
@@ -3099,7 +3045,7 @@ module spm_cache_tb;
       u_axi.slow_high = {incoming, 6'h3F};
       u_axi.slow_cycles = 150 + 7 * step;
       send(0, 0, half_of(incoming, 0));
-      maintenance();
+      maintenance(0);
       wait_ports_idle();
       wait_axi_quiet();
       u_axi.slow_cycles = 0;
@@ -3138,7 +3084,7 @@ module spm_cache_tb;
         held_line[dirty] = 1;
         u_axi.pinned[dirty] = 1;
       end else begin
-        maintenance();
+        maintenance(0);
       end
       wait_ports_idle();
       wait_axi_quiet();
@@ -3639,6 +3585,374 @@ module spm_cache_tb;
     final_check(pool);
   endtask
 
+  // Ordering after B responses
+
+  task automatic wait_written(logic [25:0] line, int count);
+    for (int k = 0; k < REQUEST_TIMEOUT && count_of(u_axi.writes_of_line, line) < count; k++)
+      @(posedge clk);
+    if (count_of(u_axi.writes_of_line, line) < count)
+      fail($sformatf("no write of line %h seen", {line, 6'h0}));
+  endtask
+
+  task automatic hold_b(logic [25:0] line, int cycles);
+    u_axi.slow_b_low = {line, 6'h0};
+    u_axi.slow_b_high = {line, 6'h3F};
+    u_axi.slow_b_cycles = cycles;
+  endtask
+
+  // Four lines fill an empty set, the first dirty, which leaves the tree on it. A load miss of port 0
+  // then evicts it with its B held. The other lines are clean, so a later allocation in the set
+  // never waits for the writeback buffer and only the ordering rule holds it back.
+  task automatic evict_held(int set_index, output logic [25:0] victim, output logic [255:0] data [2]);
+    logic [25:0] incoming;
+    wait_axi_quiet();
+    for (int way = 0; way < 4; way++) begin
+      logic [25:0] line;
+      line = line_in_set(set_index, 'h50 + way);
+      access(0, way == 0, half_of(line, way % 2), random_data(), 32'hFFFF_FFFF);
+      pool_add_line(line);
+    end
+    wait_axi_quiet();
+    victim = line_in_set(set_index, 'h50);
+    data[0] = image_of(half_of(victim, 0));
+    data[1] = image_of(half_of(victim, 1));
+    incoming = line_in_set(set_index, 'h54);
+    pool_add_line(incoming);
+    hold_b(victim, 300);
+    send(0, 0, half_of(incoming, 0));
+    wait_accepted(0);
+  endtask
+
+  // A line pinned by a descriptor holds the bytes a load then reads, either zeros or memory's bytes
+  // if a fill came first; after release the load of memory must see the bytes written before.
+  task automatic pinned_then_released(logic [25:0] line, logic [255:0] data [2]);
+    held_line[line] = 1;
+    u_axi.pinned[line] = 1;
+    for (int half = 0; half < 2; half++) begin
+      send_unchecked(1, 0, half_of(line, half));
+      wait_ports_idle();
+      if (last_rdata[1] != data[half] && last_rdata[1] != '0)
+        fail($sformatf("%s: pinned line %h returned %h", u_axi.label, {half_of(line, half), 5'h0}, last_rdata[1]));
+    end
+    descriptor(OP_RELEASE, line, line, 3'd0, "release");
+    held_line.delete(line);
+    u_axi.pinned.delete(line);
+    for (int half = 0; half < 2; half++) begin
+      send_expect(0, 0, half_of(line, half), '0, '0, data[half], 0);
+      wait_ports_idle();
+    end
+  endtask
+
+  task automatic test_ordering();
+    int offsets [6] = '{0, 2, 4, 8, 16, 40};
+    logic [25:0] victim;
+    logic [25:0] line;
+    logic [255:0] data [2];
+
+    // Refill after an eviction: the other port reaches the victim before and after the capture.
+    foreach (offsets[k]) begin
+      evict_held(20 + 2 * k, victim, data);
+      u_axi.label = $sformatf("refill after an eviction, other port %0d cycles behind", offsets[k]);
+      repeat (offsets[k]) @(posedge clk);
+      send(1, 0, half_of(victim, 0));
+      send(1, 1, half_of(victim, 1), random_data(), random32());
+      send(1, 0, half_of(victim, 1));
+      wait_ports_idle();
+    end
+
+    // The same port asks for the victim right behind its miss.
+    evict_held(33, victim, data);
+    u_axi.label = "refill after an eviction, same port";
+    send(0, 0, half_of(victim, 0));
+    send(0, 0, half_of(victim, 1));
+    wait_ports_idle();
+
+    // Fetch, lock and pin of the victim once it is absent (the miss has installed its line) and
+    // while its writeback awaits B
+    for (int op = 0; op < 3; op++) begin
+      evict_held(35 + 2 * op, victim, data);
+      wait_written(victim, 1);
+      wait_port(0);
+      if (!u_axi.lines_in_write.exists(victim) || u_axi.lines_in_write[victim] != 1)
+        fail("the victim's B came before the descriptor");
+      case (op)
+        0: begin
+          u_axi.label = "fetch of an absent line whose writeback awaits its B";
+          descriptor(OP_FETCH, victim, victim, 3'd0, u_axi.label);
+          send(1, 0, half_of(victim, 0));
+          wait_ports_idle();
+        end
+        1: begin
+          u_axi.label = "lock of an absent line whose writeback awaits its B";
+          descriptor(OP_LOCK, victim, victim, 3'd0, u_axi.label);
+          send(1, 0, half_of(victim, 0));
+          wait_ports_idle();
+          descriptor(OP_RELEASE, victim, victim, 3'd0, "release");
+        end
+        default: begin
+          u_axi.label = "pin of an absent line whose writeback awaits its B";
+          descriptor(OP_PIN, victim, victim, 3'd0, u_axi.label);
+          pinned_then_released(victim, data);
+        end
+      endcase
+      wait_ports_idle();
+    end
+
+    // Uncached store of port 1 (cache disabled) with its B held, then each kind of access to the line
+    for (int variant = 0; variant < 6; variant++) begin
+      wait_axi_quiet();
+      line = line_in_set(50 + 2 * variant, 'h60);
+      pool_add_line(line);
+      data[0] = random_data();
+      data[1] = u_axi.read_half(half_of(line, 1));
+      hold_b(line, 300);
+      reg_write(REG_CTRL, 32'h0);
+      send(1, 1, half_of(line, 0), data[0], 32'hFFFF_FFFF);
+      if (variant == 2) begin
+        u_axi.label = "uncached load of the same port behind an uncached store";
+        send(1, 0, half_of(line, 0));
+      end
+      wait_written(line, 1);
+      if (variant != 1 && variant != 2)
+        reg_write(REG_CTRL, 32'h1);
+      case (variant)
+        0: begin
+          u_axi.label = "fill after an uncached store";
+          send(0, 0, half_of(line, 0));
+        end
+        1: begin
+          u_axi.label = "uncached load of the other port after an uncached store";
+          send(0, 0, half_of(line, 0));
+        end
+        3: begin
+          u_axi.label = "fetch of an absent line whose uncached store awaits its B";
+          descriptor(OP_FETCH, line, line, 3'd0, u_axi.label);
+        end
+        4: begin
+          u_axi.label = "lock of an absent line whose uncached store awaits its B";
+          descriptor(OP_LOCK, line, line, 3'd0, u_axi.label);
+          send(0, 0, half_of(line, 0));
+          wait_ports_idle();
+          descriptor(OP_RELEASE, line, line, 3'd0, "release");
+        end
+        5: begin
+          u_axi.label = "pin of an absent line whose uncached store awaits its B";
+          descriptor(OP_PIN, line, line, 3'd0, u_axi.label);
+          wait_ports_idle();
+          pinned_then_released(line, data);
+        end
+        default: ;
+      endcase
+      wait_ports_idle();
+      reg_write(REG_CTRL, 32'h1);
+      send(0, 0, half_of(line, 0));
+      wait_ports_idle();
+    end
+    u_axi.slow_b_cycles = 0;
+    u_axi.label = "";
+
+    // Every line read back through the ports
+    wait_axi_quiet();
+    foreach (pool[i])
+      send(i % 2, 0, pool[i]);
+    wait_ports_idle();
+  endtask
+
+  // Maintenance against late B responses: dirty lines in 43 sets of both halves, the last in set 127,
+  // clean lines beside some, a locked dirty line and a pinned line. When MAINT first reads 0, memory
+  // must hold every line that the walk wrote back.
+  task automatic test_maintenance();
+    logic [25:0] dirty [$];
+    logic [25:0] clean [$];
+    logic [25:0] held [$];
+    logic [25:0] line;
+    int stale;
+    logic [26:0] first_stale;
+    int reads [logic [25:0]];
+
+    for (int set_index = 1; set_index < 128; set_index += 3) begin
+      line = line_in_set(set_index, 'h40);
+      access(set_index % 2, 1, half_of(line, 0), random_data(), 32'hFFFF_FFFF);
+      access(1 - set_index % 2, 1, half_of(line, 1), random_data(), random32());
+      dirty.push_back(line);
+      if (set_index % 4 == 1) begin
+        line = line_in_set(set_index, 'h41);
+        access(0, 0, half_of(line, 1));
+        clean.push_back(line);
+      end
+    end
+    held.push_back(line_in_set(10, 'h42));
+    lock_lines(held);
+    access(0, 1, half_of(held[0], 0), random_data(), 32'hFFFF_FFFF);
+    held.push_back(line_in_set(13, 'h42));
+    pin_line(held[1]);
+    access(1, 1, half_of(held[1], 1), random_data(), 32'hFFFF_FFFF);
+    wait_axi_quiet();
+
+    hold_b(dirty[dirty.size() - 1], 450);
+    maintenance();
+    stale = 0;
+    foreach (dirty[i])
+      for (int half = 0; half < 2; half++)
+        if (u_axi.read_half(half_of(dirty[i], half)) != image_of(half_of(dirty[i], half))) begin
+          if (stale == 0)
+            first_stale = half_of(dirty[i], half);
+          stale++;
+        end
+    if (stale > 0)
+      fail($sformatf("MAINT[0] read 0 with %0d of %0d half-lines that the walk writes back stale in memory (first %h)",
+                     stale, 2 * dirty.size(), {first_stale, 5'h0}));
+    if (maint_polls < 2)
+      fail("MAINT[0] read 0 at the first read after the write");
+
+    wait_axi_quiet();
+    u_axi.slow_b_cycles = 0;
+    foreach (dirty[i]) begin
+      bit right;
+      right = u_axi.read_half(half_of(dirty[i], 0)) == image_of(half_of(dirty[i], 0))
+           && u_axi.read_half(half_of(dirty[i], 1)) == image_of(half_of(dirty[i], 1));
+      if (count_of(u_axi.writes_of_line, dirty[i]) != 1 || !right)
+        fail($sformatf("dirty line %h written back %0d times, memory %s", {dirty[i], 6'h0},
+                       count_of(u_axi.writes_of_line, dirty[i]), pick_text(right, "right", "wrong")));
+    end
+    foreach (clean[i])
+      if (count_of(u_axi.writes_of_line, clean[i]) != 0)
+        fail($sformatf("clean line %h written back", {clean[i], 6'h0}));
+    if (count_of(u_axi.writes_of_line, held[0]) != 0)
+      fail("locked dirty line written back by maintenance");
+
+    // Unheld lines are gone and are fetched again, held lines still hit
+    foreach (dirty[i])
+      reads[dirty[i]] = count_of(u_axi.reads_of_line, dirty[i]);
+    foreach (clean[i])
+      reads[clean[i]] = count_of(u_axi.reads_of_line, clean[i]);
+    foreach (held[i])
+      reads[held[i]] = count_of(u_axi.reads_of_line, held[i]);
+    foreach (reads[line_key]) begin
+      send(0, 0, half_of(line_key, 0));
+      send(1, 0, half_of(line_key, 1));
+    end
+    wait_ports_idle();
+    foreach (reads[line_key])
+      if (count_of(u_axi.reads_of_line, line_key) != reads[line_key] + (held_line.exists(line_key) ? 0 : 1))
+        fail($sformatf("line %h read %0d times from memory after maintenance, expected %0d", {line_key, 6'h0},
+                       count_of(u_axi.reads_of_line, line_key) - reads[line_key], held_line.exists(line_key) ? 0 : 1));
+    foreach (held[i])
+      release_line(held[i]);
+  endtask
+
+  task automatic wait_maint_idle();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_MAINT, value);
+      polls++;
+    end while (value[0] !== 1'b0 && polls < 2000);
+    if (polls >= 2000)
+      fail("MAINT stayed busy");
+  endtask
+
+  // A walk that waits for a fill takes no lookup until that fill's MSHR finishes, even while other
+  // writebacks get their B responses. The walk waits in set 1, and a port 1 stream in half 1 shows
+  // each of its lookups there as one lost grant (section Lookup arbiter). The fetches that make the
+  // writebacks run in half 0, whose lane takes the last free MSHR first and leaves half 1 alone.
+  task automatic test_walk();
+    logic [25:0] held [$];
+    logic [25:0] stream [16];
+    logic [25:0] lines [4];
+    logic [25:0] waiting;
+    logic [31:0] value;
+    int fetches;
+    int holes;
+    int answered;
+    int answers;
+    int b_responses;
+    int window;
+    bit reached;
+
+    // Set 1: three locks and one clean unheld line, which a slow miss of port 0 takes as its victim
+    for (int tag = 1; tag <= 3; tag++)
+      held.push_back(line_in_set(1, 'h70 + tag));
+    lock_lines(held);
+    access(0, 0, half_of(line_in_set(1, 'h74), 0));
+    pool_add_line(line_in_set(1, 'h74));
+    for (int k = 0; k < 16; k++) begin
+      stream[k] = line_in_set(3 + 2 * k, 'h70);
+      access(1, 0, half_of(stream[k], 0));
+      access(1, 0, half_of(stream[k], 1));
+      pool_add_line(stream[k]);
+    end
+    fetches = 6;
+    for (int k = 0; k < fetches; k++)
+      fill_set(64 + 2 * k, 'h70, 1, lines);
+    wait_axi_quiet();
+
+    waiting = line_in_set(1, 'h75);
+    pool_add_line(waiting);
+    u_axi.slow_low = {waiting, 6'h0};
+    u_axi.slow_high = {waiting, 6'h3F};
+    u_axi.slow_cycles = 900;
+    send(0, 0, half_of(waiting, 0));
+    while (!u_axi.read_issued.exists(waiting))
+      @(posedge clk);
+
+    for (int k = 0; k < 1200; k++)
+      send(1, 0, half_of(stream[k % 16], (k / 16) % 2));
+    repeat (20) @(posedge clk);
+    reg_write(REG_MAINT, 32'h1);
+    repeat (40) @(posedge clk);
+
+    holes = 0;
+    answers = 0;
+    b_responses = 0;
+    window = 0;
+    reached = 0;
+    fork
+      for (int k = 0; k < fetches; k++) begin
+        descriptor(OP_FETCH, line_in_set(64 + 2 * k, 'h74), line_in_set(64 + 2 * k, 'h74), 3'd0,
+                   "fetch beside a waiting walk");
+        pool_add_line(line_in_set(64 + 2 * k, 'h74));
+      end
+      begin
+        @(negedge clk);
+        answered = responses[1];
+        while (!reached && window < 1000) begin
+          @(negedge clk);
+          if (axi_rvalid === 1'b1 && u_axi.read_line[axi_rid] == waiting) begin
+            reached = 1;
+          end else begin
+            window++;
+            if (responses[1] != answered)
+              answers++;
+            else
+              holes++;
+            answered = responses[1];
+            if (axi_bvalid === 1'b1 && axi_bready === 1'b1 && axi_bid == 3'd3)
+              b_responses++;
+          end
+        end
+      end
+    join
+    reg_read(REG_MAINT, value);
+    $display("run %s: walk waiting %0d cycles for a fill beside %0d writeback B responses: port 1 lost %0d grants",
+             run_name, window, b_responses, holes);
+    if (!reached || answers < window - 10 || value[0] !== 1'b1 || b_responses < 2)
+      fail($sformatf("waiting walk case not met: fill %s, %0d answers in %0d cycles, MAINT %b, %0d B responses",
+                     pick_text(reached, "seen", "not seen"), answers, window, value[0], b_responses));
+    else if (holes != 0)
+      fail($sformatf("a walk waiting for a fill took %0d lookups while %0d other writebacks had their B responses: %s",
+                     holes, b_responses,
+                     "it may look up again only when an MSHR it waits for installs or ends its install reservation"));
+    send_q[1].delete();
+    wait_ports_idle();
+    wait_maint_idle();
+    u_axi.slow_cycles = 0;
+    foreach (held[i])
+      release_line(held[i]);
+    final_check(pool);
+  endtask
+
   // Several tests can share one run, as +test=hazards,victims. Between them the whole block is reset and the
   // bench and memory model start afresh, so that each test meets the state it would meet in a run of its own.
   string tests [$];
@@ -3705,6 +4019,9 @@ module spm_cache_tb;
       reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, "end of a run without injection: ");
     end
     repeat (20) @(posedge clk);
+    // In late B mode the model itself holds a B for up to late_b_max cycles.
+    for (int k = 0; k < u_axi.late_b_max + 100 && u_axi.late_b && u_axi.outstanding() != 0; k++)
+      @(posedge clk);
     if (u_axi.outstanding() != 0)
       fail($sformatf("%0d AXI transactions still open at the end", u_axi.outstanding()));
   endtask
@@ -3745,6 +4062,7 @@ module spm_cache_tb;
         "ecc": test_ecc();
         "bist": test_bist();
         "bist_window": test_bist_window();
+        "tap_update": test_tap_update();
         "bist_bank": test_bist_stuck(0);
         "bist_tag": test_bist_stuck(1);
         "ecc_stuck": test_ecc_stuck();
@@ -3753,6 +4071,9 @@ module spm_cache_tb;
         "workload": test_workload();
         "victims": test_victims();
         "protocol": test_protocol();
+        "ordering": test_ordering();
+        "maintenance": test_maintenance();
+        "walk": test_walk();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
       end_test();

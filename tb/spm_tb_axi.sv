@@ -57,6 +57,16 @@ module spm_tb_axi (
   // Every response other than OKAY is an error, EXOKAY included.
   logic [1:0] error_response = SLVERR;
 
+  // Late B mode (+axi_late_b): a write reaches memory only when its B is sent, and B delays
+  // reach late_b_max cycles, so any access that the block orders before a B sees stale memory.
+  bit late_b = 0;
+  int late_b_max = 480;
+  int late_b_percent = 50;
+  string label = "";
+
+  initial
+    late_b = $test$plusargs("axi_late_b");
+
   // Error ranges (byte addresses, inclusive)
   localparam int MAX_RANGES = 8;
   logic [31:0] error_low [MAX_RANGES];
@@ -148,7 +158,10 @@ module spm_tb_axi (
 
   function automatic void violation(string text);
     violations++;
-    $display("BENCH ERROR run %s cycle %0d: AXI %s", run_name, cycle, text);
+    if (label.len() > 0)
+      $display("BENCH ERROR run %s cycle %0d: AXI %s (case %s)", run_name, cycle, text, label);
+    else
+      $display("BENCH ERROR run %s cycle %0d: AXI %s", run_name, cycle, text);
   endfunction
 
   // Outstanding transactions
@@ -163,18 +176,33 @@ module spm_tb_axi (
   logic [1:0] read_resp [IDS][2];
 
   // Write address queue and write data queue, which may run ahead of it
-  logic [2:0] aw_id_q [$];
-  logic [31:0] aw_address_q [$];
-  logic [7:0] aw_len_q [$];
   logic [255:0] w_data_q [$];
   logic [31:0] w_strb_q [$];
   logic w_last_q [$];
 
-  bit b_pending [IDS];
-  longint unsigned b_ready_at [IDS];
-  logic [1:0] b_resp [IDS];
-  logic [25:0] b_line [IDS];
+  logic [2:0] aw_id_q [$];
+  logic [31:0] aw_address_q [$];
+  logic [7:0] aw_len_q [$];
+  longint unsigned aw_cycle_q [$];
+
+  // Writes whose data is in, one queue per ID so that each ID answers in order
+  typedef struct packed {
+    logic [31:0] address;
+    logic [7:0] len;
+    logic [1:0] resp;
+    logic [63:0] ready_at;
+    logic [63:0] aw_cycle;
+    logic [1:0][31:0] strobe;
+    logic [1:0][255:0] data;
+  } write_t;
+
+  write_t b_queue [IDS][$];
   int lines_in_write [logic [25:0]];
+  // Cycle of the last B sent for each line, with the AW cycle of its write
+  longint unsigned b_sent [logic [25:0]];
+  longint unsigned b_sent_aw [logic [25:0]];
+  // Address of the write whose B is on the bus
+  logic [31:0] b_offered_address [IDS];
 
   int current_read = -1;
 
@@ -185,8 +213,66 @@ module spm_tb_axi (
   always @(negedge rst_n)
     reset_seen = 1;
 
+  // Ordering rule broken by an access of a line whose write has not had its B yet
+  function automatic string rule_name(bit read, logic [7:0] len, logic [2:0] write_id);
+    if (!read)
+      return "no write of a line before the B of its earlier write";
+    if (write_id == 3'd3)
+      return len == 8'd1 ? "refill after an eviction waits for the writeback's B"
+                         : "uncached access after an eviction waits for the writeback's B";
+    return len == 8'd1 ? "fill after an uncached store waits for the store's B"
+                       : "uncached access after an uncached store waits for the store's B";
+  endfunction
+
+  // A write of the line whose AW came before a cycle and whose B had not been sent at the current
+  // edge. A B taken at this very edge still counts, whichever process runs first, because the
+  // block cannot have seen it yet.
+  function automatic bit write_open(logic [25:0] line, longint unsigned limit, output logic [2:0] id,
+                                    output longint unsigned aw_cycle);
+    for (int k = 0; k < aw_id_q.size(); k++)
+      if (aw_address_q[k][31:6] == line && aw_cycle_q[k] < limit) begin
+        id = aw_id_q[k];
+        aw_cycle = aw_cycle_q[k];
+        return 1;
+      end
+    for (int w = 0; w < IDS; w++)
+      for (int k = 0; k < b_queue[w].size(); k++)
+        if (b_queue[w][k].address[31:6] == line && b_queue[w][k].aw_cycle < limit) begin
+          id = 3'(w);
+          aw_cycle = b_queue[w][k].aw_cycle;
+          return 1;
+        end
+    if (b_sent.exists(line) && b_sent[line] == cycle && b_sent_aw[line] < limit) begin
+      id = axi_bid;
+      aw_cycle = b_sent_aw[line];
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Writebacks whose AW came at or after a cycle and whose B has not been sent
+  function automatic int writebacks_open_from(longint unsigned from, output logic [25:0] line);
+    int count;
+    count = 0;
+    for (int k = 0; k < aw_id_q.size(); k++)
+      if (aw_id_q[k] == 3'd3 && aw_cycle_q[k] >= from) begin
+        if (count == 0)
+          line = aw_address_q[k][31:6];
+        count++;
+      end
+    for (int k = 0; k < b_queue[3].size(); k++)
+      if (b_queue[3][k].aw_cycle >= from) begin
+        if (count == 0)
+          line = b_queue[3][k].address[31:6];
+        count++;
+      end
+    return count;
+  endfunction
+
   function automatic void check_fields(string channel, logic [2:0] id, logic [31:0] address, logic [7:0] len,
                                        logic [2:0] size, logic [1:0] burst, logic [3:0] cache, logic [2:0] prot);
+    logic [2:0] write_id;
+    longint unsigned aw_cycle;
     if (size != 3'd5 || burst != 2'b01 || cache != 4'b0011 || prot != 3'b000)
       violation($sformatf("%s id %0d: size %0d burst %0d cache %b prot %b", channel, id, size, burst, cache, prot));
     if (len > 8'd1)
@@ -199,8 +285,9 @@ module spm_tb_axi (
       violation($sformatf("%s id %0d issued while that id is outstanding", channel, id));
     if (pinned.exists(address[31:6]))
       violation($sformatf("%s id %0d to pinned line %h", channel, id, address));
-    if (lines_in_write.exists(address[31:6]) && lines_in_write[address[31:6]] > 0)
-      violation($sformatf("%s id %0d to line %h while a write of it awaits B", channel, id, address));
+    if (write_open(address[31:6], cycle + 1, write_id, aw_cycle))
+      violation($sformatf("%s id %0d to line %h while its write of id %0d (AW at cycle %0d) awaits B: rule '%s'",
+                          channel, id, address, write_id, aw_cycle, rule_name(channel == "AR", len, write_id)));
   endfunction
 
   function automatic int latency(logic [31:0] address, bit b);
@@ -208,11 +295,19 @@ module spm_tb_axi (
       return slow_cycles;
     if (b && address >= slow_b_low && address <= slow_b_high)
       return slow_b_cycles;
+    if (b && late_b)
+      return chance(late_b_percent) ? random_range(41, late_b_max) : random_range(1, 40);
     return b ? random_range(1, write_latency_max) : random_range(read_latency_min, read_latency_max);
   endfunction
 
-  // Read channels
+  // Both channel groups run from one process, reads first: an AR taken at the edge of a B was sent
+  // before the block saw that B, so it reads memory as it stood before the B.
   always @(posedge clk) begin
+    read_channels();
+    write_channels();
+  end
+
+  task automatic read_channels();
     if (!rst_n || !reset_seen) begin
       axi_arready <= 1'b0;
       axi_rvalid <= 1'b0;
@@ -294,10 +389,17 @@ module spm_tb_axi (
         end
       end
     end
-  end
+  endtask
 
-  // Write channels
-  always @(posedge clk) begin
+  function automatic void commit(write_t write);
+    for (int beat = 0; beat <= int'(write.len); beat++) begin
+      logic [31:0] beat_address;
+      beat_address = write.address + 32'(32 * beat);
+      write_half(beat_address[31:5], write.data[beat], write.strobe[beat]);
+    end
+  endfunction
+
+  task automatic write_channels();
     if (!rst_n || !reset_seen) begin
       axi_awready <= 1'b0;
       axi_wready <= 1'b0;
@@ -307,13 +409,14 @@ module spm_tb_axi (
       aw_id_q.delete();
       aw_address_q.delete();
       aw_len_q.delete();
+      aw_cycle_q.delete();
       w_data_q.delete();
       w_strb_q.delete();
       w_last_q.delete();
       lines_in_write.delete();
       for (int id = 0; id < IDS; id++) begin
         write_busy[id] = 0;
-        b_pending[id] = 0;
+        b_queue[id].delete();
       end
     end else begin
       if (axi_awvalid && axi_awready) begin
@@ -326,6 +429,7 @@ module spm_tb_axi (
         aw_id_q.push_back(axi_awid);
         aw_address_q.push_back(axi_awaddr);
         aw_len_q.push_back(axi_awlen);
+        aw_cycle_q.push_back(cycle);
         if (lines_in_write.exists(axi_awaddr[31:6]))
           lines_in_write[axi_awaddr[31:6]]++;
         else
@@ -349,60 +453,68 @@ module spm_tb_axi (
       axi_awready <= chance(ready_percent);
       axi_wready <= chance(ready_percent);
 
-      // Commit a write once its address and all its beats are in.
+      // A write's data is complete once its address and all its beats are in. Memory takes it
+      // then, or in late B mode when its B is sent.
       if (aw_id_q.size() > 0 && w_data_q.size() > int'(aw_len_q[0])) begin
         logic [2:0] id;
-        logic [31:0] address;
+        write_t write;
         bit failed;
+        write = '0;
         id = aw_id_q.pop_front();
-        address = aw_address_q.pop_front();
-        failed = in_error(address, address + 32'(32 * (int'(aw_len_q[0]) + 1) - 1), 1);
-        for (int beat = 0; beat <= int'(aw_len_q[0]); beat++) begin
-          logic [255:0] data;
-          logic [31:0] strobe;
+        write.address = aw_address_q.pop_front();
+        write.len = aw_len_q.pop_front();
+        write.aw_cycle = 64'(aw_cycle_q.pop_front());
+        failed = in_error(write.address, write.address + 32'(32 * (int'(write.len) + 1) - 1), 1);
+        for (int beat = 0; beat <= int'(write.len); beat++) begin
           logic last;
-          logic [31:0] beat_address;
-          data = w_data_q.pop_front();
-          strobe = w_strb_q.pop_front();
+          write.data[beat] = w_data_q.pop_front();
+          write.strobe[beat] = w_strb_q.pop_front();
           last = w_last_q.pop_front();
-          beat_address = address + 32'(32 * beat);
-          if (last != (beat == int'(aw_len_q[0])))
+          if (last != (beat == int'(write.len)))
             violation($sformatf("W id %0d beat %0d: wlast %0d", id, beat, last));
-          if (aw_len_q[0] == 8'd1 && strobe != 32'hFFFF_FFFF)
-            violation($sformatf("W writeback beat %0d: wstrb %h", beat, strobe));
-          if (!failed)
-            write_half(beat_address[31:5], data, strobe);
+          if (write.len == 8'd1 && write.strobe[beat] != 32'hFFFF_FFFF)
+            violation($sformatf("W writeback beat %0d: wstrb %h", beat, write.strobe[beat]));
         end
-        void'(aw_len_q.pop_front());
         if (failed)
           write_errors++;
-        b_pending[id] = 1;
-        b_resp[id] = failed ? error_response : OKAY;
-        b_ready_at[id] = cycle + longint'(latency(address, 1));
-        b_line[id] = address[31:6];
+        else if (!late_b)
+          commit(write);
+        write.resp = failed ? error_response : OKAY;
+        write.ready_at = 64'(cycle + longint'(latency(write.address, 1)));
+        b_queue[id].push_back(write);
       end
 
       if (axi_bvalid && axi_bready) begin
-        write_busy[axi_bid] = 0;
-        lines_in_write[b_line[axi_bid]]--;
+        write_t write;
+        write = b_queue[axi_bid].pop_front();
+        if (late_b && write.resp == OKAY)
+          commit(write);
+        write_busy[axi_bid] = b_queue[axi_bid].size() > 0;
+        foreach (aw_id_q[k])
+          if (aw_id_q[k] == axi_bid)
+            write_busy[axi_bid] = 1;
+        lines_in_write[write.address[31:6]]--;
+        b_sent[write.address[31:6]] = cycle;
+        b_sent_aw[write.address[31:6]] = write.aw_cycle;
         axi_bvalid <= 1'b0;
       end else if (!axi_bvalid) begin
+        // Any ID whose oldest write is due may answer, so B responses pass each other across IDs.
         int candidates [$];
         candidates.delete();
         for (int id = 0; id < IDS; id++)
-          if (b_pending[id] && b_ready_at[id] <= cycle)
+          if (b_queue[id].size() > 0 && longint'(b_queue[id][0].ready_at) <= cycle)
             candidates.push_back(id);
         if (candidates.size() > 0 && !chance(gap_percent)) begin
           int id;
           id = candidates[random_range(0, candidates.size() - 1)];
-          b_pending[id] = 0;
           axi_bvalid <= 1'b1;
           axi_bid <= 3'(id);
-          axi_bresp <= b_resp[id];
+          axi_bresp <= b_queue[id][0].resp;
+          b_offered_address[id] = b_queue[id][0].address;
         end
       end
     end
-  end
+  endtask
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -437,13 +549,18 @@ module spm_tb_axi (
     writeback_order.delete();
     read_issued.delete();
     read_done.delete();
+    b_sent.delete();
+    b_sent_aw.delete();
+    late_b_max = 480;
+    late_b_percent = 50;
+    label = "";
   endfunction
 
   function automatic int outstanding();
     int count;
     count = aw_id_q.size() + w_data_q.size();
     for (int id = 0; id < IDS; id++)
-      count += int'(read_busy[id]) + int'(b_pending[id]) + int'(write_busy[id]);
+      count += int'(read_busy[id]) + b_queue[id].size() + int'(write_busy[id]);
     return count;
   endfunction
 

@@ -76,14 +76,15 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the testbench with mutants and coverage under the sign-off command, the model's unit
-tests, the four-state reset check, synthesis and the flow through global placement with its log
+It runs the testbench with mutants and coverage under the sign-off command, the TAP and BIST runs
+of the testbench with the probe of the design's TAP registers and BIST window (`make probe-rtl`),
+the model's unit tests, the four-state reset check, synthesis and the flow through global placement with its log
 check, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout,
 and the floorplan, scan-chain and scan shift checks. The steps after synthesis in CI work on the
 release 1.0 netlist, which is the start of the ECO. `make route` builds the routed release 1.0
 layout and GDS, `make eco` the release 1.1 layout from it, and `make signoff` rebuilds everything
 from a clean checkout and runs our own checks of the final layout (equivalence, scan shift,
-four-state reset, SLVT share, clock trees, workload power and the drop with shifted bumps) and
+four-state reset, the probe runs on the final netlist, SLVT share, clock trees, workload power and the drop with shifted bumps) and
 then the whole sign-off. `make eco-frozen` writes sign-off's frozen section after a change to the
 patch. `make views` writes the hand-off views and `make views-check` reads them back,
 `make views-compare` and `make views-trace` compare their models with an earlier release's
