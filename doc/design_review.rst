@@ -224,7 +224,7 @@ Each change below was reviewed like the architecture: the case that made it nece
 Findings after release 1.0
 ==========================
 
-Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carries the change into the routed release 1.0 layout as an ECO (record Release 1.1). The others stay open.
+Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carries the change into the routed release 1.0 layout as an ECO (record Release 1.1). W-3, W-4 and W-5 are fixed in release 1.2, an ECO on the routed release 1.1 layout (record Release 1.2). W-6 stays open.
 
 .. list-table::
    :header-rows: 1
@@ -246,13 +246,23 @@ Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carr
      - Fixed in 1.1. An install into the kept set updates the kept copy instead of ending it (specification, section ECC handling). An error injected into such an install shows once the kept copy has gone.
      - ``ecc_stuck``, now in the sign-off list, which failed on the 1.0 RTL. ``ecc`` covers an injected error hidden by the kept copy.
    * - W-3
-     - ``MAINT[0]`` reads 0 once the walk's state machine is idle, before the B response of the walk's last writeback and before that MSHR rewrites the entry. The specification says it reads 1 until that B arrives. Seen in a directed simulation outside the bench with a 400-cycle B.
-     - minor
-     - None yet. Software that polls ``MAINT`` and then reads memory behind the cache can see the old line for the length of one write response.
-     - Not covered. The bench's AXI model updates memory at the W beat, so no run checks the order of the B response against ``MAINT``.
+     - ``MAINT[0]`` reads 0 once the walk's state machine is idle, before the B response of the walk's last writeback. Software that writes ``MAINT[0]`` = 1, polls until it reads 0 and then lets the DMA sequencer read the buffer from memory behind the cache gets the old line for as long as that write response takes. The bench could not see it, because its AXI model changed memory at the W beat.
+     - data error
+     - Fixed in 1.2. After the last set the walk stays busy while the writeback buffer waits for a B response, and a start is ignored until then. No register is added: the walker's idle state reuses its wait register.
+     - ``maintenance`` and ``hazards`` under late write responses (``+axi_late_b``), with the MAINT check in every run. Both failed on the 1.1 RTL.
    * - W-4
      - ``MBIST_CTRL`` takes its new value on the rising TCK edge that leaves Update-DR, not on the falling edge inside Update-DR that IEEE 1149.1 names.
      - minor
-     - None. The start reaches the core through a synchronizer, so the half TCK cycle does not change what the core sees.
-     - Not covered by a check.
+     - Fixed in 1.2. ``start`` is a falling-edge flop. The start now reaches the ports half a TCK cycle earlier, and the BIST window bound counts from that edge.
+     - ``tap_update`` and the window check of ``bist``, ``bist_window``, ``bist_bank`` and ``bist_tag``, and the probe runs on the RTL and the final netlist. Each failed on 1.1.
+   * - W-5
+     - The IR also takes its new value on the rising TCK edge that leaves Update-IR (and leaves Test-Logic-Reset), where IEEE 1149.1 names the falling edge. Found while writing the W-4 test. No pin shows it, since the IR is only used in later states.
+     - minor
+     - Fixed in 1.2 with W-4. The four IR flops move onto the same inverted TCK.
+     - The probe runs, which failed on 1.1 with the IR changing at the rising edge.
+   * - W-6
+     - With one MSHR free, a miss in half 1 replays for as long as lane 0 has any lookup in its compare stage, hits included. In one simulation a fetch in half 1 waited 827 cycles beside a stream of port 1 hits in half 0. The specification says that neither kind of background work can be starved.
+     - minor
+     - None yet. The wait ends when the hit stream pauses, so the fetch is delayed rather than lost. A fix needs the MSHR grant to alternate between the lanes.
+     - Not covered. Seen with a probe simulation outside the bench.
 

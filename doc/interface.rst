@@ -272,7 +272,7 @@ Registers
    * - 0x0B
      - MAINT
      - write 1 starts, RO busy
-     - [0] write 1 to clean and invalidate every valid unheld line, reads 1 while busy
+     - [0] write 1 to clean and invalidate every valid unheld line, reads 1 while busy and until the walk's last writeback has had its B response
    * - 0x0C
      - STATUS
      - RO
@@ -288,12 +288,12 @@ While ``ECC_INJECT.arm`` is set, the next tag entry write by an install, a dirty
 
 ``ECC_LAST`` is written on every corrected error (double = 0) and every double-bit error (double = 1). It names the lowest failing way of the set, with the dirty, lock and pin bits of its entry as corrected or, for a double error, as stored. When a set has both kinds, only the double errors are handled, and the single errors are corrected at the next lookup of the set.
 
-A write of ``MAINT[0]`` = 1 is ignored while maintenance is busy and while BIST holds traffic. Maintenance writes back dirty unheld lines, invalidates every valid unheld line and leaves locked and pinned lines alone. It runs beside port traffic, so lines installed behind it stay valid.
+A write of ``MAINT[0]`` = 1 is ignored while maintenance is busy and while BIST holds traffic. Maintenance writes back dirty unheld lines, invalidates every valid unheld line and leaves locked and pinned lines alone. It runs beside port traffic, so lines installed behind it stay valid. ``MAINT[0]`` stays 1 until the last writeback of the walk has had its B response, so once it reads 0 memory holds every line that the walk cleaned. It may stay 1 for one more write response when an eviction follows the walk's last writeback in the writeback buffer.
 
 TAP
 ===
 
-The TAP follows IEEE 1149.1. TDO changes on the falling edge of TCK and is 0 outside Shift-IR and Shift-DR. The IR is 4 bits, captures 4'b0001 and resets to IDCODE in Test-Logic-Reset. Registers shift in and out least significant bit first.
+The TAP follows IEEE 1149.1. TDO changes on the falling edge of TCK and is 0 outside Shift-IR and Shift-DR. The IR is 4 bits, captures 4'b0001 and resets to IDCODE in Test-Logic-Reset. The IR and ``MBIST_CTRL`` take their new value on the falling edge of TCK in Update-IR and Update-DR, and the IR returns to IDCODE on the falling edge of TCK in Test-Logic-Reset (at once on ``trst_n``). Registers shift in and out least significant bit first.
 
 =============== ======== ======= ===================================================
 instruction     code     DR bits data register

@@ -188,14 +188,14 @@ Release clears lock and pin. A released pinned line is invalidated and its data 
 Maintenance
 -----------
 
-Writing ``MAINT[0]`` = 1 starts a walk over all 128 sets that cleans and invalidates every valid unheld line. Dirty lines are written back before they are invalidated, through the same victim path and ordering rules as an eviction. Locked and pinned lines are left alone. A set with a double-bit error has its failing ways invalidated and logged, and the walk then goes on with the set's other ways. The walk runs beside port traffic, so a line that a port installs after the walk has passed its set stays valid. A waiting walk looks up its set again only when an MSHR that it waits for installs its line or ends its install reservation, so other events, such as a writeback's B response, cost the ports no lookup. ``MAINT[0]`` reads 1 until the last writeback of the walk has had its B response. A write while busy, or while BIST holds traffic, is ignored.
+Writing ``MAINT[0]`` = 1 starts a walk over all 128 sets that cleans and invalidates every valid unheld line. Dirty lines are written back before they are invalidated, through the same victim path and ordering rules as an eviction. Locked and pinned lines are left alone. A set with a double-bit error has its failing ways invalidated and logged, and the walk then goes on with the set's other ways. The walk runs beside port traffic, so a line that a port installs after the walk has passed its set stays valid. A waiting walk looks up its set again only when an MSHR that it waits for installs its line or ends its install reservation, so other events, such as a writeback's B response, cost the ports no lookup. ``MAINT[0]`` reads 1 until the last writeback of the walk has had its B response. The walk moves on from a dirty line only once the writeback buffer has captured it, and the buffer takes one line at a time, so when the walk passes its last set its last writeback is either done or still in the buffer. The walk therefore stays busy after the last set while the buffer waits for a B response. If the buffer holds a later eviction by then, ``MAINT[0]`` also waits for that B, which is at most one write longer. A write while busy, or while BIST holds traffic, is ignored.
 
 Registers, TAP and BIST
 =======================
 
 The register file sits in the core domain behind a bridge whose cfg half runs on ``cfg_clk``. The cfg half registers address, direction and write data when it takes a request and holds them while a request level crosses to the core through a two-flop synchronizer. The core half makes the access, keeps the read data in a register and returns an acknowledge level through another two-flop synchronizer. Because levels rather than toggles cross, each half can drive its level low in reset and the pair returns to idle by itself after either reset alone. The register map and handshake are in the spm_cache interface specification, sections Register port and Registers.
 
-The TAP follows IEEE 1149.1 with a 4-bit IR. The block has no pads, so there is no boundary register and EXTEST and SAMPLE/PRELOAD select BYPASS. The TAP state, the IR and ``MBIST_CTRL`` are non-scan flops reset asynchronously by ``trst_n``, because the standard requires that reset to work with TCK stopped.
+The TAP follows IEEE 1149.1 with a 4-bit IR. The block has no pads, so there is no boundary register and EXTEST and SAMPLE/PRELOAD select BYPASS. The TAP state, the IR and ``MBIST_CTRL`` are non-scan flops reset asynchronously by ``trst_n``, because the standard requires that reset to work with TCK stopped. As the standard asks, the IR takes its new value on the falling edge of TCK in Update-IR (and returns to IDCODE on the falling edge in Test-Logic-Reset), and ``MBIST_CTRL`` on the falling edge in Update-DR. Their five flops are clocked by an inverted TCK.
 
 Memory BIST
 -----------
@@ -208,7 +208,7 @@ The procedure through the TAP is:
 
 1. Pulse ``trst_n`` low (or clock five TCK cycles with TMS high) and go to Run-Test/Idle. IDCODE is selected and reads 32'h1535_0001.
 2. Shift 4'b1000 (``MBIST_CTRL``) into the IR.
-3. Shift a 1 into the 1-bit data register. Start rises at Update-DR.
+3. Shift a 1 into the 1-bit data register. Start rises on the falling edge of TCK in Update-DR.
 4. Wait in Run-Test/Idle for the march, about 5,200 core cycles (160 TCK cycles).
 5. Shift 4'b1001 (``MBIST_STATUS``) into the IR, then capture and shift out the 13-bit register. Bit 0 is done and bit k+1 is the fail flag of macro k. If done is still 0, repeat the data register scan.
 6. Shift IR 4'b1000 and a 0 into ``MBIST_CTRL`` to drop start.
@@ -254,7 +254,7 @@ Sign-off times the modes in the order func, bist, shift, capture. Scan ports are
 Test
 ====
 
-Every flop is a mux-scan flop except the six reset synchronizer flops, the TAP flops that ``trst_n`` resets and the TDO flop. TDO is a plain flop on the falling edge of TCK in no chain, because its SE pin would have half a shift cycle against the 5 ns budget of ``scan_en`` (sign-off's shift setup check missed by 705 ps at SS there, run ``first_route_macro_spacing``). The chains are stitched by placement after global placement, so in the RTL ``scan_in`` is unread and ``scan_out`` is driven low. The RTL, LEF and netlist all carry the same ports.
+Every flop is a mux-scan flop except the six reset synchronizer flops, the TAP flops that ``trst_n`` resets and the TDO flop. TDO is a plain flop on the falling edge of TCK in no chain, because its SE pin would have half a shift cycle against the 5 ns budget of ``scan_en`` (sign-off's shift setup check missed by 705 ps at SS there, run ``first_route_macro_spacing``). The five update flops of the TAP (the IR and ``MBIST_CTRL``) are falling-edge flops too, built from the asynchronous-reset flop and a clock inverter. They stay out of the chains for the same two reasons. In every mode the paths between them and the rising-edge TCK flops are timed over half a TCK cycle (5 ns in shift, 20 ns otherwise), which leaves hold several nanoseconds of margin at every corner, so they need no hold buffers and the shift paths of the TCK chain flops are unchanged. The chains are stitched by placement after global placement, so in the RTL ``scan_in`` is unread and ``scan_out`` is driven low. The RTL, LEF and netlist all carry the same ports.
 
 The stitch takes each clock's flops in vertical strips of equal count, walks them up and down in turn from west to east, and puts the clocks one after another (tck, then cfg_clk, then clk) before cutting the result into 16 chains. The small clocks come first so that every chain ends on a clk flop, which is what the ``scan_out`` budget counts from. A chain crosses a clock only where one clock's flops end, and each crossing gets a lockup latch (DLLx1, clocked by the launching clock and transparent while it is low). A synchronizer's first stage is always followed by its own second stage, so no chain ends on it. ASAP7 scan flops have only a QN output, so the chains invert, and the chain map written by the build records the polarity with the order, flop, cell, clock and lockups.
 

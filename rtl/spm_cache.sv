@@ -749,7 +749,8 @@ module spm_cache
     .half    (maintenance_half),
     .ack     (maintenance_ack),
     .result  (result),
-    .wake    (wake)
+    .wake    (wake),
+    .writeback_busy (writeback_valid)
   );
 
   // Arbiter

@@ -1,4 +1,6 @@
-// Maintenance walker: clean and invalidate every valid unheld line, set by set
+// Maintenance walker: clean and invalidate every valid unheld line, set by set. After the last set the
+// walk stays busy while the writeback buffer still waits for a B response, since that write may hold the
+// walk's last dirty line. The wait register marks this in the idle state, so no new flop is needed.
 module spm_maintenance
   import spm_pkg::*;
 (
@@ -12,7 +14,8 @@ module spm_maintenance
   output logic                 half,
   input  logic                 ack,
   input  result_t [1:0]        result,
-  input  logic [WAIT_BITS-1:0] wake
+  input  logic [WAIT_BITS-1:0] wake,
+  input  logic                 writeback_busy
 );
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
@@ -26,9 +29,13 @@ module spm_maintenance
 
   result_t outcome;
   logic    mine;
+  logic    walk_end;
+  logic    draining;
 
   assign outcome = (result[1].valid && (result[1].kind == KIND_MAINTENANCE)) ? result[1] : result[0];
   assign mine = outcome.valid && (outcome.kind == KIND_MAINTENANCE) && (state == STATE_FLIGHT);
+  assign walk_end = mine && (outcome.code == OUT_DONE) && (set == 7'd127);
+  assign draining = (state == STATE_IDLE) && wait_mask[WAIT_WRITEBACK] && writeback_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -37,7 +44,7 @@ module spm_maintenance
     end else begin
       case (state)
         STATE_IDLE: begin
-          if (start) begin
+          if (start && !draining) begin
             state <= STATE_ISSUE;
             set <= '0;
           end
@@ -71,6 +78,10 @@ module spm_maintenance
   always_ff @(posedge clk) begin
     if (mine && (outcome.code == OUT_WAIT)) begin
       wait_mask <= outcome.wait_mask;
+    end else if (walk_end) begin
+      wait_mask <= WAIT_BITS'(writeback_busy) << WAIT_WRITEBACK;
+    end else if ((state == STATE_IDLE) && !writeback_busy) begin
+      wait_mask <= '0;
     end
   end
 
@@ -82,6 +93,6 @@ module spm_maintenance
 
   assign half = set[0];
   assign request = (state == STATE_ISSUE);
-  assign busy = (state != STATE_IDLE);
+  assign busy = (state != STATE_IDLE) || draining;
 
 endmodule

@@ -1,7 +1,8 @@
 // IEEE 1149.1 test access port with a 4-bit instruction register and the MBIST data registers.
 // The state, the instruction and MBIST_CTRL reset asynchronously from trst_n, so the TAP resets with TCK
-// stopped. All data registers share one 32-bit shift path whose length follows the instruction, and TDO is
-// launched on the falling edge. MBIST_STATUS reads done through a synchronizer and the fail flags only while
+// stopped. All data registers share one 32-bit shift path whose length follows the instruction. The
+// instruction and MBIST_CTRL take their new value on the falling edge in Update-IR and Update-DR, as the
+// standard asks, and TDO is launched on the falling edge too. MBIST_STATUS reads done through a synchronizer and the fail flags only while
 // that synchronized done is high, when they are stable.
 module spm_tap (
   input  logic        tck,
@@ -89,7 +90,7 @@ module spm_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -136,7 +137,8 @@ module spm_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update stage on the falling edge
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start <= 1'b0;
     end else if (state == TEST_LOGIC_RESET) begin

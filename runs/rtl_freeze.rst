@@ -51,3 +51,29 @@ queues and the descriptor engine, the arbiter's grant, and ``STATUS[0]``.
 W-2 adds no register either. The next-state logic of ``held_data`` (128 flops in each lane) gains
 a select per way and the encoded install entry (a Hsiao encoder on ``s3.entry``), and that of
 ``held_valid`` (one flop in each lane) loses its clear on installs. ``held_index`` is unchanged.
+
+Release 1.2 carries two more findings into the routed release 1.1 layout, again as an ECO. The
+1.1 versions of the changed files stay in ``release/1.1/rtl`` (and the 1.0 versions in
+``release/1.0/rtl``), so both earlier layouts still build from this tree.
+
+========  =======================  ==============================================================
+finding   file                     change
+========  =======================  ==============================================================
+W-3       ``spm_maintenance.sv``,  After the walk's last set, ``busy`` stays high while the
+          ``spm_cache.sv``         writeback buffer waits for a B response, and a start is
+                                   ignored until then. The buffer's ``valid`` is a new input of
+                                   the walker.
+W-4       ``spm_tap.sv``           ``start`` (``MBIST_CTRL``) takes its value on the falling
+                                   edge of TCK. W-5 in the same file: the IR does the same.
+========  =======================  ==============================================================
+
+W-3 adds no register. In the idle state the walker's ``wait_mask`` is unused, so the walk's end
+loads it with the writeback bit when the buffer is still busy, and it clears once the buffer is
+free. ``busy`` is then high in the idle state while that bit and the buffer's ``valid`` are both
+set. The next-state logic of ``wait_mask`` (six flops) and of ``state`` (a start is gated) and the
+``busy`` output change.
+
+W-4 and W-5 add no register but change the clock edge of five existing flops,
+``u_tap.instruction[3:0]`` and ``u_tap.start``. They keep their asynchronous reset from
+``trst_n`` and their D logic, and their clock pin moves onto an inverted TCK. They are in no scan
+chain before or after (specification, section Test).
