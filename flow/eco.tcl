@@ -1,10 +1,11 @@
-# Functional ECO on the routed release 1.0 database
+# Functional ECO on the routed database of the release before
 #
 # The patch names the new gates, the register and port pins that move onto them,
 # and the start cells that are left without loads. New gates go into free sites
 # beside their loads while every start cell keeps its place, and only the nets
-# that the patch touches are routed again. The stage stops if a start cell moved
-# or a pin changed.
+# that the patch touches are routed again. A register whose clock edge changes
+# moves onto a new clock inverter that joins its leaf. The stage stops if a start
+# cell moved, a pin changed or a clock net changed beyond that.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_start.odb 5_0_start.sdc
@@ -48,6 +49,19 @@ foreach bterm [$block getBTerms] {
   dict set start_pins [$bterm getName] $shapes
 }
 
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set start_clock_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set start_clock_pins [$net getName] [net_pins $net]
+  }
+}
+if {[dict size $start_clock_pins] == 0} {
+  error "eco: the start database has no clock net"
+}
+
 # Fillers out, the router's state kept
 remove_fillers
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -78,12 +92,16 @@ foreach cell $patch_cells {
 }
 
 # Register, gate and port pins onto their new drivers
+set clock_moves [dict create]
 foreach move $patch_connect {
   lassign $move inst_name pin_name net_name
   set iterm [[find_inst $inst_name] findITerm $pin_name]
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched [$old getName] 1
+    if {[dict exists $start_clock_pins [$old getName]]} {
+      dict lappend clock_moves [$old getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
     $iterm disconnect
   }
   $iterm connect [find_net $net_name]
@@ -120,12 +138,27 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # Each new gate starts at the centre of the start cells on its nets, then the
-# legalizer moves only the new gates into free sites.
+# legalizer moves only the new gates into free sites. A clock inverter starts at
+# the centre of its registers, and the new gate of a port register beside the cell
+# that the patch names.
 proc pin_centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set placed [dict create]
+dict for {name beside} $patch_places {
+  set x_sum 0
+  set y_sum 0
+  foreach other $beside {
+    lassign [pin_centre [find_inst $other]] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set inst [find_inst $name]
+  $inst setLocation [expr {$x_sum / [llength $beside]}] [expr {$y_sum / [llength $beside]}]
+  $inst setPlacementStatus PLACED
+  dict set placed $name 1
+}
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $added {
     if {[dict exists $placed [$inst getName]]} {
@@ -177,6 +210,23 @@ foreach name [dict keys $touched] {
   unset_dont_touch [get_nets $name]
 }
 
+# The clock inverters and their nets stay as the patch made them.
+set clock_nets {}
+foreach name $patch_clock_cells {
+  foreach iterm [[find_inst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend clock_nets [$net getName]
+    }
+  }
+}
+foreach name $patch_clock_cells {
+  set_dont_touch [get_cells $name]
+}
+foreach name $clock_nets {
+  set_dont_touch [get_nets $name]
+}
+
 # A start cell that drives a touched net may take another cell of the same
 # footprint, so that repair can buffer the new loads that it cannot carry without
 # moving anything. A weak start inverter 34 um from its new load broke the slew
@@ -186,7 +236,7 @@ foreach name [dict keys $touched] {
   set net [$block findNet $name]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && [dict exists $start_places [$inst getName]]} {
+    if {[$iterm isOutputSignal] && [dict exists $start_places [$inst getName]] && $name ni $clock_nets} {
       dict set start_masters [$inst getName] [[$inst getMaster] getName]
       unset_dont_touch [get_cells [$inst getName]]
     }
@@ -217,8 +267,36 @@ proc collect_new {} {
 }
 
 # New cells into free sites, with the start cells locked where they are
+# A start cell may only change to a cell of its own width, since a wider one would
+# move its origin or overlap a neighbour, so a wider cell from repair is taken back.
+# Repair also left one start cell off its place once without a change of cell, so
+# every start cell returns to its start place before the new cells are legalized.
+set widened 0
+set put_back 0
+proc keep_start_places {} {
+  global block start_places start_masters widened put_back
+  dict for {name master} $start_masters {
+    set inst [$block findInst $name]
+    set start [[ord::get_db] findMaster $master]
+    if {[[$inst getMaster] getWidth] != [$start getWidth]} {
+      $inst swapMaster $start
+      incr widened
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_places $name] && [list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $start_places $name]} {
+      lassign [dict get $start_places $name] x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr put_back
+    }
+  }
+}
+
 proc legalize_new {} {
   global block start_places
+  keep_start_places
   set statuses [dict create]
   foreach inst [$block getInsts] {
     if {[dict exists $start_places [$inst getName]]} {
@@ -311,6 +389,10 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $moved] > 0} {
+  foreach name [lrange $moved 0 4] {
+    set inst [$block findInst $name]
+    puts "eco: $name was at [dict get $start_places $name], is at [$inst getLocation] [$inst getOrient] as [[$inst getMaster] getName]"
+  }
   error "eco: [llength $moved] start cells moved, first [lrange $moved 0 4]"
 }
 foreach bterm [$block getBTerms] {
@@ -322,6 +404,46 @@ foreach bterm [$block getBTerms] {
   }
   if {$shapes ne [dict get $start_pins [$bterm getName]]} {
     error "eco: pin [$bterm getName] changed"
+  }
+}
+
+# Clock nets as they were, less the registers that moved onto a clock inverter
+# and with that inverter on their leaf
+set clock_inputs [dict create]
+foreach name $patch_clock_cells {
+  foreach iterm [[find_inst $name] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict lappend clock_inputs [[$iterm getNet] getName] $name/[[$iterm getMTerm] getName]
+    }
+  }
+}
+dict for {name pins} $start_clock_pins {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: clock net $name is gone"
+  }
+  set gone [expr {[dict exists $clock_moves $name] ? [dict get $clock_moves $name] : {}}]
+  set joined [expr {[dict exists $clock_inputs $name] ? [dict get $clock_inputs $name] : {}}]
+  set expected $joined
+  foreach pin $pins {
+    if {$pin ni $gone} {
+      lappend expected $pin
+    }
+  }
+  set now [net_pins $net]
+  if {$now ne [lsort $expected]} {
+    puts "eco: $name has [llength $now] pins, expected [llength $expected]"
+    foreach pin $now {
+      if {$pin ni $expected} {
+        puts "eco: $name has $pin"
+      }
+    }
+    foreach pin $expected {
+      if {$pin ni $now} {
+        puts "eco: $name lacks $pin"
+      }
+    }
+    error "eco: clock net $name changed beyond the patch"
   }
 }
 
@@ -344,9 +466,14 @@ dict for {name master} $start_masters {
   }
 }
 puts $report "start cells resized, same footprint $start_resized"
+puts $report "start cell widenings taken back $widened"
+puts $report "start cells put back in place after repair $put_back"
+puts $report "clock inverters added [llength $patch_clock_cells]"
+puts $report "registers moved onto a clock inverter [tcl::mathop::+ 0 {*}[lmap pins [dict values $clock_moves] { llength $pins }]]"
 puts $report "nets rerouted [dict size $touched]"
 puts $report [format "new gates moved by the legalizer at most %.2f um" [expr {$displaced / double($dbu)}]]
 puts $report "start cells moved 0"
+puts $report "clock net changes beyond the patch 0"
 puts $report "pins changed 0"
 close $report
 

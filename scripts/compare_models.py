@@ -69,19 +69,36 @@ def main():
     parser.add_argument("--after", nargs=2, metavar=("LIB", "LEF"), required=True)
     parser.add_argument("--unit-ps", type=float, default=1.0, help="ps per Liberty time unit")
     parser.add_argument("--show", type=float, default=0.5, help="list arcs that moved by more than this (ps)")
+    parser.add_argument("--expected", help="arcs known to be only before or only after, one a line with its reason")
     options = parser.parse_args()
 
+    # Known differences in kind, as "only after PIN RELATED KIND TABLE  # reason"
+    expected = set()
+    if options.expected:
+        for line in Path(options.expected).read_text().splitlines():
+            entry = line.split("#")[0].split()
+            if not entry:
+                continue
+            if len(entry) != 6 or entry[:1] != ["only"] or entry[1] not in ("before", "after") or "#" not in line:
+                print(f"compare_models: unreadable line in {options.expected}: {line}")
+                return 1
+            expected.add((entry[1], tuple(entry[2:])))
+
     before, after = arcs(options.before[0]), arcs(options.after[0])
-    if set(before) != set(after):
-        gone, new = sorted(set(before) - set(after)), sorted(set(after) - set(before))
-        print(f"compare_models: arcs differ: {len(gone)} only before, {len(new)} only after, "
-              f"first {(gone + new)[:3]}")
-        return 1
-    moves = sorted(((after[k] - before[k]) * options.unit_ps, k) for k in before)
+    gone, new = sorted(set(before) - set(after)), sorted(set(after) - set(before))
+    unexpected = []
+    for side, keys in (("before", gone), ("after", new)):
+        for key in keys:
+            known = (side, key) in expected
+            print(f"  only {side}  {' '.join(key)}" + ("  (expected)" if known else ""))
+            if not known:
+                unexpected.append(key)
+    common = sorted(set(before) & set(after))
+    moves = sorted(((after[k] - before[k]) * options.unit_ps, k) for k in common)
     by_type = defaultdict(list)
     for change, (pin, related, kind, table) in moves:
         by_type[(kind, table)].append(change)
-    print(f"compare_models: {len(before)} arcs in both models")
+    print(f"compare_models: {len(common)} arcs in both models, {len(gone)} only before, {len(new)} only after")
     for (kind, table), changes in sorted(by_type.items()):
         print(f"  {kind:<14} {table:<16} arcs {len(changes):>5}  largest rise {max(changes):+8.2f} ps  "
               f"largest fall {min(changes):+8.2f} ps")
@@ -93,7 +110,9 @@ def main():
     changed = sorted(p for p in set(pins_before) | set(pins_after) if pins_before.get(p) != pins_after.get(p))
     print(f"compare_models: {len(pins_after)} abstract pins, {len(changed)} changed"
           + (f": {', '.join(changed[:10])}" if changed else ""))
-    return 1 if changed else 0
+    if unexpected:
+        print(f"compare_models: {len(unexpected)} arcs in one model only that the expected list does not name")
+    return 1 if changed or unexpected else 0
 
 
 if __name__ == "__main__":

@@ -17,6 +17,9 @@ SCAN_PINS = ("SI", "SE")
 HOLDS = ("scan_en=0", "test_mode=0")
 IGNORED_OUTPUTS = ("scan_out",)
 CONSTANTS = {"1'b0": 0, "1'b1": 1}
+# Synthesis names a register after its RTL signal and adds its cell type, such as
+# $_DFFE_PN1P_, whose letters change with the clock edge or the reset value.
+REGISTER_SUFFIX = re.compile(r"\$_[A-Za-z0-9]+(?:_[A-Za-z0-9]+)*_$")
 
 
 class PatchError(Exception):
@@ -480,6 +483,7 @@ class Design:
                 self.loads[net].append((None, port))
         self._order()
         self._clocks()
+        self._register_keys()
         self.boundary_nets = self.boundary()
 
     def expand(self, master, name, raw):
@@ -591,6 +595,53 @@ class Design:
                     if pins.get(pin) is not None:
                         stack.append(self.resolve(pins[pin]))
 
+    def _register_keys(self):
+        """Registers by their RTL name, where that name is unique in the netlist."""
+        names = defaultdict(list)
+        for name, (master, _) in self.instances.items():
+            if self.library[master].kind in ("flop", "latch"):
+                names[REGISTER_SUFFIX.sub("", name)].append(name)
+        self.register_key = {}
+        self.register_by_key = {}
+        for key, found in names.items():
+            for name in found:
+                self.register_key[name] = key if len(found) == 1 else name
+            if len(found) == 1:
+                self.register_by_key[key] = found[0]
+
+    def clock_source(self, name):
+        """Clock pin of a register, the port or pin that its clock comes from through buffers,
+        inverters and clock gates, and whether it arrives inverted."""
+        master, pins = self.instances[name]
+        cell = self.library[master]
+        clock_pins = sorted(p for p in cell.clock_pins if pins.get(p) is not None)
+        if len(clock_pins) != 1:
+            return None, None, None
+        net = self.resolve(pins[clock_pins[0]])
+        inverted = 0
+        for _ in range(10000):
+            driver = self.drivers.get(net)
+            if driver is None:
+                return clock_pins[0], "undriven " + net, inverted
+            if driver[0] is None:
+                return clock_pins[0], driver[1], inverted
+            master, pins = self.instances[driver[0]]
+            cell = self.library[master]
+            if cell.kind == "gate":
+                source = [p for p in cell.clock_pins if pins.get(p) is not None]
+            elif cell.kind == "comb" and len(cell.inputs) == 1 and len(cell.functions) == 1:
+                function = next(iter(cell.functions.values()))
+                if function.bit(**{cell.inputs[0]: 0}) == function.bit(**{cell.inputs[0]: 1}):
+                    return clock_pins[0], f"{driver[0]}/{driver[1]}", inverted
+                inverted ^= function.bit(**{cell.inputs[0]: 0})
+                source = cell.inputs
+            else:
+                return clock_pins[0], f"{driver[0]}/{driver[1]}", inverted
+            if len(source) != 1 or pins.get(source[0]) is None:
+                return clock_pins[0], f"{driver[0]}/{driver[1]}", inverted
+            net = self.resolve(pins[source[0]])
+        raise PatchError(f"the clock of {name} runs in a loop")
+
     def endpoints(self, ignored=()):
         """Endpoint name to (instance or None, pin or port, net)."""
         found = {}
@@ -620,7 +671,7 @@ class Design:
                 if net is None or base(pin) not in cell.outputs:
                     continue
                 if cell.kind in ("flop", "latch"):
-                    found.append((self.resolve(net), "state " + name, cell.state_output[pin]))
+                    found.append((self.resolve(net), "state " + self.register_key[name], cell.state_output[pin]))
                 else:
                     found.append((self.resolve(net), f"{cell.kind} {name}/{pin}", 0))
         found += [(net, "undriven " + net, 0) for net in self.undriven]
@@ -743,12 +794,43 @@ class Patcher:
     def partner(self, endpoint, target_endpoints):
         if endpoint in target_endpoints:
             return endpoint
-        if self.clone and "/" in endpoint:
-            instance, pin = endpoint.rsplit("/", 1)
+        if "/" not in endpoint:
+            return None
+        instance, pin = endpoint.rsplit("/", 1)
+        if self.clone:
             original = self.clone.sub("", instance)
             if f"{original}/{pin}" in target_endpoints:
                 return f"{original}/{pin}"
+        other = self.target.register_by_key.get(self.start.register_key.get(instance))
+        if other is not None and f"{other}/{pin}" in target_endpoints:
+            return f"{other}/{pin}"
         return None
+
+    def register_pairs(self):
+        """Start register to target register, by name or by RTL name."""
+        pairs = {}
+        for name, key in self.start.register_key.items():
+            if name in self.target.register_key:
+                pairs[name] = name
+            elif key in self.target.register_by_key:
+                pairs[name] = self.target.register_by_key[key]
+        return pairs
+
+    def clock_changes(self):
+        """Registers whose clock arrives with the other polarity in the target, as
+        (register, clock pin, net at that pin). A register on another clock is refused."""
+        changes = []
+        for name, other in sorted(self.register_pairs().items()):
+            pin, source, inverted = self.start.clock_source(name)
+            _, target_source, target_inverted = self.target.clock_source(other)
+            if pin is None:
+                continue
+            if source != target_source:
+                raise PatchError(f"{name} is clocked from {source} in the start and from {target_source} "
+                                 f"in the target; only a change of clock edge is supported")
+            if inverted != target_inverted:
+                changes.append((name, pin, self.start.resolve(self.start.instances[name][1][pin])))
+        return changes
 
     def compare(self, seed):
         keys = signatures([self.start, self.target], seed, self.options)
@@ -1277,6 +1359,118 @@ def dead_cells(start, cells, connect):
     return sorted(removed)
 
 
+def invert_clocks(patcher, patch, options):
+    """One clock inverter for each leaf net that feeds registers whose clock edge changes.
+    It joins that leaf beside its registers, which move onto it and keep their places."""
+    changes = patcher.clock_changes()
+    by_net = defaultdict(list)
+    for name, pin, net in changes:
+        by_net[net].append((name, pin))
+    cell = patcher.start.library[options.clock_inverter]
+    connect = {(c["inst"], c["pin"]): c for c in patch["connect"]}
+    for net, sinks in sorted(by_net.items()):
+        output = patcher.new_name("clock_net")
+        name = patcher.new_name("clock_cell")
+        patch["nets"].append(output)
+        patch["cells"].append({"name": name, "master": options.clock_inverter,
+                               "pins": {cell.inputs[0]: net, cell.outputs[0]: output}})
+        patch["clock_cells"].append(name)
+        patch["places"][name] = sorted(register for register, _ in sinks)
+        for register, pin in sinks:
+            connect[(register, pin)] = {"inst": register, "pin": pin, "net": output}
+            patch["reclocked"][register] = {"cell": name, "leaf": net}
+    patch["connect"] = [connect[key] for key in sorted(connect)]
+    return len(changes)
+
+
+def port_path(design, net, port):
+    """Loads of a net from which the output port is reached through combinational cells."""
+    target = design.resolve(port)
+    found = []
+    for instance, pin in design.loads.get(net, ()):
+        stack = [instance]
+        seen = set()
+        while stack:
+            load = stack.pop()
+            if load is None:
+                continue
+            if load in seen:
+                continue
+            seen.add(load)
+            master, pins = design.instances[load]
+            cell = design.library[master]
+            if cell.kind != "comb":
+                continue
+            outputs = {design.resolve(pins[o]) for o in cell.outputs if pins.get(o) is not None}
+            if target in outputs:
+                found.append((instance, pin))
+                break
+            for output in outputs:
+                stack += [other for other, _ in design.loads.get(output, ())]
+    return found
+
+
+def repeater(design, instance):
+    """Whether a cell is a buffer (0) or an inverter (1), or None for any other cell."""
+    master, pins = design.instances[instance]
+    cell = design.library[master]
+    if cell.kind != "comb" or len(cell.inputs) != 1 or len(cell.functions) != 1:
+        return None
+    function = next(iter(cell.functions.values()))
+    low, high = function.bit(**{cell.inputs[0]: 0}), function.bit(**{cell.inputs[0]: 1})
+    return None if low == high else low
+
+
+def isolate_port_registers(patcher, patch, options, names):
+    """Loads of a port register's output off the way to its port move onto a new gate, so
+    that the register drives the way to its port alone. Where that way starts with a buffer
+    or an inverter, the new gate of the same kind hangs on its output beside it, which keeps
+    the register's own load as it was; otherwise a buffer goes beside the register."""
+    start = patcher.start
+    patched = Design(start.netlist, start.library, patched_instances(start, patch))
+    connect = {(c["inst"], c["pin"]): c for c in patch["connect"]}
+    by_cell = {c["name"]: c for c in patch["cells"]}
+    moved = []
+    for line in names:
+        wanted, port = line.split()
+        register = wanted if wanted in start.instances else start.register_by_key.get(wanted)
+        if register is None or register not in patched.instances:
+            raise PatchError(f"no register {wanted} in the start netlist")
+        if start.netlist.port_direction.get(port) != "output":
+            raise PatchError(f"no output port {port}")
+        master, pins = patched.instances[register]
+        outputs = [patched.resolve(pins[p]) for p in patched.library[master].outputs if pins.get(p)]
+        for net in outputs:
+            path = port_path(patched, net, port)
+            if not path:
+                raise PatchError(f"{register} does not drive {port} through combinational cells")
+            others = [load for load in patched.loads.get(net, ()) if load not in path and load[0] is not None]
+            if not others:
+                continue
+            source, beside, master = net, register, options.port_buffer
+            stage = path[0][0] if len(path) == 1 else None
+            kind = repeater(patched, stage) if stage is not None else None
+            if kind is not None:
+                stage_master, stage_pins = patched.instances[stage]
+                source = patched.resolve(stage_pins[patched.library[stage_master].outputs[0]])
+                beside, master = stage, options.inverter if kind else options.port_buffer
+            cell = start.library[master]
+            output = patcher.new_name("port_net")
+            name = patcher.new_name("port_cell")
+            patch["nets"].append(output)
+            patch["cells"].append({"name": name, "master": master,
+                                   "pins": {cell.inputs[0]: source, cell.outputs[0]: output}})
+            patch["places"][name] = [beside]
+            for instance, pin in sorted(others):
+                if instance in by_cell:
+                    by_cell[instance]["pins"][pin] = output
+                else:
+                    connect[(instance, pin)] = {"inst": instance, "pin": pin, "net": output}
+                moved.append(f"{instance}/{pin}")
+    patch["connect"] = [connect[key] for key in sorted(connect)]
+    return moved
+
+
 def signatures(designs, seed, options):
     """Per design, a hash of every net's values over all rounds, and one of the complements.
     The constant keys map the hash of an all-zero or all-one net to 0 or 1."""
@@ -1310,7 +1504,12 @@ def verify(start, target, patch, options, seed):
         patched_values = patched.simulate(stimulus)
         target_values = target.simulate(stimulus)
         failures.update(e for e, net, other in pairs if patched_values[net] != target_values[other])
-    return len(pairs), sorted(failures), patched
+    registers = checker.register_pairs()
+    for name, other in registers.items():
+        pin, source, inverted = patched.clock_source(name)
+        if pin is not None and (source, inverted) != target.clock_source(other)[1:]:
+            failures.add(f"{name}/{pin}")
+    return len(pairs) + len(registers), sorted(failures), patched
 
 
 # Output
@@ -1422,6 +1621,13 @@ def write_tcl(path, patch):
     lines.append("set patch_remove {")
     lines += [f"  {quoted(n)}" for n in patch["remove"]]
     lines.append("}")
+    lines.append("set patch_clock_cells {")
+    lines += [f"  {quoted(n)}" for n in patch.get("clock_cells", [])]
+    lines.append("}")
+    lines.append("set patch_places {")
+    for name, beside in sorted(patch.get("places", {}).items()):
+        lines.append(f"  {quoted(name)} {{{' '.join(quoted(n) for n in beside)}}}")
+    lines.append("}")
     with open(path, "w") as output:
         output.write("\n".join(lines) + "\n")
 
@@ -1429,16 +1635,30 @@ def write_tcl(path, patch):
 FROZEN_KEEP = ("pins", "pin_order", "outline", "clock_tree", "placement")
 
 
-def write_frozen(path, patch, start_layout):
-    """Sign-off's frozen section: the start layout, what stays, and the cells the patch replaces."""
+def write_frozen(path, patch, start_layout, release, start_release):
+    """Sign-off's frozen section: the start layout, what stays, and the start cells that the
+    patch changes, each with its reason."""
+    reasons = []
+    if patch["remove"] or not patch.get("reclocked"):
+        reasons.append(f"combinational cells of the release {start_release} layout whose function the release "
+                       f"{release} RTL changes: the patch replaces them and nothing else loads their outputs")
+    if patch.get("reclocked"):
+        reasons.append(f"registers whose clock edge the release {release} RTL changes: each keeps its place and "
+                       "its data logic and moves onto a new clock inverter that joins its own leaf; "
+                       "those inverters, which the clock tree counts as added")
     lines = ["# Written by scripts/eco_patch.py (make eco-frozen) from the patch of the ECO; do not edit.",
              "[frozen]",
              f'start = "{start_layout}"',
              "keep = [" + ", ".join(f'"{k}"' for k in FROZEN_KEEP) + "]",
-             'reason = "combinational cells of the release 1.0 layout whose function the release 1.1 RTL '
-             'changes: the patch replaces them and nothing else loads their outputs"',
+             f'reason = "{"; ".join(reasons)}"',
              "except = ["]
-    lines += [f'  "{name}",' for name in patch["remove"]]
+    lines += [f'  "{name}",  # replaced' for name in patch["remove"]]
+    for name, change in sorted(patch.get("reclocked", {}).items()):
+        lines.append(f'  "{name}",  # clock edge: on {change["cell"]} from {change["leaf"]}')
+    for name in patch.get("clock_cells", []):
+        served = [change for change in patch["reclocked"].values() if change["cell"] == name]
+        leaf, registers = served[0]["leaf"], len(served)
+        lines.append(f'  "{name}",  # clock inverter on {leaf} for {registers} of these registers')
     lines.append("]")
     with open(path, "w") as output:
         output.write("\n".join(lines) + "\n")
@@ -1472,6 +1692,11 @@ def write_report(path, patcher, patch, seconds, check):
     lines.append(f"nets added: {len(patch['nets'])}")
     lines.append(f"existing nets reused: {len(patcher.reused)}")
     lines.append(f"pins reconnected: {len(patch['connect'])}")
+    lines.append(f"registers on a new clock inverter: {len(patch.get('reclocked', {}))}")
+    for name, change in sorted(patch.get("reclocked", {}).items()):
+        lines.append(f"  {name} on {change['cell']} from {change['leaf']}")
+    lines.append(f"port register loads moved onto a new gate: {len(patch.get('isolated', []))}")
+    lines += [f"  {pin}" for pin in patch.get("isolated", [])]
     lines.append(f"cells removed: {len(patch['remove'])}")
     removed = Counter(patcher.start.instances[n][0] for n in patch["remove"])
     lines += [f"  {k:<40} {n:>6}" for k, n in sorted(removed.items())]
@@ -1490,6 +1715,11 @@ def write_report(path, patcher, patch, seconds, check):
     lines += [f"  {n}" for n in patch["remove"]]
     with open(path, "w") as output:
         output.write("\n".join(lines) + "\n")
+
+
+def read_list(path):
+    with open(path) as source:
+        return [line.split("#", 1)[0].strip() for line in source if line.split("#", 1)[0].strip()]
 
 
 def masters_in(paths, top):
@@ -1531,6 +1761,13 @@ def main(argv=None):
                         help="file of such endpoints, one a line")
     parser.add_argument("--no-substitute", dest="substitute", action="store_false",
                         help="copy the changed logic only, without moving branches of existing nets")
+    parser.add_argument("--clock-inverter", default="INVx2_ASAP7_75t_L",
+                        help="cell that gives registers whose clock edge changes their inverted clock")
+    parser.add_argument("--port-registers", metavar="FILE",
+                        help="file of port registers and their ports, a pair a line, whose other loads go behind a buffer")
+    parser.add_argument("--port-buffer", default="BUFx2_ASAP7_75t_L")
+    parser.add_argument("--release", default="1.1", help="release that the patch makes, for the frozen section")
+    parser.add_argument("--start-release", default="1.0", help="release of the start layout")
     options = parser.parse_args(argv)
     options.ignored = tuple(options.ignored if options.ignored is not None else IGNORED_OUTPUTS)
     options.holds = {}
@@ -1541,7 +1778,7 @@ def main(argv=None):
     began = time.time()
     try:
         (start_netlist, target_netlist), wanted = masters_in([options.start, options.target], options.top)
-        library = read_library(options.liberty, wanted | {options.inverter})
+        library = read_library(options.liberty, wanted | {options.inverter, options.clock_inverter, options.port_buffer})
         start = Design(start_netlist, library)
         target = Design(target_netlist, library)
         patcher = Patcher(start, target, options)
@@ -1553,6 +1790,11 @@ def main(argv=None):
             if patcher.target_only:
                 raise PatchError("endpoints only in the target: " + ", ".join(patcher.target_only[:20]))
             patch = substitute_then_copy(patcher, start, target, library, options)
+            patch.update(clock_cells=[], places={}, reclocked={})
+            patcher.taken |= {c["name"] for c in patch["cells"]} | set(patch["nets"])
+            invert_clocks(patcher, patch, options)
+            if options.port_registers:
+                patch["isolated"] = isolate_port_registers(patcher, patch, options, read_list(options.port_registers))
         check = verify(start, target, patch, options, options.seed + 7919)
     except PatchError as error:
         print(f"eco_patch: {error}", file=sys.stderr)
@@ -1568,7 +1810,7 @@ def main(argv=None):
         if options.tcl:
             write_tcl(options.tcl, patch)
         if options.frozen:
-            write_frozen(options.frozen, patch, options.start_layout)
+            write_frozen(options.frozen, patch, options.start_layout, options.release, options.start_release)
         if options.netlist:
             write_netlist(options.netlist, start, patch, patched)
         if options.report:

@@ -1,5 +1,5 @@
 # The bump feed points come from the floorplan generator, and the frozen section
-# with the cells that the release 1.1 ECO replaces from its patch step.
+# with the cells that the release 1.2 ECO changes from its patch step.
 include = ["signoff/spm_cache.limits.toml", "flow/power_sources.toml", "signoff/eco_frozen.toml"]
 design = "design.json"
 
@@ -112,9 +112,9 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "held for the whole of a test and tied low in the application"
 
-# Release 1.1 is the release 1.0 layout with a functional ECO. The synthesized
-# netlist is the current RTL's, and the layout comes from the ECO stage.
+# Release 1.2 is the release 1.1 layout with a functional ECO. The synthesized
+# netlist is the current RTL's, and the layout comes from the release 1.2 ECO stage.
 [files]
 synth = "build/synth/spm_cache.v"
-def = "build/pnr/results/asap7/spm_cache/eco/6_final.def"
-gds = "build/pnr/results/asap7/spm_cache/eco/6_final.gds"
+def = "build/pnr/results/asap7/spm_cache/eco_1_2/6_final.def"
+gds = "build/pnr/results/asap7/spm_cache/eco_1_2/6_final.gds"

@@ -82,3 +82,84 @@ def test_liberty_functions(text, a, b, expected):
     function = eco_patch.Function(text)
     values = {"A": a, "B": b}
     assert function.evaluate(*[values[name] for name in function.inputs], 0b1111) == expected
+
+
+def run_port_case(folder, *options):
+    folder.mkdir(exist_ok=True)
+    files = {kind: folder / f"port.{kind}" for kind in ("json", "v", "toml", "tcl")}
+    registers = folder / "port_registers.txt"
+    registers.write_text("# port registers\nu_axi.ready_q ready\n")
+    code = eco_patch.main([str(CASES / "eco_port_start.v"), str(CASES / "eco_port_target.v"), "--top", "eco_port_top",
+                           "--liberty", *LIBRARIES, "--rounds", "2", "--patterns", "1024",
+                           "--patch", str(files["json"]), "--netlist", str(files["v"]), "--tcl", str(files["tcl"]),
+                           "--frozen", str(files["toml"]), "--start-layout", "start.def",
+                           "--release", "1.2", "--start-release", "1.1", "--port-registers", str(registers), *options])
+    return code, files
+
+
+def test_clock_edge_change_gets_an_inverter_on_the_leaf(tmp_path):
+    code, files = run_port_case(tmp_path)
+    assert code == 0
+    patch = json.loads(files["json"].read_text())
+    inverter = next(c for c in patch["cells"] if c["name"] in patch["clock_cells"])
+    assert inverter["master"] == "INVx2_ASAP7_75t_L"
+    assert inverter["pins"]["A"] == "clk"
+    assert {"inst": "u_core.held_q$_DFF_P_", "pin": "CLK", "net": inverter["pins"]["Y"]} in patch["connect"]
+    assert patch["places"][inverter["name"]] == ["u_core.held_q$_DFF_P_"]
+    assert patch["remove"] == []
+    frozen = files["toml"].read_text()
+    assert '"u_core.held_q$_DFF_P_",  # clock edge' in frozen
+    assert "release 1.2 RTL" in frozen
+    assert f"\"{inverter['name']}\",  # clock inverter on clk for 1 of these registers" in frozen
+
+
+def test_port_register_keeps_its_port_path_alone(tmp_path):
+    code, files = run_port_case(tmp_path)
+    assert code == 0
+    patch = json.loads(files["json"].read_text())
+    tap = next(c for c in patch["cells"] if c["name"].startswith("eco_port_cell"))
+    assert tap["master"] == "INVx1_ASAP7_75t_L"
+    assert tap["pins"]["A"] == "ready_b"
+    assert patch["places"][tap["name"]] == ["rebuffer1"]
+    assert {"inst": "eco_cell_1", "pin": "A", "net": tap["pins"]["Y"]} in patch["connect"]
+    assert patch["isolated"] == ["eco_cell_1/A"]
+
+
+def test_port_register_without_a_first_inverter_gets_a_buffer(tmp_path):
+    start = tmp_path / "start.v"
+    start.write_text((CASES / "eco_port_start.v").read_text().replace(
+        "INVx4_ASAP7_75t_L rebuffer1 (.A(ready_n),", "NAND2x1_ASAP7_75t_L rebuffer1 (.B(1'b1),\n    .A(ready_n),"))
+    registers = tmp_path / "port_registers.txt"
+    registers.write_text("u_axi.ready_q ready\n")
+    patch_file = tmp_path / "patch.json"
+    code = eco_patch.main([str(start), str(CASES / "eco_port_target.v"), "--top", "eco_port_top",
+                           "--liberty", *LIBRARIES, "--rounds", "2", "--patterns", "1024",
+                           "--patch", str(patch_file), "--port-registers", str(registers)])
+    assert code == 0
+    patch = json.loads(patch_file.read_text())
+    tap = next(c for c in patch["cells"] if c["name"].startswith("eco_port_cell"))
+    assert tap["master"] == "BUFx2_ASAP7_75t_L"
+    assert tap["pins"]["A"] == "ready_n"
+    assert patch["places"][tap["name"]] == ["u_axi.ready_q$_DFF_P_"]
+
+
+def test_register_left_on_its_old_edge_fails_the_check(tmp_path, capsys):
+    code, files = run_port_case(tmp_path)
+    assert code == 0
+    patch = json.loads(files["json"].read_text())
+    patch["connect"] = [c for c in patch["connect"] if c["pin"] != "CLK"]
+    files["json"].write_text(json.dumps(patch))
+    capsys.readouterr()
+    code, _ = run_port_case(tmp_path / "check", "--check-patch", str(files["json"]))
+    assert code == 1
+    assert "u_core.held_q$_DFF_P_/CLK" in capsys.readouterr().err
+
+
+def test_other_clock_is_refused(tmp_path, capsys):
+    text = (CASES / "eco_port_target.v").read_text().replace(".A(clk),\n    .Y(_103_)", ".A(a),\n    .Y(_103_)")
+    target = tmp_path / "target.v"
+    target.write_text(text)
+    code = eco_patch.main([str(CASES / "eco_port_start.v"), str(target), "--top", "eco_port_top",
+                           "--liberty", *LIBRARIES, "--rounds", "2", "--patterns", "1024"])
+    assert code == 2
+    assert "only a change of clock edge" in capsys.readouterr().err

@@ -81,14 +81,16 @@ of the testbench with the probe of the design's TAP registers and BIST window (`
 the model's unit tests, the four-state reset check, synthesis and the flow through global placement with its log
 check, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout,
 and the floorplan, scan-chain and scan shift checks. The steps after synthesis in CI work on the
-release 1.0 netlist, which is the start of the ECO. `make route` builds the routed release 1.0
-layout and GDS, `make eco` the release 1.1 layout from it, and `make signoff` rebuilds everything
-from a clean checkout and runs our own checks of the final layout (equivalence, scan shift,
-four-state reset, the probe runs on the final netlist, SLVT share, clock trees, workload power and the drop with shifted bumps) and
-then the whole sign-off. `make eco-frozen` writes sign-off's frozen section after a change to the
-patch. `make views` writes the hand-off views and `make views-check` reads them back,
-`make views-compare` and `make views-trace` compare their models with an earlier release's
-(`VIEWS_BEFORE=folder`) and trace the paths behind the arcs that moved,
+release 1.0 netlist, which is the start of the release chain. `make route` builds the routed
+release 1.0 layout and GDS, `make eco-1.1` the release 1.1 layout from it, and `make eco` (or
+`make eco-1.2`) the release 1.2 layout from that. `make signoff` rebuilds everything from a clean
+checkout and runs our own checks of the final release 1.2 layout (equivalence, scan shift,
+four-state reset, the probe runs on the final netlist, SLVT share, clock trees, workload power and
+the drop with shifted bumps) and then the whole sign-off. `make eco-frozen` writes sign-off's
+frozen section after a change to the release 1.2 patch. `make views` writes the hand-off views and
+`make views-check` reads them back, `make views-compare` and `make views-trace` compare their
+models with an earlier release's (`VIEWS_BEFORE=folder`) and trace the paths behind the arcs that
+moved,
 `make starting-utilization` measures the floorplan, `make floorplan-picture` and `make picture`
 draw the final layout, and `make model` runs the two protocol models (outside CI). Stages are
 redone when the content of their inputs changes.
@@ -109,15 +111,16 @@ SIGNOFF_OPTIONS=--record` from a clean checkout of commit 8f1e332, with the sign
 again on that build with doubled time-outs (SIGNOFF PASS, 29 checks), and the release run of the
 sign-off command on that build (SIGNOFF PASS with 30 checks passed, the record 24 of 24).
 
-`make eco` builds it. It synthesizes the release 1.0 RTL (the current RTL with the files under
+`make eco-1.1` builds it. It synthesizes the release 1.0 RTL (the current RTL with the files under
 `release/1.0` in place), takes it through the same stages to the release 1.0 layout, makes the
-patch from the netlist of the current RTL with `scripts/eco_patch.py`, proves the patched netlist
-equal to the RTL, and runs the ECO stage `flow/eco.tcl` on the routed release 1.0 database. The
+patch from the netlist of the release 1.1 RTL (the files under `release/1.1` in place) with the
+copy of the patch script kept in `release/1.1`, proves the patched netlist equal to that RTL, and
+runs the copy of the ECO stage kept there on the routed release 1.0 database. The
 stage adds 591 cells (14 of them repair buffers) in free sites beside their loads, removes the 294
 cells that the patch replaces, moves no start cell, resizes 104 start cells in place to cells of
 the same footprint, keeps every pin, and reroutes 1,349 nets. Sign-off's frozen check compares the result with the release 1.0 DEF, keeping pins,
 pin order, outline, clock tree and placement, with only the replaced cells excepted
-([signoff/eco_frozen.toml](signoff/eco_frozen.toml), written by `make eco-frozen`).
+([release/1.1/signoff/eco_frozen.toml](release/1.1/signoff/eco_frozen.toml)).
 
 For the top, pins and outline are unchanged and the timing models moved by a few picoseconds,
 except the clock-to-output of `axi_arvalid` (up to 53 ps slower at SS); see the integration
