@@ -33,7 +33,7 @@ SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
 PORT_SLACK = re.compile(r"^port_slack: (\S+) (setup|hold) (\S+)$")
 CHECK_PORT = re.compile(r"^check_views: port (\S+) \S+ (\S+) (\S+)$")
 CHECK_LINK = re.compile(r"^check_views: link (\S+) (\S+) block (\d) timed (\S+) pins (\d+)$")
-CHECK_INSERTION = re.compile(r"^check_views: insertion (\S+) (rise|fall) (\S+) (\S+)$")
+CHECK_INSERTION = re.compile(r"^check_views: insertion (\S+) (rise|fall) (positive|negative) (\S+) (\S+)$")
 LATENCY = re.compile(r"^\s*set_clock_latency -source -(early|late) (\S+) \[get_clocks (\S+)\]", re.M)
 SOURCED = re.compile(r"^\s*source\b", re.M)
 
@@ -111,7 +111,7 @@ def matched(pattern, lines):
 
 
 def model_arcs(path):
-    """{pin: [(timing_type, related_pin)]}, and the clock tree paths at zero input slew."""
+    """{pin: [(timing_type, related_pin)]}, and the clock tree paths at zero input slew by sense."""
     text = liberty.read(path)
     cells = liberty.groups(text, "cell")
     if len(cells) != 1:
@@ -124,10 +124,11 @@ def model_arcs(path):
             arcs[pin].append((kind, liberty.attribute(timing, "related_pin")))
             if kind not in ("min_clock_tree_path", "max_clock_tree_path"):
                 continue
+            sense = "negative" if liberty.attribute(timing, "timing_sense") == "negative_unate" else "positive"
             for edge in ("rise", "fall"):
                 for _, table in liberty.groups(timing, f"cell_{edge}"):
                     values = re.search(r'values\s*\(\s*"([^",]*)', table)
-                    trees[pin, kind[:3], edge] = float(values.group(1))
+                    trees[pin, kind[:3], edge, sense] = float(values.group(1))
     return arcs, trees
 
 
@@ -259,16 +260,20 @@ def check_model(args, results, corner, libs, model, signoff_slacks):
         theirs = {copy: sample_figures(seen.get(f"{copy}_{port}", (None, None)), period, launch) for copy in COPIES}
         compare(results, f"timing/{corner}/{port}", labels, mine, theirs, args.tolerance)
 
-    # The block reports arrival times, so a falling edge counts from half the period.
+    # The block gives each arrival from the source edge that causes it: the same edge
+    # (positive) or, behind a clock inverter, the other one (negative).
     insertion = {}
-    for clock, edge, early, late in matched(CHECK_INSERTION, block):
-        offset = model["periods"][clock] / 2 if edge == "fall" else 0.0
-        insertion[clock, edge] = (float(early) - offset, float(late) - offset)
+    for clock, edge, sense, early, late in matched(CHECK_INSERTION, block):
+        insertion[clock, edge, sense] = (float(early), float(late))
     for clock in model["periods"]:
-        for edge in ("rise", "fall"):
-            tree = (trees.get((clock, "min", edge)), trees.get((clock, "max", edge)))
-            compare(results, f"insertion/{corner}/{clock}/{edge}", "early/late", insertion.get((clock, edge)),
-                    {"model": tree if None not in tree else None}, args.tolerance)
+        for sense in ("positive", "negative"):
+            for edge in ("rise", "fall"):
+                tree = (trees.get((clock, "min", edge, sense)), trees.get((clock, "max", edge, sense)))
+                if sense == "negative" and (clock, edge, sense) not in insertion and tree == (None, None):
+                    continue
+                name = f"insertion/{corner}/{clock}/{edge}" + ("/inverted" if sense == "negative" else "")
+                compare(results, name, "early/late", insertion.get((clock, edge, sense)),
+                        {"model": tree if None not in tree else None}, args.tolerance)
 
 
 def lef_shapes(path):

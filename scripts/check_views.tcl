@@ -70,15 +70,36 @@ foreach {port clock} $::env(CHECK_PORTS) {
 }
 
 # Insertion at the clock pins of the registers and macros, without derates, as
-# the model's clock tree paths give it
+# the model's clock tree paths give it: by the pin's edge, and by the source edge
+# that causes it. A pin behind a clock inverter rises half a period after the
+# rising source edge, so every arrival is sorted by the half of the period it
+# falls in, and counts from the start of that half.
 if {$::env(CHECK_SIDE) eq "block"} {
   unset_timing_derate
   foreach clock [all_clocks] {
-    set pins [all_registers -clock $clock -clock_pins]
+    set half [expr {[get_property $clock period] / 2.0}]
+    set arrivals [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      foreach edge {rise fall} {
+        foreach side {min max} {
+          set arrival [get_property $pin arrival_${side}_$edge]
+          set source [expr {$arrival < $half ? "rise" : "fall"}]
+          if {$source eq "fall"} {
+            set arrival [expr {$arrival - $half}]
+          }
+          set sense [expr {$source eq $edge ? "positive" : "negative"}]
+          dict lappend arrivals "$edge $sense $side" $arrival
+        }
+      }
+    }
     foreach edge {rise fall} {
-      set early [lmap pin $pins { get_property $pin arrival_min_$edge }]
-      set late [lmap pin $pins { get_property $pin arrival_max_$edge }]
-      puts "check_views: insertion [get_name $clock] $edge [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]"
+      foreach sense {positive negative} {
+        if {[dict exists $arrivals "$edge $sense min"]} {
+          set early [tcl::mathfunc::min {*}[dict get $arrivals "$edge $sense min"]]
+          set late [tcl::mathfunc::max {*}[dict get $arrivals "$edge $sense max"]]
+          puts "check_views: insertion [get_name $clock] $edge $sense $early $late"
+        }
+      }
     }
   }
 } else {
