@@ -4,6 +4,27 @@ spm_cache integration notes
 
 spm_cache is hardened flat as one block, and the cluster top places it four times, once beside each vector core. These notes cover what the top needs to place, power, clock and test it. Behaviour at the ports is in the spm_cache interface specification, and the design behind it in the spm_cache specification. Coordinates are in um from the block's origin at its south-west corner.
 
+Release 1.2
+===========
+
+Release 1.2 is the routed layout of release 1.1 with a functional ECO for review findings W-3, W-4 and W-5 (record Release 1.2). Again nothing physical changed for the top. The outline, the pins and their order and the place of every release 1.1 cell are as they were, which sign-off's frozen check confirms against the release 1.1 DEF, and the 2,026 pins of the LEF abstract are unchanged. The ECO replaced 16 combinational cells, added 50 cells beside their loads and two clock inverters on the TCK tree, and moved five TAP flops onto those inverters. The tester's BIST procedure and its table are unchanged, since TDO and the other TAP pins behave exactly as before. Only the core sees start half a TCK cycle earlier.
+
+``make views-compare`` against the release 1.1 views (each arc by the worst value of its tables):
+
+============================= ===================== =====================
+arcs                          slow corner           fast corner
+============================= ===================== =====================
+setup at inputs               -5.1 to +6.4 ps       -5.6 to +4.5 ps
+hold at inputs                -5.6 to +1.4 ps       -4.0 to +0.7 ps
+clock to output               -45.7 to +19.8 ps     -19.1 to +9.6 ps
+clk and cfg_clk tree paths    under 0.1 ps          under 0.1 ps
+tck tree paths                +26.6 to +28.5 ps     +27.7 to +28.9 ps
+============================= ===================== =====================
+
+``axi_arvalid`` is back where release 1.0 had it: its register drives the port's buffer alone, and the ECO gate that release 1.1 hung on it now hangs on an inverter tapped off the register's output inverter. Against release 1.0 its clock-to-output is up to +4.7 ps at SS and +2.0 ps at FF (release 1.1: +49.9 ps and +21.1 ps). Against release 1.1 four read data bits moved by more than 4 ps at SS, ``ls0_rsp_rdata[29]`` +19.8 ps, ``[41]`` +15.5 ps, ``[53]`` +5.8 ps and ``[82]`` +4.3 ps. ``make views-trace`` finds the register-side nets of the first three rerouted by the router, ``net1689`` of bit 29 by 14.6 um and 385 ohm more, to make room for the ECO's nets in port 0, and new wires beside the fourth. ``ls0_req_wdata[102]`` moved by up to 6.4 ps on setup and 5.6 ps on hold for the same reason.
+
+The TCK arcs changed with W-4. The IR and ``MBIST_CTRL`` flops run on the falling TCK edge through the new inverters, so the tck clock tree paths are 28.5 ps longer, the model has a new recovery check of ``trst_n`` against the falling TCK edge (listed in ``release/1.2/model_changes.txt``, which ``make views-compare`` reads), and the minimum TCK period rises by 509 ps because of the half-cycle paths into and out of those flops. It stays far below the 40 ns period. The models give the clock tree paths of the falling-edge flops as a negative-unate group of their own. ``make views-check`` reads that group back too, and the read-back of the release 1.2 views against the block passed 79 checks, with a largest gap of 0.69 ps. The top should read the release 1.2 models.
+
 Release 1.1
 ===========
 

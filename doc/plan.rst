@@ -368,6 +368,8 @@ sign-off, bumps as placed     1.00%   1.03%   ``release_1_0`` (74.4 mW)
 own check, bumps moved 25 um  1.29%   1.29%   ``release_1_0``
 sign-off, bumps as placed     1.00%   1.03%   ``release_1_1`` (74.4 mW)
 own check, bumps moved 25 um  1.29%   1.29%   ``release_1_1``
+sign-off, bumps as placed     1.00%   1.03%   ``release_1_2`` (74.5 mW)
+own check, bumps moved 25 um  1.29%   1.29%   ``release_1_2``
 ============================= ======= ======= ===============================
 
 At 1.25 times peak power the sign-off figures become 1.25% and 1.29% against the limit of 3%.
@@ -478,7 +480,7 @@ hold buffers at global route                 4,921       ``first_route``
 cells at global route            47,000      47,647      ``first_route``
 ================================ =========== =========== ===================
 
-Before the SRAM clock pins joined the register tree and the port budgets were counted from the tree's mean arrival, the same netlist took 14,955 hold buffers (record Hold repair after the clock tree). At most 32% of cells may be SLVT, and LVT is the main flavour. The routed layout of release 1.0 has 5.2% SLVT cells (run ``release_1_0``), and that of release 1.1 5.3% (run ``release_1_1``).
+Before the SRAM clock pins joined the register tree and the port budgets were counted from the tree's mean arrival, the same netlist took 14,955 hold buffers (record Hold repair after the clock tree). At most 32% of cells may be SLVT, and LVT is the main flavour. The routed layout of release 1.0 has 5.2% SLVT cells (run ``release_1_0``), that of release 1.1 5.3% (run ``release_1_1``), and that of release 1.2 5.3% as well (2,741 of 51,531 cells, run ``release_1_2``).
 
 Verification
 ============

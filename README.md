@@ -11,7 +11,7 @@ block is hardened flat on ASAP7 at 850 MHz and placed four times by the cluster 
 
 ![Floorplan of spm_cache: two rows of four SRAM banks east of the keep-out, the column of four tag macros west of it, and the density of the standard cells](runs/final_floorplan.png)
 
-*The final layout of release 1.1 (run ``release_1_1``): the bank rows, the tag column, the
+*The final layout of release 1.2 (run ``release_1_2``): the bank rows, the tag column, the
 keep-out for the monitor, the rows kept clear round the macros, and the standard-cell density in
 2.16 um bins. The routed layout is in [runs/final_layout.png](runs/final_layout.png).*
 
@@ -23,32 +23,34 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.1 is **signed off**. `make signoff` from a clean checkout of commit 8f1e332 built it
-and passed every own check, and the sign-off command on that build, run again with every time-out
-doubled (commit 69b1c63) after its timing audit had run out of time, gave SIGNOFF PASS with 29
-checks passed, the frozen check among them. The release run on the same build gave SIGNOFF PASS with 30 checks passed, the record 24 of 24.
-[signoff/pending](signoff/pending) is empty. Release 1.1 is the routed layout of release 1.0
-with a functional ECO that fixes review findings W-1 and W-2 (section Release 1.1). Every target
-of the specification is met. The placed cell count lies 10% over its estimate of about 47,000,
-and two mutants survive within the bars, see the release section.
+Release 1.2 is **signed off**. `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of
+commit 66b0b0b with an empty build folder built the release chain 1.0, 1.1 and 1.2 and passed
+every own check of the final layout. Its sign-off part was stopped by the machine's memory limit
+while other jobs shared it, and the sign-off command run again with `--record` on that build, as
+`make signoff` runs it, gave SIGNOFF PASS with 29 checks passed, the frozen check among them. The release run on the same build gave
+SIGNOFF PASS with 30 checks passed, the record 24 of 24. [signoff/pending](signoff/pending) is empty. Release 1.2 is the routed layout
+of release 1.1 with a functional ECO that fixes review findings W-3, W-4 and W-5 (section
+Release 1.2). Every target of the specification is met. The placed cell count lies 10% over its
+estimate of about 47,000, and one control mutant survives within the bars.
 
-The figures below come from run ``release_1_1``: `make signoff SIGNOFF_OPTIONS=--record` from a
-clean checkout of commit 8f1e332 with an empty build folder, and the release run of the sign-off
-command on that build ([runs/release_1_1.rst](runs/release_1_1.rst)). SRAM timing and power rest
-on the kit's typical-only SRAM views, so every figure through a macro is an estimate. spm_cache
-is a single hardened level, so flat timing across a hierarchy does not apply to it; the top's own
-flat timing is discussed in the integration notes.
+The figures below come from run ``release_1_2``: those two sign-off runs and the own checks of
+`make signoff` on that build ([runs/release_1_2.rst](runs/release_1_2.rst)). SRAM timing and
+power rest on the kit's typical-only SRAM views, so every figure through a macro is an estimate.
+spm_cache is a single hardened level, so flat timing across a hierarchy does not apply to it; the
+top's own flat timing is discussed in the integration notes.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup at SS, func, bist and capture | >= 0, +10 ps kept for the top | +21.0 ps (TT +176.8 ps, FF +258.1 ps), TNS 0 | met |
-| setup in shift | >= 0 | +3,625.7 ps at SS | met |
+| setup at SS, func, bist and capture | >= 0, +10 ps kept for the top | +21.2 ps (TT +176.2 ps, FF +257.4 ps), TNS 0 | met |
+| setup in shift | >= 0 | +3,626.3 ps at SS | met |
 | hold at SS and FF, every mode | >= 0, +5 ps kept for the top | +19.1 ps at SS, +6.3 ps at FF (TT +12.4 ps) | met |
-| capture mode | setup and hold at SS and FF | setup +21.0 ps SS, +258.1 ps FF; hold +19.1 ps SS, +6.3 ps FF | met |
-| W-1: nothing accepted from a BIST start to the end of the sweep | interface specification | ``bist_window``, ``bist``, ``bist_bank``, ``bist_tag`` pass (each failed on 1.0) | met |
-| W-2: one correction per request with a stuck tag bit | specification, ECC handling | ``ecc_stuck`` passes in the sign-off list (failed on 1.0) | met |
-| ECO on the routed 1.0 database | frozen pins, outline, clock tree, placement | frozen check passed: 591 cells added, 294 removed (all excepted), 0 moved, 104 resized in place | met |
-| SLVT share of cells | <= 32% | 5.3% (2,741 of 51,497) | met |
+| capture mode | setup and hold at SS and FF | setup +21.2 ps SS, +257.4 ps FF; hold +19.1 ps SS, +6.3 ps FF | met |
+| W-3: `MAINT[0]` reads 1 until the walk's last writeback has its B response | specification, Maintenance | ``maintenance`` and ``hazards`` under late write responses pass (failed on 1.1) | met |
+| W-4, W-5: `MBIST_CTRL` and the IR update on the falling TCK edge | interface specification, TAP (IEEE 1149.1) | ``tap_update`` and the probe runs on the RTL and the final netlist pass (failed on 1.1) | met |
+| BIST window: no request from 4 core cycles after the falling TCK edge in Update-DR to the sweep's last write | interface specification, TAP | every cycle judged in ``bist``, ``bist_window``, ``bist_bank``, ``bist_tag``, ``tap_update``, the window's end exactly by the probe | met |
+| ECO on the routed 1.1 database | frozen pins, outline, clock tree, placement | frozen check passed: 50 cells added, 16 removed, 0 moved, 0 resized, 337 nets rerouted; 7 clock cells listed (5 reclocked flops, 2 inverters) | met |
+| `axi_arvalid` clock-to-output | within 5 ps of release 1.0 | +4.7 ps at SS, +2.0 ps at FF (1.1: +49.9 ps and +21.1 ps) | met |
+| SLVT share of cells | <= 32% | 5.3% (2,741 of 51,531) | met |
 | load hit latency | <= 6 cycles | 6 (bench run ``workload``) | met |
 | hits per cycle, ports in different halves | >= 2.0 | 2.0 (bench run ``workload``) | met |
 | victim pick | one cycle from registered tag data | cycle 3 of the lookup pipeline, setup met | met |
@@ -56,19 +58,19 @@ flat timing is discussed in the integration notes.
 | scan shift simulation, final netlist | every chain | 16 chains, 9,214 stages, 1,216 cycles | met |
 | BIST through the TAP, final netlist | < 50,000 cycles | 6,412 core cycles from start to status read; whole procedure 263 TCK cycles, about 8,950 core cycles | met |
 | BIST catches a bad cell | that macro's flag only | one stuck bit in ``u_bank_h1_p0_w1`` or ``u_tag_h0_m1`` fails exactly its flag, on the RTL and the final netlist | met |
-| static IR drop at 1.25 x peak power | <= 3% per rail | 1.25% VDD, 1.29% VSS (1.00% and 1.03% at peak, 74.4 mW in sign-off); bumps shifted half a pitch 1.61% on each rail | met |
+| static IR drop at 1.25 x peak power | <= 3% per rail | 1.25% VDD, 1.29% VSS (1.00% and 1.03% at peak, 74.5 mW in sign-off); bumps shifted half a pitch 1.61% on each rail | met |
 | peak workload | the larger of BIST and stores with fills | stores with fills, 73.9 mW against 71.7 mW for BIST (own check) | as planned |
 | starting utilization | 52% | 52.0% (52.01%, measured as sign-off counts it, release 1.0 floorplan) | met |
-| outline | 1.25:1, fixed at freeze | die 216.702 x 173.340 um, 37,563 um2 (1.2502:1), unchanged by the ECO | met |
+| outline | 1.25:1, fixed at freeze | die 216.702 x 173.340 um, 37,563 um2 (1.2502:1), unchanged by both ECOs | met |
 | keep-out, no cells, no M1 to M5 | 24 x 24 um at 40% width, half height | clear | met |
 | signal routing | M1 to M7 | M2 to M7, 0 DRC markers judged, LVS clean | met |
-| port buffers | one buffer at every port | every port (pins unchanged by the ECO) | met |
+| port buffers | one buffer at every port | every port (pins unchanged by the ECOs) | met |
 | fanout and slew | <= 64 in every mode, kit's 320 ps | met in every mode and corner | met |
-| clock trees, own bar | every register within 30 ps of its tree's mean | 26.4 ps at SS, 15.1 ps at FF | met |
-| equivalence of the final netlist | proven | proven against the 1.1 RTL, and the patched netlist before layout | met |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.1% lines, 98.6% branches; 29 of 30 and 19 of 20 | met |
-| placed cells | about 47,000 | 51,497 and 12 macros | 10% over the estimate |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks), and SIGNOFF PASS with 30 checks passed, the record 24 of 24 in the release run | met |
+| clock trees, own bar | every register within 30 ps of its tree's mean | 26.5 ps at SS, 15.2 ps at FF | met |
+| equivalence of the final netlist | proven | proven against the 1.2 RTL, and each patched netlist before its layout | met |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.3% lines, 98.7% branches; 30 of 30 and 19 of 20 | met |
+| placed cells | about 47,000 | 51,531 and 12 macros | 10% over the estimate |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks) in the record run, and SIGNOFF PASS with 30 checks passed, the record 24 of 24, in the release run | met |
 
 ## Building and testing
 
@@ -99,6 +101,60 @@ The project needs the installed `signoff` command, which is the project's sign-o
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout, Verilator, Python 3 with pytest,
 and rumur for `make model`. Which synthesis, layout, simulation and equivalence tools run each step,
 and their versions, is in [tools/README.rst](tools/README.rst).
+
+## Release 1.2
+
+Release 1.2 is the layout of commit 66b0b0b: the routed layout of release 1.1 with a functional
+ECO for review findings W-3 (`MAINT[0]` read 0 before the B response of the walk's last
+writeback, so software could read a stale line behind the cache), W-4 (`MBIST_CTRL` updated on
+the rising TCK edge leaving Update-DR instead of the falling edge in it) and W-5 (the IR did the
+same). The tests came first and failed on the release 1.1 RTL: late write responses in the AXI
+model with an ordering check for every rule that waits for a B response, a directed maintenance
+run, the TAP update-edge run and the BIST window judged from 4 core cycles after the falling TCK
+edge, with a probe of the TAP registers and the window on the RTL and the final netlist. The RTL
+change after freeze is in [runs/rtl_freeze.rst](runs/rtl_freeze.rst), the runs in
+[runs/release_1_2.rst](runs/release_1_2.rst). The run is ``release_1_2``: `make signoff
+SIGNOFF_OPTIONS=--record` from a clean checkout of commit 66b0b0b, with the sign-off command run
+again with `--record` on that build after the first was stopped by the machine's memory limit
+(SIGNOFF PASS, 29 checks), and the release run of the sign-off command on that build (SIGNOFF
+PASS with 30 checks passed, the record 24 of 24).
+
+`make eco` builds it: the release 1.0 layout from its RTL, the release 1.1 ECO from the frozen
+copies under `release/1.1` (its DEF and netlist are byte for byte those of the release 1.1
+sign-off build), then the release 1.2 patch from the netlist of the current RTL, proven before
+the layout, and the ECO stage `flow/eco.tcl` on the routed release 1.1 database. The stage adds
+50 cells and two clock inverters that join the TCK leaves of the five reclocked TAP flops,
+removes the 16 cells that the patch replaces, moves and resizes no start cell, keeps every pin,
+and reroutes 127 nets. Sign-off's frozen check compares the result with the release 1.1 DEF,
+with only the replaced cells, the reclocked flops and the inverters excepted
+([signoff/eco_frozen.toml](signoff/eco_frozen.toml), written by `make eco-frozen`). The ECO also
+takes release 1.1's gate off the register of `axi_arvalid`, whose clock-to-output is now within
+4.7 ps of release 1.0 at SS and 2.0 ps at FF (release 1.1: +49.9 ps and +21.1 ps).
+
+Release 1.1 still builds in this tree with `make eco-1.1`, and is signed by
+`git checkout 9f3c08a && make signoff`; release 1.0 builds with `make route` and is signed by
+`git checkout b760f28 && make signoff`. Neither sign-off command was run again for this release.
+
+For the top, pins and outline are unchanged. Four read data bits moved by 4 to 20 ps at SS
+where the router rerouted their nets, the TCK tree paths are 28 ps longer and `trst_n` has a new
+recovery arc against the falling TCK edge; see the integration notes, section Release 1.2. The
+tester's BIST procedure is unchanged, since the TAP pins behave as before.
+
+Open in this release:
+
+- Mutant `claim_index == 2'(k)` of the writeback cannot change an output and stays a survivor
+  in sign-off, whose proof of it is undecided.
+- Review finding W-6: with one MSHR free, a miss in half 1 can wait behind a stream of hits in
+  lane 0 (827 cycles in one simulation). No run covers it.
+- The bench alone closes the BIST window 40 cycles late; the probe judges it exactly, in CI and
+  in `make signoff`, but not inside sign-off's own runs.
+- The SRAM clock pins arrive up to 117 ps ahead of the clk mean at SS
+  ([runs/sram_clock_pins.rst](runs/sram_clock_pins.rst)); no capture patterns have been made,
+  the SRAM views are typical only, and the sign-off DRC draws a sample of windows.
+- CI (`make test`) took 47 minutes in a fresh clone of 66b0b0b with a sign-off run beside it,
+  against 25 for release 1.1. The testbench's main process now compiles to one function of
+  159,000 lines of C++, about 14 minutes at -O1, and the mutant check compiles it again. We expect
+  that splitting the tests into modules of their own would cut that, but it was not tried.
 
 ## Release 1.1
 
@@ -134,7 +190,7 @@ Open in this release:
   change an output (argument in the record) and also stays a survivor in sign-off.
 - Review findings W-3 (`MAINT[0]` reads 0 before the walk's last write response) and W-4
   (`MBIST_CTRL` updates on the rising TCK edge), found by this release's tests and reviews, stay
-  open.
+  open in 1.1. Release 1.2 fixes both and kills the `wait_mask[3]` mutant.
 - The SRAM clock pins arrive up to 117 ps ahead of the clk mean at SS, against a planned pull of
   31 ps. The cause and its cost are in [runs/sram_clock_pins.rst](runs/sram_clock_pins.rst); the
   layout is unchanged.
@@ -179,13 +235,13 @@ Still open:
 |---|---|
 | rtl/ | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | sim/ | own simulation models of the two SRAM macros (with a stuck bit for test) and the clock-gate cell |
-| tb/ | self-checking testbench with an AXI subordinate model |
+| tb/ | self-checking testbench with an AXI subordinate model (write responses in order or late), the TAP runs, and the probe of the TAP registers and BIST window |
 | model/, tests/ | Python reference model, its tests, generated directed cases and the views' test top |
 | formal/ | Murphi models of the messages and of the lookup lanes |
 | constraints/ | SDC by mode (func, bist, shift, capture) and the flow's at-speed set |
 | flow/ | floorplan generator, power grid, scan, port buffer, clock-tree, routing and ECO scripts |
 | scripts/ | own checks, the ECO patch, the hand-off views and their read-back |
-| release/ | the release 1.0 versions of the RTL files that release 1.1 changed |
+| release/ | per earlier release, its versions of the RTL files changed since (1.0, 1.1), and the 1.1 ECO's own scripts, copy list and frozen section; 1.2's list of expected new model arcs |
 | tools/ | tool commands, synthesis script, equivalence job, tool versions |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
