@@ -34,28 +34,13 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# Releases
-# Release 1.0 is laid out from its RTL, and each later release is a functional ECO
-# on the routed layout of the one before. The RTL of a release is the current RTL
-# with the files under release/X.Y in place of their namesakes, so that folder holds
-# the release's own version of every file changed since. The current RTL is release 1.2.
-release_rtl = $(foreach file,$(RTL),$(if $(wildcard release/$(1)/$(file)),release/$(1)/$(file),$(file)))
-
-# Synthesis: the current RTL into synth, the earlier releases into synth_1_0 and synth_1_1
+# Synthesis of the current RTL
 SYNTH_DIR := $(BUILD)/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
-START_RTL := $(call release_rtl,1.0)
-START_SYNTH_DIR := $(BUILD)/synth_1_0
-START_NETLIST := $(START_SYNTH_DIR)/$(TOP).v
-RTL_1_1 := $(call release_rtl,1.1)
-SYNTH_1_1_DIR := $(BUILD)/synth_1_1
-NETLIST_1_1 := $(SYNTH_1_1_DIR)/$(TOP).v
 SYNTH_SDC := constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 $(eval $(call content_stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE)))
-$(eval $(call content_stamp,synth_1_0,$(START_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE)))
-$(eval $(call content_stamp,synth_1_1,$(RTL_1_1) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE)))
 
 define synthesize
 rm -rf $(1)
@@ -68,30 +53,22 @@ endef
 $(NETLIST): $(STAMPS)/synth
 	$(call synthesize,$(SYNTH_DIR),$(RTL))
 
-$(START_NETLIST): $(STAMPS)/synth_1_0
-	$(call synthesize,$(START_SYNTH_DIR),$(START_RTL))
-
-$(NETLIST_1_1): $(STAMPS)/synth_1_1
-	$(call synthesize,$(SYNTH_1_1_DIR),$(RTL_1_1))
-
-.PHONY: synth synth-1.0 synth-1.1
+.PHONY: synth
 synth: $(NETLIST)
-synth-1.0: $(START_NETLIST)
-synth-1.1: $(NETLIST_1_1)
 
 # The floorplan script is generated from the netlist and committed.
 .PHONY: floorplan-script
-floorplan-script: $(START_NETLIST)
-	python3 flow/floorplan.py --netlist $(START_NETLIST)
+floorplan-script: $(NETLIST)
+	python3 flow/floorplan.py --netlist $(NETLIST)
 
-# Layout of release 1.0
+# Layout
 LAYOUT_DIR := $(BUILD)/pnr
 RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
 FLOW_FILES := $(filter-out flow/eco%,$(sort $(wildcard flow/*)))
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-        WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) NETLIST=$(CURDIR)/$(START_NETLIST) SDC=$(CURDIR)/$(SYNTH_SDC)
+        WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) NETLIST=$(CURDIR)/$(NETLIST) SDC=$(CURDIR)/$(SYNTH_SDC)
 
-$(eval $(call content_stamp,floorplan,$(START_NETLIST) $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
 $(eval $(call content_stamp,place,$(RESULTS)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
 $(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
 $(eval $(call content_stamp,groute,$(RESULTS)/4_cts.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
@@ -99,7 +76,7 @@ $(eval $(call content_stamp,route,$(RESULTS)/5_1_grt.odb $(CONSTRAINTS) $(FLOW_F
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	mkdir -p $(RESULTS)
-	cp $(START_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(SYNTH_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan
 
@@ -128,102 +105,8 @@ groute: $(RESULTS)/5_1_grt.def
 STAGE_DEFS := $(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).def)
 route: $(STAGE_DEFS)
 
-# Functional ECOs
-# The patch of a release holds the logic of its resynthesized RTL that no net of the
-# routed start computes already, and it must be proven equal to that RTL before the
-# layout starts. The layout stage applies it to the routed start database as a flow
-# variant of its own. The frozen section of sign-off names the start cells that the
-# patch changes; it is committed, and the layout stage refuses a patch that no longer
-# matches it (make eco-frozen writes it anew for the current release).
-#
-# Each release sets: its RTL, synthesis folder and netlist, the results of its start,
-# its flow variant and work folder, the patch and layout scripts, the copy list, the
-# frozen section, and the inputs and options that only it has.
-ECO_LIBS = $(SLOW_LIBS) $(SLOW_SLVT_LIBS) $(DRIVER_LIB) $(MACRO_LIBS)
-
-define eco_release
-ECO_$(1)_PATCH := $$(ECO_$(1)_DIR)/patch.tcl
-ECO_$(1)_RESULTS := $$(LAYOUT_DIR)/results/asap7/$$(TOP)/$$(ECO_$(1)_VARIANT)
-
-$$(ECO_$(1)_PATCH): $$(STAMPS)/eco_patch_$(1)
-	mkdir -p $$(ECO_$(1)_DIR)
-	python3 $$(ECO_$(1)_SCRIPT) $$(ECO_$(1)_START)/6_final.v $$(ECO_$(1)_SYNTH_DIR)/$$(TOP).v --top $$(TOP) \
-	  --liberty $$(ECO_LIBS) --copy-list $$(ECO_$(1)_COPY) $$(ECO_$(1)_OPTIONS) \
-	  --patch $$(ECO_$(1)_DIR)/patch.json --tcl $$@ --netlist $$(ECO_$(1)_DIR)/patched.v --report $$(ECO_$(1)_DIR)/patch.txt \
-	  --frozen $$(ECO_$(1)_DIR)/frozen.toml --start-layout $$(ECO_$(1)_START)/6_final.def \
-	  2> $$(ECO_$(1)_DIR)/patch.log || { tail -20 $$(ECO_$(1)_DIR)/patch.log; exit 1; }
-	$$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$$(ECO_$(1)_DIR)/patched.v EQUIV_RTL='$$$$(ECO_$(1)_RTL)' \
-	  EQUIV_SYNTH_DIR=$$(ECO_$(1)_SYNTH_DIR) || { rm -f $$@; echo "eco: the patched netlist is not proven equal to its RTL"; exit 1; }
-
-$$(ECO_$(1)_RESULTS)/5_route.odb: $$(STAMPS)/eco_$(1)
-	cmp -s $$(ECO_$(1)_DIR)/frozen.toml $$(ECO_$(1)_FROZEN) || \
-	  { echo "eco: $$(ECO_$(1)_FROZEN) does not list the cells that this patch changes; run make eco-frozen"; exit 1; }
-	rm -rf $$(ECO_$(1)_RESULTS) $$(LAYOUT_DIR)/logs/asap7/$$(TOP)/$$(ECO_$(1)_VARIANT) \
-	  $$(LAYOUT_DIR)/reports/asap7/$$(TOP)/$$(ECO_$(1)_VARIANT)
-	mkdir -p $$(ECO_$(1)_RESULTS)
-	cp $$(ECO_$(1)_START)/6_final.odb $$(ECO_$(1)_RESULTS)/5_0_start.odb
-	cp $$(ECO_$(1)_START)/5_route.sdc $$(ECO_$(1)_RESULTS)/5_0_start.sdc
-	$$(FLOW) FLOW_VARIANT=$$(ECO_$(1)_VARIANT) run RUN_SCRIPT=$$(CURDIR)/$$(ECO_$(1)_LAYOUT) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_PATCH=$$(CURDIR)/$$(ECO_$(1)_PATCH) > $$(ECO_$(1)_DIR)/eco.log 2>&1 || { tail -30 $$(ECO_$(1)_DIR)/eco.log; exit 1; }
-	cp $$(ECO_$(1)_START)/5_route.sdc $$(ECO_$(1)_RESULTS)/5_route.sdc
-	cat $$(LAYOUT_DIR)/reports/asap7/$$(TOP)/$$(ECO_$(1)_VARIANT)/eco_counts.txt
-
-$$(ECO_$(1)_RESULTS)/6_final.odb: $$(ECO_$(1)_RESULTS)/5_route.odb
-	$$(FLOW) FLOW_VARIANT=$$(ECO_$(1)_VARIANT) do-finish do-gds
-
-$$(ECO_$(1)_RESULTS)/%.def $$(ECO_$(1)_RESULTS)/%.v: $$(ECO_$(1)_RESULTS)/%.odb
-	LAYOUT_DB=$$< LAYOUT_DEF=$$(ECO_$(1)_RESULTS)/$$*.def LAYOUT_NETLIST=$$(ECO_$(1)_RESULTS)/$$*.v $$(LAYOUT) scripts/export_layout.tcl \
-	  > $$(ECO_$(1)_RESULTS)/$$*.export.log 2>&1 || { tail -20 $$(ECO_$(1)_RESULTS)/$$*.export.log; exit 1; }
-endef
-
-# Release 1.1: W-1 and W-2 on the routed release 1.0 layout. Its scripts, copy list
-# and frozen section are the copies under release/1.1, so that work on the current
-# ones cannot change its layout.
-ECO_1_1_RTL = $(RTL_1_1)
-ECO_1_1_SYNTH_DIR := $(SYNTH_1_1_DIR)
-ECO_1_1_START := $(RESULTS)
-ECO_1_1_VARIANT := eco
-ECO_1_1_DIR := $(BUILD)/eco
-ECO_1_1_SCRIPT := release/1.1/scripts/eco_patch.py
-ECO_1_1_LAYOUT := release/1.1/flow/eco.tcl
-ECO_1_1_COPY := release/1.1/flow/eco_copy.txt
-ECO_1_1_FROZEN := release/1.1/signoff/eco_frozen.toml
-$(eval $(call eco_release,1_1))
-
-# Release 1.2: W-3 and W-4 on the routed release 1.1 layout, with the current scripts.
-# The port registers listed in flow/eco_port_registers.txt drive their port alone.
-ECO_1_2_RTL = $(RTL)
-ECO_1_2_SYNTH_DIR := $(SYNTH_DIR)
-ECO_1_2_START := $(ECO_1_1_RESULTS)
-ECO_1_2_VARIANT := eco_1_2
-ECO_1_2_DIR := $(BUILD)/eco_1_2
-ECO_1_2_SCRIPT := scripts/eco_patch.py
-ECO_1_2_LAYOUT := flow/eco.tcl
-ECO_1_2_COPY := flow/eco_copy.txt
-ECO_1_2_FROZEN := signoff/eco_frozen.toml
-ECO_1_2_OPTIONS := --port-registers flow/eco_port_registers.txt --release 1.2 --start-release 1.1
-$(eval $(call eco_release,1_2))
-
-# Stamps of the patch and layout steps
-$(foreach release,1_1 1_2,$(eval $(call content_stamp,eco_patch_$(release),$(ECO_$(release)_START)/6_final.v \
-  $(ECO_$(release)_START)/6_final.def $(ECO_$(release)_SYNTH_DIR)/$(TOP).v $(ECO_$(release)_SCRIPT) $(ECO_$(release)_COPY) \
-  $(filter flow/%,$(ECO_$(release)_OPTIONS)),$(ECO_LIBS) $(ECO_$(release)_OPTIONS))))
-$(foreach release,1_1 1_2,$(eval $(call content_stamp,eco_$(release),$(ECO_$(release)_START)/6_final.odb \
-  $(ECO_$(release)_START)/5_route.sdc $(ECO_$(release)_PATCH) $(ECO_$(release)_LAYOUT) $(FLOW_FILES) tools/tools.mk)))
-
-# make eco builds the release under work, 1.2; eco-1.1 and eco-1.2 name each one.
-.PHONY: eco-patch eco-patch-1.1 eco eco-1.1 eco-1.2 eco-frozen
-eco-patch-1.1: $(ECO_1_1_PATCH)
-eco-patch: $(ECO_1_2_PATCH)
-eco-1.1: $(STAGE_DEFS) $(ECO_1_1_RESULTS)/6_final.def
-eco-1.2: eco-1.1 $(ECO_1_2_RESULTS)/6_final.def
-eco: eco-1.2
-eco-frozen: $(ECO_1_2_PATCH)
-	cp $(ECO_1_2_DIR)/frozen.toml $(ECO_1_2_FROZEN)
-ECO_DEFS := $(ECO_1_1_RESULTS)/6_final.def $(ECO_1_2_RESULTS)/6_final.def
-
 # The released layout, on which every check after layout runs
-FINAL := $(ECO_1_2_RESULTS)/6_final
+FINAL := $(RESULTS)/6_final
 
 # The flow's own logs must show no unconstrained endpoint, no constraint that
 # matches nothing, no illegal macro and no unconnected supply.
@@ -231,14 +114,11 @@ FINAL := $(ECO_1_2_RESULTS)/6_final
 flow-log: $(RESULTS)/3_place.odb
 	python3 scripts/check_flow_log.py --patterns tools/flow_log_patterns.txt $(LAYOUT_DIR)/logs/asap7/$(TOP)/base
 
-# Equivalence of a netlist of the flow with its RTL: a layout of release 1.0
-# with the release 1.0 RTL, an ECO's patch with its release's RTL, the final
-# layout with the current RTL. A register that keeps its start name through an
-# ECO takes the name that synthesis now gives its RTL signal, since the checker
-# pairs registers through the synthesis records.
+# Equivalence of a netlist of the flow with its RTL: the placed layout in CI,
+# the final layout in make signoff, an ECO's patch with the RTL it was made from
 EQUIV_NETLIST ?= $(RESULTS)/3_place.v
-EQUIV_RTL ?= $(START_RTL)
-EQUIV_SYNTH_DIR ?= $(START_SYNTH_DIR)
+EQUIV_RTL ?= $(RTL)
+EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
 EQUIV_DIR := $(BUILD)/equiv
 
 .PHONY: equivalence
@@ -266,7 +146,7 @@ bench:
 SIGNOFF_CHECKS := equivalence scan-shift reset-xcheck probe-netlist slvt-share clock-report workload-power ir-shifted
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures.
-signoff: $(STAGE_DEFS) $(ECO_DEFS)
+signoff: $(STAGE_DEFS)
 	failed=; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(FINAL).v EQUIV_RTL="$(RTL)" EQUIV_SYNTH_DIR=$(SYNTH_DIR) \
@@ -493,7 +373,7 @@ model:
 # What CI runs. The steps after place take its results as they are, and are
 # counted as failed without running when place fails.
 TEST_STEPS := bench probe-rtl model-tests reset-xcheck place flow-log equivalence early floorplan-check scan-chains scan-shift
-AFTER_PLACE := -o $(START_NETLIST) -o $(RESULTS)/3_place.odb
+AFTER_PLACE := -o $(NETLIST) -o $(RESULTS)/3_place.odb
 
 .PHONY: test model-tests floorplan-check
 test:
@@ -512,4 +392,4 @@ model-tests:
 	python3 -m pytest -q tests
 
 floorplan-check: $(RESULTS)/3_place.def
-	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --netlist $(START_NETLIST)
+	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --netlist $(NETLIST)

@@ -1,6 +1,5 @@
-# The bump feed points come from the floorplan generator, and the frozen section
-# with the cells that the release 1.2 ECO changes from its patch step.
-include = ["signoff/spm_cache.limits.toml", "flow/power_sources.toml", "signoff/eco_frozen.toml"]
+# The bump feed points come from the floorplan generator.
+include = ["signoff/spm_cache.limits.toml", "flow/power_sources.toml"]
 design = "design.json"
 
 # The timing audit of shift mode at SS ran past its 60 minutes on the ECO layout
@@ -112,9 +111,13 @@ scheme = "static"
 from = ["test_mode", "scan_en"]
 reason = "held for the whole of a test and tied low in the application"
 
-# Release 1.2 is the release 1.1 layout with a functional ECO. The synthesized
-# netlist is the current RTL's, and the layout comes from the release 1.2 ECO stage.
 [files]
 synth = "build/synth/spm_cache.v"
-def = "build/pnr/results/asap7/spm_cache/eco_1_2/6_final.def"
-gds = "build/pnr/results/asap7/spm_cache/eco_1_2/6_final.gds"
+def = "build/pnr/results/asap7/spm_cache/base/6_final.def"
+gds = "build/pnr/results/asap7/spm_cache/base/6_final.gds"
+
+# Release 2.0 is laid out anew from its RTL and replaces release 1.2 at the chip top.
+[frozen]
+start = "release/1.2/pins_outline.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "a drop-in for release 1.2: the same pins, pin order, die and core, from the outline, rows, macros and pins of the release 1.2 final layout"
