@@ -85,9 +85,9 @@
       "+test=bist_bank +stuck_macro=u_bank_h1_p0_w1 +stuck_addr=77 +stuck_bit=100 +stuck_value=1",
       "+test=bist_tag +stuck_macro=u_tag_h0_m1 +stuck_addr=7 +stuck_bit=40 +stuck_value=0",
       "+test=ecc_stuck +stuck_macro=u_tag_h1_m0 +stuck_addr=21 +stuck_bit=5 +stuck_value=1",
-      "+test=errors,protocol,walk",
-      "+test=hazards,victims",
-      "+test=ordering,maintenance,workload,hazards +axi_late_b"
+      "+test=errors,protocol,walk,progress_both",
+      "+test=hazards,victims,progress",
+      "+test=ordering,maintenance,workload,hazards,victims +axi_late_b"
     ]
   },
   "spec": "doc/plan.rst",

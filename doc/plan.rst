@@ -131,6 +131,50 @@ Loads to the other pair may go ahead, since they use the read bus.
 
 No logic depends on the data of a tag word read at the edge it is written. Our macro model returns X there, so a four-state simulation exposes any such use.
 
+Waiting for the last MSHR
+-------------------------
+
+Both lanes can need an MSHR in the same cycle, and when only one is free it goes to one of them while the other lookup replays. A lookup refused in this way must not be refused again while no lookup in the other lane wants an MSHR, so it waits for at most one replay. A stream of hits in one half therefore cannot hold off a miss, a descriptor line or the walk in the other. For example, a fetch in half 1 that needs the last free MSHR takes it at its second compare at the latest, however many port hits lane 0 carries meanwhile.
+
+We count the wait from the first compare of a lookup that needs an MSHR to the compare that allocates one, over the cycles in which an MSHR is free. The refused lookup asks the arbiter again in the cycle after its compare, goes without a grant for at most the cycles in the table, and compares two cycles after its grant. Its wait is therefore those cycles plus 3. The first background lookup that waits in a half goes at most 8 cycles without a grant (section Lookup arbiter), and installs come ahead of the descriptor engine, which comes ahead of the walk.
+
+================= ============== ============================================================= ============
+requester         cycles without cause                                                         wait bound
+                  a grant                                                                      (cycles)
+================= ============== ============================================================= ============
+port miss         9              one turn of the other port, four background lookups, two      12
+                                 MSHR bank accesses and two cycles of partial-store guard
+descriptor fetch  10             8 cycles of the background bound and two installs ahead       13
+lock or pin       10             the same as a fetch                                           13
+maintenance walk  11             the same as a descriptor line, with the descriptor ahead too   14
+================= ============== ============================================================= ============
+
+A descriptor line needs an MSHR when it fetches or locks an absent line or pins an absent or dirty line, and the walk needs one for each dirty line. The bound does not cover lookups in both lanes that want the last free MSHR at the same time, because each of them can then be refused again before it compares.
+
+The testbench sees neither the compare stage nor the MSHRs, so every run measures these waits between events at the ports. Each limit adds the cycles between those events and the compare stage to the bound, and the count leaves out every cycle in which the ports show that no MSHR may be free or that something else holds the request.
+
+================= ============================================ ======================================= ====================
+requester         from                                         to                                      limit (cycles)
+================= ============================================ ======================================= ====================
+port miss         acceptance, or the port's previous response  first ``arvalid`` or ``awvalid`` of     26
+                  if that comes later                          its line, or its response
+fetch or lock     acceptance of a descriptor of one line       the same, or ``dsc_done_valid``         28
+pin               acceptance of a descriptor of one line       the same, or ``dsc_done_valid``         71
+maintenance walk  first cycle of the write of ``MAINT[0]`` = 1 ``awvalid`` of a dirty line that the    59, plus 14 for each
+                  on the register port                         test names                              earlier lookup
+================= ============================================ ======================================= ====================
+
+A port request reaches its first compare within 12 cycles of acceptance (cycle 3 and 9 cycles without a grant), and ``arvalid`` follows the allocating compare by 2 cycles, so a port miss gets 12 + 12 + 2. A descriptor line asks the arbiter in the cycle after its acceptance and reaches its first compare within 13 cycles, so a fetch or lock gets 13 + 13 + 2. A pin of an absent line shows nothing at the AXI ports and ends with its completion. That comes 10 cycles after the allocating compare when nothing waits, plus the arbiter waits of two bank writes (8 each), the install (9) and the second lookup (10), which gives 26 + 10 + 35 = 71. The walk's limit counts 5 cycles for the register write to reach the core, 14 to the first compare, the 14 of the bound, 10 to ``awvalid`` and 16 for the arbiter waits of the two bank reads of the line, and then 14 for each earlier lookup. A set takes one lookup, and one more for each valid clean line that the walk invalidates there. The walk needs a test that knows where the dirty lines are, so only the ``progress`` and ``progress_both`` tests measure it. Descriptors of several lines are not measured, because their later lines start at no event that the ports show.
+
+A cycle is left out of the count when:
+
+* no MSHR may be free. A fill counts as busy from its ``arvalid`` until 64 cycles after its last R beat, which leaves room for its bank writes and its install with their arbiter waits. It stays busy while a line writeback is open, because its victim may wait for the writeback buffer. Every line writeback counts as one more busy MSHR from its AW until 64 cycles after its B, since it may come from a clean MSHR of the walk or a pin. A running pin counts as one busy MSHR for the other requests.
+* the request's line has a write open, or had its B in the last 16 cycles.
+* a fill of the same set may still hold its MSHR, or stopped doing so in the last 64 cycles (the install reservation).
+* an uncached access is open, or ended in the last 16 cycles, since both ports share the uncached buffer.
+* an address waits for ``arready`` or ``awready``.
+* for a port request, the cache is disabled, or was enabled in the last 64 cycles.
+
 Installs and the PLRU
 ---------------------
 
@@ -486,6 +530,8 @@ Verification
 ============
 
 A Python reference model states the behaviour seen at the ports, and its tests and the directed cases it generates feed the testbench. The self-checking top-level testbench was written from this specification and the interface specification, apart from the RTL. Its runs are named by their ``+test=`` plusarg in the spm_cache design review. On the RTL, the ``workload`` run measures 2.0 hits per cycle and a 6-cycle load hit, and the ``bist`` run measures the BIST procedure (section Cycle estimate).
+
+Each run has a watchdog of 300 us for each of its tests. With late write responses (``+axi_late_b``) the testbench's memory holds a B for up to 480 cycles. The writeback buffer takes one line at a time and each port has one uncached access, so every write can hold up the work behind it for that long, and each accepted AW adds 480 cycles to the watchdog. The ``victims`` test needs this, since its writebacks take it to about 270,000 cycles (315 us) under late responses. Note that a fault which kept the block writing would keep extending the watchdog, and only the time-outs of single requests would then end the run.
 
 Protocol models
 ---------------

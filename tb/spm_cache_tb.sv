@@ -3953,6 +3953,576 @@ module spm_cache_tb;
     final_check(pool);
   endtask
 
+  // MSHR wait watch
+  // The bench sees neither the compare stage nor the MSHRs. Each watcher therefore counts the cycles
+  // in which its request may still need an MSHR while the ports show one free and nothing else
+  // holding the request, and the limits add the cycles between those events and the compare stage.
+  localparam int MSHRS = 2;
+  localparam int FILL_TAIL = 64;
+  localparam int INSTALL_HOLD = 64;
+  localparam int WAKE_GRACE = 16;
+  localparam int ENABLE_GRACE = 64;
+  localparam int PORT_MISS_LIMIT = 26;
+  localparam int DESCRIPTOR_LIMIT = 28;
+  localparam int PIN_LIMIT = 71;
+  localparam int WALK_START_LIMIT = 59;
+  localparam int WALK_LOOKUP_LIMIT = 14;
+
+  // Watchers 0 and 1 follow the oldest open request of each port, 2 a descriptor of one line and
+  // 3 the walk towards a dirty line that the test names.
+  localparam int WATCHERS = 4;
+  localparam int WATCH_WALK = 3;
+  localparam int KIND_PORT_MISS = 0;
+  localparam int KIND_FETCH = 1;
+  localparam int KIND_LOCK = 2;
+  localparam int KIND_PIN = 3;
+  localparam int KIND_WALK = 4;
+  string wait_kinds [5] = '{"port miss", "fetch", "lock", "pin", "walk"};
+
+  bit watch_on [WATCHERS] = '{default: 0};
+  bit watch_issued [WATCHERS] = '{default: 0};
+  bit watch_over [WATCHERS] = '{default: 0};
+  int watch_kind [WATCHERS] = '{default: 0};
+  logic [25:0] watch_line [WATCHERS] = '{default: 0};
+  int watch_waited [WATCHERS] = '{default: 0};
+  int watch_limit [WATCHERS] = '{default: 0};
+  int worst_wait [5] = '{default: 0};
+  int worst_limit [5] = '{default: 0};
+  int waits_seen [5] = '{default: 0};
+  int waits_total [5] = '{default: 0};
+
+  // What the ports show of the MSHRs and of whatever else may hold a request
+  logic [26:0] port_open [2][$];
+  bit fill_open [MSHRS] = '{default: 0};
+  logic [6:0] fill_index [MSHRS] = '{default: 0};
+  int fill_until [MSHRS] = '{default: 0};
+  int set_until [128] = '{default: 0};
+  int write_count [logic [25:0]];
+  int write_until [logic [25:0]];
+  logic [25:0] write_lines [8][$];
+  int writebacks_in_flight = 0;
+  int writeback_until = 0;
+  int uncached_open = 0;
+  int uncached_until = 0;
+  bit ar_stalled = 0;
+  bit aw_stalled = 0;
+  bit pin_running = 0;
+  bit cache_off = 0;
+  int cache_until = 0;
+  bit ctrl_written = 0;
+  bit ctrl_enable = 0;
+  bit maint_written = 0;
+  bit walk_armed = 0;
+  logic [25:0] walk_target = 0;
+  int walk_lookups = 0;
+  bit cfg_request_seen = 0;
+
+  function automatic void watch_clear();
+    for (int w = 0; w < WATCHERS; w++)
+      watch_on[w] = 0;
+    for (int port = 0; port < 2; port++)
+      port_open[port].delete();
+    for (int id = 0; id < MSHRS; id++) begin
+      fill_open[id] = 0;
+      fill_until[id] = 0;
+    end
+    for (int set_index = 0; set_index < 128; set_index++)
+      set_until[set_index] = 0;
+    for (int id = 0; id < 8; id++)
+      write_lines[id].delete();
+    write_count.delete();
+    write_until.delete();
+    writebacks_in_flight = 0;
+    writeback_until = 0;
+    uncached_open = 0;
+    uncached_until = 0;
+    ar_stalled = 0;
+    aw_stalled = 0;
+    pin_running = 0;
+    cache_off = 0;
+    cache_until = 0;
+    ctrl_written = 0;
+    maint_written = 0;
+  endfunction
+
+  function automatic string wait_name(int w);
+    if (w < 2)
+      return $sformatf("port %0d miss", w);
+    return wait_kinds[watch_kind[w]];
+  endfunction
+
+  function automatic void watch_start(int w, int kind, logic [25:0] line, int limit);
+    watch_on[w] = 1;
+    watch_issued[w] = 0;
+    watch_over[w] = 0;
+    watch_kind[w] = kind;
+    watch_line[w] = line;
+    watch_waited[w] = 0;
+    watch_limit[w] = limit;
+  endfunction
+
+  function automatic void watch_end(int w);
+    if (watch_on[w] && watch_over[w] && !watch_issued[w])
+      $display("run %s: %s of %h ended after waiting %0d cycles with an MSHR free", run_name,
+               wait_name(w), {watch_line[w], 6'h0}, watch_waited[w]);
+    watch_on[w] = 0;
+  endfunction
+
+  // An AR or AW of the line ends the wait of every watcher on it.
+  function automatic void watch_issue(logic [25:0] line);
+    for (int w = 0; w < WATCHERS; w++)
+      if (watch_on[w] && !watch_issued[w] && watch_line[w] == line) begin
+        int kind;
+        kind = watch_kind[w];
+        watch_issued[w] = 1;
+        waits_seen[kind]++;
+        waits_total[kind]++;
+        if (watch_waited[w] >= worst_wait[kind]) begin
+          worst_wait[kind] = watch_waited[w];
+          worst_limit[kind] = watch_limit[w];
+        end
+        if (watch_over[w])
+          $display("run %s: %s of %h issued after waiting %0d cycles with an MSHR free", run_name,
+                   wait_name(w), {line, 6'h0}, watch_waited[w]);
+        if (w == WATCH_WALK)
+          watch_on[w] = 0;
+      end
+  endfunction
+
+  function automatic void watch_axi(int now);
+    logic [25:0] line;
+    int id;
+
+    // Reads
+    if (axi_arvalid === 1'b1 && !ar_stalled) begin
+      line = axi_araddr[31:6];
+      id = int'(axi_arid);
+      if (id < MSHRS) begin
+        fill_open[id] = 1;
+        fill_index[id] = line[6:0];
+      end else begin
+        uncached_open++;
+      end
+      watch_issue(line);
+    end
+    ar_stalled = axi_arvalid === 1'b1 && axi_arready !== 1'b1;
+    if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && axi_rlast === 1'b1) begin
+      id = int'(axi_rid);
+      if (id < MSHRS)
+        fill_open[id] = 0;
+      else if (uncached_open > 0)
+        uncached_open--;
+    end
+
+    // Writes
+    if (axi_awvalid === 1'b1 && !aw_stalled) begin
+      line = axi_awaddr[31:6];
+      id = int'(axi_awid);
+      write_lines[id].push_back(line);
+      write_count[line] = write_count.exists(line) ? write_count[line] + 1 : 1;
+      if (id == 3) begin
+        writebacks_in_flight++;
+        writeback_until = now + FILL_TAIL;
+      end else begin
+        uncached_open++;
+      end
+      watch_issue(line);
+    end
+    aw_stalled = axi_awvalid === 1'b1 && axi_awready !== 1'b1;
+    if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
+      id = int'(axi_bid);
+      if (write_lines[id].size() > 0) begin
+        line = write_lines[id].pop_front();
+        write_count[line]--;
+        write_until[line] = now + WAKE_GRACE;
+      end
+      if (id == 3 && writebacks_in_flight > 0)
+        writebacks_in_flight--;
+      else if (id != 3 && uncached_open > 0)
+        uncached_open--;
+    end
+
+    // A fill's MSHR stays busy after its last beat for its bank writes and install, and for as
+    // long as its victim may wait for the writeback buffer.
+    for (id = 0; id < MSHRS; id++) begin
+      if (fill_open[id] || (now <= fill_until[id] && writebacks_in_flight > 0))
+        fill_until[id] = now + FILL_TAIL;
+      if (now <= fill_until[id] && set_until[fill_index[id]] < fill_until[id] + INSTALL_HOLD)
+        set_until[fill_index[id]] = fill_until[id] + INSTALL_HOLD;
+    end
+    if (writebacks_in_flight > 0)
+      writeback_until = now + FILL_TAIL;
+    if (uncached_open > 0)
+      uncached_until = now + WAKE_GRACE;
+  endfunction
+
+  // Any line writeback may belong to a clean MSHR of the walk or a pin, so it counts as one busy
+  // MSHR beside the fills. A running pin of an absent line shows nothing at all.
+  function automatic int mshrs_busy(int w, int now);
+    int count;
+    count = 0;
+    for (int id = 0; id < MSHRS; id++)
+      if (fill_open[id] || now <= fill_until[id])
+        count++;
+    if (now <= writeback_until)
+      count++;
+    if (pin_running && w != 2)
+      count++;
+    return count;
+  endfunction
+
+  function automatic bit watch_held(int w, int now);
+    logic [25:0] line;
+    line = watch_line[w];
+    if (write_count.exists(line) && (write_count[line] > 0 || now <= write_until[line]))
+      return 1;
+    if (now <= set_until[line[6:0]] || uncached_open > 0 || now <= uncached_until)
+      return 1;
+    if (ar_stalled || aw_stalled)
+      return 1;
+    if (w < 2 && (cache_off || now <= cache_until))
+      return 1;
+    return mshrs_busy(w, now) >= MSHRS;
+  endfunction
+
+  function automatic void watch_requests(int now);
+    // Ports
+    for (int port = 0; port < 2; port++) begin
+      if (rsp_valid[port] === 1'b1 && port_open[port].size() > 0) begin
+        void'(port_open[port].pop_front());
+        watch_end(port);
+        if (port_open[port].size() > 0)
+          watch_start(port, KIND_PORT_MISS, port_open[port][0][26:1], PORT_MISS_LIMIT);
+      end
+      if (req_valid[port] === 1'b1 && req_ready[port] === 1'b1) begin
+        port_open[port].push_back(req_addr[port]);
+        if (port_open[port].size() == 1)
+          watch_start(port, KIND_PORT_MISS, req_addr[port][26:1], PORT_MISS_LIMIT);
+      end
+    end
+
+    // Descriptors of one line
+    if (dsc_done_valid === 1'b1) begin
+      watch_end(2);
+      pin_running = 0;
+    end
+    if (dsc_valid === 1'b1 && dsc_ready === 1'b1) begin
+      logic [1:0] op;
+      op = dsc_data[63:62];
+      pin_running = op == OP_PIN;
+      if (op != OP_RELEASE && dsc_data[61:36] == dsc_data[35:10])
+        watch_start(2, KIND_FETCH + int'(op), dsc_data[61:36], op == OP_PIN ? PIN_LIMIT : DESCRIPTOR_LIMIT);
+    end
+
+    // Register writes
+    if (ctrl_written) begin
+      ctrl_written = 0;
+      cache_off = !ctrl_enable;
+      if (ctrl_enable)
+        cache_until = now + ENABLE_GRACE;
+    end
+    if (maint_written) begin
+      maint_written = 0;
+      if (walk_armed) begin
+        walk_armed = 0;
+        watch_start(WATCH_WALK, KIND_WALK, walk_target, WALK_START_LIMIT + walk_lookups * WALK_LOOKUP_LIMIT);
+      end
+    end
+  endfunction
+
+  always @(posedge cfg_clk) begin
+    if (cfg_request_seen == 0 && cfg_req === 1'b1 && cfg_write === 1'b1) begin
+      if (cfg_addr == REG_MAINT && cfg_wdata[0] === 1'b1)
+        maint_written = 1;
+      if (cfg_addr == REG_CTRL) begin
+        ctrl_written = 1;
+        ctrl_enable = cfg_wdata[0] === 1'b1;
+      end
+    end
+    cfg_request_seen = cfg_req === 1'b1;
+  end
+
+  always @(posedge clk) begin
+    int now;
+    now = int'(cycle);
+    if (!core_reset_seen || rst_n !== 1'b1) begin
+      watch_clear();
+    end else begin
+      watch_axi(now);
+      watch_requests(now);
+      for (int w = 0; w < WATCHERS; w++)
+        if (watch_on[w] && !watch_issued[w] && !watch_held(w, now)) begin
+          watch_waited[w]++;
+          if (watch_waited[w] > watch_limit[w] && !watch_over[w]) begin
+            watch_over[w] = 1;
+            fail($sformatf("%s of %h waited %0d cycles with an MSHR free, more than the %0d allowed",
+                           wait_name(w), {watch_line[w], 6'h0}, watch_waited[w], watch_limit[w]));
+          end
+        end
+    end
+  end
+
+  // The walk started by the next write of MAINT, up to the writeback of a dirty line that follows
+  // the given number of lookups in earlier sets
+  task automatic watch_walk(logic [25:0] line, int lookups);
+    walk_target = line;
+    walk_lookups = lookups;
+    walk_armed = 1;
+  endtask
+
+  function automatic void wait_summary();
+    for (int kind = 0; kind < 5; kind++) begin
+      if (waits_seen[kind] > 0)
+        $display("run %s: longest wait for an MSHR with one free, %s: %0d cycles (%0d waits, limit %0d)",
+                 run_name, wait_kinds[kind], worst_wait[kind], waits_seen[kind], worst_limit[kind]);
+      worst_wait[kind] = 0;
+      waits_seen[kind] = 0;
+    end
+    for (int w = 0; w < WATCHERS; w++)
+      if (watch_on[w] && !watch_issued[w] && watch_over[w])
+        $display("run %s: %s of %h still waiting after %0d cycles with an MSHR free (limit %0d)", run_name,
+                 wait_name(w), {watch_line[w], 6'h0}, watch_waited[w], watch_limit[w]);
+  endfunction
+
+  // A run cut short by its errors still reports the waits of its last test.
+  final
+    if (errors != 0)
+      wait_summary();
+
+  // A named walk target that was never written back, or a walk that never started, measured nothing.
+  function automatic void walk_watch_closed();
+    if (walk_armed || watch_on[WATCH_WALK])
+      fail($sformatf("the walk towards %h was never measured", {walk_target, 6'h0}));
+    walk_armed = 0;
+    watch_on[WATCH_WALK] = 0;
+  endfunction
+
+  function automatic void expect_measured(int kind, int counted, string what);
+    if (waits_total[kind] == counted)
+      fail($sformatf("%s: no %s wait for an MSHR was measured", what, wait_kinds[kind]));
+  endfunction
+
+  // Progress beside hit streams
+  // A slow fill holds one MSHR, so exactly one is free, while port 1 streams hits into half 0 at
+  // full rate for over 5,000 cycles. In half 1 a port miss, a fetch, a lock, a pin of a dirty line
+  // and the walk each need that MSHR. Before each case after the first, a port 1 miss in half 0
+  // waits for the last MSHR beside port 0 hits in half 1, so the lanes meet in both orders.
+  localparam int PROGRESS_STREAM = 5200;
+  localparam int PROGRESS_HOLD = 6400;
+
+  logic [25:0] progress_lines [2][4];
+  logic [25:0] progress_held [$];
+
+  task automatic progress_start();
+    progress_held.delete();
+    for (int k = 0; k < 4; k++) begin
+      progress_lines[1][k] = line_in_set(2 + 2 * k, 'h60);
+      progress_lines[0][k] = line_in_set(5 + 2 * k, 'h60);
+      progress_held.push_back(progress_lines[0][k]);
+      progress_held.push_back(progress_lines[1][k]);
+    end
+
+    // Locked, so that the walk leaves them
+    lock_lines(progress_held);
+    u_axi.read_latency_min = 10;
+    u_axi.read_latency_max = 10;
+  endtask
+
+  task automatic progress_finish();
+    foreach (progress_held[i])
+      release_line(progress_held[i]);
+    final_check(pool);
+  endtask
+
+  task automatic progress_stream(int port, int count = PROGRESS_STREAM);
+    for (int k = 0; k < count; k++)
+      send(port, 0, half_of(progress_lines[port][k % 4], (k / 4) % 2));
+    repeat (20) @(posedge clk);
+  endtask
+
+  // A slow fill, by port 0 or by a fetch
+  task automatic hold_mshr(bit by_port, logic [25:0] line, int cycles = PROGRESS_HOLD);
+    u_axi.slow_low = {line, 6'h0};
+    u_axi.slow_high = {line, 6'h3F};
+    u_axi.slow_cycles = cycles;
+    pool_add_line(line);
+    if (by_port) begin
+      send(0, 0, half_of(line, 0));
+    end else begin
+      dsc_issue(OP_FETCH, line, line, next_dsc_id);
+      next_dsc_id++;
+    end
+    while (!u_axi.read_issued.exists(line))
+      @(posedge clk);
+  endtask
+
+  // A dirty line whose fill lies far enough back that the watch no longer holds its set
+  task automatic progress_dirty(logic [25:0] line);
+    pool_add_line(line);
+    access(0, 1, half_of(line, 0), random_data(), 32'hFFFF_FFFF);
+    wait_axi_quiet();
+    repeat (FILL_TAIL + INSTALL_HOLD) @(posedge clk);
+  endtask
+
+  task automatic progress_drain(bit holder_descriptor);
+    logic [2:0] status;
+    wait_ports_idle();
+    if (holder_descriptor) begin
+      dsc_wait(status);
+      if (status !== 3'd0)
+        fail($sformatf("fetch holding an MSHR: status %0d", status));
+    end
+    wait_maint_idle();
+    wait_axi_quiet();
+    u_axi.slow_cycles = 0;
+    u_axi.slow_b_cycles = 0;
+  endtask
+
+  // A port 1 miss in half 0 beside port 0 hits in half 1
+  task automatic progress_reverse(int step);
+    logic [25:0] missing;
+    int counted;
+    missing = line_in_set(70 + 2 * step, 'h66);
+    pool_add_line(missing);
+    progress_stream(0, 600);
+    hold_mshr(0, line_in_set(90 + 2 * step, 'h66), 800);
+    counted = waits_total[KIND_PORT_MISS];
+    send(1, 0, half_of(missing, 0));
+    progress_drain(1);
+    expect_measured(KIND_PORT_MISS, counted, "port 1 miss beside port 0 hits");
+  endtask
+
+  task automatic test_progress();
+    logic [25:0] holders [5];
+    logic [25:0] targets [4];
+    logic [25:0] dirty;
+    int counted;
+
+    progress_start();
+    for (int k = 0; k < 5; k++)
+      holders[k] = line_in_set(40 + 2 * k, 'h61);
+    for (int k = 0; k < 4; k++) begin
+      targets[k] = line_in_set(21 + 2 * k, 'h62);
+      pool_add_line(targets[k]);
+    end
+
+    // Port 0 miss beside a fetch on a slow fill
+    progress_stream(1);
+    hold_mshr(0, holders[0]);
+    counted = waits_total[KIND_PORT_MISS];
+    send(0, 0, half_of(targets[0], 1));
+    progress_drain(1);
+    expect_measured(KIND_PORT_MISS, counted, "port 0 miss beside a hit stream");
+
+    // Fetch, lock and pin of a dirty line, each beside a port 0 miss on a slow fill
+    progress_reverse(0);
+    progress_stream(1);
+    hold_mshr(1, holders[1]);
+    counted = waits_total[KIND_FETCH];
+    descriptor(OP_FETCH, targets[1], targets[1], 3'd0, "fetch beside a hit stream");
+    progress_drain(0);
+    expect_measured(KIND_FETCH, counted, "fetch beside a hit stream");
+
+    progress_reverse(1);
+    progress_stream(1);
+    hold_mshr(1, holders[2]);
+    counted = waits_total[KIND_LOCK];
+    descriptor(OP_LOCK, targets[2], targets[2], 3'd0, "lock beside a hit stream");
+    progress_drain(0);
+    expect_measured(KIND_LOCK, counted, "lock beside a hit stream");
+    descriptor(OP_RELEASE, targets[2], targets[2], 3'd0, "release after a lock beside a hit stream");
+
+    progress_dirty(targets[3]);
+    progress_reverse(2);
+    progress_stream(1);
+    hold_mshr(1, holders[3]);
+    counted = waits_total[KIND_PIN];
+    descriptor(OP_PIN, targets[3], targets[3], 3'd0, "pin of a dirty line beside a hit stream");
+    u_axi.pinned[targets[3]] = 1;
+    progress_drain(0);
+    expect_measured(KIND_PIN, counted, "pin of a dirty line beside a hit stream");
+    descriptor(OP_RELEASE, targets[3], targets[3], 3'd0, "release of a pinned line");
+    u_axi.pinned.delete(targets[3]);
+
+    // Walk to the only dirty line, in set 1, after the one lookup of set 0
+    dirty = line_in_set(1, 'h63);
+    progress_dirty(dirty);
+    progress_reverse(3);
+    progress_stream(1);
+    hold_mshr(1, holders[4]);
+    counted = waits_total[KIND_WALK];
+    watch_walk(dirty, 1);
+    reg_write(REG_MAINT, 32'h1);
+    progress_drain(0);
+    expect_measured(KIND_WALK, counted, "walk beside a hit stream");
+    walk_watch_closed();
+
+    progress_finish();
+  endtask
+
+  // Both lanes busy with hits: port 1 streams into half 0 and port 0 into half 1, while a port 0
+  // miss behind its own stream, the walk and a fetch each need the last MSHR in half 1.
+  task automatic test_progress_both();
+    logic [25:0] holders [3];
+    logic [25:0] targets [2];
+    logic [25:0] dirty;
+    logic [25:0] blocked;
+    int counted;
+
+    progress_start();
+    for (int k = 0; k < 3; k++)
+      holders[k] = line_in_set(40 + 2 * k, 'h61);
+    for (int k = 0; k < 2; k++) begin
+      targets[k] = line_in_set(21 + 2 * k, 'h62);
+      pool_add_line(targets[k]);
+    end
+
+    // Port 0 miss at the end of a stream of its own, beside a fetch on a slow fill
+    progress_stream(1, PROGRESS_STREAM + 400);
+    hold_mshr(0, holders[0]);
+    counted = waits_total[KIND_PORT_MISS];
+    for (int k = 0; k < 400; k++)
+      send(0, 0, half_of(progress_lines[0][k % 4], (k / 4) % 2));
+    send(0, 0, half_of(targets[0], 1));
+    progress_drain(1);
+    expect_measured(KIND_PORT_MISS, counted, "port 0 miss beside two hit streams");
+
+    // Walk to the only dirty line in set 1, beside a fetch on a slow fill
+    dirty = line_in_set(1, 'h64);
+    progress_dirty(dirty);
+    progress_reverse(0);
+    progress_stream(0);
+    progress_stream(1);
+    hold_mshr(0, holders[1]);
+    counted = waits_total[KIND_WALK];
+    watch_walk(dirty, 1);
+    reg_write(REG_MAINT, 32'h1);
+    progress_drain(1);
+    expect_measured(KIND_WALK, counted, "walk beside two hit streams");
+    walk_watch_closed();
+
+    // Fetch while the walk holds the other MSHR. The walk's second dirty line waits for the
+    // writeback buffer, which the first holds until a slow B.
+    dirty = line_in_set(1, 'h65);
+    blocked = line_in_set(3, 'h65);
+    progress_dirty(dirty);
+    progress_dirty(blocked);
+    progress_reverse(1);
+    hold_b(dirty, PROGRESS_HOLD);
+    reg_write(REG_MAINT, 32'h1);
+    while (!u_axi.writes_of_line.exists(dirty))
+      @(posedge clk);
+    repeat (200) @(posedge clk);
+    progress_stream(0);
+    progress_stream(1);
+    counted = waits_total[KIND_FETCH];
+    descriptor(OP_FETCH, targets[1], targets[1], 3'd0, "fetch beside two hit streams");
+    progress_drain(0);
+    expect_measured(KIND_FETCH, counted, "fetch beside two hit streams");
+
+    progress_finish();
+  endtask
+
   // Several tests can share one run, as +test=hazards,victims. Between them the whole block is reset and the
   // bench and memory model start afresh, so that each test meets the state it would meet in a run of its own.
   string tests [$];
@@ -4014,6 +4584,8 @@ module spm_cache_tb;
 
   task automatic end_test();
     wait_ports_idle();
+    wait_summary();
+    walk_watch_closed();
     if (!injected) begin
       reg_expect(REG_ECC_CORR_CNT, 32'h0, 32'hFFFF_FFFF, "end of a run without injection: ");
       reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, "end of a run without injection: ");
@@ -4026,7 +4598,10 @@ module spm_cache_tb;
       fail($sformatf("%0d AXI transactions still open at the end", u_axi.outstanding()));
   endtask
 
-  // Watchdog, 300 us for each test of the run
+  // Watchdog, 300 us for each test of the run. With late B responses the writes queue behind the
+  // one writeback buffer and each port's uncached access, so every write adds the longest B delay.
+  realtime watchdog_end;
+
   initial begin
     string names;
     int count;
@@ -4036,10 +4611,16 @@ module spm_cache_tb;
     for (int i = 0; i < names.len(); i++)
       if (names[i] == ",")
         count++;
-    repeat (count) #300us;
+    watchdog_end = count * 300us;
+    while ($realtime < watchdog_end)
+      #(watchdog_end - $realtime);
     fail("watchdog: run did not finish");
     finish_run();
   end
+
+  always @(posedge clk)
+    if (u_axi.late_b && axi_awvalid === 1'b1 && axi_awready === 1'b1)
+      watchdog_end += u_axi.late_b_max * period_ns * 1ns;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -4074,6 +4655,8 @@ module spm_cache_tb;
         "ordering": test_ordering();
         "maintenance": test_maintenance();
         "walk": test_walk();
+        "progress": test_progress();
+        "progress_both": test_progress_both();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
       end_test();
