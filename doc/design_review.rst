@@ -224,7 +224,7 @@ Each change below was reviewed like the architecture: the case that made it nece
 Findings after release 1.0
 ==========================
 
-Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carries the change into the routed release 1.0 layout as an ECO (record Release 1.1). W-3, W-4 and W-5 are fixed in release 1.2, an ECO on the routed release 1.1 layout (record Release 1.2). W-6 stays open.
+Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carries the change into the routed release 1.0 layout as an ECO (record Release 1.1). W-3, W-4 and W-5 are fixed in release 1.2, an ECO on the routed release 1.1 layout (record Release 1.2). W-6 is fixed in release 2.0 and closed by its runs.
 
 .. list-table::
    :header-rows: 1
@@ -261,8 +261,8 @@ Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carr
      - Fixed in 1.2 with W-4. The four IR flops move onto the same inverted TCK.
      - The probe runs, which failed on 1.1 with the IR changing at the rising edge.
    * - W-6
-     - With one MSHR free, a miss in half 1 replays for as long as lane 0 has any lookup in its compare stage, hits included. In one simulation a fetch in half 1 waited 827 cycles beside a stream of port 1 hits in half 0. The specification says that neither kind of background work can be starved.
-     - minor
-     - None yet. The wait ends when the hit stream pauses, so the fetch is delayed rather than lost. A fix needs the MSHR grant to alternate between the lanes.
-     - Not covered. Seen with a probe simulation outside the bench.
+     - With one MSHR free, a miss in half 1 replays for as long as lane 0 has any lookup in its compare stage, hits included. In one simulation a fetch in half 1 waited 827 cycles beside a stream of port 1 hits in half 0, and an unbroken stream holds it off without bound. The specification says that neither kind of background work can be starved.
+     - forward-progress fault
+     - Fixed in 2.0. The last free MSHR goes first to the lane named by a new register, ``mshr_turn``, and a lookup refused for want of it moves the turn to its own lane (specification, sections Waiting for the last MSHR and MSHR choice of the two lanes). A lookup that alone wants the last MSHR is now refused at most once. Lookups in both lanes that want it can still be refused in alternation while exactly one MSHR is free. That case was reasoned, not run.
+     - ``progress`` and ``progress_both``, and the MSHR wait check in every run. Both failed on the 1.2 RTL, where a port miss, a fetch, a lock, a pin of a dirty line and the walk each waited 5,169 to 5,192 cycles against limits of 26 to 73.
 

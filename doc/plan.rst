@@ -114,6 +114,8 @@ A lookup in flight may read tags that an older operation is still changing (an i
      - wait for the B response
    * - miss with a free way but no free MSHR
      - wait for an MSHR
+   * - miss with a free way when the last free MSHR may go to the other lane
+     - replay (section MSHR choice of the two lanes)
    * - bank access at or before an older store's write to the same half-line
      - replay
    * - non-zero syndrome in any of the four ways
@@ -205,6 +207,23 @@ A dirty victim is first read out of its two pairs into the 512-bit writeback buf
 The holding limit keeps one way of every set unheld, so a set lacks a free way only while MSHRs reserve it. A miss to such a set goes out uncached. A load becomes a 1-beat 32-byte read, and a store a 1-beat write with the request's strobes. With ``CTRL.cache_enable`` = 0 all misses take the uncached path, while hits are still served from the cache.
 
 Uncached data travels through the bank channels like fill data, so no AXI data crosses the bank rows outside them. Each port has at most one uncached access at a time, and the two ports share one 288-bit buffer (256 data and 32 strobe bits) in the east strip. Store data enters a channel from the west on the port write bus and leaves east on the capture bus into the buffer, and only the strobes run to the buffer directly. Load data goes from the buffer west over the fill bus and the port read bus of a channel into the port's response register. Each pass takes a cycle in which one half's buses are free, which is known a cycle ahead from the lanes and the MSHR bank accesses. This adds a few cycles to an uncached access and about 300 flops to the block, and keeps about 830 nets of uncached data off the bank rows.
+
+MSHR choice of the two lanes
+----------------------------
+
+Both lanes can want an MSHR in the same cycle, and each must know its MSHR early in cycle 3. The other lane's outcome comes too late in that cycle, so a lane only sees whether the other lane holds a lookup other than an install in its compare stage, whatever that lookup turns out to be. A one-bit register, ``mshr_turn``, names the lane that comes first.
+
+=============== ====== ======= ==========================================================
+register        bits   reset   meaning
+=============== ====== ======= ==========================================================
+``mshr_turn``   1      0       lane that comes first for the last free MSHR
+=============== ====== ======= ==========================================================
+
+The lane holding the turn is offered the first free MSHR whenever one is free. The other lane gets the same offer while the turn's lane has nothing at compare. When the turn's lane does hold a lookup there, the other lane is offered the last free MSHR if at least two are free, and with exactly one free it is refused and replays. The two offers therefore never name the same MSHR. A lookup that is refused in this way moves the turn to its own lane at the next edge. A refusal is the only event that moves the turn, and only the lane without the turn can be refused. A lookup squashed behind an older request of its port moves nothing.
+
+A refusal hands the turn to the refused lane, and only a refusal in the other lane can take it back, which needs a lookup there that wants an MSHR as well. So a lookup that alone wants the last free MSHR, for example a fetch in half 1 beside a stream of hits in half 0, is refused at most once. At its replay it holds the turn and is offered the first free MSHR, which keeps the waits of section Waiting for the last MSHR. When both lanes have such a lookup, each refusal passes the turn, and the two can be refused in alternation for as long as exactly one MSHR is free. With two free, both lanes are served in the same cycle, so with FILLS = 2 this lasts no longer than the fill or writeback that holds the other MSHR. With FILLS = 1 it can last for as long as both lanes stay busy (reasoned, not run).
+
+Before release 2.0 the turn stayed with lane 0. A lookup in half 1 that needed the last MSHR then replayed for as long as lane 0 held any lookup at compare, hits included, and an unbroken stream of hits in half 0 held it off without bound.
 
 Bus errors
 ----------

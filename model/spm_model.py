@@ -156,7 +156,9 @@ class SpmModel:
 
     Tag entries keep their check bits, so injected errors decode as they would
     in the macros. The victim choice among several valid free ways is the PLRU
-    tree's, and plru_ambiguous records that a result depended on it.
+    tree's, and plru_ambiguous records that a result depended on it. There is no
+    timing, so the order in which the lanes take the last free MSHR does not
+    show here.
     """
 
     def __init__(self):

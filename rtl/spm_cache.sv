@@ -353,10 +353,20 @@ module spm_cache
     wake[WAIT_UNCACHED0 +: 2] = uncached_done;
   end
 
-  // MSHR choice of each lane, where lane 1 takes the last free MSHR when lane 0 may allocate
+  // MSHR choice of each lane
+  // The lane without the turn yields the last free MSHR whenever the turn's lane
+  // holds any lookup in its compare stage, since that lane's outcome is too late
+  // to look at. A lookup refused for this reason hands the turn to its own lane,
+  // so one that alone wants the last MSHR is refused at most once.
   logic [1:0]       mshr_available;
   logic [1:0][1:0]  mshr_pick;
   logic [1:0]       mshr_contended;
+  logic [1:0]       mshr_refused;
+  logic [1:0]       mshr_yield;
+  logic             mshr_turn;
+
+  assign mshr_yield[0] = mshr_turn && allocating[1];
+  assign mshr_yield[1] = !mshr_turn && allocating[0];
 
   always_comb begin
     logic [1:0] first_free;
@@ -376,17 +386,26 @@ module spm_cache
         last_free = 2'(k);
       end
     end
-    mshr_available[0] = (free_count != 2'd0);
-    mshr_pick[0] = first_free;
-    mshr_contended[0] = 1'b0;
-    if (allocating[0]) begin
-      mshr_available[1] = (free_count >= 2'd2);
-      mshr_pick[1] = last_free;
-      mshr_contended[1] = (free_count == 2'd1);
-    end else begin
-      mshr_available[1] = (free_count != 2'd0);
-      mshr_pick[1] = first_free;
-      mshr_contended[1] = 1'b0;
+    for (int h = 0; h < 2; h++) begin
+      if (mshr_yield[h]) begin
+        mshr_available[h] = (free_count >= 2'd2);
+        mshr_pick[h] = last_free;
+        mshr_contended[h] = (free_count == 2'd1);
+      end else begin
+        mshr_available[h] = (free_count != 2'd0);
+        mshr_pick[h] = first_free;
+        mshr_contended[h] = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      mshr_turn <= 1'b0;
+    end else if (mshr_refused[0]) begin
+      mshr_turn <= 1'b0;
+    end else if (mshr_refused[1]) begin
+      mshr_turn <= 1'b1;
     end
   end
 
@@ -419,6 +438,7 @@ module spm_cache
       .mshr_available       (mshr_available[h]),
       .mshr_pick            (mshr_pick[h]),
       .mshr_contended       (mshr_contended[h]),
+      .mshr_refused         (mshr_refused[h]),
       .writeback_valid      (writeback_valid),
       .writeback_line       (writeback_line),
       .uncached_store       (uncached_valid & uncached_store),

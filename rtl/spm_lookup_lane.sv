@@ -43,6 +43,7 @@ module spm_lookup_lane
   output alloc_t                 alloc,
   output logic [FILLS-1:0]       owner_seen,
   output logic                   allocating,
+  output logic                   mshr_refused,
   output logic                   store_pending,
   output logic                   plru_update,
   output logic [5:0]             plru_index,
@@ -320,6 +321,7 @@ module spm_lookup_lane
   logic [2:0]           code;
   logic [WAIT_BITS-1:0] wait_mask;
   logic                 missed;
+  logic                 refused;
   logic                 do_write;
   logic [1:0]           write_kind;
   logic [3:0]           write_ways;
@@ -343,6 +345,7 @@ module spm_lookup_lane
     code = OUT_REPLAY;
     wait_mask = '0;
     missed = 1'b0;
+    refused = 1'b0;
     do_write = 1'b0;
     write_kind = WRITE_OTHER;
     write_ways = '0;
@@ -416,6 +419,7 @@ module spm_lookup_lane
           code = OUT_UNCACHED;
         end else if (!mshr_available) begin
           code = mshr_contended ? OUT_REPLAY : OUT_WAIT;
+          refused = mshr_contended;
           wait_mask = busy_mshrs;
         end else begin
           code = OUT_WAIT;
@@ -462,6 +466,7 @@ module spm_lookup_lane
               alloc_entry = (base | (26'd1 << BIT_PIN)) & ~(26'd1 << BIT_DIRTY);
               if (!mshr_available) begin
                 code = mshr_contended ? OUT_REPLAY : OUT_WAIT;
+                refused = mshr_contended;
                 wait_mask = busy_mshrs;
               end else begin
                 code = OUT_WAIT;
@@ -495,6 +500,7 @@ module spm_lookup_lane
           wait_mask = busy_mshrs;
         end else if (!mshr_available) begin
           code = mshr_contended ? OUT_REPLAY : OUT_WAIT;
+          refused = mshr_contended;
           wait_mask = busy_mshrs;
         end else begin
           code = OUT_WAIT;
@@ -517,6 +523,7 @@ module spm_lookup_lane
         alloc_entry = '0;
         if (!mshr_available) begin
           code = mshr_contended ? OUT_REPLAY : OUT_WAIT;
+          refused = mshr_contended;
           wait_mask = busy_mshrs;
         end else begin
           code = OUT_WAIT;
@@ -537,6 +544,7 @@ module spm_lookup_lane
 
   assign victim_entry = s3_data[32*alloc_way +: 32];
   assign allocating = s3_valid && (s3.kind != KIND_INSTALL);
+  assign mshr_refused = live && refused;
   assign store_pending = s3_valid && is_port && s3.store;
 
   always_comb begin

@@ -77,3 +77,25 @@ W-4 and W-5 add no register but change the clock edge of five existing flops,
 ``u_tap.instruction[3:0]`` and ``u_tap.start``. They keep their asynchronous reset from
 ``trst_n`` and their D logic, and their clock pin moves onto an inverted TCK. They are in no scan
 chain before or after (specification, section Test).
+
+Release 2.0 fixes W-6, a forward-progress fault. With one MSHR free, a lookup in half 1 that
+needed it replayed for as long as lane 0 held any lookup at compare, so a steady stream of hits
+in half 0 could hold off a fetch in half 1 without bound, against the rule that no background
+work is starved (specification, sections Lookup arbiter and Waiting for the last MSHR). The
+``progress`` and ``progress_both`` tests fail on the release 1.2 RTL and pass on this one.
+
+========  =======================  ==============================================================
+finding   file                     change
+========  =======================  ==============================================================
+W-6       ``spm_cache.sv``,        The last free MSHR is offered first to the lane named by a
+          ``spm_lookup_lane.sv``   new register, ``mshr_turn``, in place of lane 0 always. A lane
+                                   reports a lookup that its compare stage replays for want of
+                                   that MSHR (``mshr_refused``), and the turn moves to that lane.
+========  =======================  ==============================================================
+
+W-6 adds one flop, ``mshr_turn``, reset to 0 (lane 0 first, as before). The late outcome of the
+compare stage reaches only its D input, through the two new ``mshr_refused`` outputs. Its output
+selects between the two MSHR offers of each lane (``mshr_available``, ``mshr_pick``,
+``mshr_contended``), which like ``allocating`` come from registers, so the compare stage gains
+no late input. ``allocating`` stays as conservative as before. The MSHR input mux (``chosen``) is
+unchanged, since the two lanes are still never offered the same MSHR.

@@ -3856,7 +3856,8 @@ module spm_cache_tb;
   // A walk that waits for a fill takes no lookup until that fill's MSHR finishes, even while other
   // writebacks get their B responses. The walk waits in set 1, and a port 1 stream in half 1 shows
   // each of its lookups there as one lost grant (section Lookup arbiter). The fetches that make the
-  // writebacks run in half 0, whose lane takes the last free MSHR first and leaves half 1 alone.
+  // writebacks run in half 0, and no lookup in half 1 wants an MSHR, so half 0 keeps the first claim
+  // on the last free MSHR and leaves half 1 alone.
   task automatic test_walk();
     logic [25:0] held [$];
     logic [25:0] stream [16];
