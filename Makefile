@@ -68,7 +68,10 @@ FLOW_FILES := $(filter-out flow/eco%,$(sort $(wildcard flow/*)))
 FLOW := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
         WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) NETLIST=$(CURDIR)/$(NETLIST) SDC=$(CURDIR)/$(SYNTH_SDC)
 
-$(eval $(call content_stamp,floorplan,$(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
+# The floorplan puts the pins where release 1.2 has them (RELEASE_PINS_DEF in flow/config.mk).
+RELEASE_PINS := release/1.2/pins_outline.def
+
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(CONSTRAINTS) $(FLOW_FILES) $(RELEASE_PINS) tools/tools.mk))
 $(eval $(call content_stamp,place,$(RESULTS)/2_floorplan.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
 $(eval $(call content_stamp,cts,$(RESULTS)/3_place.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
 $(eval $(call content_stamp,groute,$(RESULTS)/4_cts.odb $(CONSTRAINTS) $(FLOW_FILES) tools/tools.mk))
@@ -393,3 +396,80 @@ model-tests:
 
 floorplan-check: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --netlist $(NETLIST)
+
+# Spare groups: distance from every row point to a whole group, within the
+# 20 um that a metal-only ECO can bridge, and the spares' share of the cell area
+SPARE_DEF ?= $(RESULTS)/6_final.def
+SPARE_HALO := $(shell sed -n 's/^export MACRO_ROWS_HALO_X *= *//p' flow/config.mk)
+
+.PHONY: spare-check
+spare-check: $(SPARE_DEF)
+	python3 scripts/spare_distance.py $(SPARE_DEF) --lef $(PICTURE_LEFS) --floorplan flow/floorplan.tcl \
+	  --group flow/spare_group.txt --halo $(SPARE_HALO) --limit 20
+
+# Metal-only ECO trial
+# A small change kept apart from the release in eco_trial/, whose files stand in for
+# their namesakes of the base RTL, is patched onto the routed release layout from its
+# spare cells alone, proven equal to its RTL, and laid out as a flow variant of its own.
+TRIAL_BASE_RTL ?= $(RTL)
+TRIAL_RTL := $(foreach file,$(TRIAL_BASE_RTL),$(if $(wildcard eco_trial/$(file)),eco_trial/$(file),$(file)))
+TRIAL_START ?= $(RESULTS)
+TRIAL_SYNTH_DIR := $(BUILD)/synth_trial
+TRIAL_DIR := $(BUILD)/metal_trial
+TRIAL_VARIANT := metal_trial
+TRIAL_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/$(TRIAL_VARIANT)
+TRIAL_PATCH := $(TRIAL_DIR)/patch.tcl
+TRIAL_LIBS = $(SLOW_LIBS) $(SLOW_SLVT_LIBS) $(DRIVER_LIB) $(MACRO_LIBS)
+
+# Synthesis of the changed RTL reshapes some unchanged logic, which then reads other
+# inputs with the same values. The patch leaves such endpoints alone (--values-only), so
+# that spares go to the change itself, and the proof that follows decides for them.
+TRIAL_PATCH_OPTIONS := --metal-only flow/spare_group.txt --values-only
+
+$(eval $(call content_stamp,synth_trial,$(TRIAL_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE)))
+$(eval $(call content_stamp,trial_patch,$(TRIAL_START)/6_final.v $(TRIAL_START)/6_final.def $(TRIAL_SYNTH_DIR)/$(TOP).v \
+  scripts/eco_patch.py flow/spare_group.txt,$(TRIAL_LIBS) $(TRIAL_PATCH_OPTIONS)))
+$(eval $(call content_stamp,trial,$(TRIAL_START)/6_final.odb $(TRIAL_START)/5_route.sdc $(TRIAL_PATCH) \
+  flow/eco.tcl flow/eco_metal.tcl $(FLOW_FILES) tools/tools.mk))
+
+$(TRIAL_SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth_trial
+	$(call synthesize,$(TRIAL_SYNTH_DIR),$(TRIAL_RTL))
+
+$(TRIAL_PATCH): $(STAMPS)/trial_patch
+	mkdir -p $(TRIAL_DIR)
+	python3 scripts/eco_patch.py $(TRIAL_START)/6_final.v $(TRIAL_SYNTH_DIR)/$(TOP).v --top $(TOP) --liberty $(TRIAL_LIBS) \
+	  $(TRIAL_PATCH_OPTIONS) --start-layout $(TRIAL_START)/6_final.def \
+	  --patch $(TRIAL_DIR)/patch.json --tcl $@ --netlist $(TRIAL_DIR)/patched.v --report $(TRIAL_DIR)/patch.txt \
+	  2> $(TRIAL_DIR)/patch.log || { rm -f $@; tail -20 $(TRIAL_DIR)/patch.log; exit 1; }
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(TRIAL_DIR)/patched.v EQUIV_RTL="$(TRIAL_RTL)" \
+	  EQUIV_SYNTH_DIR=$(TRIAL_SYNTH_DIR) || { rm -f $@; echo "metal trial: the patched netlist is not proven equal to its RTL"; exit 1; }
+
+$(TRIAL_RESULTS)/5_route.odb: $(STAMPS)/trial
+	rm -rf $(TRIAL_RESULTS) $(LAYOUT_DIR)/logs/asap7/$(TOP)/$(TRIAL_VARIANT) $(LAYOUT_DIR)/reports/asap7/$(TOP)/$(TRIAL_VARIANT)
+	mkdir -p $(TRIAL_RESULTS)
+	cp $(TRIAL_START)/6_final.odb $(TRIAL_RESULTS)/5_0_start.odb
+	cp $(TRIAL_START)/5_route.sdc $(TRIAL_RESULTS)/5_0_start.sdc
+	$(FLOW) FLOW_VARIANT=$(TRIAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_PATCH=$(CURDIR)/$(TRIAL_PATCH) ECO_METAL_ONLY=1 > $(TRIAL_DIR)/eco.log 2>&1 || { tail -30 $(TRIAL_DIR)/eco.log; exit 1; }
+	cp $(TRIAL_START)/5_route.sdc $(TRIAL_RESULTS)/5_route.sdc
+	cat $(LAYOUT_DIR)/reports/asap7/$(TOP)/$(TRIAL_VARIANT)/eco_counts.txt
+
+$(TRIAL_RESULTS)/6_final.odb: $(TRIAL_RESULTS)/5_route.odb
+	$(FLOW) FLOW_VARIANT=$(TRIAL_VARIANT) do-finish do-gds
+
+$(TRIAL_RESULTS)/%.def $(TRIAL_RESULTS)/%.v: $(TRIAL_RESULTS)/%.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$(TRIAL_RESULTS)/$*.def LAYOUT_NETLIST=$(TRIAL_RESULTS)/$*.v $(LAYOUT) scripts/export_layout.tcl \
+	  > $(TRIAL_RESULTS)/$*.export.log 2>&1 || { tail -20 $(TRIAL_RESULTS)/$*.export.log; exit 1; }
+
+# The trial layout gets the spare check and the equivalence check of its final netlist
+# with the trial RTL. Sign-off's frozen check then compares it with the release layout.
+.PHONY: metal-trial-patch metal-trial metal-trial-frozen
+metal-trial-patch: $(STAGE_DEFS) $(TRIAL_PATCH)
+
+metal-trial: $(STAGE_DEFS) $(TRIAL_RESULTS)/6_final.def $(TRIAL_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(TRIAL_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(TRIAL_RESULTS)/6_final.v EQUIV_RTL="$(TRIAL_RTL)" \
+	  EQUIV_SYNTH_DIR=$(TRIAL_SYNTH_DIR)
+
+metal-trial-frozen:
+	signoff run signoff/metal_trial.toml --only frozen --out $(BUILD)/signoff_metal_trial

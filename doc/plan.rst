@@ -398,7 +398,81 @@ Uncached data crossing the rows made most of the excess on the first netlist, an
 Rest of the floorplan
 ---------------------
 
-The four tag macros form a column at x = 64.080, about 2.2 um west of the keep-out, in R0 with their pins facing west toward the lookup lanes. Half 0 sits below the keep-out's center line and half 1 above it, 0.192 um apart. The port queues and response registers lie along the west edge (port 0 on the north half), with the lanes between them and the tag column. The port bus muxes and store merge sit beside the keep-out, the PLRU table, descriptor engine and registers toward the north edge, and the TAP toward the south. The AXI channel registers, MSHRs, fill buffers, writeback buffer and uncached buffer take the east strip. Port buses reach the south row below the keep-out and the north row above it, and cross the keep-out only on M6 and M7. North and south pins stay west of the bank rows. The pin regions are listed in the spm_cache integration notes.
+The four tag macros form a column at x = 64.080, about 2.2 um west of the keep-out, in R0 with their pins facing west toward the lookup lanes. Half 0 sits below the keep-out's center line and half 1 above it, 0.192 um apart. The port queues and response registers lie along the west edge (port 0 on the north half), with the lanes between them and the tag column. The port bus muxes and store merge sit beside the keep-out, the PLRU table, descriptor engine and registers toward the north edge, and the TAP toward the south. The AXI channel registers, MSHRs, fill buffers, writeback buffer and uncached buffer take the east strip. Port buses reach the south row below the keep-out and the north row above it, and cross the keep-out only on M6 and M7. North and south pins stay west of the bank rows. The pin regions are listed in the spm_cache integration notes. Release 2.0 replaces release 1.2 at the chip top, so right after the floorplan every signal pin is put back on the layer, place and size that the release 1.2 layout gives it. Spread by the 2.0 netlist alone, 1,965 pins would have moved within their regions.
+
+ECO readiness
+=============
+
+From release 2.0 the layout carries spare cells, so that a small logic fix after tape-out can be made in the metal and via layers alone. The spares stand in groups spread evenly over the core, and a metal-only ECO rewires the cells of the groups nearest the logic it changes. Every group holds the same cells, all LVT like most of the logic, in x1 to x4 sizes, which suit the short nets and moderate loads of a local fix.
+
+======= ===================== ======= ==================================================
+kind    cell                  count   use
+======= ===================== ======= ==================================================
+nand2   NAND2x1_ASAP7_75t_L   2       also an inverter with one input tied high
+nor2    NOR2x1_ASAP7_75t_L    2       also an inverter with one input tied low
+and2    AND2x2_ASAP7_75t_L    1
+or2     OR2x2_ASAP7_75t_L     1
+xor2    XOR2x1_ASAP7_75t_L    1       an XNOR with a spare inverter behind it
+aoi21   AOI21x1_ASAP7_75t_L   1
+oai21   OAI21x1_ASAP7_75t_L   1
+ao22    AO22x1_ASAP7_75t_L    1       the 2:1 mux, with an inv1 of the group on the select
+inv1    INVx1_ASAP7_75t_L     2
+inv2    INVx2_ASAP7_75t_L     1
+inv4    INVx4_ASAP7_75t_L     1       drives a long new net or a port register's load
+buf2    BUFx2_ASAP7_75t_L     1
+buf4    BUFx4_ASAP7_75t_L     1
+dff     DFFHQNx1_ASAP7_75t_L  2       a new status or control bit
+tielo   TIELOx1_ASAP7_75t_L   1       drives the tied inputs of the group
+tiehi   TIEHIx1_ASAP7_75t_L   1       output open, a constant one for an ECO
+======= ===================== ======= ==================================================
+
+The kit has no mux cell, so the AO22 stands in for one. A group is 20 cells side by side in one row, 7.94 um long and 2.14 um² in area. The list is kept in ``flow/spare_group.txt``, which the flow, the ECO patch builder and our spare check all read.
+
+Ties, clock and scan
+--------------------
+
+Every data input of a group is tied low by the group's TIELOx1 on the net ``spare_gNN_low``, and every output is left open. An unused gate then holds its output steady and draws only leakage. The tie-high cell has its output open too, and an ECO that needs a constant one connects it.
+
+The spare flops are the exception. Their D pin is tied low like the rest, but their CLK pin is joined to ``clk`` before the clock tree is built, so the tree builder balances them as leaves of the register tree (130 of the 9,233 registers on ``clk``). An ECO that takes a spare flop for a new ``clk`` register therefore rewires only D and QN, and no clock net changes. The patch builder adds no registers, so a change that needs one stops it, and that part of the patch is written by hand and proven with the rest. A register on ``cfg_clk`` or ``tck``, or behind a clock gate, needs the spare's CLK moved onto a leaf of that clock, which the ECO layout step allows for the CLK pin of a spare flop and for nothing else on a clock net. An unused spare flop loads its tied D on every edge, so QN stays high and nothing toggles behind it.
+
+The spares are plain flops. They are added after global placement, once the scan swap is long done and the chains are stitched, so they are in no chain and our chain check, which counts scan flops only, leaves them out. In shift mode they are clocked like every other ``clk`` register and keep loading their tied-low D. A spare flop that an ECO puts to use is therefore not scan-tested, and the ECO's record must say so.
+
+Names and placement
+-------------------
+
+An ECO finds the cells by name. Each is ``spare_g<NN>_<kind>_<index>``, for example ``spare_g07_nand2_1`` for the second NAND2 of group 7, with the kinds of the table. The groups are numbered from 01, first along the grid rows from the south-west corner and then those added to fill gaps.
+
+The groups are placed right after global placement, in the hook that stitches the scan chains and buffers the ports. The hook lays a grid over the core and puts a group at the free place in a row nearest each grid point, clear of the taps and of the macros. Rows are already cut around the keep-out and around each macro with its 1 um halo, so a group never lands there. A grid point on a macro or the keep-out thus moves to the nearest row beside it, and two points that land within half a pitch of each other give one group. The hook then looks for the row point farthest from a group and adds a group there, until every row point lies within 19 um of every cell of some group. Our spare check allows 20 um on the final layout.
+
+A grid of pitch p\ :sub:`x` by p\ :sub:`y` leaves a row point at most sqrt((p\ :sub:`x`/2 + w/2)² + (p\ :sub:`y`/2)²) from the farthest cell of a group w long. With w = 7.94 um, a pitch of about 24 um gives 9 columns by 8 rows over the core, a pitch of 23.6 by 21.1 um and at most 19.0 um. A pitch of 28 um would do for points, but a group is a row of cells, not a point. On the release 2.0 netlist, 8 of the 72 grid points fall on macros or the keep-out and merge with a neighbour in a channel or on the east strip, and one group is added where the grid left a gap.
+
+Every spare is placed FIRM, which the DEF writes as FIXED, so detailed placement, the clock tree and repair move nothing of it, and fill is inserted around it. The gates, the tie cells and the tie nets are also marked dont_touch, so that repair neither sizes nor buffers them. The flops are only fixed, because the tree builder stops on a dont_touch sink. Repair warns that each tie net holds more pins than it likes (32 inputs over 8 um), and leaves it as it is because of the marks. The nets stay within the fanout limit of 64.
+
+=================================== ================================ ===================
+item                                measured                         record
+=================================== ================================ ===================
+groups                              65 (64 on the grid, 1 added)     Metal-only ECO trial
+spare cells                         1,300                            Metal-only ECO trial
+spare area                          139.3 um², 1.79% of cell area    Metal-only ECO trial
+farthest row point from a group     18.83 um (south-east corner)     Metal-only ECO trial
+standard cells, taps and fill aside 52,397, of them 51,097 not spare Metal-only ECO trial
+=================================== ================================ ===================
+
+Checks
+------
+
+Our spare check (``make spare-check``) reads the final DEF, the LEF views and the keep-out of the floorplan script. It samples every standard-cell row at 1 um steps outside the keep-out and the macro halos, and measures the distance from each point to the farthest cell of the nearest group that holds every kind. It fails above 20 um, on a group that lacks a kind or holds a wrong cell, on a spare that is not FIXED, on a spare flop without a clock, and on any line it cannot read. It also gives the spares' share of the cell area and counts the spares in use. The share is taken over the logic cells, buffers and ties included, without taps, fill and macros.
+
+The spares need no entry in the sign-off configuration. Its structure check passes with them, with only the entries that the design had before, and its comparisons of the final netlist with the synthesized netlist and with the RTL pass too, since nothing that an unused spare drives reaches a register or an output. Our own equivalence check proves the final netlist with all 1,300 spares in it. A spare that an ECO has wired in is proven with the rest of the logic.
+
+Metal-only ECOs
+---------------
+
+A metal-only ECO starts from the routed release database and a netlist synthesized from the changed RTL. The ECO patch builder first finds the logic that the routed netlist does not compute yet, as for a functional ECO, and then builds every new gate from unused spares. A gate whose function one spare gives, with inputs tied low or high where needed or with a spare inverter behind it, goes onto the nearest such spare to the cells on its nets. A wider gate is first split into smaller functions (an AND, OR or XOR of two functions of disjoint inputs, else a mux on one input). For example, an OA331 of the trial netlist became three gates on two OAI21 and an AOI21, each with a spare inverter behind it. Start cells that lose their loads stay where they are.
+
+The builder stops with an error when no spare kind builds a gate, when no unused spare of a suitable kind is left, or when the patch would still add, remove, resize or place a cell or rewire a spare that is already in use. Synthesis of the changed RTL also reshapes some logic that did not change, which then reads other inputs with the same values. The builder would take such endpoints as changed, so for a metal-only ECO it is told to go by values alone and the proof decides. The patched netlist must be proven equal to the new RTL before the layout step starts.
+
+The layout step works on a copy of the routed database, as a flow variant of its own. It moves the spare pins from their tie nets onto the new nets, routes again only the nets that the patch touches, and leaves the fill where it is. It runs no repair, because a buffer or a resize would change the base layers, and it reports antenna violations instead of inserting diodes. The step stops if the patch adds or removes a cell, if any cell (fill included) has changed its master, place or orientation, if a port changed, or if a clock net changed other than by the CLK pin of a spare flop. Sign-off's frozen check with the base layers kept then confirms the metal-only change, and the final netlist of the step is proven equal to the new RTL. Timing is not repaired by the step, so the ECO's sign-off has to show that the paths through the spares meet setup and hold.
 
 Power grid
 ==========
@@ -486,7 +560,7 @@ Design rules
 
 Liberty limits transition and capacitance at every pin but not fanout, so every mode sets a maximum fanout of 64. An x4 buffer, the strongest that repair uses widely, reaches the kit's 320 ps transition limit at SS with about 107 fF. A sink costs about 0.6 fF of pin and 1 to 1.5 fF of wire in a register cluster, so 64 sinks are about as many as one such buffer drives within the limit. Synthesis buffers 481 nets for it, and the flow repairs the rest.
 
-Transition stays at the kit's limit of 320 ps, the top of its tables. A tighter 240 ps, a fifth of the period, was tried and dropped. The nets that cross the bank rows have no rows for repeaters but the 12 um channels, and the repeaters that the tighter limit asked for doubled the buffers in the lo channel and stopped global routing (record Starting utilization and abutted bank rows).
+Transition stays at the kit's limit of 320 ps, the top of its tables. A tighter 240 ps, a fifth of the period, was tried and dropped. The nets that cross the bank rows have no rows for repeaters but the 12 um channels, and the repeaters that the tighter limit asked for doubled the buffers in the lo channel and stopped global routing (record Starting utilization and abutted bank rows). Design repair aims 10% under the limit (288 ps) instead, because routed wires come out slower than the estimates that repair works from. Without that margin, one net of an earlier release 2.0 layout ended 31 ps over the limit at SS.
 
 Every input port drives exactly one buffer and every output port is driven by one. The step that makes this true runs after global placement and the scan stitch, because timing-driven placement rebuffers port nets and removed a port buffer in the second whole run. It finds the ports by query, inserts a buffer beside any port that lacks one, and keeps the port nets so that no later repair moves a load onto them. The global route step checks the rule again and stops on a fault (record Port buffers).
 

@@ -45,7 +45,10 @@ FLOORPLAN_SCRIPT = $(FLOW_DIR)/floorplan.tcl
 export DIE_AREA  = $(shell sed -n 's/^set die_area {\(.*\)}$$/\1/p' $(FLOORPLAN_SCRIPT))
 export CORE_AREA = $(shell sed -n 's/^set core_area {\(.*\)}$$/\1/p' $(FLOORPLAN_SCRIPT))
 export FOOTPRINT_TCL      = $(FLOORPLAN_SCRIPT)
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+
+# Release 2.0 replaces release 1.2 at the chip top, so its pins take the release 1.2 shapes.
+export RELEASE_PINS_DEF ?= $(PROJECT_DIR)/release/1.2/pins_outline.def
 
 # The floorplan script places the macros. The macro step keeps only a 1 um halo round them,
 # because its stock 10 um halo blocks the 12 um channels to global placement.
@@ -73,6 +76,10 @@ export SRAM_CLOCK_PULL = 31
 
 # Hold repair aims this far past the fast corner's hold checks (ps)
 export HOLD_SLACK_MARGIN = 10
+
+# Design repair aims this far under the slew limit (%), since routed wires come out slower
+# than the estimates it works from. Without it one net of the 2.0 layout ended 31 ps over at SS.
+export SLEW_MARGIN = 10
 
 # Global route, with signals on M2 to M7 (M8 and M9 carry power only)
 export MIN_ROUTING_LAYER     = M2

@@ -7,6 +7,12 @@
 # moves onto a new clock inverter that joins its leaf. The stage stops if a start
 # cell moved, a pin changed or a clock net changed beyond that.
 
+# A metal-only patch, which only rewires spare cells, has a layout step of its own.
+if {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY)} {
+  source [file join [file dirname [file normalize [info script]]] eco_metal.tcl]
+  exit
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_start.odb 5_0_start.sdc
 source $::env(ECO_PATCH)

@@ -4,11 +4,13 @@
 import argparse
 import gzip
 import json
+import math
 import random
 import re
 import sys
 import time
 from collections import Counter, defaultdict
+from itertools import product
 
 IDENTIFIER = re.compile(r"[A-Za-z_][\w$]*")
 BIT_SELECT = re.compile(r"([A-Za-z_][\w$]*)\[(\d+)\]")
@@ -785,7 +787,7 @@ class Patcher:
         self.copied = {}
         self.mapped = {}
         self.reused = set()
-        self.inputs_count = True
+        self.inputs_count = not options.values_only
         self.forced = set(options.copy or ())
         for path in options.copy_list or ():
             with open(path) as source:
@@ -1278,7 +1280,7 @@ def substitute_then_copy(patcher, start, target, library, options):
     # Branch moves leave the inputs of the logic beyond them as they were, so from here an
     # endpoint counts as changed by its values alone, and the equivalence proof of the
     # patched netlist decides.
-    rest.inputs_count = not moves
+    rest.inputs_count = not moves and not options.values_only
     rest.compare(options.seed + 1)
     print(f"copy: {len(rest.changed)} endpoints, {len(rest.by_support)} of them by their inputs alone",
           file=sys.stderr)
@@ -1306,7 +1308,8 @@ def patched_instances(start, patch):
             raise PatchError(f"patch removes unknown instance {name}")
         del instances[name]
     for entry in patch["connect"]:
-        if entry["inst"] not in instances or entry["pin"] not in instances[entry["inst"]][1]:
+        if entry["inst"] not in instances or (entry["pin"] not in instances[entry["inst"]][1] and
+                                              entry["pin"] not in start.library[instances[entry["inst"]][0]].direction):
             raise PatchError(f"patch connects unknown pin {entry['inst']}/{entry['pin']}")
         instances[entry["inst"]][1][entry["pin"]] = entry["net"]
     for cell in patch["cells"]:
@@ -1512,6 +1515,340 @@ def verify(start, target, patch, options, seed):
     return len(pairs) + len(registers), sorted(failures), patched
 
 
+# Metal-only patches
+
+SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_(\d+)$")
+
+
+def read_places(path):
+    """Centre of every placed component of a DEF, in um."""
+    text = read_text(path)
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END\s+COMPONENTS", text, re.M | re.S)
+    if not units or not section:
+        raise PatchError(f"{path}: no UNITS line or COMPONENTS section")
+    dbu = float(units.group(1))
+    places = {}
+    for statement in section.group(1).split(";"):
+        found = re.search(r"-\s+(\S+)\s+\S+.*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
+        if found:
+            places[found.group(1).replace("\\", "")] = (int(found.group(2)) / dbu, int(found.group(3)) / dbu)
+    if not places:
+        raise PatchError(f"{path}: no placed components")
+    return places
+
+
+def masks_of(count):
+    """Bit-parallel values of count inputs over all their patterns, and the all-ones mask."""
+    patterns = 1 << count
+    return [sum(1 << p for p in range(patterns) if p >> i & 1) for i in range(count)], (1 << patterns) - 1
+
+
+def truth_table(cell, sources, count):
+    """Output of a one-output cell over every value of count inputs, each of its pins fed by
+    an input index or the constant 0 or 1."""
+    masks, full = masks_of(count)
+    function = next(iter(cell.functions.values()))
+    values = [full if sources[name] == 1 else 0 if sources[name] == 0 else masks[sources[name][1]]
+              for name in function.inputs]
+    return function.evaluate(*values, full) & full
+
+
+def table_forms(library, kinds, wanted, count):
+    """Ways to build a function of count inputs from one spare: its kind, the source of each
+    of its inputs (an input of the function or a constant), and whether its output needs
+    an inverter behind it."""
+    full = (1 << (1 << count)) - 1
+    forms = []
+    for kind, master in kinds.items():
+        spare = library[master]
+        if spare.kind != "comb" or len(spare.functions) != 1 or not spare.inputs:
+            continue
+        for picks in product([("in", i) for i in range(count)] + [0, 1], repeat=len(spare.inputs)):
+            inputs = [pick for pick in picks if pick not in (0, 1)]
+            if len(set(inputs)) != len(inputs):
+                continue
+            table = truth_table(spare, dict(zip(spare.inputs, picks)), count)
+            if table in (wanted, full ^ wanted):
+                forms.append((kind, dict(zip(spare.inputs, picks)), table != wanted))
+    return forms
+
+
+def cofactor(table, count, index, value):
+    """Function of the other count - 1 inputs with input index held at value."""
+    result = 0
+    position = 0
+    for pattern in range(1 << count):
+        if (pattern >> index & 1) == value:
+            result |= (table >> pattern & 1) << position
+            position += 1
+    return result
+
+
+def depends(table, count, index):
+    return cofactor(table, count, index, 0) != cofactor(table, count, index, 1)
+
+
+def project(table, count, keep):
+    """Function of the inputs in keep, the others held at 0 (on which it does not depend)."""
+    result = 0
+    for pattern in range(1 << len(keep)):
+        full = sum((pattern >> position & 1) << index for position, index in enumerate(keep))
+        result |= (table >> full & 1) << pattern
+    return result
+
+
+def split(table, count):
+    """A disjoint decomposition f = g(S) op h(T): the operator, the inputs of S and T, and the
+    tables of g and h, or None."""
+    for chosen in range(1, 1 << (count - 1)):
+        first = [i for i in range(count) if chosen >> i & 1]
+        second = [i for i in range(count) if not chosen >> i & 1]
+        rows = 1 << len(first)
+        columns = 1 << len(second)
+        value = {}
+        for pattern in range(1 << count):
+            row = sum((pattern >> index & 1) << position for position, index in enumerate(first))
+            column = sum((pattern >> index & 1) << position for position, index in enumerate(second))
+            value[row, column] = table >> pattern & 1
+        for operator in ("and", "or", "xor"):
+            if operator == "xor":
+                g = [value[row, 0] for row in range(rows)]
+                h = [value[0, column] ^ value[0, 0] for column in range(columns)]
+                combine = int.__xor__
+            elif operator == "and":
+                g = [int(any(value[row, column] for column in range(columns))) for row in range(rows)]
+                h = [int(any(value[row, column] for row in range(rows))) for column in range(columns)]
+                combine = int.__and__
+            else:
+                g = [int(all(value[row, column] for column in range(columns))) for row in range(rows)]
+                h = [int(all(value[row, column] for row in range(rows))) for column in range(columns)]
+                combine = int.__or__
+            if all(value[row, column] == combine(g[row], h[column]) for row in range(rows) for column in range(columns)):
+                return (operator, first, second, sum(bit << i for i, bit in enumerate(g)),
+                        sum(bit << i for i, bit in enumerate(h)))
+    return None
+
+
+GATES = {"and": 0b1000, "or": 0b1110, "xor": 0b0110, "not": 0b01}
+
+
+def plan(patcher, library, kinds, table, inputs, output, name):
+    """Gates that compute a function of the nets in inputs onto output, each of them one
+    spare with at most an inverter behind it: the function itself if a spare builds it,
+    else a disjoint split into two smaller functions, else a split on its first input."""
+    keep = [i for i in range(len(inputs)) if depends(table, len(inputs), i)]
+    if not keep:
+        raise PatchError(f"{name} is constant, which a tie change gives, not a gate")
+    if len(keep) < len(inputs):
+        table, inputs = project(table, len(inputs), keep), [inputs[i] for i in keep]
+    if len(inputs) <= 4 and table_forms(library, kinds, table, len(inputs)):
+        return [{"name": name, "table": table, "inputs": inputs, "output": output}]
+
+    def part(sub_table, sub_inputs, label):
+        if len(sub_inputs) == 1 and sub_table == 0b10:
+            return sub_inputs[0], []
+        net = patcher.add_net()
+        return net, plan(patcher, library, kinds, sub_table, sub_inputs, net, f"{name}_{label}")
+
+    found = split(table, len(inputs))
+    if found:
+        operator, first, second, g, h = found
+        g_net, g_gates = part(g, [inputs[i] for i in first], "g")
+        h_net, h_gates = part(h, [inputs[i] for i in second], "h")
+        return [{"name": name, "table": GATES[operator], "inputs": [g_net, h_net], "output": output}] + g_gates + h_gates
+    count = len(inputs)
+    high_net, high_gates = part(cofactor(table, count, 0, 1), inputs[1:], "1")
+    low_net, low_gates = part(cofactor(table, count, 0, 0), inputs[1:], "0")
+    select = patcher.add_net()
+    picked = patcher.add_net()
+    held = patcher.add_net()
+    return ([{"name": f"{name}_s", "table": GATES["not"], "inputs": [inputs[0]], "output": select},
+             {"name": f"{name}_p", "table": GATES["and"], "inputs": [inputs[0], high_net], "output": picked},
+             {"name": f"{name}_q", "table": GATES["and"], "inputs": [select, low_net], "output": held},
+             {"name": name, "table": GATES["or"], "inputs": [picked, held], "output": output}]
+            + high_gates + low_gates)
+
+
+def unused_spares(start, kinds):
+    """Spare cells whose inputs, the clock aside, are all still on their group's tie net, by kind."""
+    free = defaultdict(list)
+    for name, (master, pins) in start.instances.items():
+        found = SPARE.match(name)
+        if not found or found.group(2) not in kinds or kinds[found.group(2)] != master:
+            continue
+        low = f"spare_g{found.group(1)}_low"
+        cell = start.library[master]
+        tied = [pin for pin in cell.inputs if pin not in cell.clock_pins]
+        if all(start.resolve(pins.get(pin) or low) == low for pin in tied) and \
+                not any(pins.get(pin) for pin in cell.outputs):
+            free[found.group(2)].append(name)
+    return free
+
+
+def check_metal_only(start, patch):
+    """Refuse a patch that would add, remove, resize or move a cell, or wire a spare that
+    is already in use. Only pins of existing cells may change their nets."""
+    problems = []
+    for key, verb in (("cells", "add"), ("clock_cells", "add"), ("remove", "remove")):
+        names = [entry["name"] if isinstance(entry, dict) else entry for entry in patch.get(key, [])]
+        if names:
+            problems.append(f"would {verb} {len(names)} cells, such as {names[0]}")
+    if patch.get("places"):
+        problems.append(f"would place {len(patch['places'])} cells, such as {sorted(patch['places'])[0]}")
+    resized = [entry for entry in patch.get("connect", []) if entry["inst"] in start.instances
+               and entry["pin"] not in start.library[start.instances[entry["inst"]][0]].direction]
+    unknown = [entry for entry in patch.get("connect", []) if entry["inst"] not in start.instances]
+    if resized:
+        problems.append(f"would resize {len(resized)} cells, such as {resized[0]['inst']} for a pin {resized[0]['pin']}")
+    if unknown:
+        problems.append(f"would wire {len(unknown)} pins of cells that the start lacks, such as {unknown[0]['inst']}")
+    free = {name for names in unused_spares(start, {SPARE.match(name).group(2): master
+                                                    for name, (master, _) in start.instances.items()
+                                                    if SPARE.match(name)}).values() for name in names}
+    taken = sorted({entry["inst"] for entry in patch.get("connect", []) if SPARE.match(entry["inst"])
+                    and entry["inst"] in start.instances and entry["inst"] not in free
+                    and not SPARE.match(entry["inst"]).group(2).startswith("tie")})
+    if taken:
+        problems.append(f"would rewire {len(taken)} spares already in use, such as {taken[0]}")
+    if problems:
+        raise PatchError("not a metal-only patch: it " + "; it ".join(problems))
+
+
+def metal_only(patcher, patch, kinds, places):
+    """Every new cell of the patch onto unused spares nearest its other cells. The patch then
+    adds, removes and resizes nothing: start cells that lose their loads stay where they are."""
+    start = patcher.start
+    library = start.library
+    if patch.get("clock_cells"):
+        raise PatchError("a metal-only patch cannot add clock inverters: " + ", ".join(patch["clock_cells"]))
+    free = unused_spares(start, kinds)
+    if not free:
+        raise PatchError("the start netlist has no unused spare cells")
+    inverters = [kind for kind, master in kinds.items()
+                 if library[master].kind == "comb" and len(library[master].inputs) == 1
+                 and truth_table(library[master], {library[master].inputs[0]: ("in", 0)}, 1) == GATES["not"]]
+
+    # Each new cell as a function of its distinct input nets, and the gates that spares build
+    gates = []
+    for cell in patch["cells"]:
+        master = library[cell["master"]]
+        if master.kind != "comb" or len(master.functions) != 1:
+            raise PatchError(f"{cell['name']} ({cell['master']}) is no gate that spares can build")
+        inputs = []
+        sources = {}
+        for pin in master.inputs:
+            net = cell["pins"].get(pin)
+            if net in CONSTANTS:
+                sources[pin] = CONSTANTS[net]
+                continue
+            if net not in inputs:
+                inputs.append(net)
+            sources[pin] = ("in", inputs.index(net))
+        table = truth_table(master, sources, len(inputs))
+        parts = plan(patcher, library, kinds, table, inputs, cell["pins"][master.outputs[0]], cell["name"])
+        for part in parts:
+            part["master"] = cell["master"]
+        gates += parts
+        if len(parts) > 1:
+            print(f"metal only: {cell['name']} ({cell['master']}) built from {len(parts)} gates", file=sys.stderr)
+    patch["nets"] = patch["nets"] + [net for net in patcher.nets if net not in patch["nets"]]
+
+    # Where each gate wants to be: the centre of the start cells on its nets, or of gates placed so
+    members = defaultdict(list)
+    for name, (master, pins) in start.instances.items():
+        for net in pins.values():
+            if net:
+                members[start.resolve(net)].append(name)
+    nets_of = {node["name"]: set(node["inputs"]) | {node["output"]} for node in gates}
+    wanted = {}
+    for _ in range(len(gates) + 1):
+        for node in gates:
+            name = node["name"]
+            if name in wanted:
+                continue
+            points = [places[other] for net in nets_of[name] if net not in CONSTANTS
+                      for other in members.get(start.resolve(net), []) if other in places]
+            points += [wanted[other] for other in wanted if nets_of[other] & nets_of[name]]
+            if points:
+                wanted[name] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    missing = sorted(set(nets_of) - set(wanted))
+    if missing:
+        raise PatchError(f"new cells with no placed neighbour: {', '.join(missing[:5])}")
+
+    highs = {}
+    mapping = []
+    connect = {(c["inst"], c["pin"]): c for c in patch["connect"]}
+
+    def wire(inst, pin, net):
+        connect[(inst, pin)] = {"inst": inst, "pin": pin, "net": net}
+
+    def constant(group, value):
+        if value == 0:
+            return f"spare_g{group}_low"
+        if group not in highs:
+            highs[group] = f"spare_g{group}_high"
+            patch["nets"].append(highs[group])
+            wire(f"spare_g{group}_tiehi_0", "H", highs[group])
+        return highs[group]
+
+    def nearest(kind, point):
+        return min(free.get(kind) or [None], key=lambda n: math.dist(places[n], point) if n else 0)
+
+    # The nearest way to build each gate. A tied input counts as 1 um and a second spare for an
+    # inverter as 5 um, so that at equal distance the plain form wins.
+    for node in gates:
+        point = wanted[node["name"]]
+        forms = table_forms(library, kinds, node["table"], len(node["inputs"]))
+        if not forms:
+            raise PatchError(f"no spare kind implements {node['name']} (of {node['master']})")
+        chosen = None
+        best = math.inf
+        for kind, sources, inverted in forms:
+            spare = nearest(kind, point)
+            if spare is None:
+                continue
+            cost = math.dist(places[spare], point) + sum(1 for source in sources.values() if source in (0, 1))
+            inverter = None
+            if inverted:
+                inverter = min((n for k in inverters for n in free.get(k, []) if n != spare), default=None,
+                               key=lambda n: math.dist(places[n], places[spare]))
+                if inverter is None:
+                    continue
+                cost += 5 + math.dist(places[inverter], places[spare])
+            if cost < best:
+                best = cost
+                chosen = (kind, sources, spare, inverter)
+        if chosen is None:
+            raise PatchError(f"no unused spare left for {node['name']} ({node['master']})")
+        kind, sources, spare, inverter = chosen
+        free[kind].remove(spare)
+        if inverter:
+            free[SPARE.match(inverter).group(2)].remove(inverter)
+        group = SPARE.match(spare).group(1)
+        spare_cell = library[kinds[kind]]
+        for pin, source in sources.items():
+            wire(spare, pin, constant(group, source) if source in (0, 1) else node["inputs"][source[1]])
+        if inverter:
+            middle = patcher.new_name("spare_net")
+            patch["nets"].append(middle)
+            inverter_cell = library[start.instances[inverter][0]]
+            wire(spare, spare_cell.outputs[0], middle)
+            wire(inverter, inverter_cell.inputs[0], middle)
+            wire(inverter, inverter_cell.outputs[0], node["output"])
+        else:
+            wire(spare, spare_cell.outputs[0], node["output"])
+        mapping.append({"cell": node["name"], "master": node["master"], "spare": spare, "inverter": inverter,
+                        "distance": round(math.dist(places[spare], point), 2)})
+
+    patch["connect"] = [connect[key] for key in sorted(connect)]
+    patch["left"] = patch["remove"]
+    patch["remove"] = []
+    patch["cells"] = []
+    patch["spares"] = mapping
+    return mapping
+
+
 # Output
 
 def verilog_name(net, vectors):
@@ -1569,6 +1906,7 @@ def write_netlist(path, start, patch, patched):
     for name in touched:
         master, pins = patched.instances[name]
         order = [pin for pin, _ in netlist.instances[name][1]]
+        order += [pin for pin in start.library[master].direction if pin not in order and pin in pins]
         body = instance_text(name, master, raw_pins(start.library[master], pins, order), vectors)
         edits.append((*netlist.spans[name], body))
     used = set()
@@ -1713,8 +2051,34 @@ def write_report(path, patcher, patch, seconds, check):
     lines.append("")
     lines.append("removed cells:")
     lines += [f"  {n}" for n in patch["remove"]]
+    if "spares" in patch:
+        lines.append("")
+        lines.append(f"new cells on spares: {len(patch['spares'])}")
+        for entry in patch["spares"]:
+            extra = f" with {entry['inverter']}" if entry["inverter"] else ""
+            lines.append(f"  {entry['cell']} ({entry['master']}) on {entry['spare']}{extra}, "
+                         f"{entry['distance']:.1f} um from its neighbours")
+        lines.append(f"start cells left without loads: {len(patch['left'])}")
+        lines += [f"  {n}" for n in patch["left"]]
     with open(path, "w") as output:
         output.write("\n".join(lines) + "\n")
+
+
+def read_kinds(path):
+    """Kind and cell of each line of the spare group list, ties left out."""
+    kinds = {}
+    with open(path) as source:
+        for line in source:
+            fields = line.split("#", 1)[0].split()
+            if len(fields) != 3:
+                if fields:
+                    raise PatchError(f"{path}: expected kind, cell and count in {line.strip()!r}")
+                continue
+            if not fields[0].startswith("tie"):
+                kinds[fields[0]] = fields[1]
+    if not kinds:
+        raise PatchError(f"{path}: no spare kinds")
+    return kinds
 
 
 def read_list(path):
@@ -1768,6 +2132,11 @@ def main(argv=None):
     parser.add_argument("--port-buffer", default="BUFx2_ASAP7_75t_L")
     parser.add_argument("--release", default="1.1", help="release that the patch makes, for the frozen section")
     parser.add_argument("--start-release", default="1.0", help="release of the start layout")
+    parser.add_argument("--values-only", action="store_true",
+                        help="take an endpoint as changed by its values alone, and leave the proof of the patched "
+                             "netlist to decide where the inputs differ")
+    parser.add_argument("--metal-only", metavar="FILE",
+                        help="spare group list: build every new cell from unused spares of the start layout")
     options = parser.parse_args(argv)
     options.ignored = tuple(options.ignored if options.ignored is not None else IGNORED_OUTPUTS)
     options.holds = {}
@@ -1778,6 +2147,8 @@ def main(argv=None):
     began = time.time()
     try:
         (start_netlist, target_netlist), wanted = masters_in([options.start, options.target], options.top)
+        if options.metal_only:
+            wanted |= set(read_kinds(options.metal_only).values())
         library = read_library(options.liberty, wanted | {options.inverter, options.clock_inverter, options.port_buffer})
         start = Design(start_netlist, library)
         target = Design(target_netlist, library)
@@ -1795,6 +2166,12 @@ def main(argv=None):
             invert_clocks(patcher, patch, options)
             if options.port_registers:
                 patch["isolated"] = isolate_port_registers(patcher, patch, options, read_list(options.port_registers))
+            if options.metal_only:
+                if not options.start_layout:
+                    raise PatchError("a metal-only patch needs the start layout for the places of the spares")
+                metal_only(patcher, patch, read_kinds(options.metal_only), read_places(options.start_layout))
+        if options.metal_only:
+            check_metal_only(start, patch)
         check = verify(start, target, patch, options, options.seed + 7919)
     except PatchError as error:
         print(f"eco_patch: {error}", file=sys.stderr)
@@ -1815,6 +2192,8 @@ def main(argv=None):
             write_netlist(options.netlist, start, patch, patched)
         if options.report:
             write_report(options.report, patcher, patch, seconds, check)
+        if "spares" in patch:
+            print(f"metal only: {len(patch['spares'])} new cells on spares, {len(patch['left'])} start cells left in place")
         print(f"changed endpoints {len(patch['endpoints'])}, cells added {len(patch['cells'])}, "
               f"cells removed {len(patch['remove'])}, pins reconnected {len(patch['connect'])}, "
               f"nets reused {len(patcher.reused)}, {seconds:.1f} s")

@@ -163,3 +163,25 @@ def test_other_clock_is_refused(tmp_path, capsys):
                            "--liberty", *LIBRARIES, "--rounds", "2", "--patterns", "1024"])
     assert code == 2
     assert "only a change of clock edge" in capsys.readouterr().err
+
+
+def redundant_target(tmp_path):
+    """The target with z = b & (c | !c): the same values as z = b, from more inputs."""
+    target = tmp_path / "redundant.v"
+    target.write_text((CASES / "eco_target.v").read_text()
+                      .replace("  wire _105_;\n", "  wire _105_;\n  wire _106_;\n  wire _107_;\n")
+                      .replace("  BUFx2_ASAP7_75t_L _204_ (\n    .A(b),\n    .Y(z)\n  );\n",
+                               "  INVx1_ASAP7_75t_L _205_ (\n    .A(c),\n    .Y(_107_)\n  );\n"
+                               "  OR2x2_ASAP7_75t_L _206_ (\n    .A(c),\n    .B(_107_),\n    .Y(_106_)\n  );\n"
+                               "  AND2x2_ASAP7_75t_L _204_ (\n    .A(b),\n    .B(_106_),\n    .Y(z)\n  );\n"))
+    return target
+
+
+def test_other_inputs_count_as_a_change_unless_values_only(patched, tmp_path):
+    target = redundant_target(tmp_path)
+    by_inputs = tmp_path / "inputs.json"
+    assert run(patched["v"], target, "--patch", by_inputs) == 0
+    assert json.loads(by_inputs.read_text())["endpoints"] == ["z"]
+    by_values = tmp_path / "values.json"
+    assert run(patched["v"], target, "--values-only", "--patch", by_values) == 0
+    assert json.loads(by_values.read_text())["endpoints"] == []

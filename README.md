@@ -97,6 +97,13 @@ moved,
 draw the final layout, and `make model` runs the two protocol models (outside CI). Stages are
 redone when the content of their inputs changes.
 
+From release 2.0 the layout carries spare cells for metal-only ECOs (specification, section ECO
+readiness). `make spare-check` measures their spread and share on the final layout. `make
+metal-trial` patches the small change under `eco_trial/` onto the routed layout from spare cells
+alone, proves the patched and the final netlist equal to that RTL, and lays the patch out as a
+flow variant of its own. `make metal-trial-frozen` then runs sign-off's frozen check on the trial
+with the base layers kept (record [Metal-only ECO trial](runs/metal_eco_trial.rst)).
+
 The project needs the installed `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout, Verilator, Python 3 with pytest,
 and rumur for `make model`. Which synthesis, layout, simulation and equivalence tools run each step,
