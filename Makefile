@@ -212,6 +212,33 @@ clock-report: $(FINAL).odb
 	done
 	python3 scripts/check_clocks.py $(CHECKS_DIR)/clock_report_slow.log $(CHECKS_DIR)/clock_report_fast.log --max-offset 30
 
+# SRAM clock pins against their planned lead at SS and FF, on the final layout with
+# the extracted parasitics and liberty list of a sign-off slack run, so that the
+# leads are measured on the timing that judges the margins. Run
+# 'signoff run $(SIGNOFF_CONFIG) --only slack --out $(SRAM_CLOCK_SIGNOFF)' first.
+SRAM_CLOCK_SIGNOFF ?= $(BUILD)/signoff_slack
+SRAM_CLOCK_DIR := $(CHECKS_DIR)/sram_clock
+
+.PHONY: sram-clock
+sram-clock: $(FINAL).odb $(FINAL).def
+	mkdir -p $(SRAM_CLOCK_DIR)
+	failed=; \
+	for corner in SS FF; do \
+	  timing=$(SRAM_CLOCK_SIGNOFF)/timing/func/$$corner/sta.tcl; spef=$(SRAM_CLOCK_SIGNOFF)/parasitics/$$corner.spef; \
+	  if [ ! -f $$timing ] || [ ! -f $$spef ]; then \
+	    echo "sram-clock: $$corner: no sign-off slack run in $(SRAM_CLOCK_SIGNOFF)"; failed="$$failed $$corner"; continue; \
+	  fi; \
+	  if [ $(FINAL).def -nt $$spef ]; then \
+	    echo "sram-clock: $$corner: $$spef is older than the final layout"; failed="$$failed $$corner"; continue; \
+	  fi; \
+	  libs="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$timing | tr -d '"')"; \
+	  if [ -z "$$libs" ]; then echo "sram-clock: $$corner: no liberty list in $$timing"; failed="$$failed $$corner"; continue; fi; \
+	  LIB_FILES="$$libs" LAYOUT_DB=$(FINAL).odb SPEF_FILE=$$spef CORNER_NAME=$$corner REPORT_DIR=$(SRAM_CLOCK_DIR) \
+	    $(LAYOUT) scripts/sram_clock_timing.tcl > $(SRAM_CLOCK_DIR)/$$corner.log 2>&1 || failed="$$failed $$corner"; \
+	  grep "^sram_clock: $$corner" $(SRAM_CLOCK_DIR)/$$corner.log || echo "sram-clock: $$corner: no result in its log"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "sram-clock: failed at$$failed"; exit 1; fi
+
 # Power of the two peak workloads on the final netlist, and the check that
 # sign-off's power window is the larger
 POWER_DIR := $(CHECKS_DIR)/power

@@ -514,7 +514,7 @@ At 1.25 times peak power the sign-off figures become 1.25% and 1.29% against the
 Clocking and timing budgets
 ===========================
 
-The clk tree starts at the west edge. The SRAM clock pins join the register tree, since the tree builder's own macro tree clocked them 292 to 305 ps late, after the registers that drive them. The macros need 50 ps of input hold, which at FF takes an early clock pull of about 31 ps at their clock pins. Each SRAM gets a buffer of its own, fed from the level of the register tree whose arrival comes nearest to its local registers less that pull. The pull comes out of cycles 1 and 4, which have setup to spare.
+The clk tree starts at the west edge. The SRAM clock pins join the register tree, since the tree builder's own macro tree clocked them 292 to 305 ps late, after the registers that drive them. Each SRAM clock pin leads the registers near it by a planned offset at each corner, so that the macros' 50 ps input hold is met without hold buffers (section SRAM clock pins below). The lead comes out of cycles 1 and 4, which have setup to spare.
 
 Every register of a tree must arrive within 30 ps of the tree's mean at SS and at FF. The figure comes from the port budgets. They count from the mean arrival at the block's registers, and sign-off holds the port registers to 30 ps of that mean, which is 2.6% of the clk period and under the 35 ps of setup uncertainty that the top keeps for its own skew and jitter. We hold every register to the same window and not only the port registers, because the integration notes give the top one insertion delay per clock, and because any register may end a port path after an ECO. Within the window two registers of one tree differ by at most 60 ps, and hold repair pads the paths between them.
 
@@ -532,9 +532,9 @@ At SS a stage has the 1,176 ps period less 35 ps of uncertainty, and the 5% dera
    * - cycle 3 (syndrome, compare, masks, victim, MSHR match)
      - 600 ps
      - 490 ps
-   * - cycle 4 (bank control to macro pins with 55 ps setup, 31 ps clock pull)
+   * - cycle 4 (bank control to macro pins with 55 ps setup, 52 ps clock lead)
      - 350 ps
-     - 700 ps
+     - 690 ps
    * - cycle 5 (macro clock-to-output 240 ps, 160 um of wire, read mux)
      - 550 ps
      - 540 ps
@@ -554,6 +554,32 @@ scan         5 ns       4.7 ns (shift)
 ============ ========== ====================
 
 All load/store, AXI and descriptor ports are registered at the edge. ``tdo`` is launched on the falling edge of TCK, so it has half the period less its budget. Port budgets count from the mean clock arrival at the block's registers, so the constraints are read again once the tree is built. The placed design must be within 5% of the period (59 ps) before routing.
+
+SRAM clock pins
+---------------
+
+Each of the 12 macros has a clock branch of its own, hung on the register tree once that is built. A clock buffer stands beside the macro's clock pin and is fed from a tree net that passes within 40 um. Where the branch would come too early, a second buffer follows the first as a delay. The two clock pins of a tag macro (``rclk`` and ``wclk``) share one branch, so there are 16 pins on 12 branches.
+
+The lead of a pin is the mean arrival of the clk registers within 20 um of it less the pin's own arrival, each taken midway between early and late. Every pin is planned to lead by the same amount, on banks and tags alike.
+
+=======  ============  ==============
+corner   planned lead  allowed range
+=======  ============  ==============
+SS       52 ps         32 to 72 ps
+FF       31 ps         11 to 51 ps
+=======  ============  ==============
+
+The FF figure comes from hold into the macros. The macro models ask for 50 ps of input hold at every corner, since they are typical only, and sign-off adds 8 ps of hold uncertainty, so data must reach a macro input 58 ps after the macro's clock. A register next to the macro launches about 36 ps after its own clock at FF (``SDFHx1`` with the early derate). With a 31 ps lead, a register that drives a macro input directly meets hold with about 9 ps to spare, which is the flow's hold margin, and longer paths need no buffers at all. At SS the same register takes 66 ps from clock to output, which covers the hold without any lead.
+
+The SS figure follows from the FF one. The branch is built from the same buffers and wires as the tree that it leaves, and the tree's insertion delay is 1.69 times as long at SS as at FF (292.4 against 173.3 ps in release 1.0). A branch that leads by 31 ps at FF therefore leads by about 52 ps at SS. A smaller SS lead would need a branch that slows down less than the tree between the corners, which no choice of buffers gives.
+
+The upper end is set by setup into the macros. The lead is taken from the paths of cycles 1 and 4 that end at macro inputs, and at 52 ps cycle 4 keeps a margin of 690 ps (table above). In release 1.0 the worst such path still met setup with 91 ps at SS while its macro's clock led by 83 ps.
+
+A pin may lie up to 20 ps from its planned lead at either corner. At the low end (11 ps at FF) the shortest paths into a macro may take a few hold buffers. In release 1.0 four macros led by only 9 to 24 ps at FF and still met hold with 18 to 30 ps to spare. At the high end (72 ps at SS) setup into the macros falls by another 20 ps, which the figures above allow.
+
+The branch is chosen at the clock tree step and checked again after global routing, each time at SS and at FF together. At the tree step each combination of tap net, buffer size (``BUFx2`` to ``BUFx16f``) and delay buffer is timed at both corners, and the one whose worse corner comes nearest the plan is kept. A tap high above the local registers is penalized, because the part of the tree below it is not shared with the macro, so errors of the estimate there do not cancel. A tap may make the other loads of its net at most 3 ps later, since the registers below it must stay within the 30 ps window of the tree. Because the buffer stands at the pin, its own net is a few um long. In release 1.0 the buffers stood beside distant tree drivers with up to 112 um of wire to the pin, which the router laid on M6 and M7, and the estimate, which priced that wire as M5, gave about twice the extracted delay.
+
+Both steps price wires as the router will lay them. Where the layout tool can, its estimates are made from the platform's extraction rules, and otherwise from the platform's layer values (Tools, section Files). After global routing the branches and their local registers are timed again on the routes. A pin more than 5 ps (a quarter of the allowed range) off the plan at either corner then gets a new buffer size, or gains or loses its delay buffer, and setup and hold are repaired again before detailed routing. The record SRAM clock pins gives the leads measured on the extracted layout, and how close each estimate came to them.
 
 Design rules
 ------------
@@ -580,7 +606,7 @@ tck      SS      97.0    0.5     96.8 to 97.2
 tck      FF      56.5    0.5     56.3 to 56.8
 ======== ======= ======= ======= ==============
 
-The SRAM clock pins arrive between 118 ps ahead of the clk mean and 2 ps after it at SS, and 15 to 80 ps ahead at FF, against the planned pull of 31 ps. The largest pull is on ``u_tag_h0_m1``. Setup still holds in every mode (+21.2 ps at SS in sign-off), but cycles 1 and 4 of the affected macros pay up to four times the planned pull, and this is open. The macro timing rests on the typical-only SRAM models with a doubled derate, so every slack on a path through a macro is an estimate.
+In release 1.0 the SRAM clock pins arrived between 118 ps ahead of the clk mean and 2 ps after it at SS, and 15 to 80 ps ahead at FF, against a lead of 31 ps then planned at FF alone. The largest lead was on ``u_tag_h0_m1``. Setup still held in every mode (+21.2 ps at SS in sign-off), but cycles 1 and 4 of the affected macros paid up to four times the planned lead. Release 2.0 plans the lead at both corners (section SRAM clock pins), and its pins lie within 8.8 ps of the plan at SS and 7.5 ps at FF (record SRAM clock pins, section Release 2.0). The macro timing rests on the typical-only SRAM models with a doubled derate, so every slack on a path through a macro is an estimate.
 
 Size
 ====

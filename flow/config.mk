@@ -71,8 +71,10 @@ export PRE_CTS_TCL  = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC)
-# ps ahead of the nearby registers at the fast corner, for the SRAMs' input hold
-export SRAM_CLOCK_PULL = 31
+# Lead of each SRAM clock pin over the registers within 20 um of it at each corner (ps),
+# and how far a pin may miss it
+export SRAM_CLOCK_PULL = slow 52 fast 31
+export SRAM_CLOCK_TOLERANCE = 20
 
 # Hold repair aims this far past the fast corner's hold checks (ps)
 export HOLD_SLACK_MARGIN = 10

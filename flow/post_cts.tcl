@@ -2,35 +2,25 @@
 # that follow the tree
 
 set block [ord::get_db_block]
-set pull $::env(SRAM_CLOCK_PULL)
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
 
 # Nets of the clk tree, from the port down through buffers but not through clock gates,
 # which the SRAMs must not sit behind
 set root [[$block findBTerm clk] getNet]
-set parent_net [dict create $root NULL]
-set leaves {}
+set tree_nets {}
 set queue [list $root]
 while {[llength $queue] > 0} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
-  set drives_registers 0
+  lappend tree_nets $net
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set output [[$iterm getInst] findITerm Y]
       if {[$output getNet] ne "NULL"} {
-        dict set parent_net [$output getNet] $net
         lappend queue [$output getNet]
       }
-    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-      set drives_registers 1
     }
-  }
-  if {$drives_registers && $net ne $root} {
-    lappend leaves $net
   }
 }
 
@@ -43,9 +33,103 @@ proc driver_of {net} {
   return NULL
 }
 
-# Each SRAM gets a clock buffer of its own, fed from the tree level whose arrival at the fast
-# corner comes nearest to the registers of the closest leaf less the pull. The pull covers the
-# SRAMs' 50 ps input hold and is taken from cycles 1 and 4.
+# Mean of early and late arrival at one corner
+proc scene_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "post_cts: no clk arrival at [get_full_name $pin] in $scene: $text"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Latest clock arrival at the loads of a tree net, other than the given buffer
+proc latest_load {net buffer} {
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+      lappend times [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+  }
+  tcl::mathfunc::max 0.0 {*}$times
+}
+
+proc distance {iterm x y} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  expr {abs($pin_x - $x) + abs($pin_y - $y)}
+}
+
+# Register sinks of clk, as the clock report counts them
+set registers {}
+foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match SDF* $cell] || [string match DFF* $cell]} {
+    lappend registers [list $pin [$block findITerm [get_full_name $pin]]]
+  }
+}
+
+# Estimates that foretell extraction, where the layout tool can make them
+if {[info exists ::env(WIRE_ESTIMATE_TCL)]} {
+  source $::env(WIRE_ESTIMATE_TCL)
+}
+
+# Each SRAM gets a clock branch of its own, fed from a tree net that passes within 40 um: a
+# buffer at its clock pin, and a delay buffer behind it where the branch must wait. The buffer
+# stands at the pin and not at the tree, so that the net to the pin is a few um long. In
+# release 1.0 the buffers stood at distant tree drivers, and the router laid up to 112 um of
+# M6 and M7 to the pin, which the estimate had priced as M5.
+#
+# Each candidate is timed at both corners against the registers within 20 um of the pin less
+# the planned lead, and the one whose worse corner comes nearest is kept. A tap high above
+# those registers is charged a tenth of the tree delay below it, because that part is not
+# shared with the SRAM, so its estimate errors do not cancel.
+#
+# A tap must not make the other loads of its net more than 3 ps later. The registers lie within
+# about 25 ps of the clk mean at SS and may lie within 30, and a branch on a net driven by a
+# BUFx2 once made the registers below it 15 ps later.
+set pulls $::env(SRAM_CLOCK_PULL)
+set reach [expr {40.0 * $dbu}]
+set local_radius [expr {20.0 * $dbu}]
+set first_size BUFx4_ASAP7_75t_L
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set unshared_cost 0.1
+set load_limit 3.0
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+proc branch_error {clock_pins targets} {
+  estimate_parasitics -placement
+  set worst 0.0
+  set arrivals {}
+  dict for {scene target} $targets {
+    foreach pin $clock_pins {
+      set arrival [scene_arrival $pin $scene]
+      set worst [expr {max($worst, abs($arrival - $target))}]
+    }
+    dict set arrivals $scene $arrival
+  }
+  list $worst $arrivals
+}
+
+proc add_delay {block buffer sram_net name master} {
+  set delay [odb::dbInst_create $block $master "clkdly_sram_$name"]
+  set delay_net [odb::dbNet_create $block "clknet_sram_${name}_delay"]
+  $delay_net setSigType CLOCK
+  [$buffer findITerm Y] connect $delay_net
+  [$delay findITerm A] connect $delay_net
+  [$delay findITerm Y] connect $sram_net
+  lassign [$buffer getLocation] x y
+  $delay setLocation $x $y
+  $delay setPlacementStatus PLACED
+  return $delay
+}
+
+proc remove_delay {delay buffer sram_net} {
+  set delay_net [[$delay findITerm A] getNet]
+  [$buffer findITerm Y] connect $sram_net
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delay_net
+}
+
 set sram_buffers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -60,82 +144,114 @@ foreach inst [$block getInsts] {
   if {[llength $pins] == 0} {
     continue
   }
+  set name [$inst getName]
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set clock_pins [lmap iterm $pins {get_pins $name/[[$iterm getMTerm] getName]}]
 
-  set nearest NULL
-  set best_distance 0
-  foreach net $leaves {
-    lassign [[driver_of $net] getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "NULL" || $distance < $best_distance} {
-      set nearest $net
-      set best_distance $distance
+  # Targets from fresh estimates, since the rules or the last branch changed the wires
+  estimate_parasitics -placement
+  set near {}
+  foreach register $registers {
+    if {[distance [lindex $register 1] $pin_x $pin_y] <= $local_radius} {
+      lappend near [lindex $register 0]
     }
   }
+  if {[llength $near] == 0} {
+    error "post_cts: no registers within 20 um of the clock pin of $name"
+  }
+  set targets {}
+  dict for {scene pull} $pulls {
+    set times [lmap pin $near {scene_arrival $pin $scene}]
+    dict set targets $scene [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $pull}]
+  }
+  set local_slow [expr {[dict get $targets slow] + [dict get $pulls slow]}]
 
-  set register_times {}
-  foreach pin [get_pins -of_objects [get_nets [$nearest getName]]] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[get_property $pin direction] eq "input" && ![string match BUF* $cell] && ![string match ICG* $cell]} {
-      lappend register_times [get_property $pin arrival_min_rise]
+  set candidates {}
+  foreach net $tree_nets {
+    if {[driver_of $net] eq "NULL"} {
+      continue
+    }
+    set gap [tcl::mathfunc::min {*}[lmap iterm [$net getITerms] {distance $iterm $pin_x $pin_y}]]
+    if {$gap <= $reach} {
+      lappend candidates [list $net $gap]
     }
   }
-  set target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $pull}]
+  if {[llength $candidates] == 0} {
+    error "post_cts: no clk tree net within 40 um of the clock pin of $name"
+  }
 
-  set leaf_driver [[driver_of $nearest] getInst]
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] "clkbuf_sram_[$inst getName]"]
-  set sram_net [odb::dbNet_create $block "clknet_sram_[$inst getName]"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $first_size] "clkbuf_sram_$name"]
+  set sram_net [odb::dbNet_create $block "clknet_sram_$name"]
   $sram_net setSigType CLOCK
   [$buffer findITerm Y] connect $sram_net
   foreach iterm $pins {
     $iterm connect $sram_net
   }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set tap_pin [get_pins [$buffer getName]/A]
 
-  # The buffer stands beside the driver of the tree net that feeds it, so that net only gets a
-  # short stub and the long wire to the SRAM hangs on the buffer alone. Nets that clock
-  # registers themselves are passed over. Walking up from the leaf, the arrival at the SRAM
-  # falls, and the level that comes nearest the target is kept.
-  set input [$buffer findITerm A]
-  set clock_pin [$inst getName]/[[[lindex $pins 0] getMTerm] getName]
-  set chosen NULL
-  set chosen_gap 0
-  set level [dict get $parent_net $nearest]
-  while {$level ne "NULL"} {
-    set driver [driver_of $level]
-    if {$driver eq "NULL"} {
-      break
+  # Tree nets ranked by their driver's arrival plus what one branch adds on the nearest net
+  set nearest [lindex [lsort -real -index 1 $candidates] 0 0]
+  [$buffer findITerm A] connect $nearest
+  lassign [branch_error $clock_pins $targets] worst arrivals
+  [$buffer findITerm A] disconnect
+  set nearest_output [driver_of $nearest]
+  set nearest_output [get_pins [[$nearest_output getInst] getName]/[[$nearest_output getMTerm] getName]]
+  set ranked {}
+  foreach entry $candidates {
+    set output [driver_of [lindex $entry 0]]
+    set output [get_pins [[$output getInst] getName]/[[$output getMTerm] getName]]
+    set predicted 0.0
+    dict for {scene target} $targets {
+      set branch [expr {[dict get $arrivals $scene] - [scene_arrival $nearest_output $scene]}]
+      set predicted [expr {max($predicted, abs([scene_arrival $output $scene] + $branch - $target))}]
     }
-    if {$level in $leaves} {
-      set level [dict get $parent_net $level]
-      continue
-    }
-    lassign [$driver getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $input connect $level
+    set predicted [expr {$predicted + $unshared_cost * ($local_slow - [scene_arrival $output slow])}]
+    lappend ranked [list $predicted [lindex $entry 0]]
+  }
+  set ranked [lrange [lsort -real -index 0 $ranked] 0 3]
+
+  set best {}
+  foreach entry $ranked {
+    set net [lindex $entry 1]
     estimate_parasitics -placement
-    set arrival [get_property [get_pins $clock_pin] arrival_min_rise]
-    set gap [expr {abs($arrival - $target)}]
-    if {$chosen eq "NULL" || $gap < $chosen_gap} {
-      set chosen $level
-      set chosen_gap $gap
-      set chosen_arrival $arrival
+    set untapped [latest_load $net $buffer]
+    [$buffer findITerm A] connect $net
+    foreach wait {0 1} {
+      if {$wait} {
+        set delay [add_delay $block $buffer $sram_net $name $delay_master]
+      }
+      foreach size $sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $size]
+        lassign [branch_error $clock_pins $targets] worst arrivals
+        set unshared [expr {$local_slow - [scene_arrival $tap_pin slow]}]
+        set slowed [expr {[latest_load $net $buffer] - $untapped}]
+        set score [expr {$worst + $unshared_cost * $unshared}]
+        if {$slowed > $load_limit} {
+          set score [expr {$score + 1000.0 + $slowed}]
+        }
+        if {[llength $best] == 0 || $score < [lindex $best 0]} {
+          set best [list $score $net $size $wait $arrivals $worst $slowed]
+        }
+      }
+      if {$wait} {
+        remove_delay $delay $buffer $sram_net
+      }
     }
-    $input disconnect
-    if {$arrival <= $target} {
-      break
-    }
-    set level [dict get $parent_net $level]
+    [$buffer findITerm A] disconnect
   }
-  if {$chosen eq "NULL"} {
-    error "post_cts: no tree net found for [$inst getName]"
-  }
-  lassign [[driver_of $chosen] getAvgXY] found x y
-  $buffer setLocation $x $y
-  $input connect $chosen
+
+  lassign $best score net size wait arrivals worst slowed
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  [$buffer findITerm A] connect $net
   lappend sram_buffers [$buffer getName]
-  puts [format "post_cts: %s clocked from %s, fast early arrival %.1f ps, target %.1f ps" \
-    [$inst getName] [$chosen getName] $chosen_arrival $target]
+  if {$wait} {
+    lappend sram_buffers [[add_delay $block $buffer $sram_net $name $delay_master] getName]
+  }
+  set line "post_cts: %s from %s by %s%s, slow %.1f ps (target %.1f), fast %.1f ps (target %.1f), tap loads %+.1f ps"
+  puts [format $line $name [$net getName] $size [expr {$wait ? " and a delay buffer" : ""}] \
+    [dict get $arrivals slow] [dict get $targets slow] [dict get $arrivals fast] [dict get $targets fast] $slowed]
 }
 
 detailed_placement

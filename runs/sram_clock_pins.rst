@@ -129,3 +129,173 @@ Not checked
   Its clock slew check counts 9,232 pins, which appears to leave the SRAM clock pins out.
 - Hold buffers were counted only where cells named ``hold*`` drive a macro input, or hang
   directly behind a macro output.
+
+Release 2.0
+-----------
+
+Release 2.0 is laid out anew from its RTL, and every SRAM clock pin is aimed at a lead of
+52 ps at SS and 31 ps at FF over the clk registers within 20 um of it, with 20 ps allowed
+either way (specification, section SRAM clock pins). On the final layout all 16 pins lie
+within 8.8 ps of the plan at SS and 7.5 ps at FF, and no branch needed a delay buffer.
+Sign-off's slack check passes with +27.3 ps of setup at SS in func, bist and capture, and hold
+of +27.0 ps at SS, +16.2 ps at TT and +9.3 ps at FF in every mode.
+
+``make sram-clock`` measures the leads with ``scripts/sram_clock_timing.tcl``. It reads the
+final database with the extracted parasitics and liberty list of a sign-off slack run, by
+default ``build/signoff_slack``, made with
+``signoff run signoff/spm_cache.toml --only slack --out build/signoff_slack``. We use
+sign-off's extraction rather than one of our own, because the leads then come from the same
+timing that judges the margins, and the liberty list carries sign-off's clock gate views. The
+target fails if that run is missing or older than the final DEF, and the script exits with 1
+when a pin is off plan, undriven or has no registers near it. To see it fail, we hung
+``clkbuf_sram_u_tag_h0_m1.u_ram`` on the root net ``clknet_0_clk`` in a copy of the final
+database::
+
+    sram_clock: SS u_tag_h0_m1.u_ram/wclk is 187.9 ps ahead, planned 52.0
+    sram_clock: SS FAIL, 14 of 16 clock pins within 20 ps of the planned 52 ps
+    sram_clock: FF FAIL, 14 of 16 clock pins within 20 ps of the planned 31 ps
+
+Both corners exited with 1, as did a run with a missing SPEF and one with the corner TT.
+
+=================  ===============  =======  =======  ========  ========
+pin                planned SS / FF  lead SS  lead FF  error SS  error FF
+=================  ===============  =======  =======  ========  ========
+bank_h0_p0_w0/clk  52 / 31          60.8     35.8     +8.8      +4.8
+bank_h0_p0_w1/clk  52 / 31          46.7     25.3     -5.3      -5.7
+bank_h0_p1_w0/clk  52 / 31          58.1     34.2     +6.1      +3.2
+bank_h0_p1_w1/clk  52 / 31          47.8     26.2     -4.2      -4.8
+bank_h1_p0_w0/clk  52 / 31          51.0     30.0     -1.0      -1.0
+bank_h1_p0_w1/clk  52 / 31          45.1     23.5     -6.9      -7.5
+bank_h1_p1_w0/clk  52 / 31          51.3     30.4     -0.7      -0.6
+bank_h1_p1_w1/clk  52 / 31          45.6     24.7     -6.4      -6.3
+tag_h0_m0/rclk     52 / 31          46.4     28.7     -5.6      -2.3
+tag_h0_m0/wclk     52 / 31          47.0     29.3     -5.0      -1.7
+tag_h0_m1/rclk     52 / 31          50.4     29.3     -1.6      -1.7
+tag_h0_m1/wclk     52 / 31          49.7     28.7     -2.3      -2.3
+tag_h1_m0/rclk     52 / 31          46.9     27.0     -5.1      -4.0
+tag_h1_m0/wclk     52 / 31          47.6     27.6     -4.4      -3.4
+tag_h1_m1/rclk     52 / 31          51.6     29.9     -0.4      -1.1
+tag_h1_m1/wclk     52 / 31          51.0     29.3     -1.0      -1.7
+=================  ===============  =======  =======  ========  ========
+
+The lead is the mean arrival of the nearby registers less the pin's arrival, each midway
+between early and late, in ps. Macros lose their ``u_`` prefix and ``.u_ram`` suffix. The
+pins lie 39.8 to 52.6 ps ahead of the clk mean at SS and 17.9 to 32.9 ps at FF.
+
+===================================  =====================  =====================
+figure                               release 1.2            release 2.0
+===================================  =====================  =====================
+SRAM pins ahead of the clk mean      up to 117.2 ps SS,     up to 52.6 ps SS,
+                                     79.8 ps FF             32.9 ps FF
+largest lead over nearby registers   118.3 ps SS, 80.1 FF   60.8 ps SS, 35.8 FF
+farthest pin from the 2.0 plan       +66.3 ps SS, +49.1 FF  +8.8 ps SS, -7.5 FF
+setup, func, bist and capture, SS    +21.2 ps               +27.3 ps
+hold, every mode, SS / TT / FF       +19.1 / +12.4 / +6.3   +27.0 / +16.2 / +9.3
+clk registers from the mean, SS      26.5 ps                25.4 ps
+placed cells                         51,531                 55,178
+===================================  =====================  =====================
+
+Release 1.2 kept the tree of release 1.0, so its leads over nearby registers are those of the
+table in the Cost section above. The register spread comes from our clock report.
+
+Four runs
+~~~~~~~~~
+
+The clock step and the global route step were taken to release 2.0 in four runs of
+``make route``, each timed by sign-off's slack check.
+
+======  ================================  ================  =========  =======  ============
+run     change                            worst lead error  setup SS   hold FF  hold buffers
+======  ================================  ================  =========  =======  ============
+first   branches at the pins, retune at   -19.8 SS,         +22.0      +2.9     5,524
+        global route                      -12.3 FF
+second  estimates from extraction rules,  -69.9 SS,         +26.7      +6.2     9,462
+        input hold guard                  -33.1 FF
+third   fresh estimate for each target    +6.9 SS,          +17.6      +8.6     8,614
+                                          -7.5 FF
+final   tap load limit                    +8.8 SS,          +27.3      +9.3     9,430
+                                          -7.5 FF
+======  ================================  ================  =========  =======  ============
+
+In the first run every pin passed, but ``u_bank_h0_p1_w0`` only just. The tree step had put
+it 3.4 ps short of the plan at SS, and the retune after global route then judged it 21.9 ps
+off, gave it a delay buffer and left it 19.8 ps short once extracted::
+
+    global_route: u_bank_h0_p1_w0.u_ram by BUFx8_ASAP7_75t_L and a delay buffer, slow 332.5 ps (target 330.3), fast 184.2 ps (target 186.9), 2.7 ps off, 21.9 before
+    sram_clock: SS u_bank_h0_p1_w0.u_ram/clk     297.5 ps ( -24.1), ahead   32.2 (planned 52, pass)
+
+The layout tool's global-route estimate prices clock trunks by its own guess of their layers,
+and it put the clk registers 41.8 ps later than sign-off's extraction at SS and 23.5 ps at FF.
+We timed the first run's layouts with four estimates against sign-off's extraction:
+
+====================================  ================  ================
+estimate                              worst lead error  clk mean, SS/FF
+====================================  ================  ================
+placement, the tool's default         8.9 SS, 7.7 FF    +5.7 / +3.0
+placement, extraction rules           8.8 SS, 6.7 FF    +1.3 / -0.5
+global routes, the tool's default     17.6 SS, 14.4 FF  +41.8 / +23.5
+global routes, extraction rules       3.6 SS, 2.4 FF    +2.9 / +0.6
+====================================  ================  ================
+
+So the retune had worked from the worst of the four. Both SRAM clock steps now read the
+platform's extraction rules first, so that the estimates foretell extraction, and the retune
+acts on any pin more than 5 ps off in place of 10. The hook lives with the tool settings
+(Tools, section Files).
+
+The second run failed on ``u_bank_h0_p0_w0``, 69.9 ps short at SS. The retune took the
+targets of the first macro before it had estimated the wires with the rules, from timing
+that put the macro's registers 45 ps late::
+
+    global_route: u_bank_h0_p0_w0.u_ram by BUFx3_ASAP7_75t_L and a delay buffer, slow 321.4 ps (target 308.1), fast 180.3 ps (target 185.4), 13.2 ps off, 45.7 before
+    sram_clock: SS u_bank_h0_p0_w0.u_ram/clk     327.0 ps ( +29.8), ahead  -17.9 (planned 52, FAIL)
+
+Both steps now estimate the wires again before they take each macro's targets.
+
+The third run met the plan and the margins, but our clock report failed::
+
+    FAIL slow clk: a register lies 30.8 ps from the mean, over 30 ps
+
+The branch of ``u_bank_h0_p0_w0`` hung on ``clknet_6_43__f_clk``, which a BUFx2 drives to
+one leaf buffer. By the placement estimate its input and stub made the registers below
+14.7 ps later at SS (217.8 against 203.1 ps at ``clkbuf_leaf_62_clk/A``). A tap may now make
+the other loads of its net at most 3 ps later, and the final taps add 0.8 to 3.0 ps. In the
+final run the clock report passes, with every register within 25.4 ps of the mean at SS and
+17.9 ps at FF.
+
+Hold
+~~~~
+
+The first run met sign-off's hold by only 2.9 ps at FF (shift, ``scan_in[7]`` to a scan
+input) and 3.5 ps in func (``ls0_req_wdata[244]``). Every path under 5 ps started at a
+load/store or scan input. The repair at global route had seen them with 6 to 21 ps, because
+the estimate there sees the long fanout nets behind the input buffers slower, and the late
+port registers earlier, than extraction does. For ``u_port0.g_entry[1].data_q[181]`` the
+wire into D took 18.2 ps at global route and 10.7 ps extracted, while the reference register
+and the capture clock came 20.7 and 15.5 ps later there. Its hold fell from 21.4 to 4.2 ps.
+With the extraction rules the largest such drop was 11.6 ps at FF.
+
+``constraints/flow.sdc`` now repairs hold into the load/store, AXI and scan inputs against
+15 ps less outside delay than the modes give. Sign-off's hold rose to +9.3 ps at FF, where
+the worst path is now an internal scan path. The guard costs about 3,900 hold buffers (9,430
+in the final layout against 5,524 in the first run), 319 um² of cell area and 0.9 points of
+utilization at global route (56.8% against 55.9%). A guard of 10 ps would have padded 1,216
+input paths in place of 2,160 by the first run's global-route estimate, and was not tried.
+
+Estimates against extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the final run the tree step's estimate came within 4.2 ps of the extracted lead at SS and
+3.0 ps at FF, and the global-route estimate within 2.7 and 1.7 ps. The retune changed one
+branch (``u_bank_h1_p0_w1`` from BUFx4 to BUFx3, 10.0 to 7.8 ps off).
+
+Not checked
+~~~~~~~~~~~
+
+- Only the slack check of sign-off was run, with our own clock report. The clocks,
+  electrical, power and IR checks did not see the final layout, nor its extra hold buffers.
+- Leads were measured with the func constraints at SS and FF. TT has no plan, and bist and
+  capture share the clocks of func.
+- The extraction rules are read only where the layout tool takes them. With OpenROAD itself
+  the SRAM clock steps fall back to the platform's ``setRC.tcl``, which was not run.
+- After the last repair at global route the flow reports a worst setup of -14.4 ps while the
+  repair itself ends at +26.6 ps, and sign-off gives +27.3 ps. We did not find why.

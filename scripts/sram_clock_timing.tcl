@@ -1,4 +1,4 @@
-# SRAM clock arrivals against the register tree, and slack into and out of each macro, at one corner
+# SRAM clock leads against the plan, and slack into and out of each macro, at one corner
 
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -6,14 +6,19 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(LAYOUT_DB)
 
 # Without a SPEF the wires are estimated from placement, with clock wires priced as M5 as
-# the tree step prices them. Parasitics come before the constraints, because the port budgets
-# take their reference register from the clock arrivals, as in sign-off.
+# the tree step prices them, or from the global routes where ESTIMATE is global_routing.
+# Parasitics come before the constraints, because the port budgets take their reference
+# register from the clock arrivals, as in sign-off.
 if {[info exists ::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  if {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) eq "global_routing"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
 
 set ::clock_tree_built 1
@@ -185,58 +190,57 @@ puts [format "sram_clock: %s clk registers %d, arrival %.1f / %.1f / %.1f ps (mi
   $corner [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
   [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
 
+# Planned lead over the nearby registers at this corner, from the flow's settings
+set config [open [file join [file dirname [file normalize [info script]]] .. flow config.mk]]
+set settings [read $config]
+close $config
+if {![regexp -line {^export SRAM_CLOCK_PULL *= *(.+)$} $settings -> pulls]
+    || ![regexp -line {^export SRAM_CLOCK_TOLERANCE *= *([0-9.]+) *$} $settings -> tolerance]} {
+  error "sram_clock: no SRAM_CLOCK_PULL or SRAM_CLOCK_TOLERANCE in flow/config.mk"
+}
+if {[string match -nocase SS* $corner]} {
+  set planned [dict get $pulls slow]
+} elseif {[string match -nocase FF* $corner]} {
+  set planned [dict get $pulls fast]
+} else {
+  error "sram_clock: corner $corner is neither SS nor FF"
+}
+
 set table [open $report_dir/sram_clock.$corner.tsv w]
-puts $table [join {corner macro arrival_ps early_arrival_ps from_mean_ps local_mean_ps ahead_of_local_ps
-  local_registers depth buffer tap_net tap_depth tap_arrival_ps buffer_out_ps pin_slew_ps wire_um distance_um
-  setup_in_ps setup_in_from hold_in_ps hold_in_from setup_out_ps setup_out_to hold_out_ps hold_out_to
-  hold_cells_in hold_cells_out layers} \t]
+puts $table [join {corner macro pin arrival_ps early_arrival_ps from_mean_ps local_mean_ps ahead_of_local_ps
+  planned_ps deviation_ps result local_registers depth buffer tap_net tap_depth tap_arrival_ps buffer_out_ps
+  pin_slew_ps wire_um distance_um setup_in_ps setup_in_from hold_in_ps hold_in_from setup_out_ps setup_out_to
+  hold_out_ps hold_out_to hold_cells_in hold_cells_out layers} \t]
 
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+set pins 0
+set within 0
+set failed {}
 foreach inst $macros {
   set name [$inst getName]
   set clock_iterms {}
   set data_in {}
   set data_out {}
   foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+      lappend clock_iterms $iterm
+      continue
+    }
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-      lappend clock_iterms $iterm
-    } elseif {[$iterm isInputSignal]} {
+    if {[$iterm isInputSignal]} {
       lappend data_in $iterm
     } elseif {[$iterm isOutputSignal]} {
       lappend data_out $iterm
     }
   }
-
-  # Clock branch
-  set clock_iterm [lindex $clock_iterms 0]
-  set clock_pin [get_pins $name/[[$clock_iterm getMTerm] getName]]
-  set pin_arrival [arrival $clock_pin]
-  set clock_net [$clock_iterm getNet]
-  set buffer [[driver_of $clock_net] getInst]
-  set tap_net [[clock_input $buffer] getNet]
-  set tap_arrival [arrival [get_pins [$buffer getName]/[[[clock_input $buffer] getMTerm] getName]]]
-  set buffer_out [arrival [get_pins [$buffer getName]/[[[driver_of $clock_net] getMTerm] getName]]]
-  set pin_slew [get_property $clock_pin slew_max_rise]
-  set wire [$clock_net getWire]
-  set wire_um [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($dbu)}]
-  lassign [location [driver_of $clock_net]] buffer_x buffer_y
-  lassign [location $clock_iterm] pin_x pin_y
-  set distance [expr {(abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / double($dbu)}]
-
-  # Registers round the clock pin
-  set near {}
-  foreach register $registers {
-    lassign $register time depth x y
-    if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) <= $local_radius} {
-      lappend near $time
-    }
+  if {[llength $clock_iterms] == 0} {
+    lappend failed "$name has no clock pin"
+    continue
   }
-  set local_mean [expr {[llength $near] ? [tcl::mathop::+ {*}$near] / [llength $near] : "nan"}]
 
   # Slack into and out of the macro
   set in_pins [lmap iterm $data_in {get_pins $name/[[$iterm getMTerm] getName]}]
@@ -255,18 +259,78 @@ foreach inst $macros {
     incr hold_after [hold_cells_after $iterm]
   }
 
-  puts $table [join [list $corner $name [format %.1f $pin_arrival] \
-    [format %.1f [get_property $clock_pin arrival_min_rise]] [format %+.1f [expr {$pin_arrival - $mean}]] \
-    [format %.1f $local_mean] [format %.1f [expr {$local_mean - $pin_arrival}]] [llength $near] \
-    [tree_depth $clock_iterm] [[$buffer getMaster] getName] [$tap_net getName] [tree_depth [clock_input $buffer]] \
-    [format %.1f $tap_arrival] [format %.1f $buffer_out] [format %.1f $pin_slew] [format %.1f $wire_um] \
-    [format %.1f $distance] [format %.1f $setup_in] $setup_in_from [format %.1f $hold_in] $hold_in_from \
-    [format %.1f $setup_out] $setup_out_to [format %.1f $hold_out] $hold_out_to $hold_before $hold_after \
-    [layer_lengths $clock_net]] \t]
-  set summary "sram_clock: %s %-22s %6.1f ps (%+6.1f), local %6.1f, depth %d, wire %5.1f um,"
-  append summary " setup in %6.1f, hold out %6.1f ps"
-  puts [format $summary $corner $name $pin_arrival [expr {$pin_arrival - $mean}] $local_mean \
-    [tree_depth $clock_iterm] $wire_um $setup_in $hold_out]
+  foreach clock_iterm $clock_iterms {
+    incr pins
+    set pin_name [[$clock_iterm getMTerm] getName]
+    set clock_net [$clock_iterm getNet]
+    if {$clock_net eq "NULL" || [driver_of $clock_net] eq "NULL"} {
+      lappend failed "$name/$pin_name is not driven"
+      continue
+    }
+    set clock_pin [get_pins $name/$pin_name]
+    set pin_arrival [arrival $clock_pin]
+    if {![string is double -strict $pin_arrival]} {
+      lappend failed "$name/$pin_name has no clock arrival"
+      continue
+    }
+
+    # Clock branch, from the pin up to the tree net that feeds the SRAM's own buffers
+    set buffer [[driver_of $clock_net] getInst]
+    set buffer_output [driver_of $clock_net]
+    set tap_input [clock_input $buffer]
+    while {$tap_input ne "NULL" && [set feeder [driver_of [$tap_input getNet]]] ne "NULL"
+           && [string match clk*_sram_* [[$feeder getInst] getName]]} {
+      set tap_input [clock_input [$feeder getInst]]
+    }
+    if {$tap_input eq "NULL"} {
+      lappend failed "$name/$pin_name has no clock branch"
+      continue
+    }
+    set tap_net [$tap_input getNet]
+    set tap_arrival [arrival [get_pins [[$tap_input getInst] getName]/[[$tap_input getMTerm] getName]]]
+    set buffer_out [arrival [get_pins [$buffer getName]/[[$buffer_output getMTerm] getName]]]
+    set pin_slew [get_property $clock_pin slew_max_rise]
+    set wire [$clock_net getWire]
+    set wire_um [expr {$wire eq "NULL" ? 0 : [$wire getLength] / double($dbu)}]
+    lassign [location $buffer_output] buffer_x buffer_y
+    lassign [location $clock_iterm] pin_x pin_y
+    set distance [expr {(abs($buffer_x - $pin_x) + abs($buffer_y - $pin_y)) / double($dbu)}]
+
+    # Registers round the clock pin
+    set near {}
+    foreach register $registers {
+      lassign $register time depth x y
+      if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) <= $local_radius} {
+        lappend near $time
+      }
+    }
+    if {[llength $near] == 0} {
+      lappend failed "$name/$pin_name has no registers within $local_radius um"
+      continue
+    }
+    set local_mean [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
+    set ahead [expr {$local_mean - $pin_arrival}]
+    set deviation [expr {$ahead - $planned}]
+    set result [expr {abs($deviation) <= $tolerance ? "pass" : "FAIL"}]
+    if {$result eq "pass"} {
+      incr within
+    } else {
+      lappend failed [format "%s/%s is %.1f ps ahead, planned %.1f" $name $pin_name $ahead $planned]
+    }
+
+    puts $table [join [list $corner $name $pin_name [format %.1f $pin_arrival] \
+      [format %.1f [get_property $clock_pin arrival_min_rise]] [format %+.1f [expr {$pin_arrival - $mean}]] \
+      [format %.1f $local_mean] [format %.1f $ahead] [format %.1f $planned] [format %+.1f $deviation] $result \
+      [llength $near] [tree_depth $clock_iterm] [[$buffer getMaster] getName] [$tap_net getName] \
+      [tree_depth $tap_input] [format %.1f $tap_arrival] [format %.1f $buffer_out] [format %.1f $pin_slew] \
+      [format %.1f $wire_um] [format %.1f $distance] [format %.1f $setup_in] $setup_in_from \
+      [format %.1f $hold_in] $hold_in_from [format %.1f $setup_out] $setup_out_to [format %.1f $hold_out] \
+      $hold_out_to $hold_before $hold_after [layer_lengths $clock_net]] \t]
+    set summary "sram_clock: %s %-28s %6.1f ps (%+6.1f), ahead %6.1f (planned %.0f, %s), depth %d,"
+    append summary " wire %5.1f um, setup in %6.1f, hold in %6.1f, hold out %6.1f ps"
+    puts [format $summary $corner $name/$pin_name $pin_arrival [expr {$pin_arrival - $mean}] $ahead $planned \
+      $result [tree_depth $clock_iterm] $wire_um $setup_in $hold_in $hold_out]
+  }
 }
 close $table
 
@@ -289,3 +353,17 @@ report_checks -path_delay max -from $all_clocks {*}$fields > $report_dir/setup_o
 report_checks -path_delay min -from $all_clocks {*}$fields > $report_dir/hold_out.$corner.rpt
 report_worst_slack -max
 report_worst_slack -min
+
+# Verdict: every SRAM clock pin within the tolerance of its planned lead
+if {$pins == 0} {
+  lappend failed "no SRAM clock pin found"
+}
+foreach fault $failed {
+  puts "sram_clock: $corner $fault"
+}
+set verdict [expr {[llength $failed] == 0 ? "pass" : "FAIL"}]
+puts [format "sram_clock: %s %s, %d of %d clock pins within %.0f ps of the planned %.0f ps" $corner $verdict \
+  $within $pins $tolerance $planned]
+if {$verdict ne "pass"} {
+  exit 1
+}

@@ -93,7 +93,8 @@ frozen section after a change to the release 1.2 patch. `make views` writes the 
 `make views-check` reads them back, `make views-compare` and `make views-trace` compare their
 models with an earlier release's (`VIEWS_BEFORE=folder`) and trace the paths behind the arcs that
 moved,
-`make starting-utilization` measures the floorplan, `make floorplan-picture` and `make picture`
+`make sram-clock` measures the SRAM clock pins against their planned lead on the parasitics of a
+sign-off slack run, `make starting-utilization` measures the floorplan, `make floorplan-picture` and `make picture`
 draw the final layout, and `make model` runs the two protocol models (outside CI). Stages are
 redone when the content of their inputs changes.
 
