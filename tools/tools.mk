@@ -48,6 +48,10 @@ endef
 export OPENROAD_EXE = /usr/local/bin/laypnr
 LAYOUT = $(OPENROAD_EXE) -no_splash -exit
 
+# The SRAM clock branches are timed at the tree step and after global route with
+# estimates that foretell extraction, which laypnr makes from the extraction rules.
+export WIRE_ESTIMATE_TCL = $(CURDIR)/tools/estimates.tcl
+
 # laypnr's tree builder spends skew on timing unless it is bounded. The bound
 # keeps port registers within the 30 ps that sign-off allows on ASAP7.
 export CTS_ARGS = -max_skew 30 -sink_clustering_max_diameter 20
