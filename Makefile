@@ -144,9 +144,10 @@ BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
 
-# The own checks run first, each to the end, and the sign-off command last. Its
-# memory allows no other layout job beside it.
-SIGNOFF_CHECKS := equivalence scan-shift reset-xcheck probe-netlist slvt-share clock-report workload-power ir-shifted
+# The own checks run first, each to the end, and the sign-off command after them. Its
+# memory allows no other layout job beside it. The SRAM clock pins are measured last, on
+# its parasitics.
+SIGNOFF_CHECKS := equivalence scan-shift reset-xcheck probe-netlist slvt-share clock-report spare-check workload-power ir-shifted
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: $(STAGE_DEFS)
@@ -156,6 +157,7 @@ signoff: $(STAGE_DEFS)
 	    SCAN_NETLIST=$(FINAL).v || failed="$$failed $$check"; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory sram-clock SRAM_CLOCK_SIGNOFF=$(BUILD)/signoff/$(TOP) || failed="$$failed sram-clock"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Scan chains of a layout netlist: the chain map with its rules, and a shift
