@@ -254,6 +254,81 @@ foreach inst [$block getInsts] {
     [dict get $arrivals slow] [dict get $targets slow] [dict get $arrivals fast] [dict get $targets fast] $slowed]
 }
 
+# Late gated branches
+# The tree builder balances the branches behind clock gates coarsely. In one 2.0 layout the
+# BUFx2 leaves behind five gates on one leaf net ended 32 ps after the clk mean at SS, over
+# the 30 ps that every register must keep. A leaf whose registers average more than 15 ps
+# after the mean at SS is made one size larger, with the buffers and inverters between it
+# and its clock gate, and the round is repeated while any leaf is that late. The gate itself
+# keeps its size, because the netlist simulations model only ICGx1.
+set late_limit 15.0
+set ladders [list \
+  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L
+   BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  {INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx3_ASAP7_75t_L INVx4_ASAP7_75t_L INVx5_ASAP7_75t_L
+   INVx6_ASAP7_75t_L INVx8_ASAP7_75t_L}]
+
+proc next_size {master ladders} {
+  foreach ladder $ladders {
+    set index [lsearch $ladder $master]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      return [lindex $ladder [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set leaf_times [dict create]
+  set total 0.0
+  foreach register $registers {
+    set time [scene_arrival [lindex $register 0] slow]
+    set total [expr {$total + $time}]
+    set driver [driver_of [[lindex $register 1] getNet]]
+    dict lappend leaf_times [[$driver getInst] getName] $time
+  }
+  set mean [expr {$total / [llength $registers]}]
+
+  set chosen [dict create]
+  set late 0
+  dict for {leaf times} $leaf_times {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$leaf_mean - $mean <= $late_limit} {
+      continue
+    }
+    incr late
+    set inst [$block findInst $leaf]
+    while {$inst ne "NULL" && ![string match ICG* [[$inst getMaster] getName]]} {
+      dict set chosen [$inst getName] 1
+      set input [$inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL" || [lsearch -exact $tree_nets [$input getNet]] >= 0} {
+        break
+      }
+      set upstream [driver_of [$input getNet]]
+      set inst [expr {$upstream eq "NULL" ? "NULL" : [$upstream getInst]}]
+    }
+  }
+  puts [format "post_cts: round %d, clk mean %.1f ps at SS, %d leaves over %.0f ps late" $round $mean $late $late_limit]
+  if {$late == 0} {
+    break
+  }
+
+  set resized 0
+  foreach name [dict keys $chosen] {
+    set inst [$block findInst $name]
+    set size [next_size [[$inst getMaster] getName] $ladders]
+    if {$size ne ""} {
+      puts "post_cts: $name [[$inst getMaster] getName] to $size"
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      incr resized
+    }
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+
 detailed_placement
 set_dont_touch [get_cells $sram_buffers]
 
