@@ -402,20 +402,38 @@ picture: $(FINAL).def
 model:
 	formal/run_models.sh
 
-# What CI runs. The steps after place take its results as they are, and are
-# counted as failed without running when place fails.
-TEST_STEPS := bench probe-rtl model-tests reset-xcheck place flow-log equivalence early floorplan-check scan-chains scan-shift
+# What CI runs, in two lanes side by side: the bench steps, and the layout with the
+# checks that take its results. The steps after place take its results as they are, and
+# are counted as failed without running when place fails.
+BENCH_STEPS := bench probe-rtl model-tests reset-xcheck
+LAYOUT_STEPS := place flow-log equivalence early floorplan-check scan-chains scan-shift
 AFTER_PLACE := -o $(NETLIST) -o $(RESULTS)/3_place.odb
+TEST_DIR := $(BUILD)/test
+
+# Steps of one lane, whose counts are left in TEST_DIR/LANE.counts
+define test_lane
+passed=0; failed=0; options=; placed=yes; \
+for step in $(2); do \
+  echo "== $$step"; \
+  if [ $$placed = no ]; then failed=$$((failed + 1)); echo "== $$step not run"; continue; fi; \
+  if $(MAKE) --no-print-directory $$options $$step 2>&1; then passed=$$((passed + 1)); \
+  else failed=$$((failed + 1)); echo "== $$step failed"; [ $$step != place ] || placed=no; fi; \
+  [ $$step != place ] || options="$(AFTER_PLACE)"; \
+done; \
+echo "$$passed $$failed" > $(TEST_DIR)/$(1).counts
+endef
 
 .PHONY: test model-tests floorplan-check
 test:
-	@passed=0; failed=0; options=; placed=yes; \
-	for step in $(TEST_STEPS); do \
-	  echo "== $$step"; \
-	  if [ $$placed = no ]; then failed=$$((failed + 1)); echo "== $$step not run"; continue; fi; \
-	  if $(MAKE) --no-print-directory $$options $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step failed"; [ $$step != place ] || placed=no; fi; \
-	  [ $$step != place ] || options="$(AFTER_PLACE)"; \
+	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
+	@{ $(call test_lane,bench,$(BENCH_STEPS)); } 2>&1 | sed -u 's/^/[bench] /' & \
+	{ $(call test_lane,layout,$(LAYOUT_STEPS)); } 2>&1 | sed -u 's/^/[layout] /'; \
+	wait; \
+	passed=0; failed=0; \
+	for lane in bench layout; do \
+	  if [ -f $(TEST_DIR)/$$lane.counts ]; then read lane_passed lane_failed < $(TEST_DIR)/$$lane.counts; \
+	  else lane_passed=0; lane_failed=1; echo "== the $$lane lane ended early"; fi; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -1,5 +1,21 @@
 // Self-checking top-level testbench of spm_cache
 `timescale 1ns/1ps
+
+// Test bodies
+// In Verilator's C++ every task is inlined into the process that calls it, which put all the tests into
+// one function of about 159,000 lines that took the compiler over 15 minutes. Under Verilator each test
+// body is therefore wrapped in a fork, which it emits as a function of its own, and the caller waits at
+// the join as it would for a plain call. Other simulators get a plain block, because the standard leaves
+// open when a forked body starts within its time step. test_ecc_stuck keeps a plain body, since a fork
+// may not hold a return. A comment line must not start with the word Verilator, which reads it as a pragma.
+`ifdef VERILATOR
+`define APART_BEGIN fork begin
+`define APART_END end join
+`else
+`define APART_BEGIN begin
+`define APART_END end
+`endif
+
 module spm_cache_tb;
 
   // Clocks
@@ -1301,6 +1317,7 @@ module spm_cache_tb;
 
   // Random two-port traffic
   task automatic test_random();
+    `APART_BEGIN
     logic [25:0] locked [$];
     logic [31:0] hits;
     logic [31:0] misses;
@@ -1371,10 +1388,12 @@ module spm_cache_tb;
     if (u_axi.writebacks == 0 || u_axi.uncached_reads + u_axi.uncached_writes == 0)
       fail("traffic reached no dirty eviction or no uncached access");
     final_check(pool);
+    `APART_END
   endtask
 
   // Descriptors with port traffic on the same lines
   task automatic test_descriptors();
+    `APART_BEGIN
     logic [25:0] start_line;
     run_cases("tests/cases/descriptors.hex");
 
@@ -1408,10 +1427,12 @@ module spm_cache_tb;
     for (int k = 0; k < 4; k++)
       release_line(line_in_set(100 + k, 'h400));
     final_check(pool);
+    `APART_END
   endtask
 
   // Resets alone, in mid-traffic and at each stage
   task automatic test_resets();
+    `APART_BEGIN
     logic [25:0] line;
     line = line_in_set(12, 'h10);
     for (int k = 0; k < 4; k++)
@@ -1494,6 +1515,7 @@ module spm_cache_tb;
 
     cfg_release_edges();
     final_check(pool);
+    `APART_END
   endtask
 
   // The cfg half leaves reset through a two-flop synchronizer and resets synchronously from it,
@@ -1683,6 +1705,7 @@ module spm_cache_tb;
 
   // Injected ECC errors
   task automatic test_ecc();
+    `APART_BEGIN
     run_cases("tests/cases/ecc.hex");
 
     // Both ports meet a corrected set at once; both requests complete.
@@ -1739,6 +1762,7 @@ module spm_cache_tb;
       pool_add_line(clean);
     end
     final_check(pool);
+    `APART_END
   endtask
 
   // MBIST through the TAP, following the steps of the spm_cache BIST procedure
@@ -1893,6 +1917,7 @@ module spm_cache_tb;
   // BIST with a stuck bit in one macro: exactly that macro's flag fails. +bist_expect=K makes it expect
   // macro K instead, to see the check fail.
   task automatic test_bist_stuck(bit tag);
+    `APART_BEGIN
     int k;
     int expected;
     k = stuck_macro_index();
@@ -1905,6 +1930,7 @@ module spm_cache_tb;
     bist_procedure($sformatf("BIST with bit %0d of word %0d of %s stuck at %0d", stuck_bit, stuck_addr, stuck_macro,
                              stuck_value));
     reg_expect(REG_STATUS, 32'h1, 32'h7, "after BIST: ");
+    `APART_END
   endtask
 
   // R2-2: a tag bit stuck in the field, in functional mode. The stuck bit lies in the tag field of way 0 of a set,
@@ -2024,6 +2050,7 @@ module spm_cache_tb;
   endtask
 
   task automatic test_bist();
+    `APART_BEGIN
     int cycles;
     logic [31:0] value;
     logic [25:0] line;
@@ -2165,6 +2192,7 @@ module spm_cache_tb;
       fail("MBIST_STATUS done after trst_n abandoned the run");
     access(0, 0, half_of(line, 1));
     final_check(pool);
+    `APART_END
   endtask
 
   // Descriptors offered in every cycle: valid stays high, and the next one is loaded on the falling edge
@@ -2196,6 +2224,7 @@ module spm_cache_tb;
   // after the sweep. Nothing may be taken in between, and afterwards each port takes requests and every
   // one is answered correctly.
   task automatic test_bist_window();
+    `APART_BEGIN
     string what;
     logic [25:0] fetched [$];
     logic [12:0] status;
@@ -2269,10 +2298,12 @@ module spm_cache_tb;
     reg_expect(REG_STATUS, 32'h1, 32'h7, "after BIST with every port offering: ");
     use_port_pool = 0;
     final_check(pool);
+    `APART_END
   endtask
 
   // AXI error responses that need concurrency: uncached accesses in a set with no free way
   task automatic test_errors();
+    `APART_BEGIN
     logic [25:0] held [$];
     logic [25:0] missing;
     logic [25:0] other;
@@ -2346,6 +2377,7 @@ module spm_cache_tb;
     reg_write(REG_ECC_LAST, 32'hFFFF_FFFF);
     reg_expect(REG_ECC_LAST, 32'h0, 32'hFFFF_FFFF, "ECC_LAST after a write: ");
     final_check(pool);
+    `APART_END
   endtask
 
   // DR-5 starvation bound
@@ -2522,6 +2554,7 @@ module spm_cache_tb;
 
   // Hazards from the design review
   task automatic test_hazards();
+    `APART_BEGIN
     logic [25:0] x;
     logic [25:0] y;
     logic [25:0] held [$];
@@ -2779,6 +2812,7 @@ module spm_cache_tb;
         pool_add_line(line);
       end
     final_check(pool);
+    `APART_END
   endtask
 
   // Victim choice, MSHR pressure and writeback claims
@@ -2962,6 +2996,7 @@ module spm_cache_tb;
   endtask
 
   task automatic test_victims();
+    `APART_BEGIN
     u_axi.read_latency_min = 2;
     u_axi.read_latency_max = 8;
     u_axi.write_latency_max = 12;
@@ -3140,6 +3175,7 @@ module spm_cache_tb;
       foreach (made_lines[set_index][i])
         pool_add_line(made_lines[set_index][i]);
     final_check(pool);
+    `APART_END
   endtask
 
   // Counterexamples of the protocol models, one directed case each. Cycle offsets count from
@@ -3491,9 +3527,11 @@ module spm_cache_tb;
   endtask
 
   task automatic test_protocol();
+    `APART_BEGIN
     lane_cases();
     message_cases();
     final_check(pool);
+    `APART_END
   endtask
 
   // Throughput and power workload
@@ -3532,6 +3570,7 @@ module spm_cache_tb;
   endtask
 
   task automatic test_workload();
+    `APART_BEGIN
     real rate;
     real lowest;
     int longest;
@@ -3583,6 +3622,7 @@ module spm_cache_tb;
       pool_add_line(line_in_set(2 * k + 1, 'h10));
     end
     final_check(pool);
+    `APART_END
   endtask
 
   // Ordering after B responses
@@ -3644,6 +3684,7 @@ module spm_cache_tb;
   endtask
 
   task automatic test_ordering();
+    `APART_BEGIN
     int offsets [6] = '{0, 2, 4, 8, 16, 40};
     logic [25:0] victim;
     logic [25:0] line;
@@ -3756,12 +3797,14 @@ module spm_cache_tb;
     foreach (pool[i])
       send(i % 2, 0, pool[i]);
     wait_ports_idle();
+    `APART_END
   endtask
 
   // Maintenance against late B responses: dirty lines in 43 sets of both halves, the last in set 127,
   // clean lines beside some, a locked dirty line and a pinned line. When MAINT first reads 0, memory
   // must hold every line that the walk wrote back.
   task automatic test_maintenance();
+    `APART_BEGIN
     logic [25:0] dirty [$];
     logic [25:0] clean [$];
     logic [25:0] held [$];
@@ -3839,6 +3882,7 @@ module spm_cache_tb;
                        count_of(u_axi.reads_of_line, line_key) - reads[line_key], held_line.exists(line_key) ? 0 : 1));
     foreach (held[i])
       release_line(held[i]);
+    `APART_END
   endtask
 
   task automatic wait_maint_idle();
@@ -3859,6 +3903,7 @@ module spm_cache_tb;
   // writebacks run in half 0, and no lookup in half 1 wants an MSHR, so half 0 keeps the first claim
   // on the last free MSHR and leaves half 1 alone.
   task automatic test_walk();
+    `APART_BEGIN
     logic [25:0] held [$];
     logic [25:0] stream [16];
     logic [25:0] lines [4];
@@ -3952,6 +3997,7 @@ module spm_cache_tb;
     foreach (held[i])
       release_line(held[i]);
     final_check(pool);
+    `APART_END
   endtask
 
   // MSHR wait watch
@@ -4394,6 +4440,7 @@ module spm_cache_tb;
   endtask
 
   task automatic test_progress();
+    `APART_BEGIN
     logic [25:0] holders [5];
     logic [25:0] targets [4];
     logic [25:0] dirty;
@@ -4459,11 +4506,13 @@ module spm_cache_tb;
     walk_watch_closed();
 
     progress_finish();
+    `APART_END
   endtask
 
   // Both lanes busy with hits: port 1 streams into half 0 and port 0 into half 1, while a port 0
   // miss behind its own stream, the walk and a fetch each need the last MSHR in half 1.
   task automatic test_progress_both();
+    `APART_BEGIN
     logic [25:0] holders [3];
     logic [25:0] targets [2];
     logic [25:0] dirty;
@@ -4522,6 +4571,7 @@ module spm_cache_tb;
     expect_measured(KIND_FETCH, counted, "fetch beside two hit streams");
 
     progress_finish();
+    `APART_END
   endtask
 
   // Several tests can share one run, as +test=hazards,victims. Between them the whole block is reset and the

@@ -295,6 +295,7 @@
   // runs BIST, is held by the ports within the crossing bound, and is ended by done, Test-Logic-Reset or
   // trst_n; the probe of the design judges the edge at which each register changes.
   task automatic test_tap_update();
+    `APART_BEGIN
     logic [63:0] shifted;
     logic [12:0] status;
     realtime done_time;
@@ -405,4 +406,5 @@
     tap_status(status, unused);
     if (status[0] !== 1'b0)
       fail("MBIST_STATUS done after trst_n abandoned the run");
+    `APART_END
   endtask

@@ -82,8 +82,9 @@ It runs the testbench with mutants and coverage under the sign-off command, the 
 of the testbench with the probe of the design's TAP registers and BIST window (`make probe-rtl`),
 the model's unit tests, the four-state reset check, synthesis and the flow through global placement with its log
 check, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout,
-and the floorplan, scan-chain and scan shift checks. The steps after synthesis in CI work on the
-release 1.0 netlist, which is the start of the release chain. `make route` builds the routed
+and the floorplan, scan-chain and scan shift checks. The bench steps and the layout steps run side
+by side, and each line of their output starts with its lane (`[bench]` or `[layout]`). The steps
+after synthesis in CI work on the release 1.0 netlist, which is the start of the release chain. `make route` builds the routed
 release 1.0 layout and GDS, `make eco-1.1` the release 1.1 layout from it, and `make eco` (or
 `make eco-1.2`) the release 1.2 layout from that. `make signoff` rebuilds everything from a clean
 checkout and runs our own checks of the final release 1.2 layout (equivalence, scan shift,
