@@ -1,4 +1,4 @@
-"""Floorplan picture of a placed DEF: macros, keep-out, placement blockages and cell density."""
+"""Floorplan picture of a placed DEF: macros, keep-out, placement blockages, spare groups and cell density."""
 
 import argparse
 import struct
@@ -18,6 +18,7 @@ BLOCKAGE = (120, 190, 120)
 DIE = (232, 232, 232)
 INK = (20, 20, 20)
 WHITE = (255, 255, 255)
+SPARE = (230, 0, 150)
 
 
 def read_lef_sizes(paths):
@@ -182,6 +183,7 @@ def main():
 
     banks, tags, cells = db.Region(), db.Region(), db.Region()
     labels = []
+    spare_groups = {}
     for name, master, x, y, orient in layout["components"]:
         if name.startswith("FILLER") or master.startswith(("FILLER", "DECAP")):
             continue
@@ -194,6 +196,9 @@ def main():
             labels.append((name, box, master))
         else:
             cells.insert(box)
+            if name.startswith("spare_g"):
+                group = name.split("_")[1]
+                spare_groups.setdefault(group, db.Region()).insert(box)
     macros = banks + tags
     blockages = db.Region()
     for box in layout["blockages"]:
@@ -203,7 +208,7 @@ def main():
 
     # Picture frame: the die, and a legend strip under it
     margin = round(3 * units)
-    legend_height = round(30 * units)
+    legend_height = round(36 * units)
     frame = db.Box(die.left - margin, die.bottom - margin - legend_height,
                    die.right + margin, die.top + margin)
     pixel = -(-frame.width() // args.width)
@@ -249,6 +254,13 @@ def main():
     paint(image, cover(db.Region(die) - db.Region(die.enlarged(-pixel, -pixel))), INK)
     paint(image, cover(blockages.sized(pixel // 2) - blockages), INK)
 
+    # Spare groups as frames a little larger than the group, so that a group of 8 um shows
+    spares = db.Region()
+    for group in spare_groups.values():
+        spares.insert(group.bbox())
+    spare_frames = spares.sized(round(1.2 * units)) - spares.sized(round(1.2 * units) - 2 * pixel)
+    paint(image, cover(spare_frames), SPARE)
+
     # Macro names along each macro, and outlines so that abutted macros stay apart
     text_height = round(2.6 * units)
     for name, box, master in labels:
@@ -280,6 +292,8 @@ def main():
         (WHITE, (stripes, KEEPOUT), "keep-out: no rows (macro halo, gaps)"),
         (BLOCKAGE, (cross, INK), f"placement blockage ({blockages.count()})"),
     ]
+    if spare_groups:
+        entries.append((SPARE, None, f"spare cell group ({len(spare_groups)})"))
     for number, (fill, pattern, label) in enumerate(entries):
         x = left
         y = top - number * line
@@ -311,7 +325,8 @@ def main():
 
     write_png(args.out, image)
     print(f"floorplan_picture: {args.out}, {columns} x {pixel_rows} px, {banks.count()} banks, "
-          f"{tags.count()} tags, {cells.count()} cells, {blockages.count()} placement and "
+          f"{tags.count()} tags, {cells.count()} cells, {len(spare_groups)} spare groups, "
+          f"{blockages.count()} placement and "
           f"{layout['layer_blockages']} layer blockages, "
           f"keep-out {keepout.area() / units ** 2:.0f} um2, "
           f"density mean {cell_area.sum() / max(row_area.sum(), 1):.1%}, max bin {density.max():.0%}")
