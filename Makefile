@@ -130,7 +130,8 @@ equivalence: $(EQUIV_NETLIST) $(EQUIV_SYNTH_DIR)/$(TOP).v
 	mkdir -p $(EQUIV_DIR)/in
 	$(call EQUIV_REFERENCE,$(EQUIV_DIR)/in)
 	python3 scripts/drop_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/scan_out_dropped.v --top $(TOP) --port scan_out
-	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/scan_out_dropped.v $(EQUIV_DIR)/gates_merged.v --top $(TOP)
+	python3 scripts/merge_gate_copies.py $(EQUIV_DIR)/scan_out_dropped.v $(EQUIV_DIR)/gates_merged.v --top $(TOP) \
+	  --liberty $(EQUIV_LIBS)
 	python3 scripts/register_names.py $(EQUIV_DIR)/gates_merged.v $(EQUIV_DIR)/in/netlist.v --reference $(EQUIV_SYNTH_DIR)/$(TOP).v
 	cp -r $(EQUIV_SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(call EQUIV_RUN,$(EQUIV_DIR))
