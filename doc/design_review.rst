@@ -264,5 +264,5 @@ Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carr
      - With one MSHR free, a miss in half 1 replays for as long as lane 0 has any lookup in its compare stage, hits included. In one simulation a fetch in half 1 waited 827 cycles beside a stream of port 1 hits in half 0, and an unbroken stream holds it off without bound. The specification says that neither kind of background work can be starved.
      - forward-progress fault
      - Fixed in 2.0. The last free MSHR goes first to the lane named by a new register, ``mshr_turn``, and a lookup refused for want of it moves the turn to its own lane (specification, sections Waiting for the last MSHR and MSHR choice of the two lanes). A lookup that alone wants the last MSHR is now refused at most once. Lookups in both lanes that want it can still be refused in alternation while exactly one MSHR is free. That case was reasoned, not run.
-     - ``progress`` and ``progress_both``, and the MSHR wait check in every run. Both failed on the 1.2 RTL, where a port miss, a fetch, a lock, a pin of a dirty line and the walk each waited 5,169 to 5,192 cycles against limits of 26 to 73.
+     - ``progress`` and ``progress_both``, and the MSHR wait check in every run. Both failed on the 1.2 RTL, where a port miss, a fetch, a lock, a pin of a dirty line and the walk each waited 5,169 to 5,192 cycles against limits of 26 to 73. On 2.0 the longest such wait in any run is 45 cycles, and both runs passed in sign-off's bench and on the synthesized and final netlists in both release 2.0 sign-off runs (record Release 2.0). Closed.
 

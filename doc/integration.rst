@@ -4,6 +4,40 @@ spm_cache integration notes
 
 spm_cache is hardened flat as one block, and the cluster top places it four times, once beside each vector core. These notes cover what the top needs to place, power, clock and test it. Behaviour at the ports is in the spm_cache interface specification, and the design behind it in the spm_cache specification. Coordinates are in um from the block's origin at its south-west corner.
 
+Release 2.0
+===========
+
+Release 2.0 is the block laid out again from its RTL (record Release 2.0), and it replaces release 1.2 at the chip top without a change there. The outline, the 2,026 pins with their layers, shapes and order, and the places of the 12 macros are those of release 1.2, which sign-off's frozen check confirms against the release 1.2 layout, and the LEF abstract compares equal pin for pin. The top must read the new views, since every path was laid out again, and should rerun its own flat timing with them. Nothing else changes for it. The supply pins and straps, the keep-out, the bump plan, the tester's BIST procedure and the scan chains (16 chains of 575 and 576 flops) are as before.
+
+The block now carries 65 groups of spare cells for metal-only ECOs (specification, section ECO readiness). They are plain standard cells inside the outline, tied off, and need nothing from the top. A later metal-only ECO of the block changes its netlist and views but keeps its base layers, so a top that holds the block's GDS as a reference only needs the block's new metal and via layers.
+
+``make views-compare`` against the release 1.2 views finds the same 5,982 arcs in both models and the 2,026 abstract pins unchanged. The arcs moved by far more than in the two ECO releases, because every port register was placed again against the fixed pins. Each arc is taken by the worst value of its tables, and a negative move is faster:
+
+============================== ========== ======================= =======================
+port group                     arc        slow corner             fast corner
+============================== ========== ======================= =======================
+``ls0_req_*``, ``ls1_req_*``   setup      -91.1 to +154.0 ps      -52.5 to +90.6 ps
+                               hold       -141.1 to +49.1 ps      -75.7 to +17.1 ps
+``ls0_rsp_*``, ``ls1_rsp_*``   clock-out  -292.1 to +121.3 ps     -170.0 to +61.9 ps
+``axi_ar*``, ``axi_aw*``,      clock-out  -223.9 to +319.8 ps     -129.2 to +250.7 ps
+``axi_w*``
+``axi_r*``, ``axi_b*``         setup      -41.6 to +178.9 ps      -14.2 to +83.5 ps
+                               hold       -158.4 to +31.8 ps      -72.5 to +7.6 ps
+``dsc_*``                      setup      -91.5 to +87.6 ps       -44.4 to +54.3 ps
+                               hold       -10.9 to +32.1 ps       -14.7 to +8.9 ps
+                               clock-out  -60.6 to 0 ps           -39.2 to 0 ps
+``cfg_*``                      setup      -31.0 to +15.4 ps       -20.6 to +7.8 ps
+                               hold       -6.9 to +28.8 ps        -1.1 to +17.9 ps
+                               clock-out  0 to +68.9 ps           0 to +32.7 ps
+``scan_out*``                  clock-out  -404.5 to +90.2 ps      -335.2 to +28.1 ps
+TAP (``tdi``, ``tms``,         setup      -18.3 to +93.2 ps       -5.0 to +46.3 ps
+``trst_n``, ``tdo``)           hold       -31.9 to 0 ps           -16.7 to 0 ps
+                               clock-out  +12.8 ps                +23.2 ps
+clock tree paths               latency    -29.8 to +57.8 ps       not compared by group
+============================== ========== ======================= =======================
+
+The largest moves are clock-to-output arcs of ports whose register now stands at another distance from its pin. ``axi_araddr[25]`` is 319.8 ps slower at SS: its register ``u_axi.ar_address_q[25]`` lies 238 um from the pin in the south-east corner, against 209 um in release 1.2, and its path crosses the bank rows. ``ls1_rsp_rdata[252]`` is 292.1 ps faster, since its register moved from 169 to 92 um east of its pin on the west edge. The input arcs moved the same way. The block's own sign-off holds every port to its budget in both directions (the constrained and slack checks of record Release 2.0), with the least output setup margin +136.6 ps at SS (``axi_awaddr[21]``), so the arcs stay inside the budgets that the top planned with. The minimum TCK period fell by 438.8 ps and the clk minimum period by 27.5 ps. No arc is new and none is gone, so ``release/1.2/model_changes.txt`` still lists the only arc that release 1.2 added against earlier releases. The read-back of the release 2.0 views against the block passed 79 checks, with a largest gap of 0.41 ps.
+
 Release 1.2
 ===========
 

@@ -451,11 +451,11 @@ Every spare is placed FIRM, which the DEF writes as FIXED, so detailed placement
 =================================== ================================ ===================
 item                                measured                         record
 =================================== ================================ ===================
-groups                              65 (64 on the grid, 1 added)     Metal-only ECO trial
-spare cells                         1,300                            Metal-only ECO trial
-spare area                          139.3 um², 1.79% of cell area    Metal-only ECO trial
-farthest row point from a group     18.83 um (south-east corner)     Metal-only ECO trial
-standard cells, taps and fill aside 52,397, of them 51,097 not spare Metal-only ECO trial
+groups                              65 (64 on the grid, 1 added)     Release 2.0
+spare cells                         1,300                            Release 2.0
+spare area                          139.3 um², 1.78% of cell area    Release 2.0
+farthest row point from a group     18.83 um (south-east corner)     Release 2.0
+standard cells, taps and fill aside 53,198, of them 51,898 not spare Release 2.0
 =================================== ================================ ===================
 
 Checks

@@ -7,70 +7,60 @@ to a copy of the RTL and patched it onto the routed release 2.0 layout. The copy
 ``spm_regs.sv`` under ``eco_trial/`` makes ``STATUS[3]`` read ``maint_busy``, which the release
 reports only in ``MAINT[0]``. The release RTL is unchanged.
 
-The runs were made on commit 7e1b04d with the spare, pin and trial changes in the working tree,
-each at 4 threads:
+The trial ran on the record build of release 2.0 (run ``release_2_0``, the layout of commit
+6c6d419), after its two sign-off runs, with the Makefile and scripts of commit 07846b9 and
+eight threads:
 
-1. ``make route``, the release 2.0 layout with its spares (the third build, see Release
-   layout below).
-2. ``make spare-check`` on its final DEF.
-3. ``make metal-trial``: synthesis of the trial RTL, the metal-only patch, the proof of the
+1. ``make metal-trial``: synthesis of the trial RTL, the metal-only patch, the proof of the
    patched netlist, the ECO layout step as the flow variant ``metal_trial`` with its finish and
    GDS steps, the spare check and the proof of the trial's final netlist.
-4. ``make metal-trial-frozen``, which runs
+2. ``make metal-trial-frozen``, which runs
    ``signoff run signoff/metal_trial.toml --only frozen --out build/signoff_metal_trial``.
-5. ``signoff run signoff/spm_cache.toml --only structure,equiv,rtl,frozen --out build/so_check``
-   on the release layout, and ``--only electrical`` in a folder of its own.
 
 Results
 -------
 
-The release layout has every row point within 18.83 um of a whole group::
-
-    spare groups 65, whole 65, spare cells 1300, in use 0
-    row points 83281, largest distance 18.83 um at (214.54, 2.29), limit 20.00 um
-    spare area 139.3 um2 of 7781.0 um2 of cells, share 1.79%
-    SPARES PASS
-
 The patch has one changed endpoint, ``u_regs.rdata_q[3]``. Synthesis of the trial RTL builds
-bit 3 of the read mux from six gates that the routed netlist lacks (an OA22, an OA211, an OA332,
-an OA331, an AO32 and an inverter). The patch builder split them into 19 spare gates, 9 of them
-with a spare inverter behind, and took one tie-high cell for the constant inputs. All come from
-groups 50, 51, 57, 58 and 59, at most 22.1 um from the cells on their nets. The six start cells
-of the old bit 3 logic lost their loads and stay where they are. Both proofs passed::
+bit 3 of the read mux from gates that the routed netlist lacks, among them an OA332, an AND3, an
+OA22 and an AO32. The patch builder split them into 16 gates on spares, with spare inverters
+behind some of them and the tie-high cells of their groups for constant inputs, 23 spare cells
+in all from groups 42, 49, 50 and 58, each at most 11.1 um from the cells on its nets. The five
+start cells of the old bit 3 logic lost their loads and stay where they are. Both proofs
+passed::
 
-    changed endpoints 1, cells added 0, cells removed 0, pins reconnected 88, nets reused 20, 53.6 s
-    Verdict: EQUIVALENT (exit 0)    (patched netlist against the trial RTL)
-    Verdict: EQUIVALENT (exit 0)    (final netlist of the trial against the trial RTL)
+    changed endpoints 1, cells added 0, cells removed 0, pins reconnected 68, nets reused 16, 53.3 s
+    proof of the patched netlist against the trial RTL: equivalent (exit 0)
+    proof of the trial's final netlist against the trial RTL: equivalent (exit 0)
 
-The ECO layout step counted no cell added, removed, moved or resized, fill included, and no
-antenna violation::
+The ECO layout step counted no cell added, removed, moved or resized, fill included, no pin
+changed and no clock net touched::
 
-    cells moved or resized 0 of 140064, fill included
-    spare cells wired in 29
-    pins reconnected 88
-    nets added 29
-    nets rerouted 55
+    cells added 0
+    cells removed 0
+    cells moved or resized 0 of 140243, fill included
+    spare cells wired in 23
+    pins reconnected 68
+    nets added 23
+    nets rerouted 44
+    spare flops joining a clock net 0
+    pins changed 0
 
-Sign-off's frozen check of the trial against the release layout, with the base layers kept::
+The spare check on the trial's final DEF passed with 21 spares in use (ties not counted), and
+the flow's final report gives a worst setup slack of 21.66 ps and no violation (release layout:
+21.53 ps). Sign-off's frozen check of the trial against the release layout, with the base layers
+kept:
 
-    PASS  frozen       1 of 1 items passed, 207 s
+    PASS  frozen       1 of 1 items passed, 218 s
     SIGNOFF PARTIAL metal_trial (not signed off): 1 passed; not run: ...
 
-Its report gives base_layers "0 changes", cells added 1, removed 0, resized 0, moved 0 and 56
-nets rerouted. The one added cell is the tie-high spare of group 58, the only cell that got its
-first connection in the trial. It was in the layout before, in the same place.
-
-On the release layout, sign-off passed structure (7 of 7, with no entry for the spares), equiv
-(6 of 6), rtl (6 of 6), frozen (3 of 3) and electrical (37 of 37). Our own checks passed
-equivalence with all 1,300 spares in the netlist, 16 scan chains with 9,214 flops and shift
-through them in 1,216 cycles, and the flow log. Our clock report failed, as the next section
-shows, on registers that are not spares. The 130 spare flops arrive between 266.1 and 302.8 ps at
-SS, within 22.8 ps of the clk mean of 280.0 ps.
+Its report gives base_layers "0 changes", cells added 2, removed 0, resized 0, moved 0 and 45
+nets rerouted. The two cells that it counts as added are tie cells of the spare groups that got
+their first connection in the trial. They were in the layout before, in the same place.
 
 Patch by values
 ---------------
 
-The first trial, on an earlier build of the same netlist, used the builder's default, which
+The first trial, on a development build, used the builder's default, which
 counts an endpoint as changed when its resynthesized logic reads other inputs, even where the
 values agree on every pattern. Synthesis of the trial RTL had reshaped three ``s2`` bits of
 lookup lane 1 and one tail bit of port queue 1, so those were patched too. The lane bits sit on
@@ -79,7 +69,7 @@ for no change of function. The trial now goes by values alone (``--values-only``
 of the patched netlist decides.
 
 =============================  ===================  ==================
-patch                          by inputs (first)    by values (now)
+development build              by inputs (first)    by values
 =============================  ===================  ==================
 changed endpoints              5                    1
 gates built from spares        27                   19
@@ -89,20 +79,12 @@ nets added                     38                   29
 nets rerouted (ECO step)       79                   55
 =============================  ===================  ==================
 
-The flow's own final report on the release layout and on the trial:
+Development builds
+------------------
 
-=============================  ===================  ==================
-figure                         release              trial
-=============================  ===================  ==================
-worst setup slack              13.22 ps             13.39 ps
-setup and hold violations      0                    0
-slew violations                0                    0
-=============================  ===================  ==================
-
-Release layout
---------------
-
-Three builds of the release layout were needed. The first failed sign-off's frozen check on
+Before the release, the spares were developed on three builds of the release 1.2 RTL, on which
+the trial was also run (29 spare cells, 88 pins reconnected, 55 nets rerouted, frozen passed with
+the base layers kept). Three builds were needed. The first failed sign-off's frozen check on
 pins (1,965 changed shapes) and pin order (1,734 changes). The floorplan script spreads the pins
 within their regions by the netlist, and the 2.0 netlist differs from the one that release 1.2
 was laid out from. The spares come after global placement and play no part in that. The
@@ -134,13 +116,14 @@ clk register offset at SS          23.7 ps     28.6 ps     36.7 ps
 =================================  ==========  ==========  ==========
 
 Both misses come from thin margins of the new layout in its longest nets and its gated clock
-branches, and move from build to build. Neither lies on a spare net or a spare flop.
+branches, and move from build to build. Neither lies on a spare net or a spare flop. The release
+flow speeds up the late gated branches after the tree (record Release 2.0), and its layout
+passed our clock report with 26.6 ps at SS.
 
 Not checked
 -----------
 
-- Sign-off's clocks and slack checks, on the release layout and on the trial. A clocks run on the
-  first build was stopped after 50 minutes. Only the flow's report covers the paths through the
-  spares.
-- DRC and LVS of the trial, and the testbench on its netlist (the proof stands in for it).
+- Timing of the trial in sign-off. The ECO step runs no repair, and only the flow's final report
+  covers the paths through the spares (21.66 ps of setup slack, no hold violation).
+- DRC and LVS of the trial, and the testbench on its netlist (the proofs stand in for it).
 - A spare flop in an ECO. The patch builder adds no registers, and the trial needs none.

@@ -135,15 +135,20 @@ Release 2.0
 
 Release 2.0 is laid out anew from its RTL, and every SRAM clock pin is aimed at a lead of
 52 ps at SS and 31 ps at FF over the clk registers within 20 um of it, with 20 ps allowed
-either way (specification, section SRAM clock pins). On the final layout all 16 pins lie
-within 8.8 ps of the plan at SS and 7.5 ps at FF, and no branch needed a delay buffer.
-Sign-off's slack check passes with +27.3 ps of setup at SS in func, bist and capture, and hold
-of +27.0 ps at SS, +16.2 ps at TT and +9.3 ps at FF in every mode.
+either way (specification, section SRAM clock pins). On the release layout (run
+``release_2_0``, measured by ``make signoff`` on the parasitics of its own sign-off run) all 16
+pins lie within 8.4 ps of the plan at SS and 9.8 ps at FF, and no branch needed a delay buffer.
+Sign-off passed with +23.4 ps of setup at SS in func, bist and capture, and hold of +26.4 ps
+at SS, +16.1 ps at TT and +9.0 ps at FF in every mode::
+
+    sram_clock: SS pass, 16 of 16 clock pins within 20 ps of the planned 52 ps
+    sram_clock: FF pass, 16 of 16 clock pins within 20 ps of the planned 31 ps
 
 ``make sram-clock`` measures the leads with ``scripts/sram_clock_timing.tcl``. It reads the
-final database with the extracted parasitics and liberty list of a sign-off slack run, by
-default ``build/signoff_slack``, made with
-``signoff run signoff/spm_cache.toml --only slack --out build/signoff_slack``. We use
+final database with the extracted parasitics and liberty list of a sign-off run, by
+default ``build/signoff_slack`` as made by
+``signoff run signoff/spm_cache.toml --only slack --out build/signoff_slack``, and in
+``make signoff`` the folder of its own sign-off run. We use
 sign-off's extraction rather than one of our own, because the leads then come from the same
 timing that judges the margins, and the liberty list carries sign-off's clock gate views. The
 target fails if that run is missing or older than the final DEF, and the script exits with 1
@@ -160,49 +165,50 @@ Both corners exited with 1, as did a run with a missing SPEF and one with the co
 =================  ===============  =======  =======  ========  ========
 pin                planned SS / FF  lead SS  lead FF  error SS  error FF
 =================  ===============  =======  =======  ========  ========
-bank_h0_p0_w0/clk  52 / 31          60.8     35.8     +8.8      +4.8
-bank_h0_p0_w1/clk  52 / 31          46.7     25.3     -5.3      -5.7
-bank_h0_p1_w0/clk  52 / 31          58.1     34.2     +6.1      +3.2
-bank_h0_p1_w1/clk  52 / 31          47.8     26.2     -4.2      -4.8
-bank_h1_p0_w0/clk  52 / 31          51.0     30.0     -1.0      -1.0
-bank_h1_p0_w1/clk  52 / 31          45.1     23.5     -6.9      -7.5
-bank_h1_p1_w0/clk  52 / 31          51.3     30.4     -0.7      -0.6
-bank_h1_p1_w1/clk  52 / 31          45.6     24.7     -6.4      -6.3
-tag_h0_m0/rclk     52 / 31          46.4     28.7     -5.6      -2.3
-tag_h0_m0/wclk     52 / 31          47.0     29.3     -5.0      -1.7
-tag_h0_m1/rclk     52 / 31          50.4     29.3     -1.6      -1.7
-tag_h0_m1/wclk     52 / 31          49.7     28.7     -2.3      -2.3
-tag_h1_m0/rclk     52 / 31          46.9     27.0     -5.1      -4.0
-tag_h1_m0/wclk     52 / 31          47.6     27.6     -4.4      -3.4
-tag_h1_m1/rclk     52 / 31          51.6     29.9     -0.4      -1.1
-tag_h1_m1/wclk     52 / 31          51.0     29.3     -1.0      -1.7
+bank_h0_p0_w0/clk  52 / 31          52.0     26.8     +0.0      -4.2
+bank_h0_p0_w1/clk  52 / 31          46.4     24.8     -5.6      -6.2
+bank_h0_p1_w0/clk  52 / 31          50.9     27.0     -1.1      -4.0
+bank_h0_p1_w1/clk  52 / 31          47.5     28.2     -4.5      -2.8
+bank_h1_p0_w0/clk  52 / 31          55.1     28.3     +3.1      -2.7
+bank_h1_p0_w1/clk  52 / 31          43.6     21.2     -8.4      -9.8
+bank_h1_p1_w0/clk  52 / 31          53.9     32.0     +1.9      +1.0
+bank_h1_p1_w1/clk  52 / 31          44.2     21.5     -7.8      -9.5
+tag_h0_m0/rclk     52 / 31          50.2     30.2     -1.8      -0.8
+tag_h0_m0/wclk     52 / 31          50.9     30.9     -1.1      -0.1
+tag_h0_m1/rclk     52 / 31          53.9     32.9     +1.9      +1.9
+tag_h0_m1/wclk     52 / 31          53.3     32.3     +1.3      +1.3
+tag_h1_m0/rclk     52 / 31          48.8     30.8     -3.2      -0.2
+tag_h1_m0/wclk     52 / 31          49.5     31.4     -2.5      +0.4
+tag_h1_m1/rclk     52 / 31          53.7     33.6     +1.7      +2.6
+tag_h1_m1/wclk     52 / 31          53.1     32.9     +1.1      +1.9
 =================  ===============  =======  =======  ========  ========
 
 The lead is the mean arrival of the nearby registers less the pin's arrival, each midway
 between early and late, in ps. Macros lose their ``u_`` prefix and ``.u_ram`` suffix. The
-pins lie 39.8 to 52.6 ps ahead of the clk mean at SS and 17.9 to 32.9 ps at FF.
+pins lie 37.4 to 55.9 ps ahead of the clk mean at SS and 16.9 to 35.3 ps at FF.
 
 ===================================  =====================  =====================
 figure                               release 1.2            release 2.0
 ===================================  =====================  =====================
-SRAM pins ahead of the clk mean      up to 117.2 ps SS,     up to 52.6 ps SS,
-                                     79.8 ps FF             32.9 ps FF
-largest lead over nearby registers   118.3 ps SS, 80.1 FF   60.8 ps SS, 35.8 FF
-farthest pin from the 2.0 plan       +66.3 ps SS, +49.1 FF  +8.8 ps SS, -7.5 FF
-setup, func, bist and capture, SS    +21.2 ps               +27.3 ps
-hold, every mode, SS / TT / FF       +19.1 / +12.4 / +6.3   +27.0 / +16.2 / +9.3
-clk registers from the mean, SS      26.5 ps                25.4 ps
-placed cells                         51,531                 55,178
+SRAM pins ahead of the clk mean      up to 117.2 ps SS,     up to 55.9 ps SS,
+                                     79.8 ps FF             35.3 ps FF
+largest lead over nearby registers   118.3 ps SS, 80.1 FF   55.1 ps SS, 33.6 FF
+farthest pin from the 2.0 plan       +66.3 ps SS, +49.1 FF  -8.4 ps SS, -9.8 FF
+setup, func, bist and capture, SS    +21.2 ps               +23.4 ps
+hold, every mode, SS / TT / FF       +19.1 / +12.4 / +6.3   +26.4 / +16.1 / +9.0
+clk registers from the mean, SS      26.5 ps                26.6 ps
+placed cells, spares aside           51,531                 51,898
 ===================================  =====================  =====================
 
 Release 1.2 kept the tree of release 1.0, so its leads over nearby registers are those of the
 table in the Cost section above. The register spread comes from our clock report.
 
-Four runs
-~~~~~~~~~
+Development runs
+~~~~~~~~~~~~~~~~
 
-The clock step and the global route step were taken to release 2.0 in four runs of
-``make route``, each timed by sign-off's slack check.
+The clock step and the global route step were taken to release 2.0 in four development runs
+of ``make route`` on the release 1.2 RTL, without the spares and without the speed-up of late
+gated branches that came with them (record Release 2.0), each timed by sign-off's slack check.
 
 ======  ================================  ================  =========  =======  ============
 run     change                            worst lead error  setup SS   hold FF  hold buffers
@@ -291,11 +297,12 @@ branch (``u_bank_h1_p0_w1`` from BUFx4 to BUFx3, 10.0 to 7.8 ps off).
 Not checked
 ~~~~~~~~~~~
 
-- Only the slack check of sign-off was run, with our own clock report. The clocks,
-  electrical, power and IR checks did not see the final layout, nor its extra hold buffers.
+- The development runs saw only sign-off's slack check and our own clock report. The release
+  layout passed the whole sign-off (record Release 2.0).
 - Leads were measured with the func constraints at SS and FF. TT has no plan, and bist and
   capture share the clocks of func.
 - The extraction rules are read only where the layout tool takes them. With OpenROAD itself
   the SRAM clock steps fall back to the platform's ``setRC.tcl``, which was not run.
-- After the last repair at global route the flow reports a worst setup of -14.4 ps while the
-  repair itself ends at +26.6 ps, and sign-off gives +27.3 ps. We did not find why.
+- In the last development run the flow reported a worst setup of -14.4 ps after the last
+  repair at global route, while the repair itself ended at +26.6 ps and sign-off gave +27.3
+  ps. We did not find why.
