@@ -205,15 +205,15 @@ VDD    18.75, 68.75, 118.75, 168.75           11.67, 61.67, 111.67, 161.67
 VSS    50.00, 100.00, 150.00, 200.00          11.67, 61.67, 111.67, 161.67
 ====== ====================================== ======================================
 
-The peak workload is both ports storing to alternating banks while fills run (73.9 mW on the final netlist, against 71.7 mW for at-speed BIST, our own workload power check). Sign-off's static drop on that workload, with the bumps as listed, is below. Static drop is linear in current, so the figure at 1.25 times peak power, which the specification limits to 3%, is 1.25 times the figure at peak.
+The peak workload is both ports storing to alternating banks while fills run (73.9 mW on the final netlist, against 71.6 mW for at-speed BIST, our own workload power check in run ``release_2_0``). Sign-off's static drop on that workload, with the bumps as listed, is below. Static drop is linear in current, so the figure at 1.25 times peak power, which the specification limits to 3%, is 1.25 times the figure at peak.
 
 ========================== ============ ============ ================
 case                       VDD          VSS          run
 ========================== ============ ============ ================
-at peak, bumps as listed   1.00%        1.03%        ``release_1_1``
-at 1.25 x peak             1.25%        1.29%        ``release_1_1``
-at peak, bumps moved 25 um 1.29%        1.29%        ``release_1_1``
-at 1.25 x peak, moved      1.61%        1.61%        ``release_1_1``
+at peak, bumps as listed   0.86%        0.97%        ``release_2_0``
+at 1.25 x peak             1.08%        1.22%        ``release_2_0``
+at peak, bumps moved 25 um 1.17%        1.29%        ``release_2_0``
+at 1.25 x peak, moved      1.46%        1.61%        ``release_2_0``
 ========================== ============ ============ ================
 
 The block takes the whole 3% at 1.25 times peak power, and uses at most 1.61% of it, so the top must add no more than 1.39% between a bump and the block's M9 straps at that power, and nothing if its bumps feed the straps directly as listed. Because the four copies sit at different offsets to the top's bump grid, the drop is analysed with the bumps as listed and with every bump moved by 25 um in x and y, where bumps that fall off the die are dropped (12 of 16 a rail stay). A copy whose offset differs from both should be checked with its own feed points.
@@ -231,33 +231,33 @@ clock           edge    period     reset
 ``tck``         south   40 ns      ``trst_n``
 =============== ======= ========== =================================================================
 
-The registers' clock arrival on the routed and extracted layout (run ``release_1_1``, our clock report, latency midway between early and late, in ps):
+The registers' clock arrival on the routed and extracted layout (run ``release_2_0``, our clock report, latency midway between early and late, in ps):
 
 ======== ======= ======= ============ =======
 clock    corner  mean    range        skew
 ======== ======= ======= ============ =======
-clk      SS      293.4   267.4-319.8  52.4
-clk      FF      173.9   158.8-187.7  28.9
-cfg_clk  SS      78.8    77.8-79.4    1.6
-cfg_clk  FF      43.0    41.5-44.2    2.8
-tck      SS      97.0    96.8-97.2    0.5
-tck      FF      56.5    56.3-56.8    0.5
+clk      SS      283.7   257.1-306.7  49.6
+clk      FF      165.5   151.1-177.9  26.8
+cfg_clk  SS      94.3    93.9-95.1    1.2
+cfg_clk  FF      52.6    52.1-53.5    1.3
+tck      SS      103.9   103.8-104.1  0.4
+tck      FF      54.6    54.2-54.9    0.6
 ======== ======= ======= ============ =======
 
-Every register lies within 30 ps of its tree's mean (26.4 ps at most, at SS). The ECO added no clock cell and no sink, and the arrivals moved by about 1 ps from release 1.0. The Liberty models carry the same insertion. Port budgets count from the mean arrival at the block's registers. The SRAM clock pins hang on the register tree and arrive up to 117 ps ahead of the clk mean at SS and 80 ps at FF, which covers the macros' input hold (record SRAM clock pins).
+Every register lies within 30 ps of its tree's mean (26.6 ps at most, at SS). The Liberty models carry the same insertion. Port budgets count from the mean arrival at the block's registers. The SRAM clock pins hang on the register tree and lead the registers near them by a planned 52 ps at SS and 31 ps at FF, which covers the macros' input hold. They arrive 37.4 to 55.9 ps ahead of the clk mean at SS and 16.9 to 35.3 ps at FF (record SRAM clock pins).
 
-The block closes hold with +6.3 ps at FF and +19.1 ps at SS in every mode, and setup with +21.0 ps at SS in func, bist and capture (run ``release_1_1``). Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone. The block's +6.3 ps at FF covers that, so the top's own flat timing must not take more than 6.3 ps of hold from paths inside the block, for example through the skew between its clock and each copy's clock port. Where a top finds less, the margin has to come from its own clock tree.
+The block closes hold with +9.0 ps at FF and +26.4 ps at SS in every mode, and setup with +23.4 ps at SS in func, bist and capture (run ``release_2_0``). Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone. The block's +9.0 ps at FF covers that, so the top's own flat timing must not take more than 9.0 ps of hold from paths inside the block, for example through the skew between its clock and each copy's clock port. Where a top finds less, the margin has to come from its own clock tree.
 
 Each reset is active low, asserted asynchronously and released inside the block through a two-flop synchronizer in its own domain, so the top needs no synchronizer of its own. The top must assert ``trst_n`` at power-up. Until it does, the TAP and the MBIST start are unknown. In functional operation ``test_mode``, ``scan_en`` and ``scan_in`` must be held low.
 
 Scan
 ====
 
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 575 and 576 flops, 9,214 in all (run ``release_1_1``; the ECO changed no chain). ASAP7 scan flops have only an inverting output, so the chain map gives the polarity of every bit. Two lockup latches sit in chain 0, where it passes from tck to cfg_clk and from cfg_clk to clk. Every chain ends on a clk flop.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 575 and 576 flops, 9,215 in all (run ``release_2_0``; the W-6 register joined a chain). ASAP7 scan flops have only an inverting output, so the chain map gives the polarity of every bit. Two lockup latches sit in chain 0, where it passes from tck to cfg_clk and from cfg_clk to clk. Every chain ends on a clk flop.
 
 In shift and capture ``test_mode`` is 1, and the reset synchronizers pass ``rst_n``, ``cfg_rst_n`` and ``trst_n`` straight through to their registers, so the tester drives the resets. In shift, all three clocks run at 10 ns in one phase, and ``scan_en`` has a 5 ns budget against them, like the scan ports. Inside, ``scan_en`` reaches the SE pins of the flops and the clock gates through a tree of about 430 buffers. The reset synchronizers, the TAP flops that ``trst_n`` resets and the falling-edge TDO flop are in no chain.
 
-A shift simulation through every chain passed on the routed netlist of run ``release_1_1`` (1,216 cycles). In capture mode the block meets setup by +21.0 ps at SS and +258.1 ps at FF, and hold by +19.1 ps at SS and +6.3 ps at FF. No capture patterns have been made.
+A shift simulation through every chain passed on the routed netlist of run ``release_2_0`` (1,216 cycles). In capture mode the block meets setup by +23.4 ps at SS and +260.2 ps at FF, and hold by +26.4 ps at SS and +9.0 ps at FF. No capture patterns have been made.
 
 Memory BIST
 ===========
@@ -267,9 +267,9 @@ BIST runs March C- on all 12 SRAMs at the full core clock and is started and rea
 What is not signed off
 ======================
 
-The whole sign-off passed on the layout of commit 8f1e332 (run ``release_1_1``), and ``signoff/pending`` is empty. The README's table of targets gives each target with its measured figure and the run behind it. Outside what sign-off and our own checks cover:
+The whole sign-off passed on the layout of commit 6c6d419 (run ``release_2_0``), and ``signoff/pending`` is empty. The README's table of targets gives each target with its measured figure and the run behind it. Outside what sign-off and our own checks cover:
 
 - the SRAM views are typical only, so timing and power through a macro are estimates;
-- the sign-off DRC draws a sample of windows, 207 of its 396 windows (52.3%) of the die over five draws, and the SRAMs have no layout in the kit;
-- ``MAINT[0]`` reads 0 before the write response of the walk's last writeback (review finding W-3), so software that reads memory behind the cache right after the walk can see the old line for that long;
+- the sign-off DRC draws a sample of windows (80 of the die's 396 in run ``release_2_0``), and the SRAMs have no layout in the kit;
+- the spares are not scan-tested, and a spare flop that an ECO puts to use stays outside the chains;
 - no capture patterns have been made, and no flat timing of the top with four copies has been run.
