@@ -171,6 +171,20 @@ Open in this release:
   undecided.
 - The bench alone closes the BIST window 40 cycles late; the probe judges it exactly, in CI and
   in `make signoff`, but not inside sign-off's own runs.
+- The MSHR wait check of the landed bench is loose: its limits of 26 to 73 cycles stand against a
+  5-cycle minimum, with generous exclusions, so a small breach of the bound would pass. It does
+  not count a miss that issues before the response of the hit ahead of it in its port, measures
+  walks only in the two progress runs, and never measures descriptors of several lines. A
+  refinement that closes the port gap and adds exact 5-cycle and reset-order checks was written
+  after the release bench was fixed and is not landed, since the signed-off bench would then
+  differ from the landed one.
+- Sign-off's mutants did not touch the new W-6 logic. Of 12 mutants made by hand there, 11 were
+  killed; using `s3_valid` in place of `live` for the refusal survives, because no run reaches
+  that case. It needs a better test.
+- The watchdog of `victims` under late write responses grows with every write, so a fault that
+  keeps the block writing would only end at the per-request time-outs.
+- `make model` timed out twice on the message model at its default 300 s with two threads on a
+  loaded machine, and passed with `MODEL_THREADS=4` (191 s and 112 s).
 - No capture patterns have been made, and the SRAM views are typical only.
 - The routed layout picture does not mark the spares; the floorplan picture does.
 
