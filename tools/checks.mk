@@ -12,3 +12,6 @@ RESET_SIMULATE = poppy sim -f {files} --top {top} --seed 1 --threads 3
 
 # The testbench with its probe as a second top, on the RTL or a netlist
 PROBE_SIMULATE = poppy sim -f {files} --top {top} --top {probe} --timescale 1ns/1ps --seed 1 {plusargs}
+
+# The testbench on a scratch copy of the RTL with one turn mutant
+TURN_MUTANTS_SIMULATE = poppy sim -f {files} --top {top} --timescale 1ns/1ps --seed 1 {plusargs}
