@@ -192,6 +192,14 @@ probe-rtl:
 	python3 scripts/probe_runs.py $(PROBE_RUNS) --probe tb/spm_tb_probe.sv --model $(CELL_MODELS) \
 	  --simulate "$(PROBE_SIMULATE)" --out $(BUILD)/probe/rtl
 
+# Hand-made mutants of the MSHR turn logic, each on a scratch copy of the RTL, must all be
+# killed by the bench, and every run must pass on the RTL itself.
+TURN_MUTANT_RUNS := +test=progress_turn +test=progress_lanes +test=progress,progress_both
+.PHONY: turn-mutants
+turn-mutants:
+	python3 scripts/turn_mutants.py $(TURN_MUTANT_RUNS) --cases tests/cases/turn_mutants.txt --model $(CELL_MODELS) \
+	  --simulate "$(TURN_MUTANTS_SIMULATE)" --out $(BUILD)/turn_mutants --jobs 4
+
 probe-netlist: $(PROBE_NETLIST)
 	python3 scripts/probe_runs.py $(PROBE_RUNS) --probe tb/spm_tb_probe.sv --model $(CELL_MODELS) \
 	  --netlist $(PROBE_NETLIST) --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) --simulate "$(PROBE_SIMULATE)" \
@@ -406,7 +414,7 @@ model:
 # What CI runs, in two lanes side by side: the bench steps, and the layout with the
 # checks that take its results. The steps after place take its results as they are, and
 # are counted as failed without running when place fails.
-BENCH_STEPS := bench probe-rtl model-tests reset-xcheck
+BENCH_STEPS := bench probe-rtl turn-mutants model-tests reset-xcheck
 LAYOUT_STEPS := place flow-log equivalence early floorplan-check scan-chains scan-shift
 AFTER_PLACE := -o $(NETLIST) -o $(RESULTS)/3_place.odb
 TEST_DIR := $(BUILD)/test

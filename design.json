@@ -86,7 +86,7 @@
       "+test=bist_tag +stuck_macro=u_tag_h0_m1 +stuck_addr=7 +stuck_bit=40 +stuck_value=0",
       "+test=ecc_stuck +stuck_macro=u_tag_h1_m0 +stuck_addr=21 +stuck_bit=5 +stuck_value=1",
       "+test=errors,protocol,walk,progress_both",
-      "+test=hazards,victims,progress",
+      "+test=hazards,victims,progress,progress_turn,progress_lanes",
       "+test=ordering,maintenance,workload,hazards,victims +axi_late_b"
     ]
   },

@@ -4010,13 +4010,15 @@ module spm_cache_tb;
   localparam int WAKE_GRACE = 16;
   localparam int ENABLE_GRACE = 64;
   localparam int PORT_MISS_LIMIT = 26;
+  localparam int PORT_MISS_QUIET_LIMIT = 17;
+  localparam int PORT_MISS_MINIMUM = 5;
   localparam int DESCRIPTOR_LIMIT = 28;
   localparam int PIN_LIMIT = 71;
   localparam int WALK_START_LIMIT = 59;
   localparam int WALK_LOOKUP_LIMIT = 14;
 
-  // Watchers 0 and 1 follow the oldest open request of each port, 2 a descriptor of one line and
-  // 3 the walk towards a dirty line that the test names.
+  // Watcher 2 follows a descriptor and 3 the walk towards a dirty line that the test names. The
+  // ports' open requests keep their own counts below, so watchers 0 and 1 stay unused.
   localparam int WATCHERS = 4;
   localparam int WATCH_WALK = 3;
   localparam int KIND_PORT_MISS = 0;
@@ -4024,7 +4026,9 @@ module spm_cache_tb;
   localparam int KIND_LOCK = 2;
   localparam int KIND_PIN = 3;
   localparam int KIND_WALK = 4;
-  string wait_kinds [5] = '{"port miss", "fetch", "lock", "pin", "walk"};
+  localparam int KIND_RANGE_LINE = 5;
+  localparam int KINDS = 6;
+  string wait_kinds [KINDS] = '{"port miss", "fetch", "lock", "pin", "walk", "line of a longer descriptor"};
 
   bit watch_on [WATCHERS] = '{default: 0};
   bit watch_issued [WATCHERS] = '{default: 0};
@@ -4033,13 +4037,31 @@ module spm_cache_tb;
   logic [25:0] watch_line [WATCHERS] = '{default: 0};
   int watch_waited [WATCHERS] = '{default: 0};
   int watch_limit [WATCHERS] = '{default: 0};
-  int worst_wait [5] = '{default: 0};
-  int worst_limit [5] = '{default: 0};
-  int waits_seen [5] = '{default: 0};
-  int waits_total [5] = '{default: 0};
+  int worst_wait [KINDS] = '{default: 0};
+  int worst_limit [KINDS] = '{default: 0};
+  int waits_seen [KINDS] = '{default: 0};
+  int waits_total [KINDS] = '{default: 0};
+
+  // A port miss alone in its lane, as the directed tests arrange it, has its first compare at
+  // cycle 3, so its limit is 3 + 12 + 2. A younger request counts from its acceptance while every
+  // request ahead of it in its port may still be a hit. Once one ahead has issued, it waits for
+  // that one's response and counts afresh.
+  typedef struct packed {
+    logic [25:0] line;
+    int accepted;
+    int waited;
+    int limit;
+    bit issued;
+    bit over;
+    bit restarted;
+  } port_entry_t;
+  port_entry_t port_entries [2][$];
+  int issue_latency [2] = '{default: -1};
+  bit quiet_ports = 0;
+  logic [25:0] descriptor_last = 0;
+  bit descriptor_range = 0;
 
   // What the ports show of the MSHRs and of whatever else may hold a request
-  logic [26:0] port_open [2][$];
   bit fill_open [MSHRS] = '{default: 0};
   logic [6:0] fill_index [MSHRS] = '{default: 0};
   int fill_until [MSHRS] = '{default: 0};
@@ -4068,7 +4090,7 @@ module spm_cache_tb;
     for (int w = 0; w < WATCHERS; w++)
       watch_on[w] = 0;
     for (int port = 0; port < 2; port++)
-      port_open[port].delete();
+      port_entries[port].delete();
     for (int id = 0; id < MSHRS; id++) begin
       fill_open[id] = 0;
       fill_until[id] = 0;
@@ -4093,8 +4115,6 @@ module spm_cache_tb;
   endfunction
 
   function automatic string wait_name(int w);
-    if (w < 2)
-      return $sformatf("port %0d miss", w);
     return wait_kinds[watch_kind[w]];
   endfunction
 
@@ -4115,25 +4135,50 @@ module spm_cache_tb;
     watch_on[w] = 0;
   endfunction
 
-  // An AR or AW of the line ends the wait of every watcher on it.
-  function automatic void watch_issue(logic [25:0] line);
-    for (int w = 0; w < WATCHERS; w++)
-      if (watch_on[w] && !watch_issued[w] && watch_line[w] == line) begin
-        int kind;
-        kind = watch_kind[w];
-        watch_issued[w] = 1;
-        waits_seen[kind]++;
-        waits_total[kind]++;
-        if (watch_waited[w] >= worst_wait[kind]) begin
-          worst_wait[kind] = watch_waited[w];
-          worst_limit[kind] = watch_limit[w];
+  function automatic void wait_record(int kind, int waited, int limit, bit over, string name, logic [25:0] line);
+    waits_seen[kind]++;
+    waits_total[kind]++;
+    if (waited >= worst_wait[kind]) begin
+      worst_wait[kind] = waited;
+      worst_limit[kind] = limit;
+    end
+    if (over)
+      $display("run %s: %s of %h issued after waiting %0d cycles with an MSHR free", run_name,
+               name, {line, 6'h0}, waited);
+  endfunction
+
+  // An AR or AW of the line ends the wait of every watcher on it. A descriptor of several lines
+  // measures each line that issues from the issue before it (or from acceptance for the first).
+  // These lines have no limit yet, because their waits of up to 68 counted cycles are not
+  // understood, so they are only reported.
+  function automatic void watch_issue(logic [25:0] line, int now);
+    for (int port = 0; port < 2; port++)
+      foreach (port_entries[port][i]) begin
+        port_entry_t entry;
+        entry = port_entries[port][i];
+        if (!entry.issued && entry.line == line) begin
+          entry.issued = 1;
+          port_entries[port][i] = entry;
+          issue_latency[port] = entry.restarted ? -1 : now - entry.accepted;
+          wait_record(KIND_PORT_MISS, entry.waited, entry.limit, entry.over, $sformatf("port %0d miss", port), line);
         end
-        if (watch_over[w])
-          $display("run %s: %s of %h issued after waiting %0d cycles with an MSHR free", run_name,
-                   wait_name(w), {line, 6'h0}, watch_waited[w]);
+      end
+    for (int w = 2; w < WATCHERS; w++)
+      if (watch_on[w] && !watch_issued[w] && watch_line[w] == line) begin
+        watch_issued[w] = 1;
+        if (w == 2 && descriptor_range)
+          wait_record(KIND_RANGE_LINE, watch_waited[w], 0, 0, wait_name(w), line);
+        else
+          wait_record(watch_kind[w], watch_waited[w], watch_limit[w], watch_over[w], wait_name(w), line);
         if (w == WATCH_WALK)
           watch_on[w] = 0;
+      end else if (w == 2 && watch_on[w] && !watch_issued[w] && line > watch_line[w] && line <= descriptor_last) begin
+        wait_record(KIND_RANGE_LINE, watch_waited[w], 0, 0, wait_name(w), line);
+        watch_issued[w] = 1;
       end
+    if (watch_on[2] && watch_issued[2] && line >= watch_line[2] && line < descriptor_last) begin
+      watch_start(2, watch_kind[2], line + 26'd1, DESCRIPTOR_LIMIT);
+    end
   endfunction
 
   function automatic void watch_axi(int now);
@@ -4150,7 +4195,7 @@ module spm_cache_tb;
       end else begin
         uncached_open++;
       end
-      watch_issue(line);
+      watch_issue(line, now);
     end
     ar_stalled = axi_arvalid === 1'b1 && axi_arready !== 1'b1;
     if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && axi_rlast === 1'b1) begin
@@ -4173,7 +4218,7 @@ module spm_cache_tb;
       end else begin
         uncached_open++;
       end
-      watch_issue(line);
+      watch_issue(line, now);
     end
     aw_stalled = axi_awvalid === 1'b1 && axi_awready !== 1'b1;
     if (axi_bvalid === 1'b1 && axi_bready === 1'b1) begin
@@ -4205,7 +4250,7 @@ module spm_cache_tb;
 
   // Any line writeback may belong to a clean MSHR of the walk or a pin, so it counts as one busy
   // MSHR beside the fills. A running pin of an absent line shows nothing at all.
-  function automatic int mshrs_busy(int w, int now);
+  function automatic int mshrs_busy(bit pin_counts, int now);
     int count;
     count = 0;
     for (int id = 0; id < MSHRS; id++)
@@ -4213,38 +4258,81 @@ module spm_cache_tb;
         count++;
     if (now <= writeback_until)
       count++;
-    if (pin_running && w != 2)
+    if (pin_running && pin_counts)
       count++;
     return count;
   endfunction
 
-  function automatic bit watch_held(int w, int now);
-    logic [25:0] line;
-    line = watch_line[w];
+  function automatic bit line_held(logic [25:0] line, bit port_request, bit pin_counts, int now);
     if (write_count.exists(line) && (write_count[line] > 0 || now <= write_until[line]))
       return 1;
     if (now <= set_until[line[6:0]] || uncached_open > 0 || now <= uncached_until)
       return 1;
     if (ar_stalled || aw_stalled)
       return 1;
-    if (w < 2 && (cache_off || now <= cache_until))
+    if (port_request && (cache_off || now <= cache_until))
       return 1;
-    return mshrs_busy(w, now) >= MSHRS;
+    return mshrs_busy(pin_counts, now) >= MSHRS;
+  endfunction
+
+  function automatic bit watch_held(int w, int now);
+    return line_held(watch_line[w], 0, w != 2, now);
+  endfunction
+
+  function automatic void port_count(int now);
+    for (int port = 0; port < 2; port++) begin
+      bit blocked;
+      blocked = 0;
+      foreach (port_entries[port][i]) begin
+        port_entry_t entry;
+        bit held;
+        entry = port_entries[port][i];
+        held = line_held(entry.line, 1, 1, now);
+        if (!entry.issued && !blocked && !held) begin
+          entry.waited++;
+          if (entry.waited > entry.limit && !entry.over) begin
+            entry.over = 1;
+            fail($sformatf("port %0d miss of %h waited %0d cycles with an MSHR free, more than the %0d allowed",
+                           port, {entry.line, 6'h0}, entry.waited, entry.limit));
+          end
+          port_entries[port][i] = entry;
+        end
+        if (entry.issued || held)
+          blocked = 1;
+      end
+    end
   endfunction
 
   function automatic void watch_requests(int now);
     // Ports
     for (int port = 0; port < 2; port++) begin
-      if (rsp_valid[port] === 1'b1 && port_open[port].size() > 0) begin
-        void'(port_open[port].pop_front());
-        watch_end(port);
-        if (port_open[port].size() > 0)
-          watch_start(port, KIND_PORT_MISS, port_open[port][0][26:1], PORT_MISS_LIMIT);
+      if (rsp_valid[port] === 1'b1 && port_entries[port].size() > 0) begin
+        port_entry_t entry;
+        entry = port_entries[port].pop_front();
+        if (entry.over && !entry.issued)
+          $display("run %s: port %0d miss of %h ended after waiting %0d cycles with an MSHR free", run_name,
+                   port, {entry.line, 6'h0}, entry.waited);
+        if (entry.issued)
+          foreach (port_entries[port][i]) begin
+            port_entry_t younger;
+            younger = port_entries[port][i];
+            if (!younger.issued) begin
+              younger.waited = 0;
+              younger.restarted = 1;
+              port_entries[port][i] = younger;
+            end
+          end
       end
       if (req_valid[port] === 1'b1 && req_ready[port] === 1'b1) begin
-        port_open[port].push_back(req_addr[port]);
-        if (port_open[port].size() == 1)
-          watch_start(port, KIND_PORT_MISS, req_addr[port][26:1], PORT_MISS_LIMIT);
+        port_entry_t entry;
+        entry.line = req_addr[port][26:1];
+        entry.accepted = now;
+        entry.waited = 0;
+        entry.limit = quiet_ports ? PORT_MISS_QUIET_LIMIT : PORT_MISS_LIMIT;
+        entry.issued = 0;
+        entry.over = 0;
+        entry.restarted = 0;
+        port_entries[port].push_back(entry);
       end
     end
 
@@ -4257,8 +4345,15 @@ module spm_cache_tb;
       logic [1:0] op;
       op = dsc_data[63:62];
       pin_running = op == OP_PIN;
+      descriptor_last = dsc_data[61:36];
+      descriptor_range = 0;
       if (op != OP_RELEASE && dsc_data[61:36] == dsc_data[35:10])
         watch_start(2, KIND_FETCH + int'(op), dsc_data[61:36], op == OP_PIN ? PIN_LIMIT : DESCRIPTOR_LIMIT);
+      else if ((op == OP_FETCH || op == OP_LOCK) && dsc_data[61:36] < dsc_data[35:10]) begin
+        descriptor_last = dsc_data[35:10];
+        descriptor_range = 1;
+        watch_start(2, KIND_FETCH + int'(op), dsc_data[61:36], DESCRIPTOR_LIMIT);
+      end
     end
 
     // Register writes
@@ -4297,13 +4392,16 @@ module spm_cache_tb;
     end else begin
       watch_axi(now);
       watch_requests(now);
-      for (int w = 0; w < WATCHERS; w++)
+      port_count(now);
+      for (int w = 2; w < WATCHERS; w++)
         if (watch_on[w] && !watch_issued[w] && !watch_held(w, now)) begin
+          int limit;
+          limit = watch_limit[w];
           watch_waited[w]++;
-          if (watch_waited[w] > watch_limit[w] && !watch_over[w]) begin
+          if (watch_waited[w] > limit && !watch_over[w] && !(w == 2 && descriptor_range)) begin
             watch_over[w] = 1;
             fail($sformatf("%s of %h waited %0d cycles with an MSHR free, more than the %0d allowed",
-                           wait_name(w), {watch_line[w], 6'h0}, watch_waited[w], watch_limit[w]));
+                           wait_name(w), {watch_line[w], 6'h0}, watch_waited[w], limit));
           end
         end
     end
@@ -4318,14 +4416,23 @@ module spm_cache_tb;
   endtask
 
   function automatic void wait_summary();
-    for (int kind = 0; kind < 5; kind++) begin
-      if (waits_seen[kind] > 0)
+    for (int kind = 0; kind < KINDS; kind++) begin
+      if (waits_seen[kind] > 0 && kind == KIND_RANGE_LINE)
+        $display("run %s: longest wait for an MSHR with one free, %s: %0d cycles (%0d waits, no limit)",
+                 run_name, wait_kinds[kind], worst_wait[kind], waits_seen[kind]);
+      else if (waits_seen[kind] > 0)
         $display("run %s: longest wait for an MSHR with one free, %s: %0d cycles (%0d waits, limit %0d)",
                  run_name, wait_kinds[kind], worst_wait[kind], waits_seen[kind], worst_limit[kind]);
       worst_wait[kind] = 0;
       waits_seen[kind] = 0;
     end
-    for (int w = 0; w < WATCHERS; w++)
+    for (int port = 0; port < 2; port++)
+      foreach (port_entries[port][i])
+        if (!port_entries[port][i].issued && port_entries[port][i].over)
+          $display("run %s: port %0d miss of %h still waiting after %0d cycles with an MSHR free (limit %0d)",
+                   run_name, port, {port_entries[port][i].line, 6'h0}, port_entries[port][i].waited,
+                   port_entries[port][i].limit);
+    for (int w = 2; w < WATCHERS; w++)
       if (watch_on[w] && !watch_issued[w] && watch_over[w])
         $display("run %s: %s of %h still waiting after %0d cycles with an MSHR free (limit %0d)", run_name,
                  wait_name(w), {watch_line[w], 6'h0}, watch_waited[w], watch_limit[w]);
@@ -4354,6 +4461,7 @@ module spm_cache_tb;
   // full rate for over 5,000 cycles. In half 1 a port miss, a fetch, a lock, a pin of a dirty line
   // and the walk each need that MSHR. Before each case after the first, a port 1 miss in half 0
   // waits for the last MSHR beside port 0 hits in half 1, so the lanes meet in both orders.
+  // Every port miss is alone in its lane there, so it is held to the quiet limit.
   localparam int PROGRESS_STREAM = 5200;
   localparam int PROGRESS_HOLD = 6400;
 
@@ -4361,6 +4469,7 @@ module spm_cache_tb;
   logic [25:0] progress_held [$];
 
   task automatic progress_start();
+    quiet_ports = 1;
     progress_held.delete();
     for (int k = 0; k < 4; k++) begin
       progress_lines[1][k] = line_in_set(2 + 2 * k, 'h60);
@@ -4379,6 +4488,7 @@ module spm_cache_tb;
     foreach (progress_held[i])
       release_line(progress_held[i]);
     final_check(pool);
+    quiet_ports = 0;
   endtask
 
   task automatic progress_stream(int port, int count = PROGRESS_STREAM);
@@ -4574,6 +4684,190 @@ module spm_cache_tb;
     `APART_END
   endtask
 
+  // Turn of the last MSHR
+  // One MSHR is held by a slow fill while one port streams hits into one lane and the other port
+  // misses in the other lane, alone there, so its first compare comes at cycle 3. A miss in the
+  // lane holding the turn then issues at exactly the minimum, and one in the other lane is refused
+  // once and hands the turn to its own lane. After reset lane 0 holds the turn.
+  localparam int TURN_HOLD = 2000;
+
+  logic [25:0] turn_hits [2][4];
+  int turn_tag = 'h70;
+
+  task automatic turn_stream(int port, int lane, int count);
+    for (int k = 0; k < count; k++)
+      send(port, 0, half_of(turn_hits[lane][k % 4], (k / 4) % 2));
+  endtask
+
+  function automatic logic [25:0] turn_line(int lane);
+    turn_tag++;
+    return line_in_set(60 + lane, turn_tag);
+  endfunction
+
+  task automatic turn_quiet();
+    wait_ports_idle();
+    wait_axi_quiet();
+    repeat (FILL_TAIL + INSTALL_HOLD) @(posedge clk);
+  endtask
+
+  task automatic turn_start();
+    for (int lane = 0; lane < 2; lane++)
+      for (int k = 0; k < 4; k++) begin
+        turn_hits[lane][k] = line_in_set(30 + lane + 2 * k, 'h6E);
+        pool_add_line(turn_hits[lane][k]);
+        access(0, 0, half_of(turn_hits[lane][k], 0));
+      end
+    u_axi.read_latency_min = 10;
+    u_axi.read_latency_max = 10;
+    turn_quiet();
+  endtask
+
+  // Port 0 misses in the lane of the line, beside port 1 hits in the other lane or alone. A
+  // refused miss must still issue within the quiet limit.
+  task automatic turn_miss(logic [25:0] line, bit refused, string what, bit beside = 1);
+    int latency;
+    pool_add_line(line);
+    if (beside)
+      turn_stream(1, 1 - int'(line[0]), 120);
+    repeat (30) @(posedge clk);
+    issue_latency[0] = -1;
+    send(0, 0, half_of(line, 0));
+    while (!u_axi.read_issued.exists(line))
+      @(posedge clk);
+    repeat (2) @(posedge clk);
+    latency = issue_latency[0];
+    $display("run %s: %s: port 0 miss of %h in lane %0d issued %0d cycles after its acceptance", run_name,
+             what, {line, 6'h0}, line[0], latency);
+    if (!refused && latency != PORT_MISS_MINIMUM)
+      fail($sformatf("%s: port 0 miss of %h issued %0d cycles after its acceptance, where the lane holding the turn issues after exactly %0d",
+                     what, {line, 6'h0}, latency, PORT_MISS_MINIMUM));
+    if (refused && (latency <= PORT_MISS_MINIMUM || latency > PORT_MISS_QUIET_LIMIT))
+      fail($sformatf("%s: port 0 miss of %h issued %0d cycles after its acceptance, where one refusal gives more than %0d and at most %0d",
+                     what, {line, 6'h0}, latency, PORT_MISS_MINIMUM, PORT_MISS_QUIET_LIMIT));
+    wait_ports_idle();
+    repeat (FILL_TAIL) @(posedge clk);
+  endtask
+
+  task automatic turn_hold(logic [25:0] line);
+    u_axi.slow_low = {line, 6'h0};
+    u_axi.slow_high = {line, 6'h3F};
+    u_axi.slow_cycles = TURN_HOLD;
+    pool_add_line(line);
+    dsc_issue(OP_FETCH, line, line, next_dsc_id);
+    next_dsc_id++;
+    while (!u_axi.read_issued.exists(line))
+      @(posedge clk);
+    repeat (FILL_TAIL) @(posedge clk);
+  endtask
+
+  task automatic turn_release();
+    logic [2:0] status;
+    dsc_wait(status);
+    if (status !== 3'd0)
+      fail($sformatf("fetch holding an MSHR: status %0d", status));
+    u_axi.slow_cycles = 0;
+    turn_quiet();
+  endtask
+
+  // A lookup squashed behind an older miss of its port moves no turn, even when it was refused.
+  // Port 1 misses in lane 0 while port 0 streams hits there, and its next request misses in lane 1
+  // one cycle behind, where it is refused and squashed at once. The offset moves port 1 against
+  // the stream.
+  task automatic turn_squashed(int offset);
+    logic [25:0] older;
+    logic [25:0] younger;
+    older = turn_line(0);
+    younger = turn_line(1);
+    pool_add_line(older);
+    pool_add_line(younger);
+    turn_stream(0, 0, 120);
+    repeat (30 + offset) @(posedge clk);
+    send(1, 0, half_of(older, 0));
+    send(1, 0, half_of(younger, 0));
+    turn_quiet();
+    turn_hold(line_in_set(80 + 2 * offset, 'h6F));
+    turn_miss(turn_line(0), 0, $sformatf("lane 0 after a squashed refusal in lane 1, offset %0d", offset));
+    turn_release();
+  endtask
+
+  task automatic test_progress_turn();
+    `APART_BEGIN
+    quiet_ports = 1;
+    turn_start();
+    turn_hold(line_in_set(78, 'h6F));
+    turn_miss(turn_line(0), 0, "lane 0 after reset");
+    turn_miss(turn_line(1), 0, "lane 1 alone without the turn", 0);
+    turn_miss(turn_line(1), 1, "lane 1 without the turn");
+    turn_miss(turn_line(1), 0, "lane 1 after its refusal");
+    turn_miss(turn_line(0), 0, "lane 0 alone without the turn", 0);
+    turn_miss(turn_line(0), 1, "lane 0 without the turn");
+    turn_miss(turn_line(0), 0, "lane 0 after its refusal");
+    turn_release();
+    for (int offset = 0; offset < 4; offset++)
+      turn_squashed(offset);
+    quiet_ports = 0;
+    `APART_END
+  endtask
+
+  // Both lanes want the last MSHR
+  // A slow fill holds one MSHR while port 0 misses in lane 0 and port 1 in lane 1, each between
+  // hits in its own lane and the second port that many cycles after the first, round after
+  // round for 5,000 cycles at each offset. The hits keep each lane's compare stage busy around
+  // the other lane's miss. Each lane carries only its own port, so every miss is held to the
+  // quiet limit.
+  localparam int LANES_CYCLES = 5000;
+
+  task automatic test_progress_lanes();
+    `APART_BEGIN
+    int tag;
+    int counted;
+    tag = 'h100;
+    quiet_ports = 1;
+    turn_start();
+    for (int offset = 0; offset < 4; offset++) begin
+      int from;
+      int rounds;
+      u_axi.slow_low = {line_in_set(100 + 2 * offset, 'h6F), 6'h0};
+      u_axi.slow_high = {line_in_set(100 + 2 * offset, 'h6F), 6'h3F};
+      u_axi.slow_cycles = LANES_CYCLES + 1000;
+      dsc_issue(OP_FETCH, line_in_set(100 + 2 * offset, 'h6F), line_in_set(100 + 2 * offset, 'h6F), next_dsc_id);
+      next_dsc_id++;
+      while (!u_axi.read_issued.exists(line_in_set(100 + 2 * offset, 'h6F)))
+        @(posedge clk);
+      repeat (FILL_TAIL) @(posedge clk);
+      counted = waits_total[KIND_PORT_MISS];
+      from = int'(cycle);
+      rounds = 0;
+      while (int'(cycle) - from < LANES_CYCLES) begin
+        logic [25:0] lines [2];
+        for (int lane = 0; lane < 2; lane++)
+          lines[lane] = line_in_set(2 * (rounds % 40) + lane, tag);
+        tag++;
+        for (int port = 0; port < 2; port++) begin
+          for (int k = 0; k < 3; k++)
+            send(port, 0, half_of(turn_hits[port][(rounds + k) % 4], k % 2));
+          send(port, 0, half_of(lines[port], port));
+          for (int k = 0; k < 3; k++)
+            send(port, 0, half_of(turn_hits[port][(rounds + k + 1) % 4], k % 2));
+          if (port == 0)
+            repeat (offset) @(posedge clk);
+        end
+        wait_ports_idle();
+        rounds++;
+      end
+      $display("run %s: offset %0d: %0d rounds of two misses in %0d cycles", run_name, offset, rounds,
+               int'(cycle) - from);
+      if (waits_total[KIND_PORT_MISS] - counted < rounds)
+        fail($sformatf("offset %0d: %0d port miss waits measured in %0d rounds of two misses", offset,
+                       waits_total[KIND_PORT_MISS] - counted, rounds));
+      if (u_axi.read_issued.size() < 2 * rounds)
+        fail($sformatf("offset %0d: %0d reads issued for %0d rounds", offset, u_axi.read_issued.size(), rounds));
+      turn_release();
+    end
+    quiet_ports = 0;
+    `APART_END
+  endtask
+
   // Several tests can share one run, as +test=hazards,victims. Between them the whole block is reset and the
   // bench and memory model start afresh, so that each test meets the state it would meet in a run of its own.
   string tests [$];
@@ -4708,6 +5002,8 @@ module spm_cache_tb;
         "walk": test_walk();
         "progress": test_progress();
         "progress_both": test_progress_both();
+        "progress_turn": test_progress_turn();
+        "progress_lanes": test_progress_lanes();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
       end_test();
