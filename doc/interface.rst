@@ -298,12 +298,29 @@ The TAP follows IEEE 1149.1. TDO changes on the falling edge of TCK and is 0 out
 =============== ======== ======= ===================================================
 instruction     code     DR bits data register
 =============== ======== ======= ===================================================
-IDCODE          4'b0001  32      32'h1535_0001
+IDCODE          4'b0001  32      32'h2535_0001 (release 2.1, see IDCODE by release)
 MBIST_CTRL      4'b1000  1       start, captures and updates the current value
 MBIST_STATUS    4'b1001  13      capture only, [0] done, [k+1] fail flag of macro k
 BYPASS          4'b1111  1       captures 0
 any other code  others   1       BYPASS (EXTEST 4'b0000 and SAMPLE/PRELOAD 4'b0010 included)
 =============== ======== ======= ===================================================
+
+IDCODE by release
+-----------------
+
+The IDCODE is laid out as IEEE 1149.1 asks: bit 0 is 1, bits 11 to 1 hold the manufacturer code, bits 27 to 12 the part number (16'h5350) and bits 31 to 28 the version. Only the version changes between releases, so a tester reads it to tell which revision of the block it holds. The ``ID`` register of the register map names the block and stays 32'h5350_0100 in every release.
+
+======== ======= ================ ============================================
+release  version IDCODE           kind of release
+======== ======= ================ ============================================
+1.0      4'h1    32'h1535_0001    first layout
+1.1      4'h1    32'h1535_0001    ECO on the routed 1.0 layout
+1.2      4'h1    32'h1535_0001    ECO on the routed 1.1 layout
+2.0      4'h1    32'h1535_0001    new layout from its RTL
+2.1      4'h2    32'h2535_0001    metal-only ECO on the routed 2.0 layout
+======== ======= ================ ============================================
+
+Releases 1.0 to 2.0 cannot be told apart by their IDCODE. From 2.1 on, every release takes the next version that no earlier release reads, whether it is laid out anew or changed in metal alone, and the table gains its row. A metal-only release changes the field through the spare cells: each version bit is a constant in the capture logic of the data register, so the ECO rewires the few gates that give the changed bits, with a spare tie-high or tie-low cell where a bit becomes a plain constant. The version wraps from 4'hF to 4'h1 (0 is never used), and the release records then say which revisions share a version.
 
 Macro k is a data bank for k = 0 to 7 (k = {half, pair, w}) and a tag macro for k = 8 to 11 (8 + {half, way[1]}). The fail flags are stable while done is 1. The BIST procedure is in the spm_cache specification, section Memory BIST.
 

@@ -99,3 +99,18 @@ selects between the two MSHR offers of each lane (``mshr_available``, ``mshr_pic
 ``mshr_contended``), which like ``allocating`` come from registers, so the compare stage gains
 no late input. ``allocating`` stays as conservative as before. The MSHR input mux (``chosen``) is
 unchanged, since the two lanes are still never offered the same MSHR.
+
+Release 2.1 is a metal-only ECO on the routed release 2.0 layout. Its RTL changes only the
+version field of the IDCODE, so that a tester can tell the releases apart (interface
+specification, section IDCODE by release). The 2.0 version of the changed file stays in
+``release/2.0/rtl``, so the 2.0 layout still builds from this tree as the start of the ECO.
+
+========  =======================  ==============================================================
+reason    file                     change
+========  =======================  ==============================================================
+IDCODE    ``spm_tap.sv``           The version field, bits 31 to 28 of the IDCODE, reads 4'h2 in
+                                   place of 4'h1 (32'h2535_0001 in place of 32'h1535_0001).
+========  =======================  ==============================================================
+
+The change adds no register. Only the capture value of the shared data register under
+IDCODE changes, in the bits that the version flips.

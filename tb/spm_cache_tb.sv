@@ -147,7 +147,7 @@ module spm_cache_tb;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h1535_0001;
+  localparam logic [31:0] IDCODE = 32'h2535_0001;
 
   localparam logic [31:0] PENDING = 32'hFFFF_FFFF;
   localparam int REQUEST_TIMEOUT = 20000;
