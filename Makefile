@@ -200,6 +200,13 @@ turn-mutants:
 	python3 scripts/turn_mutants.py $(TURN_MUTANT_RUNS) --cases tests/cases/turn_mutants.txt --model $(CELL_MODELS) \
 	  --simulate "$(TURN_MUTANTS_SIMULATE)" --out $(BUILD)/turn_mutants --jobs 4
 
+# The same for the descriptor engine, against the waits of the lines of longer descriptors
+RANGE_MUTANT_RUNS := +test=bist +test=descriptors,resets,ecc +test=workload
+.PHONY: range-mutants
+range-mutants:
+	python3 scripts/turn_mutants.py $(RANGE_MUTANT_RUNS) --cases tests/cases/range_mutants.txt --model $(CELL_MODELS) \
+	  --simulate "$(TURN_MUTANTS_SIMULATE)" --out $(BUILD)/range_mutants --jobs 4
+
 probe-netlist: $(PROBE_NETLIST)
 	python3 scripts/probe_runs.py $(PROBE_RUNS) --probe tb/spm_tb_probe.sv --model $(CELL_MODELS) \
 	  --netlist $(PROBE_NETLIST) --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) --simulate "$(PROBE_SIMULATE)" \
@@ -414,7 +421,7 @@ model:
 # What CI runs, in two lanes side by side: the bench steps, and the layout with the
 # checks that take its results. The steps after place take its results as they are, and
 # are counted as failed without running when place fails.
-BENCH_STEPS := bench probe-rtl turn-mutants model-tests reset-xcheck
+BENCH_STEPS := bench probe-rtl turn-mutants range-mutants model-tests reset-xcheck
 LAYOUT_STEPS := place flow-log equivalence early floorplan-check scan-chains scan-shift
 AFTER_PLACE := -o $(NETLIST) -o $(RESULTS)/3_place.odb
 TEST_DIR := $(BUILD)/test

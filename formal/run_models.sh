@@ -4,8 +4,11 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 work=${MODEL_WORK:-$here/../build/formal}
-threads=${MODEL_THREADS:-2}
-limit=${MODEL_TIME_LIMIT:-300}
+# Two threads ran out of 300 s on the message model beside other jobs. Four
+# threads finish it in under three minutes there, and the limit leaves room for
+# a machine twice as loaded.
+threads=${MODEL_THREADS:-4}
+limit=${MODEL_TIME_LIMIT:-600}
 
 if [ $# -eq 0 ]; then
   set -- "$here/messages.m" "$here/lanes.m"

@@ -2995,8 +2995,110 @@ module spm_cache_tb;
     pool_add_line(missing);
   endtask
 
+  // Watchdog per request of the victims test
+  //
+  // A port request counts from its acceptance, or from its port's previous response if that comes
+  // later, and a descriptor from its acceptance. The bound is built from the slowest AXI answers
+  // that the memory model may give at the time, so a slow fill or a held B set by the test raises
+  // it, and nothing the block does can. The pieces:
+  //   * 26 cycles to the allocating compare and arvalid with an MSHR free (71 for a pin), 64 for
+  //     an install reservation held by another request, and 15 for the replay and response.
+  //   * Two fills in turn, the other MSHR's and its own. A fill is done 64 cycles after its last R
+  //     beat, and its R beats come within the read latency plus 16 cycles of handshakes and
+  //     interleaving.
+  //   * Three writes in turn. The writeback buffer holds one line until its B, the other MSHR's
+  //     victim may claim the buffer first, and then the request waits for its own line's write or
+  //     uncached store. Each takes the B delay plus 16 cycles for AW, W and B handshakes.
+  // The buffer's order between MSHRs is not given, so two victims ahead of one capture is the
+  // count assumed here.
+  localparam int WATCH_HANDSHAKE = 16;
+  localparam int WATCH_FIXED = 26 + 64 + 15;
+  localparam int WATCH_PIN = 71 - 26;
+
+  bit request_watch = 0;
+  int longest_request_wait = 0;
+  int longest_request_bound = 0;
+  logic [31:0] port_answered [2] = '{0, 0};
+  logic [31:0] watch_from [3] = '{default: '0};
+  int watch_limit_now [3];
+  bit watch_late [3];
+
+  function automatic int slowest_fill();
+    return u_axi.slow_cycles > u_axi.read_latency_max ? u_axi.slow_cycles : u_axi.read_latency_max;
+  endfunction
+
+  function automatic int slowest_write();
+    int b_delay;
+    b_delay = u_axi.late_b ? u_axi.late_b_max : u_axi.write_latency_max;
+    return u_axi.slow_b_cycles > b_delay ? u_axi.slow_b_cycles : b_delay;
+  endfunction
+
+  function automatic int watch_bound();
+    return WATCH_FIXED + 2 * (slowest_fill() + WATCH_HANDSHAKE + 64) + 3 * (slowest_write() + WATCH_HANDSHAKE);
+  endfunction
+
+  // Slot 0 and 1 are the ports, slot 2 the descriptor. The limit of a slot is the largest bound
+  // seen since its wait began.
+  function automatic void watch_slot(int slot, bit open, logic [31:0] from, int bound, string what);
+    int waited;
+    if (!open) begin
+      watch_late[slot] = 0;
+      return;
+    end
+    if (from !== watch_from[slot]) begin
+      watch_from[slot] = from;
+      watch_limit_now[slot] = 0;
+      watch_late[slot] = 0;
+    end
+    if (bound > watch_limit_now[slot])
+      watch_limit_now[slot] = bound;
+    waited = int'(cycle - from);
+    if (waited > longest_request_wait) begin
+      longest_request_wait = waited;
+      longest_request_bound = watch_limit_now[slot];
+    end
+    if (waited > watch_limit_now[slot] && !watch_late[slot]) begin
+      watch_late[slot] = 1;
+      fail($sformatf("%s waited %0d cycles from cycle %0d, bound %0d", what, waited, from, watch_limit_now[slot]));
+    end
+  endfunction
+
+  function automatic int descriptor_lines();
+    if (dsc_taken[35:10] < dsc_taken[61:36] || dsc_taken[35:10] - dsc_taken[61:36] > 4095)
+      return 1;
+    return int'(dsc_taken[35:10] - dsc_taken[61:36]) + 1;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int port = 0; port < 2; port++)
+      if (rsp_valid[port] === 1'b1)
+        port_answered[port] = cycle;
+    if (request_watch) begin
+      for (int port = 0; port < 2; port++)
+        if (inflight_q[port].size() > 0) begin
+          logic [31:0] from;
+          from = inflight_q[port][0].accept_cycle;
+          if (port_answered[port] > from)
+            from = port_answered[port];
+          watch_slot(port, 1, from, watch_bound(),
+                     $sformatf("port %0d request to %h", port, {inflight_q[port][0].address, 5'b0}));
+        end else begin
+          watch_slot(port, 0, 0, 0, "");
+        end
+      if (dsc_busy)
+        watch_slot(2, 1, 32'(dsc_taken_cycle),
+                   (watch_bound() + (dsc_taken[63:62] == OP_PIN ? WATCH_PIN : 0)) * descriptor_lines(),
+                   $sformatf("descriptor op %0d of lines %h to %h", dsc_taken[63:62], dsc_taken[61:36],
+                             dsc_taken[35:10]));
+      else
+        watch_slot(2, 0, 0, 0, "");
+    end
+  end
+
   task automatic test_victims();
     `APART_BEGIN
+    request_watch = 1;
+    longest_request_wait = 0;
     u_axi.read_latency_min = 2;
     u_axi.read_latency_max = 8;
     u_axi.write_latency_max = 12;
@@ -3175,6 +3277,9 @@ module spm_cache_tb;
       foreach (made_lines[set_index][i])
         pool_add_line(made_lines[set_index][i]);
     final_check(pool);
+    request_watch = 0;
+    $display("run %s: longest wait of a request %0d cycles, bound %0d", run_name, longest_request_wait,
+             longest_request_bound);
     `APART_END
   endtask
 
@@ -4013,6 +4118,19 @@ module spm_cache_tb;
   localparam int PORT_MISS_QUIET_LIMIT = 17;
   localparam int PORT_MISS_MINIMUM = 5;
   localparam int DESCRIPTOR_LIMIT = 28;
+
+  // A later line of a longer fetch or lock counts from the last R beat of the line fetched before
+  // it, because the engine starts it only after that line's install and second lookup. In a quiet
+  // block this takes 15 cycles. Traffic adds the arbiter waits of the two bank writes (8 each), the
+  // install (9), the second lookup and the next line's first (10 each) and one refusal (13), which
+  // gives 73. A line in between that needs no AXI access costs one lookup, 3 cycles when quiet
+  // and 13 otherwise. The first line gets the limit of a one-line descriptor, or 5 when quiet.
+  localparam int RANGE_FIRST_LIMIT = DESCRIPTOR_LIMIT;
+  localparam int RANGE_FIRST_QUIET = 5;
+  localparam int RANGE_FILL_LIMIT = 73;
+  localparam int RANGE_FILL_QUIET = 15;
+  localparam int RANGE_LINE_LIMIT = 13;
+  localparam int RANGE_QUIET_LINE = 3;
   localparam int PIN_LIMIT = 71;
   localparam int WALK_START_LIMIT = 59;
   localparam int WALK_LOOKUP_LIMIT = 14;
@@ -4061,6 +4179,14 @@ module spm_cache_tb;
   logic [25:0] descriptor_last = 0;
   bit descriptor_range = 0;
 
+  // Lines of a longer descriptor
+  int range_fill = -1;
+  int range_last_fill = -1;
+  int range_base = 0;
+  int range_quiet = 0;
+  bit range_busy = 0;
+  bit walk_seen = 0;
+
   // What the ports show of the MSHRs and of whatever else may hold a request
   bit fill_open [MSHRS] = '{default: 0};
   logic [6:0] fill_index [MSHRS] = '{default: 0};
@@ -4091,6 +4217,9 @@ module spm_cache_tb;
       watch_on[w] = 0;
     for (int port = 0; port < 2; port++)
       port_entries[port].delete();
+    range_fill = -1;
+    range_last_fill = -1;
+    walk_seen = 0;
     for (int id = 0; id < MSHRS; id++) begin
       fill_open[id] = 0;
       fill_until[id] = 0;
@@ -4147,10 +4276,7 @@ module spm_cache_tb;
                name, {line, 6'h0}, waited);
   endfunction
 
-  // An AR or AW of the line ends the wait of every watcher on it. A descriptor of several lines
-  // measures each line that issues from the issue before it (or from acceptance for the first).
-  // These lines have no limit yet, because their waits of up to 68 counted cycles are not
-  // understood, so they are only reported.
+  // An AR or AW of the line ends the wait of every watcher on it, except for a longer descriptor.
   function automatic void watch_issue(logic [25:0] line, int now);
     for (int port = 0; port < 2; port++)
       foreach (port_entries[port][i]) begin
@@ -4164,21 +4290,49 @@ module spm_cache_tb;
         end
       end
     for (int w = 2; w < WATCHERS; w++)
-      if (watch_on[w] && !watch_issued[w] && watch_line[w] == line) begin
+      if (watch_on[w] && !watch_issued[w] && watch_line[w] == line && !(w == 2 && descriptor_range)) begin
         watch_issued[w] = 1;
-        if (w == 2 && descriptor_range)
-          wait_record(KIND_RANGE_LINE, watch_waited[w], 0, 0, wait_name(w), line);
-        else
-          wait_record(watch_kind[w], watch_waited[w], watch_limit[w], watch_over[w], wait_name(w), line);
+        wait_record(watch_kind[w], watch_waited[w], watch_limit[w], watch_over[w], wait_name(w), line);
         if (w == WATCH_WALK)
           watch_on[w] = 0;
-      end else if (w == 2 && watch_on[w] && !watch_issued[w] && line > watch_line[w] && line <= descriptor_last) begin
-        wait_record(KIND_RANGE_LINE, watch_waited[w], 0, 0, wait_name(w), line);
-        watch_issued[w] = 1;
       end
-    if (watch_on[2] && watch_issued[2] && line >= watch_line[2] && line < descriptor_last) begin
-      watch_start(2, watch_kind[2], line + 26'd1, DESCRIPTOR_LIMIT);
+  endfunction
+
+  // Limits of a line of a longer descriptor
+  function automatic int range_limit(int lines);
+    return range_busy ? range_base + lines * RANGE_LINE_LIMIT : range_quiet + lines * RANGE_QUIET_LINE;
+  endfunction
+
+  function automatic void range_start(logic [25:0] line, int base, int quiet);
+    watch_start(2, watch_kind[2], line, base);
+    range_base = base;
+    range_quiet = quiet;
+    range_busy = 0;
+  endfunction
+
+  // The engine keeps one line in flight, and a line that misses looks itself up again after its
+  // install, so the next line starts only then. Its count therefore stops from the AR of the line
+  // before until that fill's last beat, and every line in between that needed no AXI access adds
+  // one lookup.
+  function automatic void range_issue(logic [25:0] line, int id, int now);
+    int passed;
+    int limit;
+    if (!watch_on[2] || !descriptor_range || watch_issued[2] || line < watch_line[2] || line > descriptor_last)
+      return;
+    passed = int'(line - watch_line[2]);
+    limit = range_limit(passed);
+    wait_record(KIND_RANGE_LINE, watch_waited[2], limit, watch_waited[2] > limit, wait_name(2), line);
+    if (watch_waited[2] > limit && !watch_over[2])
+      fail($sformatf("line %h of a longer %s waited %0d cycles with an MSHR free, more than the %0d allowed after %0d lines without a miss%s",
+                     {line, 6'h0}, wait_kinds[watch_kind[2]], watch_waited[2], limit, passed,
+                     range_busy ? "" : " in a quiet block"));
+    if (line == descriptor_last) begin
+      watch_issued[2] = 1;
+      return;
     end
+    range_start(line + 26'd1, RANGE_FILL_LIMIT, RANGE_FILL_QUIET);
+    range_fill = id < MSHRS ? id : -1;
+    range_last_fill = range_fill;
   endfunction
 
   function automatic void watch_axi(int now);
@@ -4196,10 +4350,13 @@ module spm_cache_tb;
         uncached_open++;
       end
       watch_issue(line, now);
+      range_issue(line, id, now);
     end
     ar_stalled = axi_arvalid === 1'b1 && axi_arready !== 1'b1;
     if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && axi_rlast === 1'b1) begin
       id = int'(axi_rid);
+      if (id == range_fill)
+        range_fill = -1;
       if (id < MSHRS)
         fill_open[id] = 0;
       else if (uncached_open > 0)
@@ -4273,6 +4430,18 @@ module spm_cache_tb;
     if (port_request && (cache_off || now <= cache_until))
       return 1;
     return mshrs_busy(pin_counts, now) >= MSHRS;
+  endfunction
+
+  // Anything but the descriptor that may take a slot of the lookup arbiter
+  function automatic bit range_other(int now);
+    if (port_entries[0].size() > 0 || port_entries[1].size() > 0 || walk_seen)
+      return 1;
+    if (now <= writeback_until || uncached_open > 0 || now <= uncached_until)
+      return 1;
+    for (int id = 0; id < MSHRS; id++)
+      if (id != range_fill && id != range_last_fill && now <= fill_until[id])
+        return 1;
+    return 0;
   endfunction
 
   function automatic bit watch_held(int w, int now);
@@ -4352,7 +4521,10 @@ module spm_cache_tb;
       else if ((op == OP_FETCH || op == OP_LOCK) && dsc_data[61:36] < dsc_data[35:10]) begin
         descriptor_last = dsc_data[35:10];
         descriptor_range = 1;
-        watch_start(2, KIND_FETCH + int'(op), dsc_data[61:36], DESCRIPTOR_LIMIT);
+        range_fill = -1;
+        range_last_fill = -1;
+        watch_kind[2] = KIND_FETCH + int'(op);
+        range_start(dsc_data[61:36], RANGE_FIRST_LIMIT, RANGE_FIRST_QUIET);
       end
     end
 
@@ -4365,6 +4537,7 @@ module spm_cache_tb;
     end
     if (maint_written) begin
       maint_written = 0;
+      walk_seen = 1;
       if (walk_armed) begin
         walk_armed = 0;
         watch_start(WATCH_WALK, KIND_WALK, walk_target, WALK_START_LIMIT + walk_lookups * WALK_LOOKUP_LIMIT);
@@ -4393,15 +4566,21 @@ module spm_cache_tb;
       watch_axi(now);
       watch_requests(now);
       port_count(now);
+      if (descriptor_range && watch_on[2] && range_other(now))
+        range_busy = 1;
       for (int w = 2; w < WATCHERS; w++)
-        if (watch_on[w] && !watch_issued[w] && !watch_held(w, now)) begin
+        if (watch_on[w] && !watch_issued[w] && !watch_held(w, now) && !(w == 2 && range_fill >= 0)) begin
           int limit;
-          limit = watch_limit[w];
+          limit = w == 2 && descriptor_range ? range_limit(int'(descriptor_last - watch_line[2])) : watch_limit[w];
           watch_waited[w]++;
-          if (watch_waited[w] > limit && !watch_over[w] && !(w == 2 && descriptor_range)) begin
+          if (watch_waited[w] > limit && !watch_over[w]) begin
+            string name;
+            name = wait_name(w);
+            if (w == 2 && descriptor_range)
+              name = $sformatf("line of a longer %s", wait_kinds[watch_kind[w]]);
             watch_over[w] = 1;
             fail($sformatf("%s of %h waited %0d cycles with an MSHR free, more than the %0d allowed",
-                           wait_name(w), {watch_line[w], 6'h0}, watch_waited[w], limit));
+                           name, {watch_line[w], 6'h0}, watch_waited[w], limit));
           end
         end
     end
@@ -4417,10 +4596,7 @@ module spm_cache_tb;
 
   function automatic void wait_summary();
     for (int kind = 0; kind < KINDS; kind++) begin
-      if (waits_seen[kind] > 0 && kind == KIND_RANGE_LINE)
-        $display("run %s: longest wait for an MSHR with one free, %s: %0d cycles (%0d waits, no limit)",
-                 run_name, wait_kinds[kind], worst_wait[kind], waits_seen[kind]);
-      else if (waits_seen[kind] > 0)
+      if (waits_seen[kind] > 0)
         $display("run %s: longest wait for an MSHR with one free, %s: %0d cycles (%0d waits, limit %0d)",
                  run_name, wait_kinds[kind], worst_wait[kind], waits_seen[kind], worst_limit[kind]);
       worst_wait[kind] = 0;
@@ -4943,8 +5119,9 @@ module spm_cache_tb;
       fail($sformatf("%0d AXI transactions still open at the end", u_axi.outstanding()));
   endtask
 
-  // Watchdog, 300 us for each test of the run. With late B responses the writes queue behind the
-  // one writeback buffer and each port's uncached access, so every write adds the longest B delay.
+  // Watchdog, 300 us for each test of the run, or 600 us with late B responses, under which the
+  // victims test alone takes about 315 us. It only ends a run that has stopped, and the victims
+  // test bounds each request on its own.
   realtime watchdog_end;
 
   initial begin
@@ -4956,16 +5133,11 @@ module spm_cache_tb;
     for (int i = 0; i < names.len(); i++)
       if (names[i] == ",")
         count++;
-    watchdog_end = count * 300us;
-    while ($realtime < watchdog_end)
-      #(watchdog_end - $realtime);
+    watchdog_end = count * ($test$plusargs("axi_late_b") ? 600us : 300us);
+    #(watchdog_end);
     fail("watchdog: run did not finish");
     finish_run();
   end
-
-  always @(posedge clk)
-    if (u_axi.late_b && axi_awvalid === 1'b1 && axi_awready === 1'b1)
-      watchdog_end += u_axi.late_b_max * period_ns * 1ns;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));

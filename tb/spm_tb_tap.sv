@@ -34,6 +34,7 @@
   realtime instruction_update_time = -1.0;
   realtime start_update_time = -1.0;
   realtime start_rise_time = -1.0;
+  realtime start_fall_time = -1.0;
 
   function automatic tap_model_state_t tap_next(tap_model_state_t state, logic tms_value);
     bit high;
@@ -59,6 +60,8 @@
   endfunction
 
   always @(negedge trst_n) begin
+    if (model_start)
+      start_fall_time = $realtime;
     model_state = TAP_TEST_LOGIC_RESET;
     model_instruction = IR_IDCODE;
     model_start = 1'b0;
@@ -84,6 +87,8 @@
     if (trst_n === 1'b1) begin
       case (model_state)
         TAP_TEST_LOGIC_RESET: begin
+          if (model_start)
+            start_fall_time = $realtime;
           model_instruction = IR_IDCODE;
           model_start = 1'b0;
           instruction_update_time = $realtime;
@@ -97,6 +102,8 @@
           if (model_instruction == IR_MBIST_CTRL) begin
             if (model_dr_bit && !model_start)
               start_rise_time = $realtime;
+            if (!model_dr_bit && model_start)
+              start_fall_time = $realtime;
             model_start = model_dr_bit;
             start_update_time = $realtime;
           end
@@ -113,18 +120,25 @@
   // the sweep after the march has ended. Every edge is recorded and judged once the ports are back.
   localparam int START_CROSSING_CYCLES = 4;
 
+  // End of the window, counted in clk edges from the start's Update-DR. An idle block begins the march
+  // at edge 4 and ends it at edge 5,125, so the march takes 5,121 edges, and every port is ready again
+  // at the 70th edge after it. A start that falls during the march brings the ports back at the 70th
+  // edge after its fall. A block that drains first begins the march one edge before its last port or
+  // descriptor answer, which is then already in its response register, or at the edge after its last
+  // B or last R beat. The sweep is given as about 70 cycles, so these counts were measured on the RTL,
+  // and no run yet ends a drain with a B or R beat.
+  localparam int MARCH_EDGES = 5121;
+  localparam int SWEEP_EDGES = 70;
+
   typedef struct {
     int cycle;
     realtime at;
     logic [2:0] ready;
     logic [2:0] taken;
     logic [2:0] offered;
+    bit answered;
+    bit axi_answered;
   } hold_sample_t;
-
-  // The sweep writes all 64 tag words, so a port that is ready and then not ready again for this many
-  // cycles has not seen the end of the sweep. Traffic after a BIST must never stall all three ports this long.
-  // The end of the sweep itself is not seen at the pins; the probe of the design judges it.
-  localparam int SWEEP_GAP = 40;
 
   string port_names [3] = '{"ls0", "ls1", "descriptor"};
   hold_sample_t hold_samples [$];
@@ -139,6 +153,9 @@
       sample.ready = {dsc_ready === 1'b1, req_ready[1] === 1'b1, req_ready[0] === 1'b1};
       sample.offered = {dsc_valid === 1'b1, req_valid[1] === 1'b1, req_valid[0] === 1'b1};
       sample.taken = sample.ready & sample.offered;
+      sample.answered = rsp_valid[0] === 1'b1 || rsp_valid[1] === 1'b1 || dsc_done_valid === 1'b1;
+      sample.axi_answered = (axi_bvalid === 1'b1 && axi_bready === 1'b1)
+                            || (axi_rvalid === 1'b1 && axi_rready === 1'b1 && axi_rlast === 1'b1);
       hold_samples.push_back(sample);
     end
   end
@@ -156,12 +173,16 @@
   // every port must have offered a request in every cycle of the window, and each must take one after it.
   task automatic check_hold(string what, realtime start_time, bit offered = 0);
     longint bound_ps;
+    int first_edge;
     int open;
     int close;
+    int march;
+    int fall_edge;
     int stretch;
     int longest;
     int first [3];
     int count [3];
+    string end_text;
 
     // Two more edges, so that the ready edge that ended the caller's wait is recorded
     repeat (2) @(posedge clk);
@@ -169,41 +190,53 @@
 
     // Opens at the first clk edge past the crossing bound
     bound_ps = picoseconds(start_time) + picoseconds(START_CROSSING_CYCLES * period_ns);
+    first_edge = -1;
     open = -1;
-    foreach (hold_samples[i])
+    foreach (hold_samples[i]) begin
+      if (first_edge < 0 && hold_samples[i].at > start_time)
+        first_edge = i;
       if (picoseconds(hold_samples[i].at) > bound_ps) begin
         open = i;
         break;
       end
+    end
     if (open < 0) begin
       fail($sformatf("%s: no clk edge recorded after the start at %0.3f ns", what, start_time));
       return;
     end
 
-    // Closes at the first ready edge after the last stretch of SWEEP_GAP edges with every port not ready
-    close = -1;
-    stretch = 0;
-    longest = 0;
-    for (int i = open; i < hold_samples.size(); i++) begin
-      if (hold_samples[i].ready == 3'b000) begin
-        stretch++;
-        if (stretch > longest)
-          longest = stretch;
-      end else begin
-        if (stretch >= SWEEP_GAP)
-          close = i;
-        stretch = 0;
-      end
+    // Closes at the edge where the ports must be back. Answers count up to the first edge with a port ready.
+    march = START_CROSSING_CYCLES;
+    for (int i = first_edge; i < hold_samples.size(); i++) begin
+      if (i >= open && hold_samples[i].ready != 3'b000)
+        break;
+      if (hold_samples[i].answered && i - first_edge > march)
+        march = i - first_edge;
+      if (hold_samples[i].axi_answered && i - first_edge + 2 > march)
+        march = i - first_edge + 2;
     end
-    if (longest < SWEEP_GAP) begin
-      fail($sformatf("%s: the ports were never all not ready for %0d cycles after the start", what, SWEEP_GAP));
+    close = first_edge + march + MARCH_EDGES + SWEEP_EDGES - 1;
+    end_text = $sformatf("a march from edge %0d", march);
+    fall_edge = -1;
+    if (start_fall_time > start_time)
+      foreach (hold_samples[i])
+        if (hold_samples[i].at > start_fall_time) begin
+          fall_edge = i;
+          break;
+        end
+    if (fall_edge >= 0 && fall_edge < first_edge + march + MARCH_EDGES - 1) begin
+      close = fall_edge + SWEEP_EDGES - 1;
+      end_text = $sformatf("the fall of start at %0.3f ns", start_fall_time);
+    end
+    if (close >= hold_samples.size()) begin
+      fail($sformatf("%s: the ports were not back by edge %0d after the start's Update-DR at %0.3f ns (%s)", what,
+                     close - first_edge + 1, start_time, end_text));
       return;
     end
-    if (close < 0) begin
-      fail($sformatf("%s: the ports did not come back after the sweep (from cycle %0d)", what,
-                     hold_samples[open].cycle));
-      return;
-    end
+    if (hold_samples[close].ready != 3'b111)
+      fail($sformatf("%s: ready %b (dsc, ls1, ls0) at cycle %0d, edge %0d after the start's Update-DR at %0.3f ns, where the sweep after %s has ended, expected 111",
+                     what, hold_samples[close].ready, hold_samples[close].cycle, close - first_edge + 1, start_time,
+                     end_text));
 
     for (int port = 0; port < 3; port++) begin
       first[port] = -1;
@@ -252,9 +285,10 @@
       if (stretch > longest)
         longest = stretch;
     end
-    $display("run %s: %s: judged from cycle %0d to %0d (%0d core cycles), from %0d core cycles after the start; longest stall after it %0d cycles",
+    $display("run %s: %s: judged from cycle %0d to %0d (%0d core cycles), from %0d core cycles after the start to edge %0d after it (%s); longest stall after it %0d cycles",
              run_name, what, hold_samples[open].cycle, hold_samples[close].cycle,
-             hold_samples[close].cycle - hold_samples[open].cycle, START_CROSSING_CYCLES, longest);
+             hold_samples[close].cycle - hold_samples[open].cycle, START_CROSSING_CYCLES, close - first_edge + 1,
+             end_text, longest);
     hold_samples.delete();
   endtask
 
