@@ -224,7 +224,7 @@ Each change below was reviewed like the architecture: the case that made it nece
 Findings after release 1.0
 ==========================
 
-Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carries the change into the routed release 1.0 layout as an ECO (record Release 1.1). W-3, W-4 and W-5 are fixed in release 1.2, an ECO on the routed release 1.1 layout (record Release 1.2). W-6 is fixed in release 2.0 and closed by its runs.
+Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carries the change into the routed release 1.0 layout as an ECO (record Release 1.1). W-3, W-4 and W-5 are fixed in release 1.2, an ECO on the routed release 1.1 layout (record Release 1.2). W-6 is fixed in release 2.0 and closed by its runs. W-7 was found by a test written for release 2.1 on the 2.0 RTL, and is fixed in release 2.1, a metal-only ECO on the routed release 2.0 layout (record Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -263,6 +263,10 @@ Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carr
    * - W-6
      - With one MSHR free, a miss in half 1 replays for as long as lane 0 has any lookup in its compare stage, hits included. In one simulation a fetch in half 1 waited 827 cycles beside a stream of port 1 hits in half 0, and an unbroken stream holds it off without bound. The specification says that neither kind of background work can be starved.
      - forward-progress fault
-     - Fixed in 2.0. The last free MSHR goes first to the lane named by a new register, ``mshr_turn``, and a lookup refused for want of it moves the turn to its own lane (specification, sections Waiting for the last MSHR and MSHR choice of the two lanes). A lookup that alone wants the last MSHR is now refused at most once. Lookups in both lanes that want it can still be refused in alternation while exactly one MSHR is free. That case was reasoned, not run.
+     - Fixed in 2.0. The last free MSHR goes first to the lane named by a new register, ``mshr_turn``, and a lookup refused for want of it moves the turn to its own lane (specification, sections Waiting for the last MSHR and MSHR choice of the two lanes). A lookup that alone wants the last MSHR is now refused at most once. Lookups in both lanes that want it can be refused in alternation while exactly one MSHR is free. Release 2.0 reasoned that case, and from release 2.1 ``progress_lanes`` runs it for 5,000 cycles at each of four phase offsets between the lanes, with every wait within the bound.
      - ``progress`` and ``progress_both``, and the MSHR wait check in every run. Both failed on the 1.2 RTL, where a port miss, a fetch, a lock, a pin of a dirty line and the walk each waited 5,169 to 5,192 cycles against limits of 26 to 73. On 2.0 the longest such wait in any run is 45 cycles, and both runs passed in sign-off's bench and on the synthesized and final netlists in both release 2.0 sign-off runs (record Release 2.0). Closed.
-
+   * - W-7
+     - With late write responses, the writeback buffer always went to the MSHR with the lower index when both claimed it. While port 0 kept missing over dirty victims, MSHR 0 claimed the buffer again at each B response and a dirty victim of MSHR 1 waited behind each of its writebacks. In the ``victims`` test under ``+axi_late_b`` a port 0 request waited more than its bound of 1,769 cycles (first at cycle 121,786), and one store miss of port 1 waited 3,865 cycles for its answer. The specification gave the buffer no order, and a steady stream of evictions from one MSHR holds the other off without bound.
+     - forward-progress fault
+     - Fixed in 2.1 as a metal-only ECO. When both MSHRs claim the free buffer, it goes to the one after its last owner, and ``owner`` resets to 0 (specification, section Misses, fills and the uncached path). No register is added.
+     - The per-request bound of the ``victims`` test, in the sign-off run with ``+axi_late_b``, which failed on the 2.0 RTL and passes on 2.1.

@@ -158,15 +158,31 @@ The testbench sees neither the compare stage nor the MSHRs, so every run measure
 ================= ============================================ ======================================= ====================
 requester         from                                         to                                      limit (cycles)
 ================= ============================================ ======================================= ====================
-port miss         acceptance, or the port's previous response  first ``arvalid`` or ``awvalid`` of     26
-                  if that comes later                          its line, or its response
+port miss         acceptance, or the response of the request   first ``arvalid`` or ``awvalid`` of     26, or 17 alone in
+                  ahead of it in its port that issued          its line, or its response               its lane
 fetch or lock     acceptance of a descriptor of one line       the same, or ``dsc_done_valid``         28
 pin               acceptance of a descriptor of one line       the same, or ``dsc_done_valid``         71
+first line of a   acceptance of the descriptor                 ``arvalid`` of the line                 28, or 5 when quiet
+longer fetch or
+lock
+later line of a   last R beat of the fill of the line before   ``arvalid`` of the line                 73, or 15 when quiet
+longer fetch or
+lock
 maintenance walk  first cycle of the write of ``MAINT[0]`` = 1 ``awvalid`` of a dirty line that the    59, plus 14 for each
                   on the register port                         test names                              earlier lookup
 ================= ============================================ ======================================= ====================
 
-A port request reaches its first compare within 12 cycles of acceptance (cycle 3 and 9 cycles without a grant), and ``arvalid`` follows the allocating compare by 2 cycles, so a port miss gets 12 + 12 + 2. A descriptor line asks the arbiter in the cycle after its acceptance and reaches its first compare within 13 cycles, so a fetch or lock gets 13 + 13 + 2. A pin of an absent line shows nothing at the AXI ports and ends with its completion. That comes 10 cycles after the allocating compare when nothing waits, plus the arbiter waits of two bank writes (8 each), the install (9) and the second lookup (10), which gives 26 + 10 + 35 = 71. The walk's limit counts 5 cycles for the register write to reach the core, 14 to the first compare, the 14 of the bound, 10 to ``awvalid`` and 16 for the arbiter waits of the two bank reads of the line, and then 14 for each earlier lookup. A set takes one lookup, and one more for each valid clean line that the walk invalidates there. The walk needs a test that knows where the dirty lines are, so only the ``progress`` and ``progress_both`` tests measure it. Descriptors of several lines are not measured, because their later lines start at no event that the ports show.
+A port request reaches its first compare within 12 cycles of acceptance (cycle 3 and 9 cycles without a grant), and ``arvalid`` follows the allocating compare by 2 cycles, so a port miss gets 12 + 12 + 2. A request behind others in its port counts from its own acceptance as long as every request ahead of it may still be a hit. Once one of them has issued, the younger request waits for that one's response and counts afresh from there. The ``progress``, ``progress_both``, ``progress_turn`` and ``progress_lanes`` tests keep every port miss alone in its lane, where nothing delays its first compare past cycle 3, so they hold it to 3 + 12 + 2 = 17.
+
+The ``progress_turn`` test checks the turn itself. A slow fill holds one MSHR, and port 0 misses in one lane while port 1 either streams hits into the other lane or stays idle. A miss in the lane that holds the turn, or one with no other lookup at compare, must issue exactly 5 cycles after its acceptance (compare at cycle 3 and ``arvalid`` 2 cycles later). A miss beside the hits in the lane without the turn is refused once, so it must take more than 5 and at most 17 cycles, and the next miss in its lane then issues after exactly 5. No lookup is refused between the reset and its first case, a miss in lane 0 beside hits in lane 1, so that case checks that lane 0 holds the turn after reset. It also checks that a lookup squashed behind an older miss of its port moves no turn.
+
+The ``progress_lanes`` test has both lanes want the last MSHR. A slow fill holds one MSHR while port 0 misses in lane 0 and port 1 in lane 1, each between hits in its own lane, with the second miss 0 to 3 cycles after the first, for 5,000 cycles at each offset. The bound above does not cover this case. Note that the count leaves out the cycles in which the other lane's miss holds the last MSHR, so every miss is still held to 17.
+
+A descriptor line asks the arbiter in the cycle after its acceptance and reaches its first compare within 13 cycles, so a fetch or lock gets 13 + 13 + 2. A pin of an absent line shows nothing at the AXI ports and ends with its completion. That comes 10 cycles after the allocating compare when nothing waits, plus the arbiter waits of two bank writes (8 each), the install (9) and the second lookup (10), which gives 26 + 10 + 35 = 71.
+
+The descriptor engine keeps one line in flight, and a line that an MSHR fetches is looked up again after its install before the next line starts. The next line therefore cannot ask for an MSHR before that fill has its data, so its count starts at the fill's last R beat, and the bench counts nothing between the line's ``arvalid`` and that beat. In a quiet block (no port request open and no other fill, writeback, uncached access or walk) the next line's ``arvalid`` follows after 15 counted cycles. This figure was measured on the RTL (all 121 such lines in the ``bist``, ``descriptors``, ``resets`` and both ``workload`` runs took exactly 15, and the 2 quiet first lines exactly 5), because this section does not give the latency from a fill's last beat to its install. Traffic adds the arbiter waits of the two bank writes (8 each), the install (9), the second lookup of the fetched line and the first lookup of the next line (10 each) and one refusal (13), which gives 15 + 58 = 73. The first line counts from acceptance like a descriptor of one line, with 28, or 5 in a quiet block. Each line before the measured one that needs no AXI access, such as a line already present, costs one lookup, which adds 13 cycles, or 3 in a quiet block. The bench used to count a later line from the ``arvalid`` of the line before, which took in that line's fill, and it showed waits of up to 81 cycles in the ``bist`` run. These were cycles in which the line could not yet ask for an MSHR, not a slow grant.
+
+The walk's limit counts 5 cycles for the register write to reach the core, 14 to the first compare, the 14 of the bound, 10 to ``awvalid`` and 16 for the arbiter waits of the two bank reads of the line, and then 14 for each earlier lookup. A set takes one lookup, and one more for each valid clean line that the walk invalidates there. The walk needs a test that knows where the dirty lines are, so only the ``progress`` and ``progress_both`` tests measure it. A walk that no test names cannot be measured from the ports. The number of lookups before a dirty line depends on the valid clean lines in the sets before it, and a clean line leaves no trace at the ports when it is evicted. The walk's writebacks also use the same AXI ID as evictions, so the ports cannot tell a walk that has stalled from one that is still invalidating clean lines.
 
 A cycle is left out of the count when:
 
@@ -202,7 +218,7 @@ The block has FILLS miss status holding registers (MSHRs), each with a 512-bit f
 
 A free way is one that is neither locked, pinned nor reserved by an MSHR, valid or not. On a miss with a free way and a free MSHR, the MSHR reserves the victim and sends a 2-beat read of the line. The victim is the first invalid free way, or else the PLRU choice among the free ways. The PLRU state is a 3-bit tree per set (384 flops), updated in cycle 3 on each hit and allocation to point away from the way used. To pick a victim, the tree is walked from the root, and at each node the pointed branch is taken unless it holds no free way. Held lines are not picked, so they are not rewritten.
 
-A dirty victim is first read out of its two pairs into the 512-bit writeback buffer on the fill bus, and leaves as a 2-beat write. Fill data goes into the banks only after the victim data has been captured. The tag is then installed clean (valid, not dirty, not held) and the waiting request replays from cycle 1 and hits. A store sets dirty on that replay. Victim reads, fill writes and installs use slots that the ports leave free, with the 8-cycle bound of the lookup arbiter.
+A dirty victim is first read out of its two pairs into the 512-bit writeback buffer on the fill bus, and leaves as a 2-beat write. Fill data goes into the banks only after the victim data has been captured. The tag is then installed clean (valid, not dirty, not held) and the waiting request replays from cycle 1 and hits. A store sets dirty on that replay. Victim reads, fill writes and installs use slots that the ports leave free, with the 8-cycle bound of the lookup arbiter. The buffer takes one victim at a time. When both MSHRs claim it in the same cycle, it goes to the one that did not hold it last (after reset, MSHR 1), so a victim waits behind at most one writeback of the other MSHR.
 
 The holding limit keeps one way of every set unheld, so a set lacks a free way only while MSHRs reserve it. A miss to such a set goes out uncached. A load becomes a 1-beat 32-byte read, and a store a 1-beat write with the request's strobes. With ``CTRL.cache_enable`` = 0 all misses take the uncached path, while hits are still served from the cache.
 
@@ -269,7 +285,7 @@ One controller in the core domain runs March C- on all 12 macros in parallel at 
 
 The procedure through the TAP is:
 
-1. Pulse ``trst_n`` low (or clock five TCK cycles with TMS high) and go to Run-Test/Idle. IDCODE is selected and reads 32'h1535_0001.
+1. Pulse ``trst_n`` low (or clock five TCK cycles with TMS high) and go to Run-Test/Idle. IDCODE is selected and reads 32'h2535_0001 from release 2.1 (32'h1535_0001 in releases 1.0 to 2.0; the interface specification, section IDCODE by release, lists every release).
 2. Shift 4'b1000 (``MBIST_CTRL``) into the IR.
 3. Shift a 1 into the 1-bit data register. Start rises on the falling edge of TCK in Update-DR.
 4. Wait in Run-Test/Idle for the march, about 5,200 core cycles (160 TCK cycles).
@@ -463,6 +479,18 @@ Checks
 
 Our spare check (``make spare-check``) reads the final DEF, the LEF views and the keep-out of the floorplan script. It samples every standard-cell row at 1 um steps outside the keep-out and the macro halos, and measures the distance from each point to the farthest cell of the nearest group that holds every kind. It fails above 20 um, on a group that lacks a kind or holds a wrong cell, on a spare that is not FIXED, on a spare flop without a clock, and on any line it cannot read. It also gives the spares' share of the cell area and counts the spares in use. The share is taken over the logic cells, buffers and ties included, without taps, fill and macros.
 
+After an ECO the spares must still serve the next one. A group then counts as whole only while it keeps an unused cell of every kind (a used tie-high or a used gate of a kind the group holds once takes it out), and the check runs with these limits:
+
+=========================================================  =========
+after an ECO                                               limit
+=========================================================  =========
+row point to the farthest cell of the nearest whole group  36 um
+row point to the nearest unused cell of each kind          36 um
+groups that stay whole                                     60 of 65
+=========================================================  =========
+
+The 36 um is what the 2.0 layout keeps when any one group is taken out entirely: the worst row point is then 35.2 um from a whole group (group 64 taken), against 18.83 um with all groups. So a later fix next to a group that an earlier ECO used up takes the cells of the next group, and the longer wires to it are judged by the ECO's own timing sign-off like every other path. The 60 of 65 lets an ECO take cells from up to five groups, a little more than the four of the trial on the 2.0 layout. The check prints, for each kind, the cells used and left and the largest distance from a row point to an unused one.
+
 The spares need no entry in the sign-off configuration. Its structure check passes with them, with only the entries that the design had before, and its comparisons of the final netlist with the synthesized netlist and with the RTL pass too, since nothing that an unused spare drives reaches a register or an output. Our own equivalence check proves the final netlist with all 1,300 spares in it. A spare that an ECO has wired in is proven with the rest of the logic.
 
 Metal-only ECOs
@@ -650,7 +678,21 @@ Verification
 
 A Python reference model states the behaviour seen at the ports, and its tests and the directed cases it generates feed the testbench. The self-checking top-level testbench was written from this specification and the interface specification, apart from the RTL. Its runs are named by their ``+test=`` plusarg in the spm_cache design review. On the RTL, the ``workload`` run measures 2.0 hits per cycle and a 6-cycle load hit, and the ``bist`` run measures the BIST procedure (section Cycle estimate).
 
-Each run has a watchdog of 300 us for each of its tests. With late write responses (``+axi_late_b``) the testbench's memory holds a B for up to 480 cycles. The writeback buffer takes one line at a time and each port has one uncached access, so every write can hold up the work behind it for that long, and each accepted AW adds 480 cycles to the watchdog. The ``victims`` test needs this, since its writebacks take it to about 270,000 cycles (315 us) under late responses. Note that a fault which kept the block writing would keep extending the watchdog, and only the time-outs of single requests would then end the run.
+Each run has a watchdog of 300 us for each of its tests, or 600 us with late write responses (``+axi_late_b``), under which the ``victims`` test takes about 270,000 cycles (315 us). The watchdog only ends a run that has stopped. In the ``victims`` test every port request and descriptor also has a bound of its own, counted from its acceptance or from its port's previous response. The bound takes the slowest answers that the testbench's memory may give at the time (a B after up to 480 cycles under late responses, 8 cycles for a read) and adds them up for the longest chain of waits that a request can meet.
+
+=================================== =========================================================
+wait                                cycles
+=================================== =========================================================
+compare and ``arvalid``             26, or 71 for a pin (section Waiting for the last MSHR)
+install reservation                 64
+replay and response                 15
+two fills in turn                   2 x (read latency + 16 + 64)
+three writes in turn                3 x (B delay + 16)
+=================================== =========================================================
+
+The 16 cycles of each fill and write cover the AXI handshakes and interleaved beats. The three writes are the line in the writeback buffer, the other MSHR's victim, which may claim the buffer first, and the write of the request's own line or uncached store. Under late responses the bound is 1,769 cycles. The buffer serves the two MSHRs in turn (section Misses, fills and the uncached path), which the bound relies on. Release 2.0 gave it to the MSHR with the lower index whenever both claimed it, so while port 0 kept missing over dirty victims a victim of MSHR 1 waited behind each of port 0's writebacks in turn, and the ``victims`` test failed its bound under late responses (design review, W-7).
+
+The testbench judges the end of every BIST window at the ports, to the clk edge. Counting edges from the start's Update-DR, an idle block begins the march at edge 4 and ends it at edge 5,125, and every port must be ready again at the 70th edge after that, edge 5,195, and at no edge before. A start that falls during the march brings the ports back at the 70th edge after its fall. A block that drains first begins the march one edge before its last port or descriptor answer, which is then already in its response register, or at the edge after its last B or R beat. The section Cycle estimate gives the sweep as about 70 cycles, so the exact counts were measured on the RTL in the runs ``bist``, ``bist_window`` and ``tap_update``, where the probe saw the last sweep write two edges before each return. The rule for a drain that ends with a B or R beat has not been reached by any run.
 
 Protocol models
 ---------------

@@ -45,14 +45,15 @@ module spm_writeback
   logic       claim;
   logic [1:0] claim_index;
 
+  // Claims are served in turn, from the MSHR after the last owner, so an MSHR that keeps
+  // evicting dirty lines cannot hold another MSHR's victim off for longer than one writeback.
   always_comb begin
     ack = '0;
-    claim = 1'b0;
+    claim = !valid && (|request);
     claim_index = '0;
-    for (int k = FILLS - 1; k >= 0; k--) begin
-      if (request[k]) begin
-        claim = !valid;
-        claim_index = 2'(k);
+    for (int step = FILLS; step >= 1; step--) begin
+      if (request[(int'(owner) + step) % FILLS]) begin
+        claim_index = 2'((int'(owner) + step) % FILLS);
       end
     end
     for (int k = 0; k < FILLS; k++) begin
@@ -103,13 +104,20 @@ module spm_writeback
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner <= '0;
+    end else if (claim) begin
+      owner <= claim_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (claim) begin
       for (int k = 0; k < FILLS; k++) begin
         if (claim_index == 2'(k)) begin
           line <= request_line[k];
         end
       end
-      owner <= claim_index;
     end
   end
 

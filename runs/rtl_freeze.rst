@@ -100,17 +100,24 @@ selects between the two MSHR offers of each lane (``mshr_available``, ``mshr_pic
 no late input. ``allocating`` stays as conservative as before. The MSHR input mux (``chosen``) is
 unchanged, since the two lanes are still never offered the same MSHR.
 
-Release 2.1 is a metal-only ECO on the routed release 2.0 layout. Its RTL changes only the
-version field of the IDCODE, so that a tester can tell the releases apart (interface
-specification, section IDCODE by release). The 2.0 version of the changed file stays in
-``release/2.0/rtl``, so the 2.0 layout still builds from this tree as the start of the ECO.
+Release 2.1 is a metal-only ECO on the routed release 2.0 layout. Its RTL changes the version
+field of the IDCODE, so that a tester can tell the releases apart (interface specification,
+section IDCODE by release), and fixes W-7, which the per-request bound of the ``victims`` test
+found on the 2.0 RTL. The 2.0 versions of the changed files stay in ``release/2.0/rtl``, so the
+2.0 layout still builds from this tree as the start of the ECO.
 
 ========  =======================  ==============================================================
 reason    file                     change
 ========  =======================  ==============================================================
 IDCODE    ``spm_tap.sv``           The version field, bits 31 to 28 of the IDCODE, reads 4'h2 in
                                    place of 4'h1 (32'h2535_0001 in place of 32'h1535_0001).
+W-7       ``spm_writeback.sv``     When both MSHRs claim the free writeback buffer, it goes to the
+                                   one after its last owner, in place of the lower index always.
+                                   ``owner`` now resets to 0.
 ========  =======================  ==============================================================
 
-The change adds no register. Only the capture value of the shared data register under
-IDCODE changes, in the bits that the version flips.
+Neither change adds a register. The IDCODE change alters only the capture value of the shared
+data register under IDCODE, in the bits that the version flips. W-7 changes the claim logic
+(``claim_index``, which feeds ``ack``, ``line`` and ``owner``) and gives the two ``owner``
+flops a synchronous reset, which is logic in front of their D pins. Both are made from spare
+cells.
