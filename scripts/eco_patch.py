@@ -1686,6 +1686,47 @@ def unused_spares(start, kinds):
     return free
 
 
+def read_hand(path):
+    """A hand-written part of a patch: new nets and pin connections of start cells and spares."""
+    try:
+        with open(path) as source:
+            hand = json.load(source)
+    except (OSError, ValueError) as error:
+        raise PatchError(f"{path}: {error}")
+    if not isinstance(hand.get("nets"), list) or not isinstance(hand.get("connect"), list) or not hand["connect"]:
+        raise PatchError(f"{path}: a hand patch needs the lists nets and connect")
+    for entry in hand["connect"]:
+        if set(entry) != {"inst", "pin", "net"}:
+            raise PatchError(f"{path}: a connection needs inst, pin and net alone: {entry}")
+    hand.update(cells=[], remove=[])
+    return hand
+
+
+def merge_hand(patch, hand, start):
+    """The hand part joined to the built patch. Both may not touch the same pin or name the same net."""
+    pins = {(entry["inst"], entry["pin"]) for entry in hand["connect"]}
+    both = [f"{inst}/{pin}" for inst, pin in ((e["inst"], e["pin"]) for e in patch["connect"]) if (inst, pin) in pins]
+    if both:
+        raise PatchError(f"the built patch and the hand part both connect {both[0]}")
+    clash = sorted(set(hand["nets"]) & set(patch["nets"]))
+    if clash:
+        raise PatchError(f"the built patch and the hand part both add the net {clash[0]}")
+    merged = dict(patch)
+    merged["nets"] = hand["nets"] + patch["nets"]
+    merged["connect"] = hand["connect"] + patch["connect"]
+    touched = {entry["inst"] for entry in hand["connect"]}
+    endpoints = []
+    for inst in sorted(touched):
+        if inst in start.instances and start.cell(inst).kind == "flop":
+            endpoints += [f"{inst}/{entry['pin']}" for entry in hand["connect"] if entry["inst"] == inst]
+    merged["endpoints"] = endpoints + [e for e in patch["endpoints"] if e not in endpoints]
+    spares = [{"cell": inst, "master": start.instances[inst][0], "spare": inst, "inverter": None, "distance": 0.0,
+               "hand": True} for inst in sorted(touched) if SPARE.match(inst)]
+    merged["spares"] = spares + patch.get("spares", [])
+    merged["hand"] = len(hand["connect"])
+    return merged
+
+
 def check_metal_only(start, patch):
     """Refuse a patch that would add, remove, resize or move a cell, or wire a spare that
     is already in use. Only pins of existing cells may change their nets."""
@@ -2055,6 +2096,9 @@ def write_report(path, patcher, patch, seconds, check):
         lines.append("")
         lines.append(f"new cells on spares: {len(patch['spares'])}")
         for entry in patch["spares"]:
+            if entry.get("hand"):
+                lines.append(f"  {entry['spare']} ({entry['master']}), wired by the hand part")
+                continue
             extra = f" with {entry['inverter']}" if entry["inverter"] else ""
             lines.append(f"  {entry['cell']} ({entry['master']}) on {entry['spare']}{extra}, "
                          f"{entry['distance']:.1f} um from its neighbours")
@@ -2135,6 +2179,9 @@ def main(argv=None):
     parser.add_argument("--values-only", action="store_true",
                         help="take an endpoint as changed by its values alone, and leave the proof of the patched "
                              "netlist to decide where the inputs differ")
+    parser.add_argument("--hand", metavar="FILE",
+                        help="a part of the patch written by hand (JSON with nets and connect), applied to the start "
+                             "first; the builder patches what is left, and the proof covers both")
     parser.add_argument("--metal-only", metavar="FILE",
                         help="spare group list: build every new cell from unused spares of the start layout")
     options = parser.parse_args(argv)
@@ -2152,7 +2199,9 @@ def main(argv=None):
         library = read_library(options.liberty, wanted | {options.inverter, options.clock_inverter, options.port_buffer})
         start = Design(start_netlist, library)
         target = Design(target_netlist, library)
-        patcher = Patcher(start, target, options)
+        hand = read_hand(options.hand) if options.hand else None
+        base = Design(start_netlist, library, patched_instances(start, hand)) if hand else start
+        patcher = Patcher(base, target, options)
         if options.check_patch:
             with open(options.check_patch) as source:
                 patch = json.load(source)
@@ -2160,7 +2209,7 @@ def main(argv=None):
             patcher.compare(options.seed)
             if patcher.target_only:
                 raise PatchError("endpoints only in the target: " + ", ".join(patcher.target_only[:20]))
-            patch = substitute_then_copy(patcher, start, target, library, options)
+            patch = substitute_then_copy(patcher, base, target, library, options)
             patch.update(clock_cells=[], places={}, reclocked={})
             patcher.taken |= {c["name"] for c in patch["cells"]} | set(patch["nets"])
             invert_clocks(patcher, patch, options)
@@ -2170,6 +2219,8 @@ def main(argv=None):
                 if not options.start_layout:
                     raise PatchError("a metal-only patch needs the start layout for the places of the spares")
                 metal_only(patcher, patch, read_kinds(options.metal_only), read_places(options.start_layout))
+            if hand:
+                patch = merge_hand(patch, hand, start)
         if options.metal_only:
             check_metal_only(start, patch)
         check = verify(start, target, patch, options, options.seed + 7919)

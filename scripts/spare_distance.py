@@ -3,6 +3,8 @@
 
 import argparse
 import math
+
+import numpy
 import re
 import sys
 from pathlib import Path
@@ -132,6 +134,10 @@ def main(argv=None):
     parser.add_argument("--halo", type=float, required=True, help="macro halo (um) in which rows are cut")
     parser.add_argument("--limit", type=float, default=20.0, help="largest allowed distance (um)")
     parser.add_argument("--step", type=float, default=1.0, help="sample step along a row (um)")
+    parser.add_argument("--kind-limit", type=float,
+                        help="after an ECO: largest distance (um) from a row point to an unused cell of each kind")
+    parser.add_argument("--min-whole", type=int,
+                        help="after an ECO: fewest groups that keep an unused cell of every kind")
     arguments = parser.parse_args(argv)
 
     try:
@@ -164,6 +170,7 @@ def main(argv=None):
         problems.append("the DEF holds no spare cells")
     whole = []
     used = 0
+    in_use = set()
     for number, cells in sorted(groups.items()):
         for kind, (cell, count) in kinds.items():
             have = [name for what, name, master, _ in cells if what == kind and master == cell]
@@ -180,11 +187,16 @@ def main(argv=None):
                 problems.append(f"{name} has no clock on its CLK pin")
         low = low_net(number)
         for kind, name, master, place in cells:
-            if kind in ("tielo", "tiehi"):
-                continue
-            # A spare flop's clock pin sits on a clock leaf whether or not the flop is used.
-            if any(net != low for (instance, pin), net in pins.items() if instance == name and pin != "CLK"):
-                used += 1
+            # A spare flop's clock pin sits on a clock leaf whether or not the flop is used, and the
+            # group's own tie-low drives the low net. The tie-high is open until an ECO takes it.
+            nets = [net for (instance, pin), net in pins.items() if instance == name and pin != "CLK"]
+            if any(net != low for net in nets) or (kind == "tiehi" and nets):
+                in_use.add(name)
+                if kind not in ("tielo", "tiehi"):
+                    used += 1
+        unused_kinds = {what for what, name, *_ in cells if name not in in_use}
+        if arguments.kind_limit is not None and not all(kind in unused_kinds for kind in kinds):
+            continue
         if all(any(what == kind for what, *_ in cells) for kind in kinds):
             centres = []
             for kind, name, master, place in cells:
@@ -214,6 +226,7 @@ def main(argv=None):
     # Every row point and its nearest whole group
     worst = (0.0, None)
     points = 0
+    samples_xy = []
     for name, site, x0, y0, count, step in rows:
         site_width, site_height = sites[site]
         length = count * (step or site_width)
@@ -224,6 +237,7 @@ def main(argv=None):
             if any(left <= x <= right and bottom <= y <= top for left, bottom, right, top in blocked):
                 continue
             points += 1
+            samples_xy.append((x, y))
             # The middle of a group bounds its reach within its radius, so only near groups are measured.
             nearest = math.inf
             for low, centres in sorted((math.hypot(x - mx, y - my) - radius, centres) for mx, my, radius, centres in whole):
@@ -237,6 +251,34 @@ def main(argv=None):
     if worst[0] > arguments.limit:
         x, y = worst[1]
         problems.append(f"row point ({x:.2f}, {y:.2f}) lies {worst[0]:.2f} um from the nearest whole group")
+
+    # After an ECO: every kind still unused near every row point, and enough groups left whole
+    if arguments.kind_limit is not None:
+        unused = {kind: [] for kind in kinds}
+        for cells in groups.values():
+            for kind, name, master, place in cells:
+                if name not in in_use and kind in unused:
+                    width, height, _ = macros[master]
+                    unused[kind].append((place[1] + width / 2, place[2] + height / 2))
+        print(f"{'kind':8s} {'cells':>6s} {'used':>5s} {'left':>5s} {'farthest':>10s}")
+        for kind, (cell, count) in kinds.items():
+            total = sum(1 for cells in groups.values() for what, *_ in cells if what == kind)
+            left = len(unused[kind])
+            farthest = math.inf
+            if unused[kind] and samples_xy:
+                cells_xy = numpy.array(unused[kind])
+                farthest = 0.0
+                for first in range(0, len(samples_xy), 4096):
+                    chunk = numpy.array(samples_xy[first:first + 4096])
+                    apart = numpy.hypot(chunk[:, None, 0] - cells_xy[None, :, 0], chunk[:, None, 1] - cells_xy[None, :, 1])
+                    farthest = max(farthest, float(apart.min(axis=1).max()))
+            print(f"{kind:8s} {total:6d} {total - left:5d} {left:5d} {farthest:7.2f} um")
+            if farthest > arguments.kind_limit:
+                problems.append(f"a row point lies {farthest:.2f} um from the nearest unused {kind}, "
+                                f"limit {arguments.kind_limit:.2f} um")
+        print(f"groups with an unused cell of every kind {len(whole)} of {len(groups)}")
+        if arguments.min_whole is not None and len(whole) < arguments.min_whole:
+            problems.append(f"{len(whole)} groups keep an unused cell of every kind, fewer than {arguments.min_whole}")
 
     spare_cells = sum(len(cells) for cells in groups.values())
     share = 100 * spare_area / cell_area if cell_area else 0.0

@@ -185,3 +185,11 @@ def test_other_inputs_count_as_a_change_unless_values_only(patched, tmp_path):
     by_values = tmp_path / "values.json"
     assert run(patched["v"], target, "--values-only", "--patch", by_values) == 0
     assert json.loads(by_values.read_text())["endpoints"] == []
+
+
+def test_hand_part_without_connections_is_refused(tmp_path, capsys):
+    hand = tmp_path / "hand.json"
+    hand.write_text(json.dumps({"nets": [], "connect": []}))
+    assert run(CASES / "eco_start.v", CASES / "eco_target.v", "--hand", hand) == 2
+    assert "a hand patch needs the lists nets and connect" in capsys.readouterr().err
+

@@ -72,3 +72,46 @@ def test_an_unread_net_fails(tmp_path, capsys):
     code, out = check(broken, capsys)
     assert code == 1
     assert "net statement spare_g02_low" in out
+
+
+def after_eco(def_file, capsys, kind_limit, min_whole, limit=60.0):
+    if not all(path.exists() for path in LEFS):
+        pytest.fail("the ASAP7 LEF files are missing, so the spare check cannot run")
+    code = spare_distance.main([str(def_file), "--lef", *map(str, LEFS), "--floorplan", str(CASES / "spare_keepout.tcl"),
+                                "--group", str(ROOT / "flow" / "spare_group.txt"), "--halo", "1.0",
+                                "--limit", str(limit), "--kind-limit", str(kind_limit),
+                                "--min-whole", str(min_whole)])
+    return code, capsys.readouterr().out
+
+
+def used_xor(tmp_path):
+    # The XOR2 and the tie-high of group 5 wired into a new net, as an ECO would leave them
+    text = (CASES / "spare_good.def").read_text()
+    text = text.replace("NETS 10 ;", "NETS 11 ;\n- eco_net ( spare_g05_xor2_0 Y ) ( spare_g05_tiehi_0 H ) ;", 1)
+    used = tmp_path / "used.def"
+    used.write_text(text)
+    return used
+
+
+def test_after_an_eco_the_used_kinds_are_counted(tmp_path, capsys):
+    code, out = after_eco(used_xor(tmp_path), capsys, 60.0, 8)
+    assert code == 0, out
+    assert "in use 1" in out
+    assert "groups with an unused cell of every kind 8 of 9" in out
+    xor = next(line for line in out.splitlines() if line.startswith("xor2"))
+    assert xor.split()[1:4] == ["9", "1", "8"]
+    tiehi = next(line for line in out.splitlines() if line.startswith("tiehi"))
+    assert tiehi.split()[1:4] == ["9", "1", "8"]
+
+
+def test_after_an_eco_too_few_whole_groups_fail(tmp_path, capsys):
+    code, out = after_eco(used_xor(tmp_path), capsys, 60.0, 9)
+    assert code == 1
+    assert "MISS  8 groups keep an unused cell of every kind, fewer than 9" in out
+
+
+def test_after_an_eco_a_kind_too_far_fails(tmp_path, capsys):
+    code, out = after_eco(used_xor(tmp_path), capsys, 17.0, 8)
+    assert code == 1
+    assert "MISS  a row point lies 17.85 um from the nearest unused xor2, limit 17.00 um" in out
+    assert "MISS  a row point lies 17.82 um from the nearest unused tiehi, limit 17.00 um" in out
