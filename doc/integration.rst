@@ -4,6 +4,37 @@ spm_cache integration notes
 
 spm_cache is hardened flat as one block, and the cluster top places it four times, once beside each vector core. These notes cover what the top needs to place, power, clock and test it. Behaviour at the ports is in the spm_cache interface specification, and the design behind it in the spm_cache specification. Coordinates are in um from the block's origin at its south-west corner.
 
+Release 2.1
+===========
+
+Release 2.1 is a metal-only ECO on the routed release 2.0 layout (record Release 2.1). Every cell, fill cell, macro, pin and clock tree cell of release 2.0 keeps its master and place, which sign-off's frozen check confirms against the 2.0 layout, so only the metal and via masks change. It fixes W-7, by which one MSHR could hold the writeback buffer away from the other for as long as it kept evicting dirty lines, and it gives the block its own IDCODE.
+
+The IDCODE now tells the releases apart. Releases 1.0 to 2.0 read 32'h1535_0001, and 2.1 reads 32'h2535_0001, with version 4'h2 in bits 31 to 28 (interface specification, section IDCODE by release). A tester program that checks the IDCODE in the first step of the BIST procedure must expect the new value, and a chip-level JTAG chain description that lists the block's IDCODE must be updated. The ``ID`` register of the register map is unchanged.
+
+What the top needs to change:
+
+* the block's netlist, GDS and timing models (``make views``), since 16 spare cells are now wired in and 38 nets were routed again. The LEF abstract is unchanged pin for pin.
+* the expected IDCODE of the tester and the chain description.
+* the metal and via masks listed in the record, section Masks. The base layers are those of release 2.0.
+
+Nothing else changes: outline, pins, pin order, supply pins and straps, keep-out, bump plan, clock latencies at the ports, the BIST procedure's steps and timing, and the scan chains (16 chains of 575 and 576 flops). The spare cells that the ECO uses are gates and tie cells, no spare flop, so no register is added and every flop stays in its chain.
+
+``make views-compare`` against the release 2.0 views finds the same 5,982 arcs in both models and the 2,026 abstract pins unchanged. Each arc is taken by the worst value of its tables, and a negative move is faster:
+
+=============================== ============ ==================== ====================
+arcs                            port group   slow corner          fast corner
+=============================== ============ ==================== ====================
+setup at inputs                 ``ls*_req``  -1.32 to +1.13 ps    -1.06 to +0.59 ps
+hold at inputs                  ``ls*_req``  -1.02 to +1.21 ps    -0.52 to +0.93 ps
+clock to output                 ``ls*_rsp``  -0.78 to +3.27 ps    -0.35 to +1.54 ps
+minimum period of ``tck``                    +143.72 ps           +64.03 ps
+every other arc                              within 0.02 ps       within 0.02 ps
+=============================== ============ ==================== ====================
+
+The ``tck`` period arc is the longest register-to-register path on ``tck``, which now runs through the spare gates that give the IDCODE's version bits. It stays far below the 40 ns period. The port arcs that moved by more than a picosecond belong to ``ls0_rsp_rdata[8]``, ``[98]``, ``ls1_rsp_rdata[237]``, ``ls0_req_wdata[71]`` and ``ls1_req_wdata[118]``. None moved by more than 4 ps, the threshold of ``make views-trace``, so their paths were not traced. The ECO routed 38 nets again, neighbours of the patched nets among them, which is the likely cause.
+
+The ECO took 15 spare gates and one spare tie-high cell from groups 13, 21, 42 and 50 (record Release 2.1, section Spares). After it, 62 of the 65 groups still hold an unused cell of every kind, for the next metal-only ECO.
+
 Release 2.0
 ===========
 
