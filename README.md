@@ -9,12 +9,13 @@ ports hit in 6 cycles and sustain two hits per cycle in different tag halves. Mi
 releases ranges of lines, and memory BIST for all 12 macros runs through an IEEE 1149.1 TAP. The
 block is hardened flat on ASAP7 at 850 MHz and placed four times by the cluster top.
 
-![Floorplan of spm_cache: two rows of four SRAM banks east of the keep-out, the column of four tag macros west of it, and the density of the standard cells](runs/final_floorplan.png)
+![Routed layout of spm_cache release 2.1: two rows of four SRAM banks east of the keep-out, the column of four tag macros west of it, and the clock routes over the standard cells](runs/final_layout.png)
 
-*The final layout of release 2.0 (run ``release_2_0``): the bank rows, the tag column, the
-keep-out for the monitor, the rows kept clear round the macros, the 65 spare cell groups and the
-standard-cell density in 2.16 um bins. The routed layout is in
-[runs/final_layout.png](runs/final_layout.png).*
+*The routed layout of release 2.1 (run ``release_2_1``), 2,400 pixels wide: the bank rows, the
+tag column, the keep-out for the monitor and the clock routes. The spare cells that the ECO wired
+in and the nets it routed again are marked in [runs/eco_2_1.png](runs/eco_2_1.png), and the
+floorplan with the 65 spare groups and the cell density is
+[runs/final_floorplan.png](runs/final_floorplan.png).*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the tester's BIST steps in
@@ -24,58 +25,54 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 2.0 is **signed off**. It is the block implemented again from its RTL, all layers, as a
-drop-in for release 1.2: the same outline, pins and pin order, which sign-off's frozen check
-confirms against the release 1.2 layout, and the same macro places. It fixes review finding W-6,
-carries 65 groups of spare cells for metal-only ECOs, and puts every SRAM clock pin on its
-planned lead (section Release 2.0). `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout
-of commit 6c6d419 with an empty build folder gave SIGNOFF PASS with 29 checks passed, the frozen
-check among them. Every own check of that run passed but our equivalence check, which failed in
-the step that merges clock gate copies and passed on the same build once that step was mended
-(section Release 2.0). The release run of the sign-off command on that build gave SIGNOFF PASS
-with 30 checks passed, the record 24 of 24. [signoff/pending](signoff/pending) is
-empty.
+Release 2.1 is **signed off**. It is a metal-only ECO on the routed release 2.0 layout: every
+base layer, the clock tree, the pins and the outline of release 2.0 are unchanged, which
+sign-off's frozen check confirms against the 2.0 layout, and only 12 metal and via masks change.
+It fixes review finding W-7 and gives the block an IDCODE of its own, 32'h2535_0001 (section
+Release 2.1). `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of commit e5deefd
+with no build folder ended with exit 0, every own check passing, and SIGNOFF PASS with 28 checks
+passed. The release run of the sign-off command on that build, after it, gave SIGNOFF PASS with 30 checks passed, the lock and the record (24 of 24) among them.
+[signoff/pending](signoff/pending) is empty.
 
-The figures below come from run ``release_2_0``: those two sign-off runs and the own checks of
-`make signoff` on that build ([runs/release_2_0.rst](runs/release_2_0.rst)), and the later runs on
-that build that the record names. SRAM timing and power rest on the kit's typical-only SRAM
-views, so every figure through a macro is an estimate. spm_cache is a single hardened level, so
-flat timing across a hierarchy does not apply to it; the top's own flat timing is discussed in the
-integration notes.
+The figures below come from run ``release_2_1``: those two sign-off runs and the own checks of
+`make signoff` on that build ([runs/release_2_1.rst](runs/release_2_1.rst)), and the runs that the
+record names beside them. SRAM timing and power rest on the kit's typical-only SRAM views, so every
+figure through a macro is an estimate. spm_cache is a single hardened level, so flat timing across
+a hierarchy does not apply to it; the top's own flat timing is discussed in the integration notes.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup at SS, func, bist and capture | >= 0, +10 ps kept for the top | +23.4 ps (TT +180.5 ps, FF +260.2 ps), TNS 0 | met |
-| setup in shift | >= 0 | +3,621.5 ps at SS | met |
+| setup at SS, func, bist and capture | >= 0, +10 ps kept for the top | +23.6 ps (TT +180.9 ps, FF +260.2 ps), TNS 0 | met |
+| setup in shift | >= 0 | +3,621.5 ps at SS (TT +3,647.3, FF +3,661.2), TNS 0 | met |
 | hold at SS and FF, every mode | >= 0, +5 ps kept for the top | +26.4 ps at SS, +9.0 ps at FF (TT +16.1 ps) | met |
-| capture mode | setup and hold at SS and FF | setup +23.4 ps SS, +260.2 ps FF; hold +26.4 ps SS, +9.0 ps FF | met |
-| W-6: a lookup that needs the last free MSHR is served within the specification's bound | specification, Waiting for the last MSHR | `progress` and `progress_both` pass (5,169 to 5,192 cycles on 1.2); longest wait in any run 45 cycles, bound 73 | met |
-| SRAM clock pins on their planned lead | within 20 ps of 52 ps (SS) and 31 ps (FF) | 16 of 16 pins, worst 8.4 ps short at SS and 9.8 ps at FF (1.2: up to 117.2 ps ahead of the clk mean at SS) | met |
-| spare cells | every row point within 20 um of a whole group | 65 groups, 1,300 cells, 1.78% of cell area, farthest point 18.83 um | met |
-| metal-only ECO trial | frozen check with the base layers kept | passed: 1 endpoint patched from 23 spare cells, 0 cells added, removed, moved or resized, base layers 0 changes, both netlists proven equal to the trial RTL | met |
-| drop-in for release 1.2 | same pins, pin order, outline, macro places | frozen check passed against the release 1.2 layout (pins, pin order, outline); 2,026 abstract pins unchanged; macros unmoved | met |
+| capture mode | setup and hold at SS and FF | setup +23.6 ps SS, +260.2 ps FF; hold +26.4 ps SS, +9.0 ps FF | met |
+| paths through the spares | setup +10 ps at SS in func, bist, capture; hold +5 ps at SS and FF | setup +433.0 ps SS (`g_mshr[0].u_mshr.valid` to `u_writeback.line[8]` through `spare_g42_nor2_0`), hold +109.8 ps SS and +50.0 ps FF (`u_tap.dr_shift[28]` through `spare_g13_nor2_0`) | met |
+| metal-only ECO | frozen with base layers, clock tree, pins, pin order and outline kept | all five 0 changes; cells added 1 (a spare tie-high given its first connection), removed 0, resized 0, moved 0, nets rerouted 38 | met |
+| 2.0 layout built in the chain | same final DEF and GDS as a build of the 2.0 commit | both sums match `release/2.0/layout.sha256` | met |
+| masks | metal and via layers only | 12 changed: V1 to V6, M2 to M7; base layers, M1, V7, M8, V8, M9 unchanged | met |
+| spares after the ECO | every row point within 36 um of a whole group and of each kind; 60 of 65 groups whole | 16 used (15 gates, 1 tie-high), 62 of 65 groups whole, farthest point 23.93 um | met |
+| IDCODE | a version no earlier release reads | 32'h2535_0001 through the TAP on the final netlist (1.0 to 2.0: 32'h1535_0001) | met |
+| W-7: a victim waits for the writeback buffer within the bound | `victims` per-request bound, 1,769 cycles under late B | longest 945 cycles (2.0 RTL: over 1,769, one store answered after 3,865) | met |
+| W-6: a lookup that needs the last free MSHR is served within the bound | lone miss 17 cycles, exact 5-cycle grant | `progress_turn` exact; longest port wait in the directed runs 8 cycles; `progress_lanes` 586 waits at four phase offsets | met |
+| SRAM clock pins on their planned lead | within 20 ps of 52 ps (SS) and 31 ps (FF) | 16 of 16, worst 8.4 ps short at SS and 9.8 ps at FF | met |
 | SLVT share of cells | <= 32% | 2.4% (1,270 of 53,198) | met |
 | load hit latency | <= 6 cycles | 6 (bench run ``workload``) | met |
 | hits per cycle, ports in different halves | >= 2.0 | 2.0 (bench run ``workload``) | met |
-| victim pick | one cycle from registered tag data | cycle 3 of the lookup pipeline, setup met | met |
-| scan chains | 16, longest within 8 flops of shortest | 16 of 575 and 576 flops, 2 lockup latches at the 2 crossings | met |
+| scan chains | 16, longest within 8 flops of shortest | 16 of 575 and 576 flops, 2 lockup latches | met |
 | scan shift simulation, final netlist | every chain | 16 chains, 9,215 stages, 1,216 cycles | met |
 | BIST through the TAP, final netlist | < 50,000 cycles | 6,412 core cycles from start to status read | met |
 | BIST catches a bad cell | that macro's flag only | one stuck bit in ``u_bank_h1_p0_w1`` or ``u_tag_h0_m1`` fails exactly its flag, on the RTL and the final netlist | met |
-| static IR drop at 1.25 x peak power | <= 3% per rail | 1.08% VDD, 1.22% VSS (0.86% and 0.97% at peak, 74.5 mW in sign-off); bumps shifted half a pitch 1.17% VDD, 1.29% VSS at peak (limit 2.4%) | met |
+| static IR drop at 1.25 x peak power | <= 3% per rail | 1.08% VDD, 1.22% VSS (0.86% and 0.97% at peak, 74.5 mW, in sign-off); bumps shifted half a pitch 1.17% VDD, 1.29% VSS at peak (limit 2.4%) | met |
 | peak workload | the larger of BIST and stores with fills | stores with fills, 73.9 mW against 71.6 mW for BIST (own check) | as planned |
-| starting utilization | 52% | 52.1% (52.09%, measured as sign-off counts it, release 2.0 floorplan) | met |
-| outline | 1.25:1, fixed at freeze | die 216.702 x 173.340 um, 37,563 um2 (1.2502:1), as release 1.2 | met |
-| keep-out, no cells, no M1 to M5 | 24 x 24 um at 40% width, half height | clear | met |
-| signal routing | M1 to M7 | M2 to M7, 0 DRC violations of 258 rules, LVS clean | met |
-| port buffers | one buffer at every port | every port | met |
+| outline | 1.25:1, fixed at freeze | die 216.702 x 173.340 um, 37,563 um2 (1.2502:1), as release 2.0 | met |
+| signal routing | M1 to M7 | M2 to M7, 0 DRC violations, LVS clean | met |
 | fanout and slew | <= 64 in every mode, kit's 320 ps | met in every mode and corner | met |
 | clock trees, own bar | every register within 30 ps of its tree's mean | 26.6 ps at SS, 14.4 ps at FF | met |
-| equivalence of the final netlist | proven | proven against the 2.0 RTL (own check after the merge fix, and sign-off's equiv and rtl) | met |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.3% lines, 99.0% branches; 30 of 30 and 19 of 20 | met |
+| equivalence of the final netlist | proven | proven against the 2.1 RTL (own check, and sign-off's equiv and rtl) | met |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.1% lines, 98.7% branches; 29 of 30 and 20 of 20 (one survivor listed below) | met |
 | placed cells | about 47,000 | 53,198 with the 1,300 spares, 51,898 without, and 12 macros | 10% over the estimate without spares |
-| CI | under 30 minutes alone | 10 min 15 s, 11 passed, 0 failed (`.ci/run` in a fresh clone of 07846b9, alone on the machine) | met |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks) in the record run, and SIGNOFF PASS with 30 checks passed, the record 24 of 24, in the release run | met |
+| CI | under 30 minutes alone | 9 min 3 s, 13 passed, 0 failed (`.ci/run` in a fresh clone of 6f038c2, alone on the machine) | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) in the record run, SIGNOFF PASS with 30 checks passed, the record 24 of 24, in the release run | met |
 
 ## Building and testing
 
@@ -85,21 +82,31 @@ The test command, which CI runs, is:
 
 It runs the testbench with mutants and coverage under the sign-off command, the TAP and BIST runs
 of the testbench with the probe of the design's TAP registers and BIST window (`make probe-rtl`),
-the model's unit tests and the four-state reset check in one lane, and beside them synthesis and
-the flow through global placement with its log check, equivalence of the placed netlist with the
-RTL, the early sign-off on the placed layout, and the floorplan, scan-chain and scan shift checks.
-Each line of the output starts with its lane (`[bench]` or `[layout]`).
+the hand-made mutants of the MSHR turn logic and of the descriptor engine (`make turn-mutants`,
+`make range-mutants`), the unit tests of our scripts and the four-state reset check in one lane,
+and beside them synthesis of the 2.0 RTL and the flow through global placement with its log
+check, equivalence of the placed netlist with that RTL, the early sign-off on the placed layout,
+and the floorplan, scan-chain and scan shift checks. Each line of the output starts with its lane
+(`[bench]` or `[layout]`).
 
-`make route` builds the routed layout and GDS from the RTL. `make signoff` rebuilds everything
-from a clean checkout, runs our own checks of the final layout (equivalence, scan shift,
-four-state reset, the probe runs on the final netlist, SLVT share, clock trees, spare spread,
-workload power and the drop with shifted bumps), then the whole sign-off, and last measures the
-SRAM clock pins against their planned lead on the sign-off run's parasitics (`make sram-clock`).
+`make route` builds the release 2.0 layout and GDS from the 2.0 RTL, which is the current RTL with
+the files under `release/2.0/rtl` in their place. `make eco` lays the release 2.1 metal-only ECO
+onto it: the patch of the current RTL from spare cells (`make eco-patch`, with the hand part
+`flow/eco_hand_w7.json`), proven equal to that RTL, and routed in the metal and via layers as the
+flow variant `eco_2_1`. `make signoff` rebuilds everything from a clean checkout, checks the 2.0
+layout's final DEF and GDS against `release/2.0/layout.sha256` (`make base-identity`), runs our
+own checks of the ECO layout (equivalence with the current RTL, scan shift, four-state reset, the
+probe runs on the final netlist, which read the IDCODE through the TAP, SLVT share, clock trees,
+spare spread after the ECO, the masks changed, workload power and the drop with shifted bumps),
+then the whole sign-off, and last measures the SRAM clock pins against their planned lead and the
+paths through the spares on the sign-off run's parasitics (`make sram-clock`, `make
+spare-paths`).
 `make views` writes the hand-off views and `make views-check` reads them back, `make
 views-compare` and `make views-trace` compare their models with an earlier release's
 (`VIEWS_BEFORE=folder`) and trace the paths behind the arcs that moved, `make
 starting-utilization` measures the floorplan, `make floorplan-picture` and `make picture` draw the
-final layout, and `make model` runs the two protocol models (outside CI). Stages are redone when
+final layout, `make eco-picture` marks the spares and nets of the ECO, and `make model` runs the
+two protocol models (outside CI, 4 threads and 600 s a model by default). Stages are redone when
 the content of their inputs changes.
 
 The layout carries spare cells for metal-only ECOs (specification, section ECO readiness). `make
@@ -109,14 +116,81 @@ and the final netlist equal to that RTL, and lays the patch out as a flow varian
 `make metal-trial-frozen` then runs sign-off's frozen check on the trial with the base layers
 kept (record [Metal-only ECO trial](runs/metal_eco_trial.rst)).
 
-Earlier releases build from their own commits: `git checkout 66b0b0b && make signoff` builds and
-signs release 1.2 (the release 1.0 layout from its RTL and the two ECOs on it), and the commits of
-releases 1.1 and 1.0 are given in their sections below.
+Earlier releases build from their own commits: `git checkout 6c6d419 && make signoff` builds and
+signs release 2.0, `git checkout 66b0b0b && make signoff` release 1.2 (the release 1.0 layout
+from its RTL and the two ECOs on it), and the commits of releases 1.1 and 1.0 are given in their
+sections below.
 
 The project needs the installed `signoff` command, which is the project's sign-off,
-OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout, Verilator, Python 3 with pytest,
-and rumur for `make model`. Which synthesis, layout, simulation and equivalence tools run each step,
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout with its Python module, Verilator,
+Python 3 with pytest and NumPy, rumur for `make model`, and ImageMagick's `convert` for `make
+picture`. Which synthesis, layout, simulation and equivalence tools run each step,
 and their versions, is in [tools/README.rst](tools/README.rst).
+
+## Release 2.1
+
+Release 2.1 is the first metal-only release of the block: a change in the metal and via layers
+alone, made on the routed release 2.0 database from its spare cells, with every base layer, the
+clock tree, the pins and the outline of release 2.0 unchanged, as after a base-layer tape-out. Its
+layout inputs are those of commit e5deefd, and `make signoff` builds the whole chain from them:
+the 2.0 layout from the 2.0 RTL (the current RTL with the files under `release/2.0/rtl` in their
+place), a check that this layout's final DEF and GDS carry the same sums as a build of the
+release 2.0 commit (`release/2.0/layout.sha256`), and then the ECO stage on it.
+
+- **Tests first.** Before any change, the gaps that release 2.0 left in its own bench were
+  closed on the 2.0 RTL: the MSHR wait check counts a port's miss from the response of the hit
+  ahead of it, checks the exact 5-cycle grant and the reset order (`progress_turn`), and measures
+  lines of longer descriptors in every run; `progress_lanes` runs lookups in both lanes against
+  the last free MSHR for 5,000 cycles at four phase offsets; the 12 hand-made mutants of the W-6
+  turn logic and 3 of the descriptor engine are scripted runs in CI, all killed (`s3_valid` for
+  `live` among them); the `victims` test has a bound per request in place of a watchdog that grew
+  with every write; the bench judges the end of every BIST window to the clk edge; and `make
+  model` passes at its defaults (4 threads, 600 s a model). Each new check was seen to fail on a
+  hand-made mutant. One of them found a fault on the 2.0 RTL.
+- **W-7.** With late write responses, the writeback buffer always went to the MSHR with the
+  lower index when both claimed it, so one MSHR that kept evicting dirty lines held the other's
+  victim off without bound; a port 0 request in `victims` under `+axi_late_b` broke its bound of
+  1,769 cycles. The buffer now serves the MSHRs in turn and its owner resets to 0 (review row W-7,
+  freeze record). The patch builder would have copied the new select into each of the 26 line
+  bits and taken 183 spares, which the spare rule does not allow, so the select is rewired by
+  hand on the one net that every bit reads (`flow/eco_hand_w7.json`, 7 spares), and the proof
+  covers the whole patch.
+- **IDCODE.** Releases 1.0 to 2.0 all read 32'h1535_0001. Release 2.1 reads 32'h2535_0001,
+  version 4'h2, and the interface specification has a table of IDCODE values by release and the
+  rule for the next metal-only release.
+
+The patch wires in 15 spare gates and one spare tie-high from groups 13, 21, 42 and 50, and the
+ECO stage reconnected 65 pins and routed 38 nets again, with no cell added, removed, moved or
+resized. Sign-off's frozen check counts the tie-high, which had no connection in the 2.0 layout,
+as one cell added. The masks that change are V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7;
+M1, V7, M8, V8, M9 and every base layer are those of release 2.0. For the top, the LEF abstract
+is unchanged pin for pin; the timing models moved by at most 3.3 ps at the ports, and the tester
+must expect the new IDCODE (integration notes, section Release 2.1).
+
+Which command builds release 2.0: `make route` in this tree builds the 2.0 layout from the 2.0
+RTL, and `git checkout 6c6d419 && make signoff` builds and signs release 2.0 alone. The first was
+run here, inside `make signoff`, and gave a final DEF and GDS with the same sums as `make route`
+in a clean checkout of 6c6d419, which was also run (record Release 2.1). The second was not run
+again; the record Release 2.0 holds its sign-off.
+
+Control mutant `claim_index == 2'(k)` stuck at 1 of the writeback, which survived in releases 1.2 and 2.0, is now killed (by `random +seed=1`), so all 20 control mutants are killed.
+
+Open in this release:
+
+- Sign-off's mutants: 29 of 30 killed. Survivor 11 holds bit 2 of MSHR 1's `mshr_owner` at 0
+  in the compare that reports a descriptor's fill error; no run has a descriptor whose fill
+  through MSHR 1 ends with an error. It needs a better test, not written in this release because
+  the bench was fixed before the record run.
+- The walk is measured only where a test names its dirty line; the quiet waits of descriptor
+  lines (15 and 5 cycles) were measured on the RTL, since the specification gives no time from a
+  fill's last beat to its install; multi-line pins are not measured.
+- A draining block's BIST window that ends after a B or R beat was not reached by any run, and a
+  start withdrawn before the drain is not judged.
+- The hand part of the ECO patch is proven with the rest, but the builder would repair a wrong
+  hand part rather than refuse it.
+- A spare flop put to use by an ECO is in no scan chain, and the patch builder adds no
+  registers (none was needed here).
+- No capture patterns have been made, and the SRAM views are typical only.
 
 ## Release 2.0
 
@@ -145,6 +219,9 @@ rather than as an ECO. Three things changed against release 1.2:
   near it (specification, section SRAM clock pins). Every one of the 16 pins lies within
   8.4 ps of its plan at SS and 9.8 ps at FF, where release 1.2 led the clk mean by up
   to 117.2 ps at SS ([runs/sram_clock_pins.rst](runs/sram_clock_pins.rst)).
+
+The 2.0 targets table gave the metal-only trial 0 cells added. Sign-off's frozen check counted 2,
+the two spare tie cells that the trial gave their first connection; our ECO stage counted none.
 
 CI now compiles the bench test by test and runs the bench beside the layout steps, and took
 10 minutes 15 seconds alone on the machine (release 1.2: 47 minutes with a sign-off run beside it).
@@ -244,9 +321,9 @@ build, which also gave SIGNOFF PASS under the release bars.
 | model/, tests/ | Python reference model, its tests, generated directed cases and the views' test top |
 | formal/ | Murphi models of the messages and of the lookup lanes |
 | constraints/ | SDC by mode (func, bist, shift, capture) and the flow's at-speed set |
-| flow/ | floorplan generator, power grid, scan, port buffer, spare cell, clock-tree, routing and ECO scripts |
+| flow/ | floorplan generator, power grid, scan, port buffer, spare cell, clock-tree, routing and ECO scripts, and the hand part of the release 2.1 patch |
 | scripts/ | own checks, the ECO patch, the hand-off views and their read-back |
-| release/ | release 1.2: the pins-and-outline DEF that release 2.0 keeps (written by `scripts/pins_outline_def.py`) and its list of expected new model arcs |
+| release/ | release 2.0: the 2.0 versions of the RTL files changed since, from which `make route` builds the 2.0 layout, and the sums of its final DEF and GDS (written by `scripts/layout_checksum.py`); release 1.2: the pins-and-outline DEF that release 2.0 keeps (written by `scripts/pins_outline_def.py`) and its list of expected new model arcs |
 | eco_trial/ | the changed copy of an RTL file for the metal-only ECO trial, kept apart from the release |
 | tools/ | tool commands, synthesis script, equivalence job, tool versions |
 | signoff/ | sign-off configuration, locked limits, pending list |
