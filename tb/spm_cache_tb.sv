@@ -2334,6 +2334,37 @@ module spm_cache_tb;
     foreach (held[i])
       release_line(held[i]);
 
+    // Descriptor fills on MSHR 1 answered with an error
+    begin
+      logic [25:0] holder;
+      logic [25:0] target;
+      logic [31:0] count;
+      int reads;
+      holder = line_in_set(38, 'h52);
+      target = line_in_set(40, 'h53);
+      reg_read(REG_DSC_ERR_CNT, count);
+      u_axi.add_error({target, 6'h0}, {target, 6'h3F}, 1, 0);
+      hold_mshr(1, holder, 400);
+      reads = count_of(u_axi.reads_of_line, target);
+      descriptor(OP_FETCH, target, target, 3'd3, "fetch whose fill on MSHR 1 failed");
+      descriptor(OP_LOCK, target, target, 3'd3, "lock whose fill on MSHR 1 failed");
+      if (count_of(u_axi.reads_of_line, target) != reads + 2)
+        fail($sformatf("fetch and lock of line %h made %0d fills, expected 2, each ending in an error",
+                       target, count_of(u_axi.reads_of_line, target) - reads));
+      if (u_axi.read_line[1] !== target || !u_axi.read_busy[0] || u_axi.read_line[0] !== holder)
+        fail($sformatf("fills of line %h not on AXI id 1 beside the held fill on id 0: id 1 line %h, id 0 busy %0d line %h",
+                       target, u_axi.read_line[1], u_axi.read_busy[0], u_axi.read_line[0]));
+      reg_expect(REG_DSC_ERR_CNT, count + 2, 32'hFFFF_FFFF, "descriptors failed on MSHR 1: ");
+      wait_ports_idle();
+      u_axi.clear_errors();
+      u_axi.slow_cycles = 0;
+      pool_add_line(target);
+      access(1, 0, half_of(target, 1));
+      access(0, 1, half_of(target, 0), random_data(), 32'hFFFF_0000);
+      descriptor(OP_LOCK, target, target, 3'd0, "lock after the failed fills");
+      release_line(target);
+    end
+
     // EXOKAY and DECERR are errors like SLVERR: on a fill, on an uncached store and on a writeback.
     for (int kind = 0; kind < 2; kind++) begin
       logic [25:0] line;
