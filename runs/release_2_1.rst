@@ -304,10 +304,16 @@ Not checked, and open
 
 - Sign-off's mutants: 29 of 30 killed and 20 of 20 control mutants. Survivor 11 holds
   ``mshr_owner`` bit 2 of MSHR 1 at 0 in the compare with ``KIND_DESCRIPTOR`` that reports a
-  descriptor's fill error, so no run has a descriptor whose fill through MSHR 1 ends with an
-  error. It needs a better test, which was not written in this release because the bench was
-  fixed before the record run. It appeared with the W-7 change of the writeback, which changed
-  the set of mutants that sign-off draws (release 2.0: 30 of 30, control 19 of 20). The control
+  descriptor's fill error. ``KIND_DESCRIPTOR`` is 3'd2, and an MSHR's owner is loaded only from
+  the kind of an allocating lookup, which is 0 to 3, so bit 2 is always 0 and the mutant changes
+  nothing that a test can see. That rests on reading the RTL, not on a proof. The mutant appeared
+  with the W-7 change of the writeback, which changed the set of mutants that sign-off draws
+  (release 2.0: 30 of 30, control 19 of 20). After the release runs a case was added to
+  ``errors``: MSHR 0 is held by a slow port miss, a fetch and a lock of one line take MSHR 1,
+  their fills end with a read error, and both must end with status 3 after exactly two fills.
+  On a stand-in mutant that reads bit 1 of the same compare as 0 it fails (``fetch and lock of
+  line 00029a8 made 17 fills, expected 2, each ending in an error``), which the release bench
+  passed. Survivor 11 passes it, as reasoned. The case is not in the signed-off bench. The control
   mutant ``claim_index == 2'(k)`` stuck at 1, which survived in 1.2 and 2.0, is now killed by
   ``random +seed=1``.
 - The walk is measured only where a test names its dirty line (``progress``,

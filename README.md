@@ -178,9 +178,13 @@ Control mutant `claim_index == 2'(k)` stuck at 1 of the writeback, which survive
 Open in this release:
 
 - Sign-off's mutants: 29 of 30 killed. Survivor 11 holds bit 2 of MSHR 1's `mshr_owner` at 0
-  in the compare that reports a descriptor's fill error; no run has a descriptor whose fill
-  through MSHR 1 ends with an error. It needs a better test, not written in this release because
-  the bench was fixed before the record run.
+  in the compare that reports a descriptor's fill error. `KIND_DESCRIPTOR` is 3'd2 and an MSHR's
+  owner is only ever loaded with a kind from 0 to 3, so bit 2 is always 0 and, by reading the
+  code, no test can kill this mutant; that was not proven. After the release runs a case was
+  added to `errors` in which a fetch and a lock take MSHR 1 while MSHR 0 is held and their fills
+  end in an error (commit after c357e68). It passes, kills a stand-in mutant on bit 1 of the same
+  compare that the release bench missed, and leaves survivor 11 as it is. It is not in the
+  signed-off bench of this release.
 - The walk is measured only where a test names its dirty line; the quiet waits of descriptor
   lines (15 and 5 cycles) were measured on the RTL, since the specification gives no time from a
   fill's last beat to its install; multi-line pins are not measured.
