@@ -182,7 +182,7 @@ Open in this release:
   owner is only ever loaded with a kind from 0 to 3, so bit 2 is always 0 and, by reading the
   code, no test can kill this mutant; that was not proven. After the release runs a case was
   added to `errors` in which a fetch and a lock take MSHR 1 while MSHR 0 is held and their fills
-  end in an error (commit after c357e68). It passes, kills a stand-in mutant on bit 1 of the same
+  end in an error (commit 3135fe3). It passes, kills a stand-in mutant on bit 1 of the same
   compare that the release bench missed, and leaves survivor 11 as it is. It is not in the
   signed-off bench of this release.
 - The walk is measured only where a test names its dirty line; the quiet waits of descriptor
