@@ -331,6 +331,34 @@ Scan
 
 In shift and capture, ``test_mode`` is 1 and the reset synchronizers pass ``rst_n``, ``cfg_rst_n`` and ``trst_n`` straight through. ``scan_en`` selects shift in the scan flops and enables the clock gates. There are 16 chains, one from each ``scan_in[i]`` to ``scan_out[i]``, and each chain inverts its data at every flop, since ASAP7 scan flops have only an inverting output. Their order, length and polarity are in the chain map written by the build. Every chain ends on a clk flop. The reset synchronizers, the TAP flops that ``trst_n`` resets and the falling-edge TDO flop are in no chain. In the RTL, ``scan_out`` is driven 0 and ``scan_in`` is unread until the chains are stitched.
 
+The test patterns come as three files, one for each set: the chain test, the stuck-at set and the transition set. Each holds its patterns in the order the tester applies them, with the chain test first in both capture sets. Every pattern runs as follows:
+
+#. Set ``rst_n``, ``cfg_rst_n`` and ``trst_n`` to the pattern's values and hold them until the next pattern sets them. ``test_mode`` stays 1 throughout.
+#. With ``scan_en`` at 1, shift for ``SHIFT`` cycles, the length of the longest chain. In each cycle drive ``scan_in``, strobe ``scan_out`` and then pulse ``clk``, ``cfg_clk`` and ``tck`` together (10 ns period). The strobes unload the previous pattern.
+#. Set ``scan_en`` to 0, pulse the capture clock as many times as the pattern says, and set ``scan_en`` to 1.
+
+After the last pattern, one more load of zeros unloads it. In a transition pattern the two ``clk`` pulses are 1.176 ns apart (850 MHz). Every functional input may take any value and no functional output is compared.
+
+The files are text, one statement per line, with ``#`` starting a comment. The header comments name the generator and the sha256 of the netlist that the patterns were made for.
+
+======================================================== =====================================================
+statement                                                meaning
+======================================================== =====================================================
+``FORMAT spm-scan-patterns 1``                           format and version
+``SET chain|stuck_at|transition``                        the set in the file
+``NETLIST <sha256>``                                     the netlist the patterns were made for
+``CHAINS 16 SHIFT <L>``                                  chain count and shift cycles per load
+``CHAIN <i> LENGTH <n>``                                 length of chain i, one line per chain
+``HOLD test_mode 1``                                     a port held through the whole set
+``PATTERNS <count>``                                     pattern count
+``PATTERN <k> CAPTURE <clock> PULSES <p> rst_n=<v> ...`` start of pattern k: capture clock (``clk``, ``cfg_clk``, ``tck`` or ``none``), pulse count and reset values
+``LOAD <i> <L characters>``                              ``scan_in[i]`` for shift cycles 0 to L-1; the first L-n are padding
+``EXPECT <i> <L characters>``                            ``scan_out[i]`` at the strobe of each cycle of the next load, ``0``, ``1`` or ``X`` (masked)
+``END``                                                  end of the file
+======================================================== =====================================================
+
+In an ``EXPECT`` line, the character for cycle c is the value that the cell c places from the end of chain i captured, as it appears at ``scan_out[i]`` after the inversions of the chain, so the characters from n on are always ``X``.
+
 Resets
 ======
 

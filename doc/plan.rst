@@ -350,6 +350,74 @@ shift simulation, every chain      pass, 1,216 cycles           ``release_1_0``
 
 These come from our chain and shift checks on the final netlist. Capture and ATPG are not covered yet.
 
+Test patterns
+-------------
+
+The production test of the logic is a chain test and two sets of capture patterns, made by our own pattern generator (``atpg/``) from the final netlist and proven on it by gate-level simulation. The macros are left out of the fault list, because BIST tests them.
+
+The tester drives only the three clocks, the three resets, ``test_mode``, ``scan_en`` and ``scan_in``, and compares only ``scan_out``. ``test_mode`` is 1 in every pattern. Every functional input (``ls0_``, ``ls1_``, ``axi_``, ``dsc_``, ``cfg_`` apart from ``cfg_clk`` and ``cfg_rst_n``, ``tms``, ``tdi``) is X in every pattern, since the integration notes ask the top to hold none of them in test mode, and no functional output is observed. The generator, the simulation and every coverage figure use this same rule.
+
+=============== ============================= ====================================================
+set             fault model                   capture
+=============== ============================= ====================================================
+chain           scan path, stuck-at           none: a 0011 flush through every chain
+stuck-at        stuck-at 0 and 1              one pulse of one clock (clk, cfg_clk or tck)
+transition      slow-to-rise, slow-to-fall    launch on capture: two clk pulses 1.176 ns apart
+=============== ============================= ====================================================
+
+The chain test comes first in each set. A stuck-at pattern pulses one clock only, because the three clocks are asynchronous and a capture across them is not timed. It may set each reset port, and holds it through its load, capture and unload. A transition pattern holds every input constant, the reset ports inactive among them, from the fall of ``scan_en`` through launch and capture, and pulses ``clk`` alone, twice, one functional period apart. The first pulse launches from the loaded state and the second captures. In that scheme neither the cross-clock bounds nor the reset ports launch anything. No ``clk`` to ``clk`` path carries an exception in capture mode, so no observe point is masked for timing. Our check of the capture constraints counts such endpoints, and the count must be 0.
+
+In capture, the next state of a scan flop whose clock is pulsed is ``E ? (SE ? SI : D) : S``, where ``S`` is its state and ``E`` is the AND of ``ENA | SE`` over the clock gates on its clock path. ``scan_en`` is 0 in capture and 1 in shift. The observe points are the scan flops of the pulsed clock, read out by the next load. The following are held or taken as X:
+
+- the SRAM outputs are X in capture;
+- the TAP flops that ``trst_n`` resets and the MBIST collar select are X unless ``trst_n`` is held low in the pattern, which sets them to their reset values;
+- the reset synchronizers are bypassed in test mode, so each synchronized reset follows its port;
+- the clock gates are opened by ``scan_en`` in shift, and in capture their functional enable acts;
+- the lockup latches, the spare flops and the TDO flop are X.
+
+Fault classes
+-------------
+
+Faults sit on every pin of every standard cell of the final netlist, at stuck-at 0 and 1, and at slow-to-rise and slow-to-fall for the transition set. Each fault ends in exactly one class:
+
+====== ======================== ===================================================================
+class  name                     rule
+====== ======================== ===================================================================
+DC     detected by chain test   a fault on the scan path (an SI pin, an SE pin at its shift value, a lockup latch, a chain flop's QN stem, a buffer or inverter on the chain path only, the clock and ``scan_en`` networks) that fault simulation in shift shows the chain test to detect
+DT     detected                 a pattern gives binary and different good and faulty values at an observe point
+PT     possibly detected        the faulty value is X where the good one is binary, and no pattern detects it
+UT     untestable               tied to a constant, blocked by a test-mode constant (``test_mode`` = 1, ``scan_en`` = 0 in capture), unused (no path to any observe point, macro input or port), or redundant, each proven by the generator
+UTG    untestable by generator  no pattern can detect it because an X source, a macro or an unobserved port stands in the way, while it would be detectable with the X sources free and the macro inputs and outputs observed
+ND     not detected             none of the above, for example a proof that hit its limit
+====== ======================== ===================================================================
+
+A fault is UTG when its only observe points are macro inputs or unobserved outputs, or when controlling it needs a macro output, a non-scan flop or an X port. A transition fault that only a ``cfg_clk`` or ``tck`` launch or capture could test is UTG too, since the scheme pulses ``clk`` only. A transition fault whose only effect is on the shift path is blocked by ``scan_en`` = 0 in capture, and the chain test, at shift speed, detects no delay fault. A stuck ``SE`` pin at 1 is not seen by a flush and is left to the capture sets.
+
+Test coverage is (DC + DT) / (all faults - UT), and fault coverage is (DC + DT) / all faults, with no credit for PT. Both count the uncollapsed list. The generator works on a collapsed list, and each equivalence class takes the class of its representative. Two faults are merged when they are the same fault seen from both ends of a net with exactly one load pin, or when an input value that controls a cell forces its output, such as an AND input at 0 and the output at 0, or a NAND input at 0 and the output at 1. Transition faults are merged only through buffers, inverters and single-load nets.
+
+Before any generation, the fault list gives the number of faults that are UTG because of the macros: faults whose fanout reaches a macro input but no scan observe point, and faults on nets whose every controllable source is a macro output. This is how far the structure alone caps the coverage.
+
+The goals are at least 98% stuck-at test coverage and at least 90% transition test coverage. These are the usual levels at which a block's test escapes stay small next to those of the memories, and the transition goal is lower because an at-speed capture through asynchronous clocks and black-box macros cannot launch everything.
+
+Coverage by unit groups the cells as follows. A register belongs to its unit by name, a macro to the bank channels or the tag pipeline, and a port to its interface. A combinational cell takes the unit most common among the registers, macros and ports it drives first, or, if it drives none, among those that drive it. The clock and ``scan_en`` trees and the scan buffers form the clock and scan network, and the spare cells a group of their own.
+
+Design rule checks
+------------------
+
+Before generation, four rules run on the final netlist, and each stops the build when it breaks:
+
+- every scan flop's clock pin is reached from its clock port in test mode, through buffers, inverters and clock gates whose test enable is ``scan_en``;
+- every asynchronous set and reset is, with ``test_mode`` = 1, either held inactive or driven from a reset port;
+- no combinational loop exists;
+- the chains traced through the netlist's connections from ``scan_in`` to ``scan_out`` match the chain map, which is written from the layout database, in order and polarity.
+
+Generation and proof
+--------------------
+
+Generation starts with random patterns and then targets each fault that is left with a SAT solver on its cone, merging the test cubes that agree into one pattern, filling the rest at random and dropping every fault that a pattern detects. Last, patterns that detect nothing new in reverse order are dropped. The run is deterministic from its seed at a pinned thread count.
+
+Every pattern of the chain test and of both sets is applied to the routed netlist in the four-state gate-level simulator through the ports only, and every unmasked bit of ``scan_out`` is compared. A bit that the simulation sees as X where the file expects a value fails the run. A sample of at least 200 detected stuck-at faults spread over the units, and of at least 100 detected transition faults, is injected one at a time, and each must fail a pattern. A transition fault is injected as its net arriving one cycle late between launch and capture. Fifty faults classed UT or UTG are injected as well, and the record says what each did.
+
 In test mode the reset synchronizers pass their raw reset port through, so the tester controls reset directly. Clock gates take ``scan_en`` as their test enable, and ``scan_en`` reaches its flops through a buffer tree within its 5 ns budget.
 
 Floorplan
