@@ -480,6 +480,30 @@ eco-picture: $(RESULTS)/6_final.def $(FINAL).def
 model:
 	formal/run_models.sh
 
+# Survivor 11 of the mutation run
+# The proof that no MSHR allocated since reset holds an owner with bit 2 set, and a cover that
+# reaches a failed descriptor fill. The planted run repeats the proof on a copy of the RTL in
+# which a pin allocation takes owner 4, and passes only when that proof fails.
+SURVIVOR_DIR := $(BUILD)/survivor_proof
+SURVIVOR_PROOF := sby -f
+SURVIVOR_PLANT := s/alloc.owner = s3.kind;/alloc.owner = (s3.op == OP_PIN) ? KIND_INSTALL : s3.kind;/
+
+.PHONY: survivor-proof survivor-proof-planted
+survivor-proof:
+	mkdir -p $(SURVIVOR_DIR)
+	$(SURVIVOR_PROOF) --prefix $(SURVIVOR_DIR)/owner_kind formal/owner_kind.sby
+
+survivor-proof-planted:
+	rm -rf $(SURVIVOR_DIR)/planted
+	mkdir -p $(SURVIVOR_DIR)/planted/sim
+	cp -r rtl formal $(SURVIVOR_DIR)/planted
+	cp -r sim/macros sim/cells $(SURVIVOR_DIR)/planted/sim
+	sed -i '$(SURVIVOR_PLANT)' $(SURVIVOR_DIR)/planted/rtl/spm_lookup_lane.sv
+	grep -q 'KIND_INSTALL : s3.kind' $(SURVIVOR_DIR)/planted/rtl/spm_lookup_lane.sv
+	cd $(SURVIVOR_DIR)/planted && { $(SURVIVOR_PROOF) -d owner_kind formal/owner_kind.sby proof || [ $$? -eq 2 ]; }
+	grep -E "failed assertion .*u_owner_kind" $(SURVIVOR_DIR)/planted/owner_kind/logfile.txt
+	grep -q "DONE (FAIL, rc=2)" $(SURVIVOR_DIR)/planted/owner_kind/logfile.txt
+
 # What CI runs, in two lanes side by side: the bench steps, and the layout with the
 # checks that take its results. The steps after place take its results as they are, and
 # are counted as failed without running when place fails.

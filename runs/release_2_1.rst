@@ -131,7 +131,7 @@ FF, the spare check, the masks, the workload power (stores with fills 73.9 mW, B
 the drop with the bumps shifted half a pitch (1.17% VDD, 1.29% VSS, limit 2.4%). The sign-off
 part took 68 minutes, the clock and constraint audits of shift mode the last to end::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         no locked limits beside the clone, so nothing was compared
     PASS  frozen       5 of 5 items passed, 390 s
     PASS  equiv        6 of 6 items passed, 510 s
     PASS  slack        84 of 84 items passed, 654 s
@@ -145,7 +145,9 @@ part took 68 minutes, the clock and constraint audits of shift mode the last to 
     SIGNOFF PASS spm_cache: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 The clone of the first run lay outside the folder that holds the locked limits, so its lock
-check had nothing to compare. The release run below was made with that folder beside the clone.
+check had nothing to compare. The lock line above is reworded, because the command printed the
+path of that folder. The release run below was made with the folder beside the clone, and there
+the lock check passed 2 of 2.
 
 The release run took 74 minutes, with the locked limits beside the clone, and compared its
 figures with the record just written::
@@ -297,7 +299,8 @@ Pictures
 
 ``runs/final_layout.png`` is the routed layout at 2,400 pixels wide, and ``runs/eco_2_1.png``
 marks the 16 spare cells that the ECO wired in (red) and the 38 nets it routed again (blue) over
-the spare groups (green).
+the spare groups (green). Its legend strip under the die was added after the release runs, from
+the same build, and the die part of the picture is unchanged.
 
 Not checked, and open
 ---------------------
@@ -305,10 +308,13 @@ Not checked, and open
 - Sign-off's mutants: 29 of 30 killed and 20 of 20 control mutants. Survivor 11 holds
   ``mshr_owner`` bit 2 of MSHR 1 at 0 in the compare with ``KIND_DESCRIPTOR`` that reports a
   descriptor's fill error. ``KIND_DESCRIPTOR`` is 3'd2, and an MSHR's owner is loaded only from
-  the kind of an allocating lookup, which is 0 to 3, so bit 2 is always 0 and the mutant changes
-  nothing that a test can see. That rests on reading the RTL, not on a proof. The mutant appeared
-  with the W-7 change of the writeback, which changed the set of mutants that sign-off draws
-  (release 2.0: 30 of 30, control 19 of 20). After the release runs a case was added to
+  the kind of an allocating lookup, which is 0 to 3. The owner has no reset, so bit 2 can be 1
+  after reset until the MSHR's first allocation, but a failed fill is never reported while it
+  is, and the mutant changes nothing that a test can see. In the release runs that rested on
+  reading the RTL. It was proven after them with ``make survivor-proof`` (Protocol models,
+  section Owner kind of the MSHRs). The proof is not part of sign-off, which still counts the
+  mutant as a survivor. The mutant appeared with the W-7 change of the writeback, which
+  changed the set of mutants that sign-off draws (release 2.0: 30 of 30, control 19 of 20). After the release runs a case was added to
   ``errors``: MSHR 0 is held by a slow port miss, a fetch and a lock of one line take MSHR 1,
   their fills end with a read error, and both must end with status 3 after exactly two fills.
   On a stand-in mutant that reads bit 1 of the same compare as 0 it fails (``fetch and lock of

@@ -106,8 +106,10 @@ views-compare` and `make views-trace` compare their models with an earlier relea
 (`VIEWS_BEFORE=folder`) and trace the paths behind the arcs that moved, `make
 starting-utilization` measures the floorplan, `make floorplan-picture` and `make picture` draw the
 final layout, `make eco-picture` marks the spares and nets of the ECO, and `make model` runs the
-two protocol models (outside CI, 4 threads and 600 s a model by default). Stages are redone when
-the content of their inputs changes.
+two protocol models (outside CI, 4 threads and 600 s a model by default). `make survivor-proof`
+proves on the RTL that survivor 11 of sign-off's mutants cannot change an output, and `make
+survivor-proof-planted` shows that proof failing on a planted fault (both outside CI). Stages
+are redone when the content of their inputs changes.
 
 The layout carries spare cells for metal-only ECOs (specification, section ECO readiness). `make
 spare-check` measures their spread and share on the final layout. `make metal-trial` patches the
@@ -123,8 +125,8 @@ sections below.
 
 The project needs the installed `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout with its Python module, Verilator,
-Python 3 with pytest and NumPy, rumur for `make model`, and ImageMagick's `convert` for `make
-picture`. Which synthesis, layout, simulation and equivalence tools run each step,
+Python 3 with pytest and NumPy, rumur for `make model`, SymbiYosys with Yosys (read_slang), ABC
+and Yices for `make survivor-proof`, and ImageMagick's `convert` for `make picture`. Which synthesis, layout, simulation and equivalence tools run each step,
 and their versions, is in [tools/README.rst](tools/README.rst).
 
 ## Release 2.1
@@ -179,10 +181,15 @@ Open in this release:
 
 - Sign-off's mutants: 29 of 30 killed. Survivor 11 holds bit 2 of MSHR 1's `mshr_owner` at 0
   in the compare that reports a descriptor's fill error. `KIND_DESCRIPTOR` is 3'd2 and an MSHR's
-  owner is only ever loaded with a kind from 0 to 3, so bit 2 is always 0 and, by reading the
-  code, no test can kill this mutant; that was not proven. After the release runs a case was
-  added to `errors` in which a fetch and a lock take MSHR 1 while MSHR 0 is held and their fills
-  end in an error (commit 3135fe3). It passes, kills a stand-in mutant on bit 1 of the same
+  owner is only ever loaded with a kind from 0 to 3, so no test can kill this mutant. The owner
+  has no reset, and bit 2 can be 1 after reset until the MSHR is first allocated, but a failed
+  fill is never reported while it is. The release runs rested on reading the RTL for this.
+  After them `make survivor-proof` proved it on the top (SymbiYosys with ABC's PDR, 14 of 14
+  assertions, with the blocks that set no lookup kind cut free), and `make
+  survivor-proof-planted` saw the same proof fail on a copy of the RTL in which a pin
+  allocation takes owner 4. The proof is not part of sign-off, which still counts the survivor.
+  After the release runs a case was also added to `errors` in which a fetch and a lock take
+  MSHR 1 while MSHR 0 is held and their fills end in an error (commit 3135fe3). It passes, kills a stand-in mutant on bit 1 of the same
   compare that the release bench missed, and leaves survivor 11 as it is. It is not in the
   signed-off bench of this release.
 - The walk is measured only where a test names its dirty line; the quiet waits of descriptor
