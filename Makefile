@@ -195,6 +195,39 @@ scan-shift: scan-chains
 	python3 scripts/scan_shift.py $(SCAN_NETLIST) --map $(CHAIN_MAP) --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) \
 	  --model $(CELL_MODELS) --out $(BUILD)/scan_shift --simulate "$(SCAN_SIMULATE)"
 
+# Scan design rules of a layout netlist, its chains held against the map traced from its
+# DEF, and each rule seen to fail on a netlist with one planted fault. The capture
+# constraints may mask no clk observe point.
+SCAN_DEF ?= $(SCAN_NETLIST:.v=.def)
+SCAN_RULES_DIR := $(BUILD)/scan_rules
+DEF_CHAIN_MAP := $(SCAN_RULES_DIR)/$(notdir $(SCAN_DEF:.def=))_chains.tsv
+SCAN_RULES = python3 scripts/scan_rules.py --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) --macro-liberty $(MACRO_LIBS) \
+             --map $(DEF_CHAIN_MAP)
+PLANTED_CASES := clocks_logic clocks_gate resets loops chains_order chains_polarity
+
+$(DEF_CHAIN_MAP): $(SCAN_DEF)
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py --def $(SCAN_DEF) --map $@
+
+.PHONY: scan-rules scan-rules-planted capture-exceptions
+scan-rules: $(SCAN_NETLIST) $(DEF_CHAIN_MAP)
+	$(SCAN_RULES) $(SCAN_NETLIST) --report $(SCAN_RULES_DIR)/clocks.tsv
+
+scan-rules-planted: $(SCAN_NETLIST) $(DEF_CHAIN_MAP)
+	python3 scripts/plant_netlist.py $(SCAN_NETLIST) --out $(SCAN_RULES_DIR)/planted
+	failed=; \
+	for case in $(PLANTED_CASES); do \
+	  $(SCAN_RULES) $(SCAN_RULES_DIR)/planted/$$case.v --expect $${case%%_*} || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "scan-rules-planted: not failed as planted:$$failed"; exit 1; fi
+
+capture-exceptions:
+	python3 scripts/capture_exceptions.py constraints/capture.sdc
+	mkdir -p $(SCAN_RULES_DIR)
+	{ cat constraints/capture.sdc; echo "set_multicycle_path -setup 2 -from [get_clocks clk] -to [get_clocks clk]"; } \
+	  > $(SCAN_RULES_DIR)/capture_planted.sdc
+	python3 scripts/capture_exceptions.py $(SCAN_RULES_DIR)/capture_planted.sdc --expect-masked 1
+
 # Four-state simulation of the RTL in which no control output may be unknown
 # after reset
 .PHONY: reset-xcheck

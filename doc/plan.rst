@@ -406,7 +406,7 @@ Design rule checks
 
 Before generation, four rules run on the final netlist, and each stops the build when it breaks:
 
-- every scan flop's clock pin is reached from its clock port in test mode, through buffers, inverters and clock gates whose test enable is ``scan_en``;
+- every scan flop's clock pin is reached from its clock port in test mode, through buffers, inverters and clock gates whose test enable is ``scan_en``, reached through buffers or an even number of inverters (the ``scan_en`` tree is built from inverter pairs);
 - every asynchronous set and reset is, with ``test_mode`` = 1, either held inactive or driven from a reset port;
 - no combinational loop exists;
 - the chains traced through the netlist's connections from ``scan_in`` to ``scan_out`` match the chain map, which is written from the layout database, in order and polarity.

@@ -22,6 +22,8 @@ class Netlist:
         self.cells = {}
         self.ports = {}
         self.alias = {}
+        self.buses = {}
+        self.unread = []
         with open(path) as source:
             stream = list(tokens(source.read()))
         self._parse(stream, top)
@@ -51,6 +53,8 @@ class Netlist:
             elif word == "assign":
                 equals = statement.index("=")
                 self.alias[statement[1]] = statement[equals + 1]
+                if equals != 2 or len(statement) != 4:
+                    self.unread.append(" ".join(statement))
             else:
                 self._instance(statement)
         if not self.instances:
@@ -85,6 +89,8 @@ class Netlist:
                 close = statement.index(")", index)
                 value = statement[index + 3:close]
                 pins[pin] = value[0] if len(value) == 1 else None
+                if len(value) > 1:
+                    self.buses.setdefault(name, {})[pin] = value
                 index = close + 1
             else:
                 index += 1
