@@ -15,3 +15,7 @@ PROBE_SIMULATE = poppy sim -f {files} --top {top} --top {probe} --timescale 1ns/
 
 # The testbench on a scratch copy of the RTL with one turn mutant
 TURN_MUTANTS_SIMULATE = poppy sim -f {files} --top {top} --timescale 1ns/1ps --seed 1 {plusargs}
+
+# Scan pattern runs on a netlist; the pattern scripts fill in the file list,
+# the bench and its plusargs
+PATTERN_SIMULATE = poppy sim -f {files} --top {top} --seed 1 {plusargs}
