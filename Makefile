@@ -228,14 +228,33 @@ capture-exceptions:
 	  > $(SCAN_RULES_DIR)/capture_planted.sdc
 	python3 scripts/capture_exceptions.py $(SCAN_RULES_DIR)/capture_planted.sdc --expect-masked 1
 
+# Scan test patterns of a layout netlist: the scan rules first, then the chain test and
+# the stuck-at and transition sets with their fault tables and coverage report. The run is
+# pinned to its seed and thread count, so it repeats exactly.
+ATPG_NETLIST ?= $(FINAL).v
+ATPG_DIR ?= $(BUILD)/atpg
+ATPG_SEED ?= 1
+ATPG_THREADS ?= 8
+ATPG_OPTIONS ?=
+ATPG_MAP = $(SCAN_RULES_DIR)/$(notdir $(ATPG_NETLIST:.v=))_chains.tsv
+
+.PHONY: atpg
+atpg: $(ATPG_NETLIST)
+	$(MAKE) --no-print-directory scan-rules SCAN_NETLIST=$(ATPG_NETLIST)
+	rm -rf $(ATPG_DIR) && mkdir -p $(ATPG_DIR)
+	python3 atpg/generate.py $(ATPG_NETLIST) --chains $(ATPG_MAP) --out $(ATPG_DIR) --build $(BUILD)/atpg_simulator \
+	  --seed $(ATPG_SEED) --threads $(ATPG_THREADS) $(ATPG_OPTIONS) > $(ATPG_DIR)/generate.log 2>&1 \
+	  || { tail -30 $(ATPG_DIR)/generate.log; exit 1; }
+	sed -n '/^== /,/^largest causes/p' $(ATPG_DIR)/report.txt | grep -v '^largest'
+
 # Scan patterns applied to a layout netlist through its ports, each set in
 # chunks side by side. The sets come from the pattern generator and carry the
 # sum of the netlist they were made for.
-PATTERN_SETS ?= $(wildcard $(BUILD)/patterns/*.pat)
+PATTERN_SETS ?= $(ATPG_DIR)/chain.pat $(ATPG_DIR)/stuck_at.pat $(ATPG_DIR)/transition.pat
 PATTERN_JOBS ?= 6
 PATTERN_DIR := $(BUILD)/pattern_sim
 PATTERN_MODELS := --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) --model $(CELL_MODELS)
-FAULT_TABLES ?= $(wildcard $(BUILD)/patterns/*faults*.tsv)
+FAULT_TABLES ?= $(ATPG_DIR)/faults_stuck_at.tsv $(ATPG_DIR)/faults_transition.tsv
 POWER_SET ?= $(firstword $(filter %transition.pat,$(PATTERN_SETS)))
 
 .PHONY: pattern-sim pattern-chain-test pattern-planted pattern-faults pattern-power planted-chain-map
@@ -243,16 +262,16 @@ pattern-sim:
 	@[ -n "$(PATTERN_SETS)" ] || { echo "PATTERN SIM FAIL: no pattern sets (PATTERN_SETS)"; exit 1; }
 	failed=; \
 	for set in $(PATTERN_SETS); do \
-	  python3 scripts/pattern_sim.py $$set --netlist $(SCAN_NETLIST) $(PATTERN_MODELS) --jobs $(PATTERN_JOBS) \
+	  python3 scripts/pattern_sim.py $$set --netlist $(ATPG_NETLIST) $(PATTERN_MODELS) --jobs $(PATTERN_JOBS) \
 	    --out $(PATTERN_DIR)/$$(basename $$set .pat) --simulate "$(PATTERN_SIMULATE)" || failed="$$failed $$set"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "pattern-sim: failed at$$failed"; exit 1; fi
 
 # The chain flush written from the chain map alone, which needs no generator
-pattern-chain-test: scan-chains
+pattern-chain-test:
 	mkdir -p $(PATTERN_DIR)
-	python3 scripts/chain_patterns.py --map $(CHAIN_MAP) --netlist $(SCAN_NETLIST) -o $(PATTERN_DIR)/flush.pat
-	python3 scripts/pattern_sim.py $(PATTERN_DIR)/flush.pat --netlist $(SCAN_NETLIST) $(PATTERN_MODELS) \
+	python3 scripts/chain_patterns.py --map $(ATPG_MAP) --netlist $(ATPG_NETLIST) -o $(PATTERN_DIR)/flush.pat
+	python3 scripts/pattern_sim.py $(PATTERN_DIR)/flush.pat --netlist $(ATPG_NETLIST) $(PATTERN_MODELS) \
 	  --out $(PATTERN_DIR)/flush --simulate "$(PATTERN_SIMULATE)"
 
 # Bad inputs that must fail: one expected bit flipped, which must be named in a
@@ -263,32 +282,32 @@ PLANT_SET ?= $(firstword $(filter %stuck_at.pat,$(PATTERN_SETS)) $(PATTERN_DIR)/
 pattern-planted: pattern-chain-test planted-chain-map
 	python3 scripts/plant_patterns.py $(PLANT_SET) --keep 8 -o $(PATTERN_DIR)/planted/flipped.pat \
 	  --expect-line $(PATTERN_DIR)/planted/flipped.line
-	! python3 scripts/pattern_sim.py $(PATTERN_DIR)/planted/flipped.pat --netlist $(SCAN_NETLIST) $(PATTERN_MODELS) \
+	! python3 scripts/pattern_sim.py $(PATTERN_DIR)/planted/flipped.pat --netlist $(ATPG_NETLIST) $(PATTERN_MODELS) \
 	  --out $(PATTERN_DIR)/flipped --simulate "$(PATTERN_SIMULATE)" > $(PATTERN_DIR)/planted/flipped.log
 	grep -qxF -f $(PATTERN_DIR)/planted/flipped.line $(PATTERN_DIR)/planted/flipped.log
-	python3 scripts/chain_patterns.py --map $(PATTERN_DIR)/planted/scan_chains.tsv --netlist $(SCAN_NETLIST) \
+	python3 scripts/chain_patterns.py --map $(PATTERN_DIR)/planted/scan_chains.tsv --netlist $(ATPG_NETLIST) \
 	  -o $(PATTERN_DIR)/planted/polarity.pat
-	! python3 scripts/pattern_sim.py $(PATTERN_DIR)/planted/polarity.pat --netlist $(SCAN_NETLIST) $(PATTERN_MODELS) \
+	! python3 scripts/pattern_sim.py $(PATTERN_DIR)/planted/polarity.pat --netlist $(ATPG_NETLIST) $(PATTERN_MODELS) \
 	  --out $(PATTERN_DIR)/polarity --simulate "$(PATTERN_SIMULATE)" > $(PATTERN_DIR)/planted/polarity.log
 	grep -q "^MISMATCH pattern 0 chain 3 " $(PATTERN_DIR)/planted/polarity.log
 	@echo "pattern-planted: both planted inputs failed as they must"
 
-planted-chain-map: scan-chains
+planted-chain-map:
 	mkdir -p $(PATTERN_DIR)/planted
-	python3 scripts/plant_chain_map.py $(CHAIN_MAP) --chain 3 -o $(PATTERN_DIR)/planted/scan_chains.tsv
+	python3 scripts/plant_chain_map.py $(ATPG_MAP) --chain 3 -o $(PATTERN_DIR)/planted/scan_chains.tsv
 
 # Sampled faults of the generator's fault table, each forced against its patterns
 pattern-faults:
 	@[ -n "$(FAULT_TABLES)" ] || { echo "PATTERN FAULTS FAIL: no fault table (FAULT_TABLES)"; exit 1; }
 	python3 scripts/pattern_faults.py --faults $(FAULT_TABLES) --stuck-at $(filter %stuck_at.pat,$(PATTERN_SETS)) \
-	  --transition $(filter %transition.pat,$(PATTERN_SETS)) --netlist $(SCAN_NETLIST) $(PATTERN_MODELS) \
+	  --transition $(filter %transition.pat,$(PATTERN_SETS)) --netlist $(ATPG_NETLIST) $(PATTERN_MODELS) \
 	  --jobs $(PATTERN_JOBS) --out $(PATTERN_DIR)/faults --simulate "$(PATTERN_SIMULATE)"
 
 # Flop toggles in shift and at launch, and activity of the worst shift load and
 # launch-to-capture cycle
-pattern-power: scan-chains
+pattern-power:
 	@[ -n "$(POWER_SET)" ] || { echo "PATTERN POWER FAIL: no transition set (POWER_SET)"; exit 1; }
-	python3 scripts/pattern_power.py $(POWER_SET) --netlist $(SCAN_NETLIST) $(PATTERN_MODELS) --map $(CHAIN_MAP) \
+	python3 scripts/pattern_power.py $(POWER_SET) --netlist $(ATPG_NETLIST) $(PATTERN_MODELS) --map $(ATPG_MAP) \
 	  --jobs $(PATTERN_JOBS) --out $(PATTERN_DIR)/power --simulate "$(PATTERN_SIMULATE)" \
 	  --activity "$(WORKLOAD_ACTIVITY)"
 
