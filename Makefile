@@ -166,7 +166,7 @@ bench:
 # The own checks run first, each to the end, and the sign-off command after them. Its
 # memory allows no other layout job beside it. The SRAM clock pins are measured last, on
 # its parasitics.
-SIGNOFF_CHECKS := base-identity equivalence scan-shift reset-xcheck probe-netlist slvt-share clock-report spare-check masks \
+SIGNOFF_CHECKS := base-identity equivalence scan-shift atpg pattern-sim reset-xcheck probe-netlist slvt-share clock-report spare-check masks \
                   workload-power ir-shifted
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures.
@@ -247,12 +247,21 @@ atpg: $(ATPG_NETLIST)
 	  || { tail -30 $(ATPG_DIR)/generate.log; exit 1; }
 	sed -n '/^== /,/^largest causes/p' $(ATPG_DIR)/report.txt | grep -v '^largest'
 
+# CI's short run: the generator on the placed netlist for a fixed sample of faults, and the
+# gate-level run of the patterns it wrote
+.PHONY: atpg-ci
+atpg-ci: $(RESULTS)/3_place.v
+	$(MAKE) --no-print-directory atpg ATPG_NETLIST=$(RESULTS)/3_place.v ATPG_DIR=$(BUILD)/atpg_ci ATPG_THREADS=4 \
+	  ATPG_OPTIONS="--sample 2000"
+	$(MAKE) --no-print-directory pattern-sim ATPG_NETLIST=$(RESULTS)/3_place.v ATPG_DIR=$(BUILD)/atpg_ci PATTERN_DIR=$(BUILD)/pattern_sim_ci PATTERN_JOBS=4
+	$(MAKE) --no-print-directory pattern-planted ATPG_NETLIST=$(RESULTS)/3_place.v ATPG_DIR=$(BUILD)/atpg_ci PATTERN_DIR=$(BUILD)/pattern_sim_ci
+
 # Scan patterns applied to a layout netlist through its ports, each set in
 # chunks side by side. The sets come from the pattern generator and carry the
 # sum of the netlist they were made for.
 PATTERN_SETS ?= $(ATPG_DIR)/chain.pat $(ATPG_DIR)/stuck_at.pat $(ATPG_DIR)/transition.pat
 PATTERN_JOBS ?= 6
-PATTERN_DIR := $(BUILD)/pattern_sim
+PATTERN_DIR ?= $(BUILD)/pattern_sim
 PATTERN_MODELS := --liberty $(SLOW_LIBS) $(SLOW_SLVT_LIBS) --model $(CELL_MODELS)
 FAULT_TABLES ?= $(ATPG_DIR)/faults_stuck_at.tsv $(ATPG_DIR)/faults_transition.tsv
 POWER_SET ?= $(firstword $(filter %transition.pat,$(PATTERN_SETS)))
@@ -487,7 +496,14 @@ views: $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).gds
 	python3 scripts/scan_chains.py $(FINAL).v --map $(VIEWS_DIR)/scan_chains.tsv > $(VIEWS_WORK)/scan_chains.log \
 	  || { cat $(VIEWS_WORK)/scan_chains.log; exit 1; }
 	if [ -f doc/bist_procedure.rst ]; then cp doc/bist_procedure.rst $(VIEWS_DIR)/; fi
-	ls $(VIEWS_DIR) $(VIEWS_DIR)/constraints
+	for set in chain stuck_at transition; do \
+	  [ -f $(ATPG_DIR)/$$set.pat ] || $(MAKE) --no-print-directory atpg ATPG_NETLIST=$(FINAL).v; \
+	done
+	mkdir -p $(VIEWS_DIR)/patterns
+	cp $(ATPG_DIR)/chain.pat $(ATPG_DIR)/stuck_at.pat $(ATPG_DIR)/transition.pat $(ATPG_DIR)/report.txt $(VIEWS_DIR)/patterns/
+	grep -q "$$(sha256sum $(FINAL).v | cut -d' ' -f1)" $(VIEWS_DIR)/patterns/stuck_at.pat \
+	  || { echo "views: the patterns were made for another netlist"; exit 1; }
+	ls $(VIEWS_DIR) $(VIEWS_DIR)/constraints $(VIEWS_DIR)/patterns
 
 # Read-back of the views: the abstract and models linked twice in a test top, an
 # arc in the models for every check that the block makes at a port, the models
@@ -624,7 +640,7 @@ survivor-proof-planted:
 # checks that take its results. The steps after place take its results as they are, and
 # are counted as failed without running when place fails.
 BENCH_STEPS := bench probe-rtl turn-mutants range-mutants model-tests reset-xcheck
-LAYOUT_STEPS := place flow-log equivalence early floorplan-check scan-chains scan-shift
+LAYOUT_STEPS := place flow-log equivalence early floorplan-check scan-chains scan-shift capture-exceptions scan-rules-planted atpg-ci
 AFTER_PLACE := -o $(NETLIST) -o $(RESULTS)/3_place.odb
 TEST_DIR := $(BUILD)/test
 
