@@ -566,8 +566,9 @@ def units(model):
 # the run of one fault model
 
 class Run:
-    def __init__(self, model, simulator, arguments, transition, pool, context):
+    def __init__(self, model, simulator, arguments, transition, pool, context, twin=None):
         self.model = model
+        self.twin = twin
         self.simulator = simulator
         self.arguments = arguments
         self.transition = transition
@@ -577,6 +578,7 @@ class Run:
         self.rng = random.Random(f"{arguments.seed}:{self.name}")
         self.conflicts = arguments.transition_conflicts if transition else arguments.conflicts
         self.sat_limit = arguments.transition_sat_limit if transition else arguments.sat_limit
+        self.retry_conflicts = arguments.transition_retry_conflicts if transition else 0
         self.faults = Faults(model, transition)
         self.structure = context.structures[transition]
         self.patterns = []
@@ -721,6 +723,28 @@ class Run:
                     return ("UTG", cause)
             return ("UT", "blocked: constant in test mode")
         return None
+
+    def inherit_from_twin(self, generation):
+        """Transition faults whose stuck-at twin no capture pattern can detect.
+
+        A slow-to-rise fault needs its net at 0 from the loaded state, and is then seen only as a stuck-at 0 in the
+        frame between launch and capture (slow-to-fall likewise as stuck-at 1). That frame is a stuck-at capture of
+        clk with the reset ports high and the clk states set by the launch, so a UT or UTG stuck-at fault leaves its
+        transition twin undetectable as well. UT carries over because the ideal-access proof covers that frame too."""
+        twin = self.twin
+        rest = []
+        inherited = []
+        for fault in generation:
+            name = twin.classes[twin.representative[fault]]
+            if name in ("UT", "UTG"):
+                reason = twin.reasons[twin.representative[fault]]
+                self.set_class(fault, name, f"{reason} (stuck-at twin)")
+                inherited.append(fault)
+            else:
+                rest.append(fault)
+        counts = Counter(self.faults.classes[fault] for fault in inherited)
+        log(f"{self.name}: {counts['UT']} UT and {counts['UTG']} UTG from their stuck-at twins, {len(rest)} left")
+        return rest, inherited
 
     def set_class(self, fault, name, reason, first=None):
         self.faults.classes[fault] = name
@@ -985,11 +1009,11 @@ class Run:
         resets = "".join(str(pattern["resets"].get(index, 1)) for index in range(3))
         return (pattern["domain"], 1, resets, state)
 
-    def sat_phase(self, targets):
+    def sat_phase(self, targets, conflicts, limit, label=""):
         """SAT on each fault's cone in fixed batches; chunks of a batch run in parallel and merge in order."""
         arguments = self.arguments
         pending = list(targets)
-        random.Random(f"{arguments.seed}:{self.name}:order").shuffle(pending)
+        random.Random(f"{arguments.seed}:{self.name}{label}:order").shuffle(pending)
         unsat = []
         aborted = {}
         attempted = 0
@@ -997,7 +1021,7 @@ class Run:
         batch_size = chunk * 16
         batch_number = 0
         while pending:
-            if attempted >= self.sat_limit:
+            if attempted >= limit:
                 # past the limit only the X-path proof runs, so that blocked faults still get their class
                 tasks = [([(fault, self.injections(fault), self.faults.value(fault))
                            for fault in pending[start:start + chunk]], self.transition, "paths", 0, 0)
@@ -1017,7 +1041,7 @@ class Run:
             tasks = []
             for start in range(0, len(batch), chunk):
                 items = [(fault, self.injections(fault), self.faults.value(fault)) for fault in batch[start:start + chunk]]
-                tasks.append((items, self.transition, False, self.conflicts, arguments.merge_tries))
+                tasks.append((items, self.transition, False, conflicts, arguments.merge_tries))
             results = self.pool.map(solve_chunk, tasks, chunksize=1)
             new_patterns = []
             promised = []
@@ -1027,11 +1051,11 @@ class Run:
                     if status in ("unsat", "x_blocked"):
                         unsat.append(fault)
                     elif status == "abort":
-                        aborted[fault] = "aborted by the conflict limit"
+                        aborted[fault] = f"aborted at {conflicts} conflicts"
                     else:
                         promised.append(fault)
                 for number, pattern in enumerate(chunk_patterns):
-                    seed = f"{arguments.seed}:{self.name}:{batch_number}:{task_number}:{number}"
+                    seed = f"{arguments.seed}:{self.name}{label}:{batch_number}:{task_number}:{number}"
                     new_patterns.append(self.fill(pattern, seed))
             batch_number += 1
             if new_patterns:
@@ -1044,9 +1068,22 @@ class Run:
                 missed = [fault for fault in promised if fault not in detected]
                 for fault in missed:
                     self.checks.append(f"fault {self.describe(fault)} has a SAT test that the simulation does not confirm")
-            log(f"{self.name}: SAT batch {batch_number}: {len(self.patterns)} patterns, {len(pending)} faults to try, "
+            log(f"{self.name}: SAT{label} batch {batch_number}: {len(self.patterns)} patterns, {len(pending)} faults to try, "
                 f"{len(unsat)} unsat, {len(aborted)} aborted")
         return unsat, aborted
+
+    def retry(self, aborted):
+        """Aborted faults that no pattern detects yet get one more SAT try with the larger conflict limit."""
+        tried = sorted(fault for fault, reason in aborted.items() if reason.startswith("aborted"))
+        result = self.simulate(self.patterns, tried) if self.patterns and tried else [(-1, False)] * len(tried)
+        again = [fault for fault, (first, _) in zip(tried, result) if first < 0]
+        for fault in tried:
+            del aborted[fault]
+        log(f"{self.name}: {len(tried)} aborted faults, {len(again)} not yet detected go to SAT again at "
+            f"{self.retry_conflicts} conflicts")
+        unsat, still = self.sat_phase(again, self.retry_conflicts, len(again), ":retry")
+        aborted.update(still)
+        return unsat
 
     def describe(self, fault):
         instance, cell, pin = self.faults.site(fault)
@@ -1121,12 +1158,28 @@ class Run:
         generation = sorted(generation + self.leftover_scan_path(left))
         self.macro_cap_structural = len(self.macro_cap)
 
+        inherited = []
+        if self.transition and self.twin is not None:
+            generation, inherited = self.inherit_from_twin(generation)
         targets = list(generation)
         remaining = self.random_phase(targets)
-        unsat, aborted = self.sat_phase(remaining)
+        unsat, aborted = self.sat_phase(remaining, self.conflicts, self.sat_limit)
+        if self.retry_conflicts and aborted:
+            unsat += self.retry(aborted)
         unsat = sorted(unsat)
         verdicts = self.ideal_phase(unsat) if unsat else {}
-        outcome = self.compact_and_grade(targets)
+        outcome = self.compact_and_grade(targets + inherited)
+
+        # an inherited class is a proof, so a detection here is a model error
+        for fault in inherited:
+            first, possible = outcome[fault]
+            if first >= 0:
+                self.checks.append(f"fault {self.describe(fault)} is detected although its stuck-at twin is "
+                                   f"{self.faults.classes[fault]}")
+                self.set_class(fault, "DT", "", first + (1 if model.chains else 0))
+            elif possible:
+                self.set_class(fault, "PT", "faulty value X at an observe point")
+
         for fault in targets:
             first, possible = outcome[fault]
             if first >= 0:
@@ -1439,7 +1492,9 @@ def main():
     parser.add_argument("--conflicts", type=int, default=300, help="SAT conflict limit per stuck-at fault")
     parser.add_argument("--transition-conflicts", type=int, default=150, help="SAT conflict limit per transition fault")
     parser.add_argument("--sat-limit", type=int, default=30000, help="most stuck-at faults given to SAT")
-    parser.add_argument("--transition-sat-limit", type=int, default=4096, help="most transition faults given to SAT")
+    parser.add_argument("--transition-sat-limit", type=int, default=6144, help="most transition faults given to SAT")
+    parser.add_argument("--transition-retry-conflicts", type=int, default=1000,
+                        help="SAT conflict limit of the second try at an aborted transition fault (0: no second try)")
     parser.add_argument("--chunk", type=int, default=32)
     parser.add_argument("--merge-tries", type=int, default=4)
     parser.add_argument("--random-limit", type=int, default=16384)
@@ -1481,10 +1536,12 @@ def main():
     write_files = not arguments.all_flops_scan
     failed = False
     chain_pattern = None
+    finished = {}
     try:
         for name in arguments.models.split(","):
             transition = name == "transition"
-            run = Run(model, simulator, arguments, transition, pool, CONTEXT)
+            twin = finished["stuck_at"].faults if transition and "stuck_at" in finished else None
+            run = Run(model, simulator, arguments, transition, pool, CONTEXT, twin)
             run.execute(arguments.sample)
             set_patterns = []
             set_responses = []
@@ -1512,6 +1569,7 @@ def main():
                 failed = True
             write_fault_table(os.path.join(arguments.out, f"faults_{name}.tsv"), run, unit_of)
             report["models"][name] = data
+            finished[name] = run
         if write_files and chain_pattern:
             path = os.path.join(arguments.out, "chain.pat")
             pattern_files.write(path, "chain", model, [chain_pattern[0]], [chain_pattern[1]], header)

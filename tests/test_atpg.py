@@ -144,3 +144,16 @@ def test_results_do_not_depend_on_threads(tmp_path):
         body_first = [line for line in (out_first / name).read_text().splitlines() if not line.startswith("#")]
         body_second = [line for line in (out_second / name).read_text().splitlines() if not line.startswith("#")]
         assert body_first == body_second
+
+
+def test_transition_takes_the_class_of_an_untestable_stuck_at_twin(tmp_path):
+    # u_gate/A needs in_x = 1 to pass a 0 from flop_a, so stuck-at 0 there is UTG and so is slow-to-rise; the
+    # faulty 1 of slow-to-fall is only masked to X, which leaves it a possible detection
+    result, out = run_generate(tmp_path, "atpg_twin", "--all-flops-scan", "--threads", "1")
+    assert result.returncode == 0, result.stdout + result.stderr
+    stuck = fault_rows(out / "faults_stuck_at.tsv")
+    rows = fault_rows(out / "faults_transition.tsv")
+    assert stuck[("u_gate", "A", "sa0")][:2] == ("UTG", "functional inputs X")
+    assert rows[("u_gate", "A", "str")][:2] == ("UTG", "functional inputs X (stuck-at twin)")
+    assert rows[("u_gate", "A", "stf")][0] == "PT"
+    assert rows[("flop_b", "QN", "str")][0] == "DT"
