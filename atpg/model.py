@@ -462,8 +462,9 @@ class Model:
                 self.pin_site[(instance, "QN")] = ("stem", output)
             elif kind in ("async",):
                 hold = self.add_node(XSRC, f"{instance}/state", category=f"nonscan:{instance}")
-                async_type = self.add_type("ASYNC", GateType("ASYNC", 3, {0b110, 0b100, 0b101}))
                 # QN = SETN & (!RESETN | state): RESETN low gives QN 1, SETN low gives QN 0 and wins
+                async_type = self.add_type("ASYNC", GateType("ASYNC", 3, {m for m in range(8) if (
+                    (m >> 1 & 1) and (not m & 1 or m >> 2 & 1))}))
                 output = self.add_node(GATE, f"{instance}/QN", async_type, [])
                 pending.append((output, [pins.get("RESETN"), pins.get("SETN"), hold], instance))
                 if "QN" in pins:

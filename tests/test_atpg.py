@@ -87,6 +87,31 @@ def test_unknown_cell_fails_the_model_build(tmp_path):
     assert "MYSTERYx1_ASAP7_75t_L" in result.stdout
 
 
+def settle(model, ports):
+    """Three-valued values of every node, with the given source ports and all else X."""
+    values = []
+    for node, kind in enumerate(model.kind):
+        if kind == test_model.CONST0:
+            values.append(0)
+        elif kind == test_model.CONST1:
+            values.append(1)
+        elif kind == test_model.GATE:
+            inputs = [values[source] for source in model.inputs[node]]
+            values.append(model.types[model.gate_type[node]].ternary(inputs))
+        else:
+            values.append(ports.get(model.name[node]))
+    return values
+
+
+def test_trst_n_sets_the_tap_flops_and_releases_them_to_x():
+    model = test_model.Model(os.path.join(CASES, "atpg_async.v"), top="atpg_async", all_flops_scan=True)
+    outputs = {port: model.net_node[model.design.resolve(port)] for port in ("reset_q", "set_q")}
+    held = settle(model, {"trst_n": 0})
+    assert (held[outputs["reset_q"]], held[outputs["set_q"]]) == (0, 1)
+    released = settle(model, {"trst_n": 1})
+    assert (released[outputs["reset_q"]], released[outputs["set_q"]]) == (None, None)
+
+
 def test_writer_follows_chain_polarity(tmp_path):
     # chain: scan_in -> flop_0 (true) -> QN -> flop_1 (inverted) -> QN -> INV -> flop_2 (inverted) -> QN -> BUF -> scan_out
     path = chain_map(tmp_path)
