@@ -320,6 +320,24 @@ pattern-power:
 	  --jobs $(PATTERN_JOBS) --out $(PATTERN_DIR)/power --simulate "$(PATTERN_SIMULATE)" \
 	  --activity "$(WORKLOAD_ACTIVITY)"
 
+# Static drop under the test's worst activity with the bumps shifted half a pitch: the
+# worst shift load compressed from its 10 ns cycles to 850 MHz, and the launch-to-capture
+# cycle of the worst transition pattern, which already lasts one functional period
+TEST_POWER_DIR := $(CHECKS_DIR)/test_power
+
+.PHONY: test-power
+test-power:
+	mkdir -p $(TEST_POWER_DIR)
+	python3 scripts/saif_rate.py $(PATTERN_DIR)/power/shift_window/shift_window.saif --simulated-ns 10 --period-ns 1.176 \
+	  -o $(TEST_POWER_DIR)/shift_850.saif
+	failed=; \
+	for window in shift_850:$(TEST_POWER_DIR)/shift_850.saif launch:$(PATTERN_DIR)/power/launch_window/launch_window.saif; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/ir_shifted.py $(FINAL).odb --sources flow/power_sources.toml \
+	    --saif $${window#*:} --scope pattern_tb/dut --limit-pct 2.4 --supply 0.7 \
+	    --power "$(LAYOUT) scripts/layout_power.tcl" --out $(TEST_POWER_DIR)/$${window%%:*} || failed="$$failed $${window%%:*}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test-power: over the limit or failed at$$failed"; exit 1; fi
+
 # Four-state simulation of the RTL in which no control output may be unknown
 # after reset
 .PHONY: reset-xcheck
