@@ -288,7 +288,30 @@ The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 575 and 576 f
 
 In shift and capture ``test_mode`` is 1, and the reset synchronizers pass ``rst_n``, ``cfg_rst_n`` and ``trst_n`` straight through to their registers, so the tester drives the resets. In shift, all three clocks run at 10 ns in one phase, and ``scan_en`` has a 5 ns budget against them, like the scan ports. Inside, ``scan_en`` reaches the SE pins of the flops and the clock gates through a tree of about 430 buffers. The reset synchronizers, the TAP flops that ``trst_n`` resets and the falling-edge TDO flop are in no chain.
 
-A shift simulation through every chain passed on the routed netlist of run ``release_2_0`` (1,216 cycles). In capture mode the block meets setup by +23.4 ps at SS and +260.2 ps at FF, and hold by +26.4 ps at SS and +9.0 ps at FF. No capture patterns have been made.
+A shift simulation through every chain passed on the routed netlist of run ``release_2_0`` (1,216 cycles). In capture mode the block meets setup by +23.4 ps at SS and +260.2 ps at FF, and hold by +26.4 ps at SS and +9.0 ps at FF.
+
+Test patterns
+-------------
+
+The tester's patterns are hand-off views, in the folder ``patterns`` of ``make views``: ``chain.pat`` (the 0011 flush), ``stuck_at.pat`` and ``transition.pat``, with the generator's ``report.txt``. Each file names, in its header, the generator and the sha256 of the final netlist it was made for, and ``make views`` stops if that sum is not the netlist's. The format and the procedure of each pattern are in the spm_cache interface specification, section Scan. The figures below come from run ``patterns_2_1``.
+
+=============== =========== =================================== ========================= ===========
+set             patterns    capture clocks                      test / fault coverage     test time
+=============== =========== =================================== ========================= ===========
+chain           1           none                                scan path                 11.5 us
+stuck-at        1,880       one pulse of clk, cfg_clk or tck    66.82% / 62.31%           10.84 ms
+transition      1,727       two pulses of clk, 1.176 ns apart   41.15% / 30.89%           9.96 ms
+=============== =========== =================================== ========================= ===========
+
+The test time counts each load at 100 MHz (576 shift cycles, since the chains hold 575 and 576 flops and the shorter one is padded) and each capture pulse at 850 MHz. The chain test is the first pattern of both capture sets as well.
+
+During the whole test the top must:
+
+- hold ``test_mode`` at 1;
+- give the tester ``clk``, ``cfg_clk``, ``tck``, ``rst_n``, ``cfg_rst_n``, ``trst_n``, ``scan_en``, ``scan_in`` and ``scan_out``, each with no logic between the pin and the block's port other than buffers;
+- run the three clocks in one phase at 10 ns in shift, with ``scan_en`` reaching the block within its 5 ns budget, and give ``clk`` two pulses 1.176 ns apart for the transition set.
+
+The functional inputs may take any value, and the functional outputs are neither compared nor need to be held. The patterns take every functional input as unknown, so the top need not drive them in test mode. The coverage figures, their classes and the causes of the faults left untested are in the run record Test patterns of release 2.1.
 
 Memory BIST
 ===========
@@ -303,4 +326,4 @@ The whole sign-off passed on the layout of commit 6c6d419 (run ``release_2_0``),
 - the SRAM views are typical only, so timing and power through a macro are estimates;
 - the sign-off DRC draws a sample of windows (80 of the die's 396 in run ``release_2_0``), and the SRAMs have no layout in the kit;
 - the spares are not scan-tested, and a spare flop that an ECO puts to use stays outside the chains;
-- no capture patterns have been made, and no flat timing of the top with four copies has been run.
+- the capture patterns miss their coverage goals (stuck-at 66.82% against 98%, transition 41.15% against 90%), because the SRAMs, the functional inputs and the functional outputs are outside the test's reach, and no flat timing of the top with four copies has been run.

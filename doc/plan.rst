@@ -148,7 +148,7 @@ port miss         9              one turn of the other port, four background loo
                                  MSHR bank accesses and two cycles of partial-store guard
 descriptor fetch  10             8 cycles of the background bound and two installs ahead       13
 lock or pin       10             the same as a fetch                                           13
-maintenance walk  11             the same as a descriptor line, with the descriptor ahead too   14
+maintenance walk  11             the same as a descriptor line, with the descriptor ahead too  14
 ================= ============== ============================================================= ============
 
 A descriptor line needs an MSHR when it fetches or locks an absent line or pins an absent or dirty line, and the walk needs one for each dirty line. The bound does not cover lookups in both lanes that want the last free MSHR at the same time, because each of them can then be refused again before it compares.
@@ -348,7 +348,7 @@ lockup latches                     2, both in chain 0           ``release_1_0``
 shift simulation, every chain      pass, 1,216 cycles           ``release_1_0``
 =================================  ===========================  ==============================
 
-These come from our chain and shift checks on the final netlist. Capture and ATPG are not covered yet.
+These come from our chain and shift checks on the final netlist. The capture patterns and their coverage follow.
 
 Test patterns
 -------------
@@ -417,6 +417,30 @@ Generation and proof
 Generation starts with random patterns and then targets each fault that is left with a SAT solver on its cone, merging the test cubes that agree into one pattern, filling the rest at random and dropping every fault that a pattern detects. Last, patterns that detect nothing new in reverse order are dropped. The run is deterministic from its seed at a pinned thread count.
 
 Every pattern of the chain test and of both sets is applied to the routed netlist in the four-state gate-level simulator through the ports only, and every unmasked bit of ``scan_out`` is compared. A bit that the simulation sees as X where the file expects a value fails the run. A sample of at least 200 detected stuck-at faults spread over the units, and of at least 100 detected transition faults, is injected one at a time, and each must fail a pattern. A transition fault is injected as its net arriving one cycle late between launch and capture. Fifty faults classed UT or UTG are injected as well, and the record says what each did.
+
+Measured coverage
+-----------------
+
+The patterns of the final netlist of release 2.1 give the figures below (run ``patterns_2_1``). Both goals are missed. The structure caps them before any pattern is made: 57,482 stuck-at faults are untestable by the generator because of the macros alone.
+
+=============================== ================== ==================
+item                            stuck-at           transition
+=============================== ================== ==================
+faults, uncollapsed             422,342            422,342
+faults, collapsed               309,384            326,882
+DC, detected by chain test      75,917             0
+DT, detected                    187,259            130,469
+PT, possibly detected           10,743             4,008
+UT, untestable                  28,478             105,304
+UTG, untestable by generator    119,502            127,686
+ND, not detected                443                54,875
+test coverage                   66.82%             41.15%
+fault coverage                  62.31%             30.89%
+patterns, chain test included   1,880              1,727
+test time                       10.84 ms           9.96 ms
+=============================== ================== ==================
+
+Most of the loss sits around the SRAMs and at the ports. The SRAM inputs are never observed and their outputs are X, the functional inputs are X and the functional outputs are not observed, so the logic that only feeds or only reads them cannot be tested through the chains. The run record Test patterns of release 2.1 gives the ten largest causes, the coverage of each unit and a trial of the change that would meet the goals, which is left for the next base-layer release.
 
 In test mode the reset synchronizers pass their raw reset port through, so the tester controls reset directly. Clock gates take ``scan_en`` as their test enable, and ``scan_en`` reaches its flops through a buffer tree within its 5 ns budget.
 
