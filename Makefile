@@ -323,7 +323,7 @@ pattern-power:
 # Static drop under the test's worst activity with the bumps shifted half a pitch: the
 # worst shift load compressed from its 10 ns cycles to 850 MHz, and the launch-to-capture
 # cycle of the worst transition pattern, which already lasts one functional period
-TEST_POWER_DIR := $(CHECKS_DIR)/test_power
+TEST_POWER_DIR := $(BUILD)/checks/test_power
 
 .PHONY: test-power
 test-power:
