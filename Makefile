@@ -776,6 +776,36 @@ metal-trial: $(STAGE_DEFS) $(TRIAL_RESULTS)/6_final.def $(TRIAL_RESULTS)/6_final
 metal-trial-frozen:
 	signoff run signoff/metal_trial.toml --only frozen --out $(BUILD)/signoff_metal_trial
 
+# Scan test trial
+# A test bypass around every macro and test points at the clk-domain ports are kept apart
+# from the release in dft_trial/, whose files stand in for their namesakes of the current
+# RTL. The trial and the current RTL are synthesized alike, and both netlists go through
+# the pattern generator with every flop taken as a scan cell, since neither has chains
+# before the layout.
+DFT_TRIAL_RTL := $(foreach file,$(RTL),$(if $(wildcard dft_trial/$(file)),dft_trial/$(file),$(file)))
+DFT_TRIAL_DIR := $(BUILD)/dft_trial
+
+$(eval $(call content_stamp,dft_trial,$(DFT_TRIAL_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE)))
+
+$(DFT_TRIAL_DIR)/$(TOP).v: $(STAMPS)/dft_trial
+	$(call synthesize,$(DFT_TRIAL_DIR),$(DFT_TRIAL_RTL))
+
+# Both runs take the same seed and threads, so that their figures differ by the netlist alone.
+DFT_TRIAL_SEED := 1
+DFT_TRIAL_THREADS := 4
+DFT_TRIAL_ATPG = python3 atpg/generate.py --all-flops-scan --seed $(DFT_TRIAL_SEED) --threads $(DFT_TRIAL_THREADS)
+
+.PHONY: dft-trial
+dft-trial: $(SYNTH_DIR)/$(TOP).v $(DFT_TRIAL_DIR)/$(TOP).v
+	@echo "== current RTL" && cat $(SYNTH_DIR)/counts.txt
+	@echo "== trial RTL" && cat $(DFT_TRIAL_DIR)/counts.txt
+	rm -rf $(DFT_TRIAL_DIR)/atpg
+	$(DFT_TRIAL_ATPG) $(SYNTH_DIR)/$(TOP).v --out $(DFT_TRIAL_DIR)/atpg/current > $(DFT_TRIAL_DIR)/atpg_current.log 2>&1 \
+	  || { tail -20 $(DFT_TRIAL_DIR)/atpg_current.log; exit 1; }
+	$(DFT_TRIAL_ATPG) $(DFT_TRIAL_DIR)/$(TOP).v --out $(DFT_TRIAL_DIR)/atpg/trial > $(DFT_TRIAL_DIR)/atpg_trial.log 2>&1 \
+	  || { tail -20 $(DFT_TRIAL_DIR)/atpg_trial.log; exit 1; }
+	grep -e "^== " -e "^test coverage" $(DFT_TRIAL_DIR)/atpg/current/report.txt $(DFT_TRIAL_DIR)/atpg/trial/report.txt
+
 # Release 2.1
 # The current RTL is patched onto the routed 2.0 layout from its spare cells alone, proven
 # equal to that RTL, and laid out in the metal and via layers as a flow variant of its own.
