@@ -32,7 +32,9 @@ It fixes review finding W-7 and gives the block an IDCODE of its own, 32'h2535_0
 Release 2.1). `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of commit e5deefd
 with no build folder ended with exit 0, every own check passing, and SIGNOFF PASS with 28 checks
 passed. The release run of the sign-off command on that build, after it, gave SIGNOFF PASS with 30 checks passed, the lock and the record (24 of 24) among them.
-[signoff/pending](signoff/pending) is empty.
+[signoff/pending](signoff/pending) is empty. Test patterns were made afterwards for the same final
+netlist and proven on it in gate-level simulation, and they miss their coverage goals (section
+Test patterns of release 2.1).
 
 The figures below come from run ``release_2_1``: those two sign-off runs and the own checks of
 `make signoff` on that build ([runs/release_2_1.rst](runs/release_2_1.rst)), and the runs that the
@@ -60,6 +62,12 @@ a hierarchy does not apply to it; the top's own flat timing is discussed in the 
 | hits per cycle, ports in different halves | >= 2.0 | 2.0 (bench run ``workload``) | met |
 | scan chains | 16, longest within 8 flops of shortest | 16 of 575 and 576 flops, 2 lockup latches | met |
 | scan shift simulation, final netlist | every chain | 16 chains, 9,215 stages, 1,216 cycles | met |
+| scan design rules | clocks, asynchronous pins, loops, chains against the DEF's map | 4 of 4 pass on the final netlist, each fails its own planted netlist | met |
+| stuck-at test coverage | >= 98% | 66.82% (fault coverage 62.31%), 1,880 patterns, 10.84 ms (run ``patterns_2_1``) | missed |
+| transition test coverage | >= 90% | 41.15% (fault coverage 30.89%), 1,727 patterns, 9.96 ms (run ``patterns_2_1``) | missed |
+| patterns in gate-level simulation, final netlist | every pattern, no unknown bit | chain, stuck-at and transition pass: 0 mismatches, 0 unknown bits (run ``patterns_2_1``) | met |
+| injected detected faults | each fails a pattern | 200 of 200 stuck-at, 100 of 100 transition (run ``patterns_dev``) | met |
+| drop under the test's worst activity at 850 MHz | <= 2.4%, bumps shifted | shift 1.89% VDD, 1.61% VSS; launch 1.50%, 1.40% (run ``patterns_dev``) | met |
 | BIST through the TAP, final netlist | < 50,000 cycles | 6,412 core cycles from start to status read | met |
 | BIST catches a bad cell | that macro's flag only | one stuck bit in ``u_bank_h1_p0_w1`` or ``u_tag_h0_m1`` fails exactly its flag, on the RTL and the final netlist | met |
 | static IR drop at 1.25 x peak power | <= 3% per rail | 1.08% VDD, 1.22% VSS (0.86% and 0.97% at peak, 74.5 mW, in sign-off); bumps shifted half a pitch 1.17% VDD, 1.29% VSS at peak (limit 2.4%) | met |
@@ -86,8 +94,11 @@ the hand-made mutants of the MSHR turn logic and of the descriptor engine (`make
 `make range-mutants`), the unit tests of our scripts and the four-state reset check in one lane,
 and beside them synthesis of the 2.0 RTL and the flow through global placement with its log
 check, equivalence of the placed netlist with that RTL, the early sign-off on the placed layout,
-and the floorplan, scan-chain and scan shift checks. Each line of the output starts with its lane
-(`[bench]` or `[layout]`).
+the floorplan, scan-chain and scan shift checks, and the scan test checks on the placed netlist:
+the capture constraints' exceptions, the scan design rules with each seen to fail on its planted
+netlist, a pattern run of the generator on a fixed sample of 2,000 faults with the gate-level run
+of the patterns it wrote, and the planted pattern inputs that must fail that run. Each line of the
+output starts with its lane (`[bench]` or `[layout]`).
 
 `make route` builds the release 2.0 layout and GDS from the 2.0 RTL, which is the current RTL with
 the files under `release/2.0/rtl` in their place. `make eco` lays the release 2.1 metal-only ECO
@@ -95,7 +106,8 @@ onto it: the patch of the current RTL from spare cells (`make eco-patch`, with t
 `flow/eco_hand_w7.json`), proven equal to that RTL, and routed in the metal and via layers as the
 flow variant `eco_2_1`. `make signoff` rebuilds everything from a clean checkout, checks the 2.0
 layout's final DEF and GDS against `release/2.0/layout.sha256` (`make base-identity`), runs our
-own checks of the ECO layout (equivalence with the current RTL, scan shift, four-state reset, the
+own checks of the ECO layout (equivalence with the current RTL, scan shift, the scan rules with
+the test patterns and their gate-level run, four-state reset, the
 probe runs on the final netlist, which read the IDCODE through the TAP, SLVT share, clock trees,
 spare spread after the ECO, the masks changed, workload power and the drop with shifted bumps),
 then the whole sign-off, and last measures the SRAM clock pins against their planned lead and the
@@ -111,6 +123,20 @@ proves on the RTL that survivor 11 of sign-off's mutants cannot change an output
 survivor-proof-planted` shows that proof failing on a planted fault (both outside CI). Stages
 are redone when the content of their inputs changes.
 
+The scan test of the logic is made by our own pattern generator in `atpg/` (specification,
+section Test). `make atpg` runs the scan design rules on the final netlist (`make scan-rules`,
+with the chain map written from the layout's DEF), then the generator at seed 1 on 8 threads: the
+chain test, the stuck-at and transition sets with their fault tables, and `report.txt` with the
+classes, coverage by unit, the ten largest causes and the test time. `make pattern-sim` applies
+every set to the final netlist in the gate-level simulator through the ports, `make
+pattern-faults` injects a seeded sample of faults, `make pattern-power` measures the scan flops'
+toggles and writes the activity of the worst windows, and `make test-power` takes that activity
+to the drop estimate. `make scan-rules-planted` and `make pattern-planted` show the rules and the
+pattern run failing on planted bad inputs. `make views` puts the pattern files among the hand-off
+views. `make dft-trial` synthesizes the trial of test access around the macros and at the ports
+(`dft_trial/`) beside the current RTL and runs the generator on both
+([runs/test_patterns.rst](runs/test_patterns.rst)).
+
 The layout carries spare cells for metal-only ECOs (specification, section ECO readiness). `make
 spare-check` measures their spread and share on the final layout. `make metal-trial` patches the
 small change under `eco_trial/` onto the routed layout from spare cells alone, proves the patched
@@ -125,9 +151,59 @@ sections below.
 
 The project needs the installed `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout with its Python module, Verilator,
-Python 3 with pytest and NumPy, rumur for `make model`, SymbiYosys with Yosys (read_slang), ABC
+Python 3 with pytest, NumPy and python-sat, a C++17 compiler for the pattern generator's
+simulator, rumur for `make model`, SymbiYosys with Yosys (read_slang), ABC
 and Yices for `make survivor-proof`, and ImageMagick's `convert` for `make picture`. Which synthesis, layout, simulation and equivalence tools run each step,
 and their versions, is in [tools/README.rst](tools/README.rst).
+
+## Test patterns of release 2.1
+
+The chain test and the stuck-at and transition sets of the release 2.1 final netlist come from
+our own generator (`atpg/`) and pass the gate-level run of that netlist through its ports
+(record [Test patterns of release 2.1](runs/test_patterns.rst)). The layout and the RTL are
+those of release 2.1: the final netlist of run ``patterns_2_1`` has the sum of the release
+record's (`66c69c97…f882`), and its final DEF and GDS matched the release 2.0 sums in the chain
+as before. The figures come from run ``patterns_2_1``, `make signoff SIGNOFF_OPTIONS=--record`
+in a clean clone of commit 6a5f6b1 with no build folder, which ended with exit 0, every own check
+passing, and SIGNOFF PASS with 29 checks passed, the lock 2 of 2 among them (146 minutes). The fault injection, the
+planted inputs and the test power come from run ``patterns_dev`` of the same commit on the same
+netlist, whose pattern files are those of ``patterns_2_1`` line for line.
+
+| item | stuck-at | transition |
+|---|---|---|
+| patterns, chain test included | 1,880 | 1,727 |
+| test time (576 shift cycles at 100 MHz a load, captures at 850 MHz) | 10.84 ms | 9.96 ms |
+| test coverage (goal) | 66.82% (98%) | 41.15% (90%) |
+| fault coverage | 62.31% | 30.89% |
+| DC / DT / PT | 75,917 / 187,259 / 10,743 | 0 / 130,469 / 4,008 |
+| UT / UTG / ND | 28,478 / 119,502 / 443 | 105,304 / 127,686 / 54,875 |
+| faults, uncollapsed / collapsed | 422,342 / 309,384 | 422,342 / 326,882 |
+| macro cap before generation | 57,482 | 59,746 |
+| gate-level run of every pattern | pass, 0 mismatches, 0 unknown bits | pass, 0 mismatches, 0 unknown bits |
+| injected detected faults that fail their pattern | 200 of 200 | 100 of 100 |
+
+Both goals are missed. The SRAM inputs that are never observed, the functional inputs taken as
+X, the SRAM read data that is X and the functional outputs that are not observed cost 117,885
+stuck-at faults, 29.9% of the testable total, and the structure alone puts 57,482 behind the
+macros before any pattern is made. The trial in `dft_trial/` shows what it takes to meet them:
+a test-mode path around each macro from its inputs to its outputs and 64 test-point flops in
+place of the clk-domain ports, for 4,717 more cells (+3.0% of the area with the macros). On the
+synthesized netlists it gives 98.36% stuck-at test coverage (with the clock faults that the
+chain test of a laid-out block detects counted) and 92.77% transition, against 68.77% and 45.19%
+for the current RTL (run ``dft_trial``). It is left for the next base-layer release to decide.
+
+Open for the test patterns:
+
+- Both coverage goals are missed, for the structural causes above.
+- 54,641 transition faults were never given to the SAT solver and stay ND, because the
+  generator caps the faults it gives the solver so that the run fits the sign-off run. Three
+  attempts were made, the best of them 42.2% but too slow and not taken (record, section Not
+  checked, and open).
+- 443 stuck-at faults are ND and 10,743 only possibly detected, 6,333 of them an SE pin stuck at
+  0 whose flop reads X in shift.
+- The injected untestable faults are stuck-at only, and three of them were not simulated.
+- CI was not run alone after this change: 23 minutes 21 seconds beside other runs, 16 passed.
+- Survivor 11's proof is outside sign-off, which still counts the mutant.
 
 ## Release 2.1
 
@@ -201,7 +277,8 @@ Open in this release:
   hand part rather than refuse it.
 - A spare flop put to use by an ECO is in no scan chain, and the patch builder adds no
   registers (none was needed here).
-- No capture patterns have been made, and the SRAM views are typical only.
+- The release runs made no capture patterns. They were made afterwards for the same final
+  netlist (section Test patterns of release 2.1). The SRAM views are typical only.
 
 ## Release 2.0
 
@@ -330,12 +407,14 @@ build, which also gave SIGNOFF PASS under the release bars.
 | sim/ | own simulation models of the two SRAM macros (with a stuck bit for test) and the clock-gate cell |
 | tb/ | self-checking testbench with an AXI subordinate model (write responses in order or late), the TAP runs, and the probe of the TAP registers and BIST window |
 | model/, tests/ | Python reference model, its tests, generated directed cases and the views' test top |
-| formal/ | Murphi models of the messages and of the lookup lanes |
+| formal/ | Murphi models of the messages and of the lookup lanes, and the proof of the MSHR owner kind |
 | constraints/ | SDC by mode (func, bist, shift, capture) and the flow's at-speed set |
 | flow/ | floorplan generator, power grid, scan, port buffer, spare cell, clock-tree, routing and ECO scripts, and the hand part of the release 2.1 patch |
-| scripts/ | own checks, the ECO patch, the hand-off views and their read-back |
+| scripts/ | own checks, the scan design rules, the gate-level pattern runs, the ECO patch, the hand-off views and their read-back |
+| atpg/ | the scan pattern generator: test model, fault simulator (C++), SAT-based generation, tester pattern writer |
 | release/ | release 2.0: the 2.0 versions of the RTL files changed since, from which `make route` builds the 2.0 layout, and the sums of its final DEF and GDS (written by `scripts/layout_checksum.py`); release 1.2: the pins-and-outline DEF that release 2.0 keeps (written by `scripts/pins_outline_def.py`) and its list of expected new model arcs |
 | eco_trial/ | the changed copy of an RTL file for the metal-only ECO trial, kept apart from the release |
+| dft_trial/ | the changed copies of three RTL files for the trial of test access around the macros and at the ports, kept apart from the release |
 | tools/ | tool commands, synthesis script, equivalence job, tool versions |
 | signoff/ | sign-off configuration, locked limits, pending list |
 | runs/ | run table and records |
