@@ -253,6 +253,11 @@ Seen to fail (``make pattern-planted``, in ``patterns_dev`` and in CI on the pla
   chain 3 bit 0: scan_out 0, expected 1`` and 575 more, one on every bit of chain 3, then
   ``PATTERN SIM FAIL: chain, 1 patterns, 576 mismatches``.
 
+``make views`` on the build of ``patterns_2_1`` copied the three pattern files and the report into
+the views' ``patterns`` folder and found the final netlist's sum in them (4 minutes 30 seconds).
+On the development build, whose final netlist differs from the release's by a header comment,
+the same step stopped with ``views: the patterns were made for another netlist``.
+
 The generator's own tests show its writer failing on a chain map with one polarity wrong, in its
 plain re-simulation. The simulation with a generator run on a planted chain map was not made.
 
