@@ -72,7 +72,7 @@ TMS and TDI change on the falling edge of TCK and the TAP samples them on the ri
      - as step 4
      - DR 1'b0
      - 6
-     - 1: start was high. Start falls at Update-DR, done clears, and the flags hold until the next start.
+     - 1: start was high. Start falls at Update-DR, done clears, and the status reads 0 until the next start's done.
 
 The whole procedure takes 263 TCK cycles, 10.52 us or about 8,950 core cycles, against the limit of 50,000 core cycles. Step 7 shows done at its first scan for any wait of 140 TCK cycles or more in step 5 (measured on the RTL and the final netlist), so the wait of 160 leaves 20 to spare. With a slower core clock, lengthen the wait of step 5 in proportion or repeat step 7. The cache is empty after BIST: dirty, locked and pinned lines are lost.
 

@@ -133,7 +133,7 @@ A miss allocates a way when the set has a free one and goes uncached when all th
 AXI use
 =======
 
-The block is an AXI4 manager with 3-bit IDs and 256-bit data. ``rready`` and ``bready`` are high whenever ``rst_n`` is high, and the block accepts R and B responses in any order across IDs. It has at most one transaction outstanding on each ID. W beats follow AW order without interleaving, and the block may present W before or with its AW.
+The block is an AXI4 manager with 3-bit IDs and 256-bit data. ``rready`` and ``bready`` are high whenever the core is out of reset, and the block accepts R and B responses in any order across IDs. It has at most one transaction outstanding on each ID. W beats follow AW order without interleaving, and the block may present W before or with its AW.
 
 ================= ========== ==== ===== ====== =========================== ===============
 transaction       ID         LEN  SIZE  BURST  address                     W strobes
@@ -151,7 +151,7 @@ From the moment a write of a line is decided (a victim is captured or an uncache
 Descriptors
 ===========
 
-A descriptor transfers when ``dsc_valid`` and ``dsc_ready`` are both high at a rising edge of ``clk``. The block runs one at a time, and ``dsc_ready`` stays low from the transfer until its completion. Completion is ``dsc_done_valid`` high for one cycle with the descriptor's id and status.
+A descriptor transfers when ``dsc_valid`` and ``dsc_ready`` are both high at a rising edge of ``clk``. The block runs one at a time, and ``dsc_ready`` stays low from the transfer until its completion. ``dsc_ready`` may be high again in the completion cycle. Completion is ``dsc_done_valid`` high for one cycle with the descriptor's id and status.
 
 ========== ================================================
 bits       field
@@ -175,7 +175,7 @@ The lines from first to last, both included, are handled in ascending order.
    * - lock
      - As fetch, then lock is set. A locked line is ordinary in every other way.
    * - pin
-     - A pinned line is left as it is, with no writeback. A present unpinned line gets pin = 1 and dirty = 0 and keeps its data. If it was dirty, its data is written back, and the pin completes without waiting for the B response. A store that meets the pin either lands before it (and is written back) or after it (and stays in the scratchpad only). An absent line gets a free way with no AXI read, 64 zero bytes and pin = 1.
+     - A pinned line is left as it is, with no writeback. A present unpinned line gets pin = 1 and dirty = 0 and keeps its data. If it was dirty, its data is written back, and the pin completes without waiting for the B response. A later dirty line of the same descriptor waits for the writeback buffer, which holds one line until its B response. A store that meets the pin either lands before it (and is written back) or after it (and stays in the scratchpad only). An absent line gets a free way with no AXI read, 64 zero bytes and pin = 1.
    * - release
      - Lock and pin are cleared. A pinned line is invalidated and its data discarded. An absent line is left as it is.
 
@@ -215,7 +215,7 @@ The registers sit in the core domain, so an access takes a few ``clk`` and ``cfg
 Registers
 ---------
 
-``cfg_addr`` is the 32-bit word index. Unmapped addresses read 0 and ignore writes. Read-only registers ignore writes. The counters are 32 bits and wrap, and each counts at most one per request or descriptor. A write to a counter loads the written value, so writing 0 clears it. A counted event in the cycle of the write adds one to the written value. ``ECC_LAST`` clears on a write of any value.
+``cfg_addr`` is the 32-bit word index. Every register resets to 0 except ``CTRL``. Unused bits read 0 and ignore writes. Unmapped addresses read 0 and ignore writes. Read-only registers ignore writes. The counters are 32 bits and wrap, and each counts at most one per request or descriptor. A write to a counter loads the written value, so writing 0 clears it. A counted event in the cycle of the write adds one to the written value. ``ECC_LAST`` clears on a write of any value.
 
 .. list-table::
    :header-rows: 1
@@ -240,11 +240,11 @@ Registers
    * - 0x03
      - ECC_CORR_CNT
      - RW, write loads
-     - requests or descriptor lines that corrected a single-bit tag error
+     - requests, descriptor lines or walk lookups that corrected a single-bit tag error
    * - 0x04
      - ECC_UNCORR_CNT
      - RW, write loads
-     - requests or descriptor lines that met a double-bit tag error
+     - requests, descriptor lines or walk lookups that met a double-bit tag error
    * - 0x05
      - ECC_LAST
      - RO, write clears
@@ -276,7 +276,7 @@ Registers
    * - 0x0C
      - STATUS
      - RO
-     - [0] initialization sweep done, [1] BIST running, [2] BIST done
+     - [0] initialization sweep done, set by the first sweep after ``rst_n`` and kept through BIST, [1] BIST running, [2] BIST done
    * - 0x0D
      - WB_ERR_CNT
      - RW, write loads
@@ -286,7 +286,7 @@ A request that ends with ``rsp_error`` counts as neither a hit nor a miss. A req
 
 While ``ECC_INJECT.arm`` is set, the next tag entry write by an install, a dirty update, a lock, pin or release, or an invalidate has entry bit ``bit_a`` inverted after encoding, and ``bit_b`` as well when ``double`` is set. ``arm`` then clears by itself. The initialization sweep and scrubs are not injected. A single injected bit reads back as a corrected error, and two as a double-bit error. An error injected into the install of a miss is met by the replay of the request that missed. A single error is then corrected and counted within that request, and a double error ends that request with ``rsp_error`` (or a descriptor with status 4). The exception is an install into the set whose corrected copy the lane keeps after a scrub: the replay reads the kept copy, and the injected error shows once that copy has gone. An error injected into any other tag write shows at the next lookup of the set.
 
-``ECC_LAST`` is written on every corrected error (double = 0) and every double-bit error (double = 1). It names the lowest failing way of the set, with the dirty, lock and pin bits of its entry as corrected or, for a double error, as stored. When a set has both kinds, only the double errors are handled, and the single errors are corrected at the next lookup of the set.
+``ECC_LAST`` is written on every corrected error (double = 0) and every double-bit error (double = 1). It names the lowest way with the kind of error that is handled, double errors first, with the dirty, lock and pin bits of its entry as corrected or, for a double error, as stored. When a set has both kinds, only the double errors are handled, and the single errors are corrected at the next lookup of the set.
 
 A write of ``MAINT[0]`` = 1 is ignored while maintenance is busy and while BIST holds traffic. Maintenance writes back dirty unheld lines, invalidates every valid unheld line and leaves locked and pinned lines alone. It runs beside port traffic, so lines installed behind it stay valid. ``MAINT[0]`` stays 1 until the last writeback of the walk has had its B response, so once it reads 0 memory holds every line that the walk cleaned. It may stay 1 for one more write response when an eviction follows the walk's last writeback in the writeback buffer.
 
@@ -300,7 +300,7 @@ instruction     code     DR bits data register
 =============== ======== ======= ===================================================
 IDCODE          4'b0001  32      32'h2535_0001 (release 2.1, see IDCODE by release)
 MBIST_CTRL      4'b1000  1       start, captures and updates the current value
-MBIST_STATUS    4'b1001  13      capture only, [0] done, [k+1] fail flag of macro k
+MBIST_STATUS    4'b1001  13      capture only, [0] done, [k+1] fail flag of macro k, reads 0 while done is 0
 BYPASS          4'b1111  1       captures 0
 any other code  others   1       BYPASS (EXTEST 4'b0000 and SAMPLE/PRELOAD 4'b0010 included)
 =============== ======== ======= ===================================================
@@ -324,7 +324,7 @@ Releases 1.0 to 2.0 cannot be told apart by their IDCODE. From 2.1 on, every rel
 
 Macro k is a data bank for k = 0 to 7 (k = {half, pair, w}) and a tag macro for k = 8 to 11 (8 + {half, way[1]}). The fail flags are stable while done is 1. The BIST procedure is in the spm_cache specification, section Memory BIST.
 
-A start is taken only after the core has seen start low since its own reset. From a start, both load/store ports and the descriptor port go not ready. They take no request at a rising ``clk`` edge more than 4 ``clk`` cycles (4.704 ns) after the falling TCK edge in Update-DR that sets start: the two synchronizer flops take start at the first two rising edges after it, the BIST controller leaves idle at the third and the ready registers fall at the fourth. They may be ready again from the edge after the last write of the tag sweep. Requests and descriptors already accepted complete normally, then the march runs, then the tag sweep. The cache is empty afterwards, and dirty, locked and pinned lines are lost without a writeback. Done and the fail flags hold until start goes low. Done then clears, and the flags clear at the next start. If start falls while the march runs, BIST is abandoned and the sweep runs.
+A start is taken only after the core has seen start low since its own reset. From a start, both load/store ports and the descriptor port go not ready. They take no request at a rising ``clk`` edge more than 4 ``clk`` cycles (4.704 ns) after the falling TCK edge in Update-DR that sets start: the two synchronizer flops take start at the first two rising edges after it, the BIST controller leaves idle at the third and the ready registers fall at the fourth. They may be ready again from the edge after the last write of the tag sweep. Requests and descriptors already accepted complete normally, then the march runs, then the tag sweep. The cache is empty afterwards, and dirty, locked and pinned lines are lost without a writeback. Done and the fail flags hold until start goes low. Done then clears, and the status reads 0 until the next start's done. If start falls while the march runs, BIST is abandoned and the sweep runs. A start that falls before the march begins is dropped, and the block goes on with its cache.
 
 Scan
 ====
@@ -362,7 +362,7 @@ In an ``EXPECT`` line, the character for cycle c is the value that the cell c pl
 Resets
 ======
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. From the moment a reset is asserted, the ready and valid outputs of its domain are low (``tdo`` is not forced), so no transfer happens at the edge where reset begins.
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. From the moment a reset is asserted, the ready and valid outputs of its domain (``cfg_ack`` included) are low (``tdo`` is not forced), so no transfer happens at the edge where reset begins. Each of ``rst_n`` and ``cfg_rst_n`` must stay low across at least one rising edge of its own running clock.
 
 .. list-table::
    :header-rows: 1

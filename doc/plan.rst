@@ -205,7 +205,7 @@ ECC handling
 
 Any non-zero syndrome in the four ways of the looked-up set stops the request before its hit, masks, victim or hazard outcome is used. Masks, hold counts and re-encoded writes therefore only ever see clean entries.
 
-A single-bit error is corrected in place. The corrected entries are written back (a scrub), and the lane keeps the corrected set. Every lookup of that set reads the kept copy in place of the macro until the next tag write to the set other than an install, or until a scrub of another set replaces it. An install is any tag write that an MSHR makes as it finishes: the entry of a fill, the zeroed line of a pin, the rewritten entry of a line that was written back in place, and the invalid entry after a failed fill. An install into the kept set writes its entry into the kept copy as well, so the request whose miss brought the line does not meet the stuck bit a second time when it replays after the fill. The replay of the scrubbing request is one of those lookups, so a stuck tag bit cannot make it replay for ever. The stuck bit shows up again as a correction once the kept copy has gone. ``ECC_CORR_CNT`` counts one per request that corrects, however many ways were corrected, and ``ECC_LAST`` logs the lowest corrected way.
+A single-bit error is corrected in place. The corrected entries are written back (a scrub), and the lane keeps the corrected set. Every lookup of that set reads the kept copy in place of the macro until the next tag write to the set other than an install, or until a scrub of another set replaces it. An install is any tag write that an MSHR makes as it finishes: the entry of a fill, the zeroed line of a pin, the rewritten entry of a line that was written back in place, and the invalid entry after a failed fill, which is written only when its victim was valid. An install into the kept set writes its entry into the kept copy as well, so the request whose miss brought the line does not meet the stuck bit a second time when it replays after the fill. The replay of the scrubbing request is one of those lookups, so a stuck tag bit cannot make it replay for ever. The stuck bit shows up again as a correction once the kept copy has gone. ``ECC_CORR_CNT`` counts one per request that corrects, however many ways were corrected, and ``ECC_LAST`` logs the lowest corrected way.
 
 A double-bit error invalidates the way (the entry is written as zero), counts in ``ECC_UNCORR_CNT`` and logs set, way and the entry's dirty, lock and pin bits in ``ECC_LAST``. The request ends with ``rsp_error``, or a descriptor with status 4. Every way of the set with a double error is invalidated and the lowest is logged. Single errors in other ways of that set are left for the next lookup to correct. Note that a dirty or pinned line that loses its entry this way loses its data, which is why ``ECC_LAST`` records those bits.
 
@@ -267,7 +267,7 @@ Release clears lock and pin. A released pinned line is invalidated and its data 
 Maintenance
 -----------
 
-Writing ``MAINT[0]`` = 1 starts a walk over all 128 sets that cleans and invalidates every valid unheld line. Dirty lines are written back before they are invalidated, through the same victim path and ordering rules as an eviction. Locked and pinned lines are left alone. A set with a double-bit error has its failing ways invalidated and logged, and the walk then goes on with the set's other ways. The walk runs beside port traffic, so a line that a port installs after the walk has passed its set stays valid. A waiting walk looks up its set again only when an MSHR that it waits for installs its line or ends its install reservation, so other events, such as a writeback's B response, cost the ports no lookup. ``MAINT[0]`` reads 1 until the last writeback of the walk has had its B response. The walk moves on from a dirty line only once the writeback buffer has captured it, and the buffer takes one line at a time, so when the walk passes its last set its last writeback is either done or still in the buffer. The walk therefore stays busy after the last set while the buffer waits for a B response. If the buffer holds a later eviction by then, ``MAINT[0]`` also waits for that B, which is at most one write longer. A write while busy, or while BIST holds traffic, is ignored.
+Writing ``MAINT[0]`` = 1 starts a walk over all 128 sets that cleans and invalidates every valid unheld line. The walk visits the sets in ascending order from set 0. Dirty lines are written back before they are invalidated, through the same victim path and ordering rules as an eviction. Locked and pinned lines are left alone. A set with a double-bit error has its failing ways invalidated and logged, and the walk then goes on with the set's other ways. The walk runs beside port traffic, so a line that a port installs after the walk has passed its set stays valid. A waiting walk looks up its set again only when an MSHR that it waits for installs its line or ends its install reservation, so other events, such as a writeback's B response, cost the ports no lookup. ``MAINT[0]`` reads 1 until the last writeback of the walk has had its B response. The walk moves on from a dirty line only once the writeback buffer has captured it, and the buffer takes one line at a time, so when the walk passes its last set its last writeback is either done or still in the buffer. The walk therefore stays busy after the last set while the buffer waits for a B response. If the buffer holds a later eviction by then, ``MAINT[0]`` also waits for that B, which is at most one write longer. A write while busy, or while BIST holds traffic, is ignored.
 
 Registers, TAP and BIST
 =======================
@@ -281,7 +281,7 @@ Memory BIST
 
 One controller in the core domain runs March C- on all 12 macros in parallel at the full core clock. The elements are {up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0}, run once with a solid background and once with the alternating 0101 background. Banks are tested over 256 words and tag macros over 64 words, through their write and read ports. Each macro wrapper holds the collar mux and a comparator that checks read data one cycle after the read and sets a sticky fail flag on any mismatch.
 
-``MBIST_CTRL.start`` crosses to the core clock through a two-flop synchronizer. The core takes a start only after it has seen start low since its own reset, so a start left set through ``rst_n`` does not rerun BIST. For this to hold, the start synchronizer is not cleared by ``rst_n`` and follows ``MBIST_CTRL`` through a core reset. When it was cleared, the controller saw start low for two cycles after ``rst_n`` and took the still-set start as a new one. Only ``trst_n`` or Test-Logic-Reset brings start low. On a start, the ports and the descriptor port go not ready, and the march begins once the block has drained (queues, lanes, MSHRs, writeback, uncached path, AXI, descriptor engine and maintenance all idle). At the end, done is set and the initialization sweep rewrites all tag words as zero. The cache is empty after BIST, and dirty and held lines are lost. Done and the fail flags hold until start is seen low. Done then clears, and the flags clear at the next start. If start falls while the march runs (for example through ``trst_n``), BIST is abandoned and the sweep runs.
+``MBIST_CTRL.start`` crosses to the core clock through a two-flop synchronizer. The core takes a start only after it has seen start low since its own reset, so a start left set through ``rst_n`` does not rerun BIST. For this to hold, the start synchronizer is not cleared by ``rst_n`` and follows ``MBIST_CTRL`` through a core reset. When it was cleared, the controller saw start low for two cycles after ``rst_n`` and took the still-set start as a new one. Only ``trst_n`` or Test-Logic-Reset brings start low. On a start, the ports and the descriptor port go not ready, and the march begins once the block has drained (queues, lanes, MSHRs, writeback, uncached path, AXI, descriptor engine and maintenance all idle). At the end, done is set and the initialization sweep rewrites all tag words as zero. The cache is empty after BIST, and dirty and held lines are lost. Done and the fail flags hold until start is seen low. Done then clears, and the status reads 0 until the next start's done. If start falls while the march runs (for example through ``trst_n``), BIST is abandoned and the sweep runs.
 
 The procedure through the TAP is:
 
