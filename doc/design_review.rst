@@ -269,4 +269,4 @@ Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carr
      - With late write responses, the writeback buffer always went to the MSHR with the lower index when both claimed it. While port 0 kept missing over dirty victims, MSHR 0 claimed the buffer again at each B response and a dirty victim of MSHR 1 waited behind each of its writebacks. In the ``victims`` test under ``+axi_late_b`` a port 0 request waited more than its bound of 1,769 cycles (first at cycle 121,786), and one store miss of port 1 waited 3,865 cycles for its answer. The specification gave the buffer no order, and a steady stream of evictions from one MSHR holds the other off without bound.
      - forward-progress fault
      - Fixed in 2.1 as a metal-only ECO. When both MSHRs claim the free buffer, it goes to the one after its last owner, and ``owner`` resets to 0 (specification, section Misses, fills and the uncached path). No register is added.
-     - The per-request bound of the ``victims`` test, in the sign-off run with ``+axi_late_b``, which failed on the 2.0 RTL and passes on 2.1.
+     - The per-request bound of the ``victims`` test, in the sign-off run with ``+axi_late_b``, which failed on the 2.0 RTL and passed on 2.1. That bound counted three writes and was too short for a mix of misses and descriptors under late writes. The specification, section Verification, now counts five and gives no bound where another requester can take a freed MSHR. The five-write bound has not been run on the 2.0 RTL.

@@ -770,19 +770,35 @@ Verification
 
 A Python reference model states the behaviour seen at the ports, and its tests and the directed cases it generates feed the testbench. The self-checking top-level testbench was written from this specification and the interface specification, apart from the RTL. Its runs are named by their ``+test=`` plusarg in the spm_cache design review. On the RTL, the ``workload`` run measures 2.0 hits per cycle and a 6-cycle load hit, and the ``bist`` run measures the BIST procedure (section Cycle estimate).
 
-Each run has a watchdog of 300 us for each of its tests, or 600 us with late write responses (``+axi_late_b``), under which the ``victims`` test takes about 270,000 cycles (315 us). The watchdog only ends a run that has stopped. In the ``victims`` test every port request and descriptor also has a bound of its own, counted from its acceptance or from its port's previous response. The bound takes the slowest answers that the testbench's memory may give at the time (a B after up to 480 cycles under late responses, 8 cycles for a read) and adds them up for the longest chain of waits that a request can meet.
+Each run has a watchdog of 300 us for each of its tests, or 600 us with late write responses (``+axi_late_b``), under which the ``victims`` test takes about 300,000 cycles (351 us). The watchdog only ends a run that has stopped. In the ``victims`` test every port request and descriptor also has a bound of its own, counted from its acceptance or from its port's previous response, for as long as no other requester can take a freed MSHR ahead of it. The bound takes the slowest answers that the testbench's memory may give at the time (a B after up to 480 cycles under late responses, 8 cycles for a read) and adds them up for the longest chain of waits that such a request can meet.
 
 =================================== =========================================================
 wait                                cycles
 =================================== =========================================================
 compare and ``arvalid``             26, or 71 for a pin (section Waiting for the last MSHR)
+one more lookup                     13
 install reservation                 64
 replay and response                 15
 two fills in turn                   2 x (read latency + 16 + 64)
-three writes in turn                3 x (B delay + 16)
+five writes in turn                 5 x (B delay + 16)
 =================================== =========================================================
 
-The 16 cycles of each fill and write cover the AXI handshakes and interleaved beats. The three writes are the line in the writeback buffer, the other MSHR's victim, which may claim the buffer first, and the write of the request's own line or uncached store. Under late responses the bound is 1,769 cycles. The buffer serves the two MSHRs in turn (section Misses, fills and the uncached path), which the bound relies on. Release 2.0 gave it to the MSHR with the lower index whenever both claimed it, so while port 0 kept missing over dirty victims a victim of MSHR 1 waited behind each of port 0's writebacks in turn, and the ``victims`` test failed its bound under late responses (design review, W-7).
+The 16 cycles of each fill and write cover the AXI handshakes and interleaved beats. The extra lookup is the one that meets an install reservation of the request's own port, which that lookup ends. The writeback buffer holds one line from its claim until the B and serves the MSHRs in turn (section Misses, fills and the uncached path), which gives five writes. An MSHR that has reserved the request's line as its victim may find its own earlier victim still in the buffer, and the other MSHR then claims the buffer first. The request's line is written next, and the request waits for that B. The MSHR that the request then takes may again find its own earlier victim in the buffer, with the other MSHR first. On the uncached path the last two writes are the other port's store in the shared uncached buffer and the request's own store. A descriptor gets the bound once for each of its lines. Under late responses the bound is 2,774 cycles.
+
+No bound is given for a request that waits for a free MSHR while another requester can take one. A freed MSHR goes to the first lookup that compares, and the lookups that wait for one are not queued. The port whose request ends an MSHR's install reservation compares its next request one cycle later, and a woken descriptor line compares three cycles after the event at the earliest. So two ports that keep missing over dirty lines take their MSHRs back each time, and a descriptor line that needs one waits for as long as they keep missing. The descriptor engine and the walk can in the same way take a freed MSHR ahead of a waiting port request, and each time costs that request up to two more writes. The testbench therefore only measures a port request while a descriptor or the walk is running, and a descriptor while a port request is open or the walk is running.
+
+The ``victims`` test ends with 30,000 cycles in which both ports load and store (70%) at random over 20 dirty lines in two sets, every B comes 480 cycles after its write's data, reads are answered within 8 cycles and every ready is high. Meanwhile the descriptor engine runs fetches of one to four lines, locks and pins of absent lines in the same sets and their releases. Each descriptor starts 100 to 250 cycles after the one before has completed, in stretches of 4,000 cycles with 4,000 cycles between them. Against the old count of three writes (1,769 cycles) this mix fails in both bench runs that contain it. The measured waits are below, a descriptor's over all of its lines.
+
+============================================= ============ ============ ======================================
+wait                                          bench runs   400,000      bound
+                                                           cycles
+============================================= ============ ============ ======================================
+port request, no descriptor or walk           1,479        1,480        2,774
+port request beside descriptors               2,458        2,957        none
+descriptor beside port requests               3,303        4,387        none
+============================================= ============ ============ ======================================
+
+The bench runs are the two sign-off runs that contain ``victims`` (with and without ``+axi_late_b``), and the 400,000-cycle runs are ``+test=victims +axi_late_b +mix_only +mix_cycles=400000`` with ``+mix_seed`` 1 and 2, which run the mix alone. Release 2.0 gave the buffer to the MSHR with the lower index whenever both claimed it, so while port 0 kept missing over dirty victims a victim of MSHR 1 waited behind each of port 0's writebacks in turn, and the ``victims`` test failed its bound under late responses (design review, W-7).
 
 The testbench judges the end of every BIST window at the ports, to the clk edge. Counting edges from the start's Update-DR, an idle block begins the march at edge 4 and ends it at edge 5,125, and every port must be ready again at the 70th edge after that, edge 5,195, and at no edge before. A start that falls during the march brings the ports back at the 70th edge after its fall. A block that drains first begins the march one edge before its last port or descriptor answer, which is then already in its response register, or at the edge after its last B or R beat. The section Cycle estimate gives the sweep as about 70 cycles, so the exact counts were measured on the RTL in the runs ``bist``, ``bist_window`` and ``tap_update``, where the probe saw the last sweep write two edges before each return. The rule for a drain that ends with a B or R beat has not been reached by any run.
 

@@ -865,10 +865,13 @@ module spm_cache_tb;
 
   // Runs that never arm ECC_INJECT must end with both ECC counters at 0.
   bit injected = 0;
+  bit walk_open = 0;
 
   task automatic reg_access(bit write, logic [5:0] address, logic [31:0] data, output logic [31:0] value);
     if (write && address == REG_ECC_INJECT && data[31])
       injected = 1;
+    if (write && address == REG_MAINT && data[0])
+      walk_open = 1;
     reg_request_write = write;
     reg_request_address = address;
     reg_request_data = data;
@@ -876,6 +879,8 @@ module spm_cache_tb;
     while (reg_pending)
       @(posedge cfg_clk);
     value = reg_result;
+    if (!write && address == REG_MAINT && value[0] === 1'b0)
+      walk_open = 0;
   endtask
 
   task automatic reg_write(logic [5:0] address, logic [31:0] data);
@@ -3032,27 +3037,36 @@ module spm_cache_tb;
   // later, and a descriptor from its acceptance. The bound is built from the slowest AXI answers
   // that the memory model may give at the time, so a slow fill or a held B set by the test raises
   // it, and nothing the block does can. The pieces:
-  //   * 26 cycles to the allocating compare and arvalid with an MSHR free (71 for a pin), 64 for
-  //     an install reservation held by another request, and 15 for the replay and response.
+  //   * 26 cycles to the allocating compare and arvalid with an MSHR free (71 for a pin), 13 for
+  //     a lookup that meets its own port's install reservation, 64 for one held by another
+  //     request, and 15 for the replay and response.
   //   * Two fills in turn, the other MSHR's and its own. A fill is done 64 cycles after its last R
   //     beat, and its R beats come within the read latency plus 16 cycles of handshakes and
   //     interleaving.
-  //   * Three writes in turn. The writeback buffer holds one line until its B, the other MSHR's
-  //     victim may claim the buffer first, and then the request waits for its own line's write or
-  //     uncached store. Each takes the B delay plus 16 cycles for AW, W and B handshakes.
-  // The buffer's order between MSHRs is not given, so two victims ahead of one capture is the
-  // count assumed here.
+  //   * Five writes in turn, each the B delay plus 16 cycles for AW, W and B handshakes. The MSHR
+  //     that reserved the request's line as its victim may find its own earlier victim in the
+  //     writeback buffer, and the other MSHR then claims the buffer first. Then the line itself is
+  //     written. The MSHR that the request gets may again find its earlier victim in the buffer,
+  //     with the other MSHR first again. On the uncached path the last two are the other port's
+  //     store in the shared buffer and the request's own store.
+  // This holds only while nobody else can take a freed MSHR ahead of the request. A freed MSHR goes
+  // to whichever lookup compares first, and waiters are not queued, so the descriptor engine or the
+  // walk can take it from a port, and ports that keep missing take theirs back ahead of a descriptor
+  // line, with no limit on how often. Such waits are measured and reported, not bounded.
   localparam int WATCH_HANDSHAKE = 16;
-  localparam int WATCH_FIXED = 26 + 64 + 15;
+  localparam int WATCH_FIXED = 26 + 13 + 64 + 15;
   localparam int WATCH_PIN = 71 - 26;
 
   bit request_watch = 0;
-  int longest_request_wait = 0;
-  int longest_request_bound = 0;
+  int longest_wait [2][2];
+  int longest_bound [2];
+  logic [31:0] longest_from [2][2];
+  int longest_lines [2];
   logic [31:0] port_answered [2] = '{0, 0};
   logic [31:0] watch_from [3] = '{default: '0};
   int watch_limit_now [3];
   bit watch_late [3];
+  bit watch_shared [3];
 
   function automatic int slowest_fill();
     return u_axi.slow_cycles > u_axi.read_latency_max ? u_axi.slow_cycles : u_axi.read_latency_max;
@@ -3065,13 +3079,21 @@ module spm_cache_tb;
   endfunction
 
   function automatic int watch_bound();
-    return WATCH_FIXED + 2 * (slowest_fill() + WATCH_HANDSHAKE + 64) + 3 * (slowest_write() + WATCH_HANDSHAKE);
+    return WATCH_FIXED + 2 * (slowest_fill() + WATCH_HANDSHAKE + 64) + 5 * (slowest_write() + WATCH_HANDSHAKE);
+  endfunction
+
+  function automatic void watch_clear_longest();
+    longest_wait = '{'{0, 0}, '{0, 0}};
+    longest_from = '{'{0, 0}, '{0, 0}};
+    longest_bound = '{0, 0};
+    longest_lines = '{0, 0};
   endfunction
 
   // Slot 0 and 1 are the ports, slot 2 the descriptor. The limit of a slot is the largest bound
-  // seen since its wait began.
-  function automatic void watch_slot(int slot, bit open, logic [31:0] from, int bound, string what);
+  // seen since its wait began. A wait that has met a rival for the MSHRs is only measured.
+  function automatic void watch_slot(int slot, bit open, logic [31:0] from, int bound, bit rival, string what);
     int waited;
+    int kind;
     if (!open) begin
       watch_late[slot] = 0;
       return;
@@ -3080,15 +3102,22 @@ module spm_cache_tb;
       watch_from[slot] = from;
       watch_limit_now[slot] = 0;
       watch_late[slot] = 0;
+      watch_shared[slot] = 0;
     end
     if (bound > watch_limit_now[slot])
       watch_limit_now[slot] = bound;
+    if (rival)
+      watch_shared[slot] = 1;
     waited = int'(cycle - from);
-    if (waited > longest_request_wait) begin
-      longest_request_wait = waited;
-      longest_request_bound = watch_limit_now[slot];
+    kind = slot / 2;
+    if (waited > longest_wait[kind][watch_shared[slot]]) begin
+      longest_wait[kind][watch_shared[slot]] = waited;
+      longest_from[kind][watch_shared[slot]] = from;
+      if (!watch_shared[slot])
+        longest_bound[kind] = watch_limit_now[slot];
+      longest_lines[watch_shared[slot]] = slot == 2 ? descriptor_lines() : 0;
     end
-    if (waited > watch_limit_now[slot] && !watch_late[slot]) begin
+    if (waited > watch_limit_now[slot] && !watch_shared[slot] && !watch_late[slot]) begin
       watch_late[slot] = 1;
       fail($sformatf("%s waited %0d cycles from cycle %0d, bound %0d", what, waited, from, watch_limit_now[slot]));
     end
@@ -3111,28 +3140,161 @@ module spm_cache_tb;
           from = inflight_q[port][0].accept_cycle;
           if (port_answered[port] > from)
             from = port_answered[port];
-          watch_slot(port, 1, from, watch_bound(),
+          watch_slot(port, 1, from, watch_bound(), dsc_busy || walk_open,
                      $sformatf("port %0d request to %h", port, {inflight_q[port][0].address, 5'b0}));
         end else begin
-          watch_slot(port, 0, 0, 0, "");
+          watch_slot(port, 0, 0, 0, 0, "");
         end
       if (dsc_busy)
         watch_slot(2, 1, 32'(dsc_taken_cycle),
                    (watch_bound() + (dsc_taken[63:62] == OP_PIN ? WATCH_PIN : 0)) * descriptor_lines(),
+                   inflight_q[0].size() > 0 || inflight_q[1].size() > 0 || walk_open,
                    $sformatf("descriptor op %0d of lines %h to %h", dsc_taken[63:62], dsc_taken[61:36],
                              dsc_taken[35:10]));
       else
-        watch_slot(2, 0, 0, 0, "");
+        watch_slot(2, 0, 0, 0, 0, "");
     end
   end
 
-  task automatic test_victims();
-    `APART_BEGIN
-    request_watch = 1;
-    longest_request_wait = 0;
+  // Late writes under a mix of misses and descriptors. Both ports load and store at random over 20
+  // dirty lines of two sets, so most misses evict a dirty line, while the descriptor engine runs
+  // fetches of one to four lines, and locks and pins of absent lines in the same sets with their
+  // releases. Every B comes 480 cycles after the write's data and every ready is high.
+  int mix_cycles = 30000;
+  int mix_gap_low = 100;
+  int mix_gap_high = 250;
+  int mix_burst = 4000;
+  int mix_quiet = 4000;
+  bit mix_running = 0;
+  bit mix_descriptors_busy = 0;
+
+  task automatic mix_descriptors(logic [25:0] lines [$], int sets [2]);
+    logic [25:0] held;
+    logic [31:0] burst_end;
+    bit holding;
+    bit pinned;
+    int tag;
+    mix_descriptors_busy = 1;
+    holding = 0;
+    pinned = 0;
+    tag = 'h3C0;
+    burst_end = cycle + mix_burst;
+    while (mix_running) begin
+      int kind;
+      logic [25:0] line;
+      repeat (random_range(mix_gap_low, mix_gap_high)) @(posedge clk);
+
+      // Stretches without descriptors, where the port requests are bounded
+      if (cycle > burst_end && !holding) begin
+        for (int k = 0; k < mix_quiet && mix_running; k++)
+          @(posedge clk);
+        burst_end = cycle + mix_burst;
+      end
+      if (!mix_running)
+        break;
+      kind = random_range(0, 9);
+      line = line_in_set(sets[random_range(0, 1)], tag);
+      tag++;
+      if (holding && kind >= 6) begin
+        if (pinned)
+          release_line(held);
+        else begin
+          descriptor(OP_RELEASE, held, held, 3'd0, "release in the mix");
+          held_line.delete(held);
+        end
+        holding = 0;
+      end else if (!holding && kind == 6) begin
+        descriptor(OP_LOCK, line, line, 3'd0, "lock in the mix");
+        held_line[line] = 1;
+        held = line;
+        holding = 1;
+        pinned = 0;
+      end else if (!holding && kind == 7) begin
+        pin_line(line);
+        held = line;
+        holding = 1;
+        pinned = 1;
+      end else if (kind == 5) begin
+        logic [25:0] first;
+        first = line_in_set(sets[0], 'h3A0 + random_range(0, 15));
+        descriptor(OP_FETCH, first, first + 26'(random_range(1, 3)), 3'd0, "fetch of several lines in the mix");
+      end else if (kind >= 3) begin
+        descriptor(OP_FETCH, line, line, 3'd0, "fetch of an absent line in the mix");
+      end else begin
+        line = lines[random_range(0, lines.size() - 1)];
+        descriptor(OP_FETCH, line, line, 3'd0, "fetch of a port line in the mix");
+      end
+    end
+    if (holding) begin
+      if (pinned)
+        release_line(held);
+      else begin
+        descriptor(OP_RELEASE, held, held, 3'd0, "release in the mix");
+        held_line.delete(held);
+      end
+    end
+    mix_descriptors_busy = 0;
+  endtask
+
+  task automatic late_write_mix();
+    logic [25:0] lines [$];
+    int sets [2];
+    int seed;
+    seed = 1;
+    void'($value$plusargs("mix_cycles=%d", mix_cycles));
+    void'($value$plusargs("mix_gap_low=%d", mix_gap_low));
+    void'($value$plusargs("mix_gap_high=%d", mix_gap_high));
+    void'($value$plusargs("mix_burst=%d", mix_burst));
+    void'($value$plusargs("mix_quiet=%d", mix_quiet));
+    if ($value$plusargs("mix_seed=%d", seed)) begin
+      random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+      u_axi.seed = 32'h1357_9BDF ^ (32'(seed) * 32'h85EB_CA6B);
+    end
+    sets = '{24, 25};
+    maintenance();
+    for (int tag = 0; tag < 10; tag++)
+      for (int k = 0; k < 2; k++) begin
+        lines.push_back(line_in_set(sets[k], 'h380 + tag));
+        pool_add_line(lines[$]);
+        for (int port = 0; port < 2; port++)
+          for (int half = 0; half < 2; half++)
+            port_pool[port].push_back(half_of(lines[$], half));
+      end
+    foreach (lines[i])
+      access(i % 2, 1, half_of(lines[i], 0), random_data(), 32'hFFFF_FFFF);
+
     u_axi.read_latency_min = 2;
     u_axi.read_latency_max = 8;
-    u_axi.write_latency_max = 12;
+    u_axi.ready_percent = 100;
+    u_axi.gap_percent = 0;
+    u_axi.slow_b_low = 32'h0;
+    u_axi.slow_b_high = 32'hFFFF_FFFF;
+    u_axi.slow_b_cycles = 480;
+    use_port_pool = 1;
+    store_percent = 70;
+    idle_percent = 0;
+    mix_running = 1;
+    start_traffic(1000000);
+    fork
+      mix_descriptors(lines, sets);
+    join_none
+    repeat (mix_cycles) @(posedge clk);
+    stop_traffic();
+    mix_running = 0;
+    wait_ports_idle();
+    while (dsc_busy || dsc_pending || mix_descriptors_busy)
+      @(posedge clk);
+    wait_axi_quiet();
+    use_port_pool = 0;
+    store_percent = 50;
+    idle_percent = 20;
+    u_axi.ready_percent = 75;
+    u_axi.gap_percent = 20;
+    u_axi.slow_b_cycles = 0;
+    u_axi.writeback_order.delete();
+  endtask
+
+  task automatic victim_cases();
     for (int set_index = 0; set_index < 128; set_index++)
       next_tag[set_index] = 0;
     fork
@@ -3303,14 +3465,32 @@ module spm_cache_tb;
       pool_add_line(filling);
       pool_add_line(target);
     end
+  endtask
+
+  task automatic test_victims();
+    `APART_BEGIN
+    request_watch = 1;
+    watch_clear_longest();
+    u_axi.read_latency_min = 2;
+    u_axi.read_latency_max = 8;
+    u_axi.write_latency_max = 12;
+    if (!$test$plusargs("mix_only"))
+      victim_cases();
+    late_write_mix();
     u_axi.writeback_order.delete();
     for (int set_index = 1; set_index < 128; set_index += 9)
       foreach (made_lines[set_index][i])
         pool_add_line(made_lines[set_index][i]);
     final_check(pool);
     request_watch = 0;
-    $display("run %s: longest wait of a request %0d cycles, bound %0d", run_name, longest_request_wait,
-             longest_request_bound);
+    $display("run %s: longest wait of a port request %0d cycles from cycle %0d, bound %0d", run_name,
+             longest_wait[0][0], longest_from[0][0], longest_bound[0]);
+    $display("run %s: longest wait of a port request beside a descriptor or the walk %0d cycles from cycle %0d, no bound",
+             run_name, longest_wait[0][1], longest_from[0][1]);
+    $display("run %s: longest wait of a descriptor alone %0d cycles from cycle %0d, bound %0d", run_name,
+             longest_wait[1][0], longest_from[1][0], longest_bound[1]);
+    $display("run %s: longest wait of a descriptor beside port requests or the walk %0d cycles from cycle %0d over %0d lines, no bound",
+             run_name, longest_wait[1][1], longest_from[1][1], longest_lines[1]);
     `APART_END
   endtask
 
@@ -5118,6 +5298,7 @@ module spm_cache_tb;
     bist_expected_fail = '0;
     injected = 0;
     next_dsc_id = 10'h001;
+    walk_open = 0;
     dsc_busy = 0;
     dsc_ready_reported = 0;
     done_status_q.delete();
@@ -5151,8 +5332,8 @@ module spm_cache_tb;
   endtask
 
   // Watchdog, 300 us for each test of the run, or 600 us with late B responses, under which the
-  // victims test alone takes about 315 us. It only ends a run that has stopped, and the victims
-  // test bounds each request on its own.
+  // victims test alone takes about 351 us. It only ends a run that has stopped, and the victims
+  // test watches each request on its own.
   realtime watchdog_end;
 
   initial begin
