@@ -147,7 +147,7 @@ module spm_cache_tb;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h2535_0001;
+  localparam logic [31:0] IDCODE = 32'h3535_0001;
 
   localparam logic [31:0] PENDING = 32'hFFFF_FFFF;
   localparam int REQUEST_TIMEOUT = 20000;
@@ -1105,6 +1105,22 @@ module spm_cache_tb;
     if (cfg_rst_n === 1'b0 && cfg_ack !== 1'b0)
       fail("cfg_ack not low in cfg_rst_n");
 
+  // The core counts as in reset from the fall of rst_n to the second clk edge after its rise, where
+  // its synchronizer lets go. A register request that the cfg half holds is answered only after that.
+  int core_release_edges = 0;
+
+  always @(posedge clk)
+    core_release_edges <= rst_n === 1'b0 ? 0 : (core_release_edges < 2 ? core_release_edges + 1 : 2);
+
+  always @(posedge cfg_ack)
+    if (core_reset_seen && cfg_reset_seen && (rst_n === 1'b0 || core_release_edges < 2))
+      fail("cfg_ack rose while the core was in reset");
+
+  bit cfg_ack_at_reset = 0;
+
+  always @(negedge rst_n)
+    cfg_ack_at_reset = cfg_ack === 1'b1;
+
   // The read data crosses from the core clock held under the synchronized acknowledge, so
   // cfg_rdata may change only at the edge where cfg_ack rises, never between accesses.
   // cfg_rdata has no reset, and the first sample after cfg_rst_n is only a reference.
@@ -1514,6 +1530,12 @@ module spm_cache_tb;
       reset_in_phase(phase, 2);
     end
 
+    // rst_n at each clk cycle of a WB_ERR_CNT access, from before the core takes it to past cfg_ack
+    for (int offset = 6; offset <= 28; offset++) begin
+      reset_in_access(0, offset);
+      reset_in_access(1, offset);
+    end
+
     // trst_n in each TAP phase, then IDCODE in the first scan
     for (int phase = 0; phase < 4; phase++)
       trst_in_tap_phase(phase);
@@ -1670,6 +1692,54 @@ module spm_cache_tb;
       wait_ports_idle();
   endtask
 
+  // WB_ERR_CNT holds 5555 when a read or write of it is raised, and rst_n falls offset clk cycles later
+  // for 10 cycles. The access must be answered after the reset and done there, so a read returns the
+  // reset value 0 and a write stays. An access answered before rst_n fell is judged as done before it.
+  task automatic reset_in_access(bit write, int offset);
+    logic [31:0] written;
+    logic [31:0] value;
+    bit answered_before;
+    string what;
+    int waited;
+    what = $sformatf("rst_n %0d clk cycles into a %s of WB_ERR_CNT: ", offset, pick_text(write, "write", "read"));
+    written = 32'h0000_2A00 + 32'(offset);
+    reg_write(REG_WB_ERR_CNT, 32'h5555);
+    @(posedge cfg_clk);
+    cfg_req <= 1'b1;
+    cfg_write <= write;
+    cfg_addr <= REG_WB_ERR_CNT;
+    cfg_wdata <= written;
+    repeat (offset) @(posedge clk);
+    assert_rst_n();
+    answered_before = cfg_ack_at_reset;
+    release_rst_n(10);
+
+    waited = 0;
+    while (cfg_ack !== 1'b1 && waited < 4000) begin
+      @(posedge cfg_clk);
+      waited++;
+    end
+    if (waited >= 4000)
+      fail({what, "request held through rst_n never answered"});
+    value = cfg_rdata;
+    cfg_req <= 1'b0;
+    while (cfg_ack !== 1'b0)
+      @(posedge cfg_clk);
+    if (answered_before)
+      $display("run %s: %sanswered before rst_n", run_name, what);
+
+    if (!write) begin
+      if (value !== (answered_before ? 32'h5555 : 32'h0))
+        fail($sformatf("%sread returned %h, expected %h", what, value, answered_before ? 32'h5555 : 32'h0));
+    end else begin
+      reg_read(REG_WB_ERR_CNT, value);
+      if (value !== (answered_before ? 32'h0 : written))
+        fail($sformatf("%sregister reads %h after the write, expected %h", what, value,
+                       answered_before ? 32'h0 : written));
+    end
+    wait_ready(2000, what);
+  endtask
+
   task automatic trst_in_tap_phase(int phase);
     bit unused;
     realtime when;
@@ -1766,8 +1836,83 @@ module spm_cache_tb;
       pool_add_line(dirty);
       pool_add_line(clean);
     end
+
+    // Stores into a line installed while the lane keeps the corrected copy of its set, at each spacing
+    for (int store_gap = 0; store_gap <= 2; store_gap++)
+      for (int load_gap = 0; load_gap <= 8; load_gap++)
+        kept_set_stores(96 + 9 * store_gap + load_gap, store_gap, load_gap);
     final_check(pool);
     `APART_END
+  endtask
+
+  // Port 0 alone. A scrub of set_index leaves the lane's kept copy, and an injection is armed again. Both
+  // halves of an absent line of the set are then stored, store_gap idle cycles apart, and half 0 is loaded
+  // load_gap idle cycles later. The error goes into the install, which the kept copy hides. Six misses
+  // in the set then evict the line, which must be written back once with both stores.
+  task automatic kept_set_stores(int set_index, int store_gap, int load_gap);
+    logic [25:0] first;
+    logic [25:0] target;
+    logic [255:0] data [2];
+    int written;
+    string what;
+    first = line_in_set(set_index, 'h5C1);
+    target = line_in_set(set_index, 'h5C2);
+    what = $sformatf("stores into kept set %0d, gaps %0d and %0d: ", set_index, store_gap, load_gap);
+    pool_add_line(first);
+    pool_add_line(target);
+
+    // Dirty update of the first line with bit 25 flipped, then the load that corrects and scrubs it
+    access(0, 0, half_of(first, 0));
+    reg_write(REG_ECC_CORR_CNT, 0);
+    reg_write(REG_ECC_UNCORR_CNT, 0);
+    reg_write(REG_ECC_LAST, 0);
+    reg_write(REG_ECC_INJECT, 32'h8000_0019);
+    access(0, 1, half_of(first, 0), random_data(), 32'hFFFF_FFFF);
+    access(0, 0, half_of(first, 0));
+    reg_expect(REG_ECC_INJECT, 32'h0, 32'h8000_0000, what);
+    reg_expect(REG_ECC_CORR_CNT, 32'h1, 32'hFFFF_FFFF, what);
+    reg_expect(REG_ECC_LAST, {1'b1, 18'h0, 1'b0, 1'b0, 1'b1, 1'b0, 2'd0, 7'(set_index)}, 32'hFFFF_FFFF, what);
+
+    // Half 1, then half 0, then a load of half 0, with the requests placed on falling edges so that the
+    // driver presents each at the next rising edge. The injected bit lies outside the tag and valid bit,
+    // because the hit compare reads the raw entry and a flipped tag would only turn the error into a miss.
+    reg_write(REG_ECC_INJECT, 32'h8000_0000 | 32'(23 + load_gap));
+    data[0] = random_data();
+    data[1] = random_data();
+    @(negedge clk);
+    send(0, 1, half_of(target, 1), data[1], 32'hFFFF_FFFF);
+    repeat (1 + store_gap) @(negedge clk);
+    send(0, 1, half_of(target, 0), data[0], 32'hFFFF_FFFF);
+    repeat (1 + load_gap) @(negedge clk);
+    send(0, 0, half_of(target, 0));
+    wait_ports_idle();
+
+    // Six misses in the set evict the line.
+    for (int k = 0; k < 6; k++) begin
+      pool_add_line(line_in_set(set_index, 'h5C3 + k));
+      send(0, 0, half_of(line_in_set(set_index, 'h5C3 + k), k % 2));
+    end
+    wait_ports_idle();
+    wait_axi_quiet();
+    written = u_axi.writes_of_line.exists(target) ? u_axi.writes_of_line[target] : 0;
+    if (written != 1)
+      fail($sformatf("%sline %h written %0d times, expected once", what, {target, 6'h0}, written));
+    for (int half = 0; half < 2; half++)
+      if (u_axi.read_half(half_of(target, half)) !== data[half])
+        fail($sformatf("%smemory at %h is %h after the eviction, expected the store %h", what,
+                       {half_of(target, half), 5'h0}, u_axi.read_half(half_of(target, half)), data[half]));
+    send(0, 0, half_of(target, 0));
+    send(0, 0, half_of(target, 1));
+    wait_ports_idle();
+
+    // The first store's dirty update rewrites the line's entry from the kept copy, so the injected bit is
+    // gone before a read of the macro can count it. A lookup that read the macro before that write landed
+    // must replay and count nothing, so the counters still show the scrub of the first step alone.
+    reg_expect(REG_ECC_INJECT, 32'h0, 32'h8000_0000, what);
+    reg_expect(REG_ECC_CORR_CNT, 32'h1, 32'hFFFF_FFFF, {what, "after the eviction, "});
+    reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, {what, "after the eviction, "});
+    reg_expect(REG_ECC_LAST, {1'b1, 18'h0, 1'b0, 1'b0, 1'b1, 1'b0, 2'd0, 7'(set_index)}, 32'hFFFF_FFFF,
+               {what, "after the eviction, "});
   endtask
 
   // MBIST through the TAP, following the steps of the spm_cache BIST procedure
@@ -1976,6 +2121,14 @@ module spm_cache_tb;
     stuck_misses = miss_count;
   endtask
 
+  localparam int STUCK_ROUNDS = 1500;
+
+  task automatic crowd_access(int port, logic [26:0] address, bit store);
+    if (store && store_pending_elsewhere(port, address))
+      store = 0;
+    send(port, store, address, random_data(), store ? random_strobe() : 32'h0);
+  endtask
+
   task automatic test_ecc_stuck();
     int k;
     int set_index;
@@ -2047,9 +2200,58 @@ module spm_cache_tb;
     expect_ecc(0, set_index, 0, 1, "both ports in the kept set");
     expect_port0(1, 0, "both ports in the kept set");
 
-    // Maintenance writes the dirty line back to its corrected address, and every half-line reads back.
+    // Both ports load and store, full and partial, on ten more lines of the set, so that it keeps evicting
+    // while every read of it corrects way 0. Each port sends a store and two more requests to the same line
+    // back to back, because a lookup of that line two cycles behind the store's dirty update is where a
+    // correction built from a stale read can drop the dirty bit. Each load is checked against the stores
+    // before it, and the clean after it must find every store in memory. +seed=N draws other traffic.
     pool_add_line(line);
     pool_add_line(other);
+    begin
+      int seed;
+      int rounds;
+      int answered;
+      logic [31:0] corrections;
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      random_state ^= 32'(seed) * 32'h9E37_79B9;
+      u_axi.seed ^= 32'(seed) * 32'h85EB_CA6B;
+      for (int k = 1; k <= 10; k++) begin
+        int crowd_tag;
+        crowd_tag = tag ^ (k << (entry_bit < 12 ? 12 : 0));
+        crowd_tag[entry_bit] = !stuck_value[0];
+        pool_add_line(line_in_set(set_index, crowd_tag));
+      end
+      reg_read(REG_ECC_CORR_CNT, stuck_corrections);
+      answered = responses[0] + responses[1];
+
+      rounds = 0;
+      while (rounds < STUCK_ROUNDS) begin
+        for (int port = 0; port < 2; port++)
+          if (send_q[port].size() == 0 && rounds < STUCK_ROUNDS) begin
+            logic [26:0] address;
+            address = pool[random_range(0, pool.size() - 1)];
+            crowd_access(port, address, 1);
+            crowd_access(port, address ^ 27'h1, chance(50));
+            crowd_access(port, address, chance(50));
+            rounds++;
+          end
+        @(posedge clk);
+      end
+      wait_ports_idle(400000);
+
+      answered = responses[0] + responses[1] - answered;
+      reg_read(REG_ECC_CORR_CNT, corrections);
+      $display("run %s: %0d requests on set %0d, %0d corrections, %0d writebacks", run_name, answered, set_index,
+               corrections - stuck_corrections, u_axi.writebacks);
+      if (corrections == stuck_corrections || corrections - stuck_corrections > 32'(answered))
+        fail($sformatf("traffic on the stuck set: ECC_CORR_CNT rose by %0d for %0d requests",
+                       corrections - stuck_corrections, answered));
+      reg_expect(REG_ECC_LAST, {1'b1, 18'h0, 1'b0, 1'b0, 1'b0, 1'b0, 2'(way), 7'(set_index)}, 32'h8000_03FF,
+                 "traffic on the stuck set: ");
+    end
+
+    // Maintenance writes the dirty lines back to their corrected addresses, and every half-line reads back.
     final_check(pool);
     reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, "end of the stuck-bit run: ");
   endtask
