@@ -30,7 +30,7 @@ TMS and TDI change on the falling edge of TCK and the TAP samples them on the ri
      - 1 0 0, 0 x 31 then 1, 1 0
      - DR 32'h0000_0000
      - 37
-     - 32'h2535_0001, the IDCODE of release 2.1: the tester is talking to spm_cache at that revision. Releases 1.0 to 2.0 read 32'h1535_0001, and the version field (bits 31 to 28) of each release is listed in the interface specification, section IDCODE by release.
+     - 32'h3535_0001, the IDCODE of release 2.2: the tester is talking to spm_cache at that revision. Release 2.1 reads 32'h2535_0001 and releases 1.0 to 2.0 32'h1535_0001, and the version field (bits 31 to 28) of each release is listed in the interface specification, section IDCODE by release.
    * - 3
      - Run-Test/Idle, Select-DR-Scan, Select-IR-Scan, Capture-IR, Shift-IR x 4, Exit1-IR, Update-IR, Run-Test/Idle
      - 1 1 0 0, 0 0 0 1, 1 0

@@ -298,7 +298,7 @@ The TAP follows IEEE 1149.1. TDO changes on the falling edge of TCK and is 0 out
 =============== ======== ======= ===================================================
 instruction     code     DR bits data register
 =============== ======== ======= ===================================================
-IDCODE          4'b0001  32      32'h2535_0001 (release 2.1, see IDCODE by release)
+IDCODE          4'b0001  32      32'h3535_0001 (release 2.2, see IDCODE by release)
 MBIST_CTRL      4'b1000  1       start, captures and updates the current value
 MBIST_STATUS    4'b1001  13      capture only, [0] done, [k+1] fail flag of macro k, reads 0 while done is 0
 BYPASS          4'b1111  1       captures 0
@@ -318,6 +318,7 @@ release  version IDCODE           kind of release
 1.2      4'h1    32'h1535_0001    ECO on the routed 1.1 layout
 2.0      4'h1    32'h1535_0001    new layout from its RTL
 2.1      4'h2    32'h2535_0001    metal-only ECO on the routed 2.0 layout
+2.2      4'h3    32'h3535_0001    new layout from its RTL
 ======== ======= ================ ============================================
 
 Releases 1.0 to 2.0 cannot be told apart by their IDCODE. From 2.1 on, every release takes the next version that no earlier release reads, whether it is laid out anew or changed in metal alone, and the table gains its row. A metal-only release changes the field through the spare cells: each version bit is a constant in the capture logic of the data register, so the ECO rewires the few gates that give the changed bits, with a spare tie-high or tie-low cell where a bit becomes a plain constant. The version wraps from 4'hF to 4'h1 (0 is never used), and the release records then say which revisions share a version.

@@ -203,7 +203,7 @@ The PLRU update at allocation makes the reserved way the most recent of its set,
 ECC handling
 ------------
 
-Any non-zero syndrome in the four ways of the looked-up set stops the request before its hit, masks, victim or hazard outcome is used. Masks, hold counts and re-encoded writes therefore only ever see clean entries.
+Any non-zero syndrome in the four ways of the looked-up set stops the request before its hit, masks or victim outcome is used. Masks, hold counts and re-encoded writes therefore only ever see clean entries. A lookup whose read missed a tag write to its set (one in stages 4 to 6) replays before anything acts on an error it read, so no scrub, kept copy or double-error invalidate is ever built from a stale read. The hazard exceptions (a port's hit on a way whose dirty bit is being set, and a read of the kept copy beside its own scrub) apply to clean reads only. Otherwise a scrub from the stale read would drop the dirty bit that the pending write sets, and the next miss in the set would evict the line as clean and lose its stores.
 
 A single-bit error is corrected in place. The corrected entries are written back (a scrub), and the lane keeps the corrected set. Every lookup of that set reads the kept copy in place of the macro until the next tag write to the set other than an install, or until a scrub of another set replaces it. An install is any tag write that an MSHR makes as it finishes: the entry of a fill, the zeroed line of a pin, the rewritten entry of a line that was written back in place, and the invalid entry after a failed fill, which is written only when its victim was valid. An install into the kept set writes its entry into the kept copy as well, so the request whose miss brought the line does not meet the stuck bit a second time when it replays after the fill. The replay of the scrubbing request is one of those lookups, so a stuck tag bit cannot make it replay for ever. The stuck bit shows up again as a correction once the kept copy has gone. ``ECC_CORR_CNT`` counts one per request that corrects, however many ways were corrected, and ``ECC_LAST`` logs the lowest corrected way.
 
@@ -285,7 +285,7 @@ One controller in the core domain runs March C- on all 12 macros in parallel at 
 
 The procedure through the TAP is:
 
-1. Pulse ``trst_n`` low (or clock five TCK cycles with TMS high) and go to Run-Test/Idle. IDCODE is selected and reads 32'h2535_0001 from release 2.1 (32'h1535_0001 in releases 1.0 to 2.0; the interface specification, section IDCODE by release, lists every release).
+1. Pulse ``trst_n`` low (or clock five TCK cycles with TMS high) and go to Run-Test/Idle. IDCODE is selected and reads 32'h3535_0001 in release 2.2 (32'h2535_0001 in 2.1 and 32'h1535_0001 in releases 1.0 to 2.0; the interface specification, section IDCODE by release, lists every release).
 2. Shift 4'b1000 (``MBIST_CTRL``) into the IR.
 3. Shift a 1 into the 1-bit data register. Start rises on the falling edge of TCK in Update-DR.
 4. Wait in Run-Test/Idle for the march, about 5,200 core cycles (160 TCK cycles).

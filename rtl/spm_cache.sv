@@ -96,6 +96,7 @@ module spm_cache
   logic rst_sync_n;
   logic cfg_rst_sync_n;
   logic tck_rst_sync_n;
+  logic core_rst_cfg_sync_n;
 
   spm_reset_sync u_reset_core (
     .clk         (clk),
@@ -109,6 +110,14 @@ module spm_cache
     .rst_async_n (cfg_rst_n),
     .test_mode   (test_mode),
     .rst_sync_n  (cfg_rst_sync_n)
+  );
+
+  // rst_n seen from cfg_clk, so that the register bridge drops an acknowledge of a reset core
+  spm_reset_sync u_reset_core_cfg (
+    .clk         (cfg_clk),
+    .rst_async_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_sync_n  (core_rst_cfg_sync_n)
   );
 
   spm_reset_sync u_reset_tck (
@@ -211,22 +220,23 @@ module spm_cache
   logic        init_done;
 
   spm_cfg_bridge u_cfg_bridge (
-    .cfg_clk        (cfg_clk),
-    .cfg_rst_n      (cfg_rst_n),
-    .cfg_rst_sync_n (cfg_rst_sync_n),
-    .cfg_req        (cfg_req),
-    .cfg_write      (cfg_write),
-    .cfg_addr       (cfg_addr),
-    .cfg_wdata      (cfg_wdata),
-    .cfg_ack        (cfg_ack),
-    .cfg_rdata      (cfg_rdata),
-    .clk            (clk),
-    .rst_sync_n     (rst_sync_n),
-    .reg_req        (reg_req),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_rdata      (reg_rdata)
+    .cfg_clk             (cfg_clk),
+    .cfg_rst_n           (cfg_rst_n),
+    .cfg_rst_sync_n      (cfg_rst_sync_n),
+    .core_rst_cfg_sync_n (core_rst_cfg_sync_n),
+    .cfg_req             (cfg_req),
+    .cfg_write           (cfg_write),
+    .cfg_addr            (cfg_addr),
+    .cfg_wdata           (cfg_wdata),
+    .cfg_ack             (cfg_ack),
+    .cfg_rdata           (cfg_rdata),
+    .clk                 (clk),
+    .rst_sync_n          (rst_sync_n),
+    .reg_req             (reg_req),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_rdata           (reg_rdata)
   );
 
   spm_regs u_regs (

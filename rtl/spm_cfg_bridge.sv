@@ -6,6 +6,7 @@ module spm_cfg_bridge (
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
   input  logic        cfg_rst_sync_n,
+  input  logic        core_rst_cfg_sync_n,
   input  logic        cfg_req,
   input  logic        cfg_write,
   input  logic [5:0]  cfg_addr,
@@ -35,15 +36,17 @@ module spm_cfg_bridge (
   logic [31:0] wdata_q;
   logic [31:0] rdata_q;
 
+  // An acknowledge already in the synchronizer when rst_n falls belongs to an access that the core
+  // reset has undone. It is dropped, and the request stays up until the core repeats the access.
   spm_sync u_ack_sync (
     .clk        (cfg_clk),
-    .rst_sync_n (cfg_rst_sync_n),
+    .rst_sync_n (cfg_rst_sync_n && core_rst_cfg_sync_n),
     .async_in   (acknowledge_level),
     .sync_out   (ack_sync)
   );
 
   assign take = cfg_req && !request_level && !ack_q && !ack_sync;
-  assign answered = request_level && ack_sync;
+  assign answered = request_level && ack_sync && core_rst_cfg_sync_n;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_sync_n) begin

@@ -207,6 +207,7 @@ module spm_lookup_lane
 
   // Hazards against the tag writes this lookup's read could not see
   logic is_port;
+  logic stale;
   logic hazard;
   logic hazard4;
   logic hazard5;
@@ -218,6 +219,7 @@ module spm_lookup_lane
     hazard4 = w4_valid && (w4_index == s3.index);
     hazard5 = w5_valid && (w5_index == s3.index);
     hazard6 = w6_valid && (w6_index == s3.index);
+    stale = hazard4 || hazard5 || hazard6;
 
     // The replay already reads the held set, which contains the scrub.
     if (s3_used_held && (w4_kind == WRITE_SCRUB)) begin
@@ -366,6 +368,10 @@ module spm_lookup_lane
       write_ways = 4'b0001 << s3.way;
       write_entry = s3.entry;
     end else if (hazard) begin
+      code = OUT_REPLAY;
+    end else if (any_error && stale) begin
+      // The exceptions above hold for a clean read only. A scrub, held copy or kill built from
+      // a read that missed a tag write would undo that write, so the lookup replays first.
       code = OUT_REPLAY;
     end else if (any_error) begin
       if (any_double) begin
@@ -649,8 +655,8 @@ module spm_lookup_lane
       response_valid <= commit_valid;
       merge_valid <= response_valid && response_partial && !response_error;
       install_done <= live && (s3.kind == KIND_INSTALL);
-      ecc_corrected <= live && !hazard && any_error && !any_double && (s3.kind != KIND_INSTALL);
-      ecc_uncorrected <= live && !hazard && any_double && (s3.kind != KIND_INSTALL);
+      ecc_corrected <= live && !stale && any_error && !any_double && (s3.kind != KIND_INSTALL);
+      ecc_uncorrected <= live && !stale && any_double && (s3.kind != KIND_INSTALL);
     end
   end
 

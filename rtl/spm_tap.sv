@@ -40,7 +40,7 @@ module spm_tap (
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
   // Bits 31 to 28 carry the release's version from the IDCODE table of the interface specification.
   // A metal-only release changes them through the spare tie cells, so keep them plain constants.
-  localparam logic [3:0] VERSION = 4'h2;
+  localparam logic [3:0] VERSION = 4'h3;
   localparam logic [31:0] IDCODE_VALUE = {VERSION, 28'h535_0001};
 
   tap_state_t  state;
