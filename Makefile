@@ -14,13 +14,6 @@ TOP := spm_cache
 SIGNOFF_CONFIG := signoff/spm_cache.toml
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Releases
-# Release 2.0 is laid out from its RTL, and release 2.1 is a metal-only ECO on its routed
-# layout. The 2.0 RTL is the current RTL with the files under release/2.0 in place of their
-# namesakes, so that folder holds the 2.0 version of every file changed since.
-release_rtl = $(foreach file,$(RTL),$(if $(wildcard release/$(1)/$(file)),release/$(1)/$(file),$(file)))
-BASE_RTL := $(call release_rtl,2.0)
-
 # On the team's machines build/ is a link into /var/cache. A fresh checkout has
 # neither, so a plain folder is made, or the link's target if it dangles.
 BUILD := build
@@ -41,15 +34,13 @@ endef
 .PHONY: FORCE
 FORCE:
 
-# Synthesis: the current RTL into synth, the 2.0 RTL of the layout into synth_2_0
+# Synthesis
 SYNTH_DIR := $(BUILD)/synth
-BASE_SYNTH_DIR := $(BUILD)/synth_2_0
-NETLIST := $(BASE_SYNTH_DIR)/$(TOP).v
+NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC := constraints/flow.sdc
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
 $(eval $(call content_stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE)))
-$(eval $(call content_stamp,synth_2_0,$(BASE_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE)))
 
 define synthesize
 rm -rf $(1)
@@ -59,21 +50,18 @@ SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_SDC=$(SYNTH_SDC) SYNTH_SOURCES="$(2)" \
 python3 scripts/cell_counts.py $(1)/$(TOP).v --top $(TOP) | tee $(1)/counts.txt
 endef
 
-$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth
+$(NETLIST): $(STAMPS)/synth
 	$(call synthesize,$(SYNTH_DIR),$(RTL))
 
-$(NETLIST): $(STAMPS)/synth_2_0
-	$(call synthesize,$(BASE_SYNTH_DIR),$(BASE_RTL))
-
 .PHONY: synth
-synth: $(SYNTH_DIR)/$(TOP).v $(NETLIST)
+synth: $(NETLIST)
 
 # The floorplan script is generated from the netlist and committed.
 .PHONY: floorplan-script
 floorplan-script: $(NETLIST)
 	python3 flow/floorplan.py --netlist $(NETLIST)
 
-# Layout of release 2.0
+# Layout
 LAYOUT_DIR := $(BUILD)/pnr
 RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
 FLOW_FILES := $(filter-out flow/eco%,$(sort $(wildcard flow/*)))
@@ -123,11 +111,8 @@ groute: $(RESULTS)/5_1_grt.def
 STAGE_DEFS := $(foreach stage,2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final,$(RESULTS)/$(stage).def)
 route: $(STAGE_DEFS)
 
-# The released layout, on which every check after layout runs: the metal-only ECO of
-# release 2.1 on the routed 2.0 layout
-ECO_VARIANT := eco_2_1
-ECO_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/$(ECO_VARIANT)
-FINAL := $(ECO_RESULTS)/6_final
+# The released layout, on which every check after layout runs
+FINAL := $(RESULTS)/6_final
 
 # The flow's own logs must show no unconstrained endpoint, no constraint that
 # matches nothing, no illegal macro and no unconnected supply.
@@ -136,10 +121,10 @@ flow-log: $(RESULTS)/3_place.odb
 	python3 scripts/check_flow_log.py --patterns tools/flow_log_patterns.txt $(LAYOUT_DIR)/logs/asap7/$(TOP)/base
 
 # Equivalence of a netlist of the flow with its RTL: the placed layout in CI,
-# the final layout in make signoff, an ECO's patch with the RTL it was made from
+# the final layout in make signoff
 EQUIV_NETLIST ?= $(RESULTS)/3_place.v
-EQUIV_RTL ?= $(BASE_RTL)
-EQUIV_SYNTH_DIR ?= $(BASE_SYNTH_DIR)
+EQUIV_RTL ?= $(RTL)
+EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
 EQUIV_DIR := $(BUILD)/equiv
 
 .PHONY: equivalence
@@ -166,19 +151,17 @@ bench:
 # The own checks run first, each to the end, and the sign-off command after them. Its
 # memory allows no other layout job beside it. The SRAM clock pins are measured last, on
 # its parasitics.
-SIGNOFF_CHECKS := base-identity equivalence scan-shift atpg pattern-sim reset-xcheck probe-netlist slvt-share clock-report spare-check masks \
+SIGNOFF_CHECKS := equivalence scan-shift atpg pattern-sim reset-xcheck probe-netlist slvt-share clock-report spare-check \
                   workload-power ir-shifted
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures.
-signoff: $(STAGE_DEFS) $(FINAL).def $(FINAL).v
+signoff: $(STAGE_DEFS)
 	failed=; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(FINAL).v EQUIV_RTL="$(RTL)" EQUIV_SYNTH_DIR=$(SYNTH_DIR) \
-	    SCAN_NETLIST=$(FINAL).v || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check EQUIV_NETLIST=$(FINAL).v SCAN_NETLIST=$(FINAL).v || failed="$$failed $$check"; \
 	done; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_OPTIONS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory sram-clock SRAM_CLOCK_SIGNOFF=$(BUILD)/signoff/$(TOP) || failed="$$failed sram-clock"; \
-	$(MAKE) --no-print-directory spare-paths SRAM_CLOCK_SIGNOFF=$(BUILD)/signoff/$(TOP) || failed="$$failed spare-paths"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # Scan chains of a layout netlist: the chain map with its rules, and a shift
@@ -420,32 +403,6 @@ sram-clock: $(FINAL).odb $(FINAL).def
 	done; \
 	if [ -n "$$failed" ]; then echo "sram-clock: failed at$$failed"; exit 1; fi
 
-# Paths through the spare cells that the ECO wired in, on the sign-off run's parasitics and
-# liberty lists: setup at SS of at least +10 ps in func, bist and capture (0 in shift), and
-# hold of at least +5 ps at SS and FF in every mode, the margins of the timing targets
-SPARE_PATHS_DIR := $(CHECKS_DIR)/spare_paths
-
-.PHONY: spare-paths
-spare-paths: $(FINAL).odb $(FINAL).def
-	mkdir -p $(SPARE_PATHS_DIR)
-	failed=; \
-	for mode in $(MODES); do \
-	  for corner in SS FF; do \
-	    timing=$(SRAM_CLOCK_SIGNOFF)/timing/$$mode/$$corner/sta.tcl; spef=$(SRAM_CLOCK_SIGNOFF)/parasitics/$$corner.spef; \
-	    if [ ! -f $$timing ] || [ ! -f $$spef ] || [ $(FINAL).def -nt $$spef ]; then \
-	      echo "spare-paths: $$mode $$corner: no sign-off timing of the final layout in $(SRAM_CLOCK_SIGNOFF)"; \
-	      failed="$$failed $$mode.$$corner"; continue; \
-	    fi; \
-	    libs="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $$timing | tr -d '"')"; \
-	    setup=10; [ $$mode != shift ] && [ $$corner = SS ] || setup=0; \
-	    LIB_FILES="$$libs" LAYOUT_DB=$(FINAL).odb SPEF_FILE=$$spef MODE_SDC=constraints/$$mode.sdc MODE_NAME=$$mode \
-	      CORNER_NAME=$$corner SETUP_MIN_PS=$$setup HOLD_MIN_PS=5 \
-	      $(LAYOUT) scripts/spare_paths.tcl > $(SPARE_PATHS_DIR)/$$mode.$$corner.log 2>&1 || failed="$$failed $$mode.$$corner"; \
-	    grep "^spare_paths: $$mode" $(SPARE_PATHS_DIR)/$$mode.$$corner.log || echo "spare-paths: $$mode $$corner: no result in its log"; \
-	  done; \
-	done; \
-	if [ -n "$$failed" ]; then echo "spare-paths: failed at$$failed"; exit 1; fi
-
 # Power of the two peak workloads on the final netlist, and the check that
 # sign-off's power window is the larger
 POWER_DIR := $(CHECKS_DIR)/power
@@ -613,18 +570,6 @@ picture: $(FINAL).def
 	  || { tail -20 $(BUILD)/picture.log; exit 1; }
 	convert $(LAYOUT_PICTURE) -colors 64 PNG8:$(LAYOUT_PICTURE)
 
-# Picture of the release 2.1 ECO: the spare cells it wired in and the nets it routed again,
-# found by comparing the 2.0 and 2.1 final DEFs
-ECO_PICTURE_DIR := $(BUILD)/eco_picture
-
-.PHONY: eco-picture
-eco-picture: $(RESULTS)/6_final.def $(FINAL).def
-	mkdir -p $(ECO_PICTURE_DIR)
-	python3 scripts/eco_changes.py --before $(RESULTS)/6_final.def --after $(FINAL).def \
-	  --instances $(ECO_PICTURE_DIR)/instances.txt --nets $(ECO_PICTURE_DIR)/nets.txt
-	$(PYTHON_EXE) scripts/eco_picture.py $(FINAL).def --lef $(PICTURE_LEFS) --instances $(ECO_PICTURE_DIR)/instances.txt \
-	  --nets $(ECO_PICTURE_DIR)/nets.txt --out $(ECO_PICTURE_DIR)/eco.png
-
 # Protocol models, outside CI
 .PHONY: model
 model:
@@ -690,8 +635,12 @@ test:
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# The scripts of the metal-only ECOs of releases 1.1 to 2.1 and their tests stay in the tree
+# for the next ECO, and run at the commit that README names.
+ECO_TESTS := tests/test_eco_patch.py tests/test_metal_eco.py tests/test_layout_files.py
+
 model-tests:
-	python3 -m pytest -q tests
+	python3 -m pytest -q tests $(foreach test,$(ECO_TESTS),--ignore=$(test))
 
 floorplan-check: $(RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py $(RESULTS)/3_place.def --netlist $(NETLIST)
@@ -699,82 +648,16 @@ floorplan-check: $(RESULTS)/3_place.def
 # Spare groups: distance from every row point to a whole group, and the spares' share of
 # the cell area. A fresh layout keeps every point within the 20 um that a metal-only ECO can
 # bridge. After an ECO a group counts as whole only while it keeps an unused cell of every
-# kind, and the limits are those of the specification, section ECO readiness.
+# kind, and the limits are those of the specification, section ECO readiness
+# (--limit 36 --kind-limit 36 --min-whole 60).
 SPARE_DEF ?= $(FINAL).def
-SPARE_OPTIONS ?= --limit 36 --kind-limit 36 --min-whole 60
+SPARE_OPTIONS ?= --limit 20
 SPARE_HALO := $(shell sed -n 's/^export MACRO_ROWS_HALO_X *= *//p' flow/config.mk)
 
 .PHONY: spare-check
 spare-check: $(SPARE_DEF)
 	python3 scripts/spare_distance.py $(SPARE_DEF) --lef $(PICTURE_LEFS) --floorplan flow/floorplan.tcl \
 	  --group flow/spare_group.txt --halo $(SPARE_HALO) $(SPARE_OPTIONS)
-
-# Metal-only ECO trial
-# A small change kept apart from the release in eco_trial/, whose files stand in for
-# their namesakes of the base RTL, is patched onto the routed release layout from its
-# spare cells alone, proven equal to its RTL, and laid out as a flow variant of its own.
-TRIAL_BASE_RTL ?= $(BASE_RTL)
-TRIAL_RTL := $(foreach file,$(TRIAL_BASE_RTL),$(if $(wildcard eco_trial/$(file)),eco_trial/$(file),$(file)))
-TRIAL_START ?= $(RESULTS)
-TRIAL_SYNTH_DIR := $(BUILD)/synth_trial
-TRIAL_DIR := $(BUILD)/metal_trial
-TRIAL_VARIANT := metal_trial
-TRIAL_RESULTS := $(LAYOUT_DIR)/results/asap7/$(TOP)/$(TRIAL_VARIANT)
-TRIAL_PATCH := $(TRIAL_DIR)/patch.tcl
-TRIAL_LIBS = $(SLOW_LIBS) $(SLOW_SLVT_LIBS) $(DRIVER_LIB) $(MACRO_LIBS)
-
-# Synthesis of the changed RTL reshapes some unchanged logic, which then reads other
-# inputs with the same values. The patch leaves such endpoints alone (--values-only), so
-# that spares go to the change itself, and the proof that follows decides for them.
-TRIAL_PATCH_OPTIONS := --metal-only flow/spare_group.txt --values-only
-
-$(eval $(call content_stamp,synth_trial,$(TRIAL_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(SYNTH_LIBS) $(SYNTH_DONT_USE)))
-$(eval $(call content_stamp,trial_patch,$(TRIAL_START)/6_final.v $(TRIAL_START)/6_final.def $(TRIAL_SYNTH_DIR)/$(TOP).v \
-  scripts/eco_patch.py flow/spare_group.txt,$(TRIAL_LIBS) $(TRIAL_PATCH_OPTIONS)))
-$(eval $(call content_stamp,trial,$(TRIAL_START)/6_final.odb $(TRIAL_START)/5_route.sdc $(TRIAL_PATCH) \
-  flow/eco.tcl flow/eco_metal.tcl $(FLOW_FILES) tools/tools.mk))
-
-$(TRIAL_SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth_trial
-	$(call synthesize,$(TRIAL_SYNTH_DIR),$(TRIAL_RTL))
-
-$(TRIAL_PATCH): $(STAMPS)/trial_patch
-	mkdir -p $(TRIAL_DIR)
-	python3 scripts/eco_patch.py $(TRIAL_START)/6_final.v $(TRIAL_SYNTH_DIR)/$(TOP).v --top $(TOP) --liberty $(TRIAL_LIBS) \
-	  $(TRIAL_PATCH_OPTIONS) --start-layout $(TRIAL_START)/6_final.def \
-	  --patch $(TRIAL_DIR)/patch.json --tcl $@ --netlist $(TRIAL_DIR)/patched.v --report $(TRIAL_DIR)/patch.txt \
-	  2> $(TRIAL_DIR)/patch.log || { rm -f $@; tail -20 $(TRIAL_DIR)/patch.log; exit 1; }
-	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(TRIAL_DIR)/patched.v EQUIV_RTL="$(TRIAL_RTL)" \
-	  EQUIV_SYNTH_DIR=$(TRIAL_SYNTH_DIR) || { rm -f $@; echo "metal trial: the patched netlist is not proven equal to its RTL"; exit 1; }
-
-$(TRIAL_RESULTS)/5_route.odb: $(STAMPS)/trial
-	rm -rf $(TRIAL_RESULTS) $(LAYOUT_DIR)/logs/asap7/$(TOP)/$(TRIAL_VARIANT) $(LAYOUT_DIR)/reports/asap7/$(TOP)/$(TRIAL_VARIANT)
-	mkdir -p $(TRIAL_RESULTS)
-	cp $(TRIAL_START)/6_final.odb $(TRIAL_RESULTS)/5_0_start.odb
-	cp $(TRIAL_START)/5_route.sdc $(TRIAL_RESULTS)/5_0_start.sdc
-	$(FLOW) FLOW_VARIANT=$(TRIAL_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_PATCH=$(CURDIR)/$(TRIAL_PATCH) ECO_METAL_ONLY=1 > $(TRIAL_DIR)/eco.log 2>&1 || { tail -30 $(TRIAL_DIR)/eco.log; exit 1; }
-	cp $(TRIAL_START)/5_route.sdc $(TRIAL_RESULTS)/5_route.sdc
-	cat $(LAYOUT_DIR)/reports/asap7/$(TOP)/$(TRIAL_VARIANT)/eco_counts.txt
-
-$(TRIAL_RESULTS)/6_final.odb: $(TRIAL_RESULTS)/5_route.odb
-	$(FLOW) FLOW_VARIANT=$(TRIAL_VARIANT) do-finish do-gds
-
-$(TRIAL_RESULTS)/%.def $(TRIAL_RESULTS)/%.v: $(TRIAL_RESULTS)/%.odb
-	LAYOUT_DB=$< LAYOUT_DEF=$(TRIAL_RESULTS)/$*.def LAYOUT_NETLIST=$(TRIAL_RESULTS)/$*.v $(LAYOUT) scripts/export_layout.tcl \
-	  > $(TRIAL_RESULTS)/$*.export.log 2>&1 || { tail -20 $(TRIAL_RESULTS)/$*.export.log; exit 1; }
-
-# The trial layout gets the spare check and the equivalence check of its final netlist
-# with the trial RTL. Sign-off's frozen check then compares it with the release layout.
-.PHONY: metal-trial-patch metal-trial metal-trial-frozen
-metal-trial-patch: $(STAGE_DEFS) $(TRIAL_PATCH)
-
-metal-trial: $(STAGE_DEFS) $(TRIAL_RESULTS)/6_final.def $(TRIAL_RESULTS)/6_final.v
-	$(MAKE) --no-print-directory spare-check SPARE_DEF=$(TRIAL_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(TRIAL_RESULTS)/6_final.v EQUIV_RTL="$(TRIAL_RTL)" \
-	  EQUIV_SYNTH_DIR=$(TRIAL_SYNTH_DIR)
-
-metal-trial-frozen:
-	signoff run signoff/metal_trial.toml --only frozen --out $(BUILD)/signoff_metal_trial
 
 # Scan test trial
 # A test bypass around every macro and test points at the clk-domain ports are kept apart
@@ -805,64 +688,3 @@ dft-trial: $(SYNTH_DIR)/$(TOP).v $(DFT_TRIAL_DIR)/$(TOP).v
 	$(DFT_TRIAL_ATPG) $(DFT_TRIAL_DIR)/$(TOP).v --out $(DFT_TRIAL_DIR)/atpg/trial > $(DFT_TRIAL_DIR)/atpg_trial.log 2>&1 \
 	  || { tail -20 $(DFT_TRIAL_DIR)/atpg_trial.log; exit 1; }
 	grep -e "^== " -e "^test coverage" $(DFT_TRIAL_DIR)/atpg/current/report.txt $(DFT_TRIAL_DIR)/atpg/trial/report.txt
-
-# Release 2.1
-# The current RTL is patched onto the routed 2.0 layout from its spare cells alone, proven
-# equal to that RTL, and laid out in the metal and via layers as a flow variant of its own.
-# The patch goes by values alone, as in the trial above. W-7 changes the select that every
-# bit of the writeback line reads, which the builder would copy bit by bit into 183 spares,
-# so that part is written by hand on the shared select net and the builder does the rest.
-ECO_DIR := $(BUILD)/eco_2_1
-ECO_PATCH := $(ECO_DIR)/patch.tcl
-ECO_LIBS = $(SLOW_LIBS) $(SLOW_SLVT_LIBS) $(DRIVER_LIB) $(MACRO_LIBS)
-ECO_HAND := flow/eco_hand_w7.json
-ECO_PATCH_OPTIONS := --metal-only flow/spare_group.txt --values-only --hand $(ECO_HAND)
-
-$(eval $(call content_stamp,eco_patch,$(RESULTS)/6_final.v $(RESULTS)/6_final.def $(SYNTH_DIR)/$(TOP).v \
-  scripts/eco_patch.py flow/spare_group.txt $(ECO_HAND),$(ECO_LIBS) $(ECO_PATCH_OPTIONS)))
-$(eval $(call content_stamp,eco,$(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(ECO_PATCH) \
-  flow/eco.tcl flow/eco_metal.tcl $(FLOW_FILES) tools/tools.mk))
-
-$(ECO_PATCH): $(STAMPS)/eco_patch
-	mkdir -p $(ECO_DIR)
-	python3 scripts/eco_patch.py $(RESULTS)/6_final.v $(SYNTH_DIR)/$(TOP).v --top $(TOP) --liberty $(ECO_LIBS) \
-	  $(ECO_PATCH_OPTIONS) --start-layout $(RESULTS)/6_final.def \
-	  --patch $(ECO_DIR)/patch.json --tcl $@ --netlist $(ECO_DIR)/patched.v --report $(ECO_DIR)/patch.txt \
-	  2> $(ECO_DIR)/patch.log || { rm -f $@; tail -20 $(ECO_DIR)/patch.log; exit 1; }
-	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(ECO_DIR)/patched.v EQUIV_RTL="$(RTL)" \
-	  EQUIV_SYNTH_DIR=$(SYNTH_DIR) || { rm -f $@; echo "eco: the patched netlist is not proven equal to its RTL"; exit 1; }
-
-$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco
-	rm -rf $(ECO_RESULTS) $(LAYOUT_DIR)/logs/asap7/$(TOP)/$(ECO_VARIANT) $(LAYOUT_DIR)/reports/asap7/$(TOP)/$(ECO_VARIANT)
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/5_0_start.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_start.sdc
-	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_PATCH=$(CURDIR)/$(ECO_PATCH) ECO_METAL_ONLY=1 > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cat $(LAYOUT_DIR)/reports/asap7/$(TOP)/$(ECO_VARIANT)/eco_counts.txt
-
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(ECO_RESULTS)/5_route.odb
-	$(FLOW) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
-	touch $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v
-
-$(ECO_RESULTS)/%.def $(ECO_RESULTS)/%.v: $(ECO_RESULTS)/%.odb
-	LAYOUT_DB=$< LAYOUT_DEF=$(ECO_RESULTS)/$*.def LAYOUT_NETLIST=$(ECO_RESULTS)/$*.v $(LAYOUT) scripts/export_layout.tcl \
-	  > $(ECO_RESULTS)/$*.export.log 2>&1 || { tail -20 $(ECO_RESULTS)/$*.export.log; exit 1; }
-
-.PHONY: eco-patch eco
-eco-patch: $(STAGE_DEFS) $(ECO_PATCH)
-eco: $(STAGE_DEFS) $(FINAL).def $(FINAL).v
-
-# The 2.0 layout built here against the sums of a build of the release 2.0 commit, and the
-# layers that the ECO changed, which must be metal and via layers alone
-BASE_SUMS := release/2.0/layout.sha256
-
-.PHONY: base-identity masks
-base-identity: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
-	python3 scripts/layout_checksum.py --def $(RESULTS)/6_final.def --gds $(RESULTS)/6_final.gds --expect $(BASE_SUMS)
-
-masks: $(RESULTS)/6_final.gds $(FINAL).gds
-	mkdir -p $(CHECKS_DIR)
-	$(PYTHON_EXE) scripts/gds_layers.py --before $(RESULTS)/6_final.gds --after $(FINAL).gds --top $(TOP) --metal-only \
-	  --out $(CHECKS_DIR)/masks.txt

@@ -63,13 +63,19 @@ foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pin
   }
 }
 
+# The macros are listed first, because the loop below destroys delay cells that a list of
+# every instance would still hold.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
 set_propagated_clock [all_clocks]
 global_route -start_incremental
 set changed 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
+foreach inst $macros {
   set name [$inst getName]
   set pins [lmap iterm [$inst getITerms] {
     expr {[[$iterm getMTerm] getName] in {clk rclk wclk} ? $iterm : [continue]}

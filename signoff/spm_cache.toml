@@ -84,7 +84,7 @@ reason = "IEEE 1149.1 resets the TAP controller, its instruction and MBIST_CTRL 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n", "trst_n"]
-reason = "asserted at once and released through a two-flop synchronizer in its own domain"
+reason = "asserted at once and released through a two-flop synchronizer in each domain that it resets; rst_n also has one in the cfg_clk domain, where it clears the register bridge's acknowledge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -113,12 +113,10 @@ reason = "held for the whole of a test and tied low in the application"
 
 [files]
 synth = "build/synth/spm_cache.v"
-def = "build/pnr/results/asap7/spm_cache/eco_2_1/6_final.def"
-gds = "build/pnr/results/asap7/spm_cache/eco_2_1/6_final.gds"
+def = "build/pnr/results/asap7/spm_cache/base/6_final.def"
+gds = "build/pnr/results/asap7/spm_cache/base/6_final.gds"
 
-# Release 2.1 is a metal-only ECO on the routed release 2.0 layout, which the build lays out
-# again from the 2.0 RTL and checks against the sums of a build of the release 2.0 commit.
 [frozen]
-start = "build/pnr/results/asap7/spm_cache/base/6_final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-reason = "a metal-only ECO after base-layer tape-out: spare cells of the routed 2.0 layout are rewired, so every cell and fill cell keeps its master and place, the clock tree, pins and outline stay as they are, and only metal and via layers change"
+start = "release/1.2/pins_outline.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "a drop-in for releases 1.2 to 2.1: the same pins, pin order, die and core, from the outline, rows, macros and pins of the release 1.2 final layout"
