@@ -56,10 +56,12 @@ $(NETLIST): $(STAMPS)/synth
 .PHONY: synth
 synth: $(NETLIST)
 
-# The floorplan script is generated from the netlist and committed.
+# The floorplan script is generated from the netlist and committed. The outline, pins and
+# macro places are frozen since release 1.2, so only the grid and the bump feed points are
+# written again, on the committed outline.
 .PHONY: floorplan-script
 floorplan-script: $(NETLIST)
-	python3 flow/floorplan.py --netlist $(NETLIST)
+	python3 flow/floorplan.py --netlist $(NETLIST) --outline flow/floorplan.tcl
 
 # Layout
 LAYOUT_DIR := $(BUILD)/pnr
@@ -303,7 +305,7 @@ pattern-power:
 	  --jobs $(PATTERN_JOBS) --out $(PATTERN_DIR)/power --simulate "$(PATTERN_SIMULATE)" \
 	  --activity "$(WORKLOAD_ACTIVITY)"
 
-# Static drop under the test's worst activity with the bumps shifted half a pitch: the
+# Static drop under the test's worst activity with the bump array moved half a pitch: the
 # worst shift load compressed from its 10 ns cycles to 850 MHz, and the launch-to-capture
 # cycle of the worst transition pattern, which already lasts one functional period
 TEST_POWER_DIR := $(BUILD)/checks/test_power
@@ -315,7 +317,7 @@ test-power:
 	  -o $(TEST_POWER_DIR)/shift_850.saif
 	failed=; \
 	for window in shift_850:$(TEST_POWER_DIR)/shift_850.saif launch:$(PATTERN_DIR)/power/launch_window/launch_window.saif; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/ir_shifted.py $(FINAL).odb --sources flow/power_sources.toml \
+	  PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/ir_shifted.py $(FINAL).odb --sources flow/power_sources.toml --shift 25 \
 	    --saif $${window#*:} --scope pattern_tb/dut --limit-pct 2.4 --supply 0.7 \
 	    --power "$(LAYOUT) scripts/layout_power.tcl" --out $(TEST_POWER_DIR)/$${window%%:*} || failed="$$failed $${window%%:*}"; \
 	done; \
@@ -419,10 +421,10 @@ $(POWER_DIR)/larger.txt: $(POWER_INPUTS)
 	  --simulate "$(WORKLOAD_SIMULATE)" --activity "$(WORKLOAD_ACTIVITY)" \
 	  --power "$(LAYOUT) scripts/layout_power.tcl" --out $(POWER_DIR)
 
-# Static drop under the larger workload with every bump grid shifted by half
-# its pitch, as where the top places a copy off its bump grid
+# Static drop under the larger workload with the shared bump array moved by half
+# its pitch in x and y, as where the top places a copy off its bump array
 ir-shifted: $(POWER_DIR)/larger.txt
-	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/ir_shifted.py $(FINAL).odb --sources flow/power_sources.toml \
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/ir_shifted.py $(FINAL).odb --sources flow/power_sources.toml --shift 25 \
 	  --saif $(POWER_DIR)/$$(cat $(POWER_DIR)/larger.txt).saif --limit-pct 2.4 --supply 0.7 \
 	  --power "$(LAYOUT) scripts/layout_power.tcl" --out $(CHECKS_DIR)/ir_shifted
 

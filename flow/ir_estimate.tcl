@@ -36,8 +36,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   puts "[$inst getName]: [format %.2f [expr {$total_w * 1e3}]] mW"
 }
 
-# Bump points from the sign-off list, one source file per rail. BUMP_SHIFT moves the bump grid
-# in x and y, and bumps that leave the die are dropped.
+# Bump points from the sign-off list, one source file per rail. BUMP_SHIFT moves the bump array
+# in x and y, and bumps that leave the die are dropped. A point stays on a strap of its own net
+# only if BUMP_SHIFT is a whole number of M9 pair pitches (12.5 um), as 25 um is.
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[$die xMax] / 1000.0}]
 set height [expr {[$die yMax] / 1000.0}]

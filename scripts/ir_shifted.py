@@ -1,56 +1,52 @@
 #!/usr/bin/env python3
-"""Static drop of the routed layout with each rail's bump grid shifted by half its pitch in x and y."""
+"""Static drop of the routed layout with the shared bump array moved by half its pitch in x and y."""
 
 import argparse
-import math
 import os
 import re
 import shlex
 import subprocess
 import sys
 import tomllib
+from pathlib import Path
 
-EDGE_UM = 4.0
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from floorplan import BUMP_PITCH, bump_array, feed_points  # noqa: E402
 
 
-def die_size(def_path):
+def read_layout(def_path):
+    """Die size and the center lines of each supply net's vertical M9 straps, in um."""
+    die, units, net = None, None, None
+    straps = {}
+    in_special = False
     with open(def_path) as source:
-        text = source.read(200000)
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    corners = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    x0, y0, x1, y1 = (int(value) / units for value in corners.groups())
-    return x1 - x0, y1 - y0
+        for line in source:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif die is None and line.startswith("DIEAREA"):
+                corners = [int(value) for value in re.findall(r"-?\d+", line)]
+                die = (corners[2] - corners[0]) / units, (corners[3] - corners[1]) / units
+            elif line.startswith("SPECIALNETS"):
+                in_special = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif in_special:
+                head = re.match(r"\s*- (\S+)", line)
+                if head:
+                    net = head.group(1)
+                stripe = re.search(r"\bM9 \d+ \+ SHAPE STRIPE \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \)", line)
+                if stripe and stripe.group(1) == stripe.group(2):
+                    straps.setdefault(net, set()).add(round(int(stripe.group(1)) / units, 3))
+    if die is None or not in_special:
+        raise SystemExit(f"{def_path}: no DIEAREA or SPECIALNETS")
+    return die, {net: sorted(centers) for net, centers in straps.items()}
 
 
-def pitch(values):
-    steps = sorted({round(b - a, 3) for a, b in zip(values, values[1:]) if b - a > 1e-3})
-    return steps[0] if steps else None
-
-
-def shifted_grid(points, width, height):
-    """The rail's bump lattice moved by half a pitch and filled out to the die's edges."""
-    xs = sorted({x for x, _ in points})
-    ys = sorted({y for _, y in points})
-    pitch_x, pitch_y = pitch(xs), pitch(ys)
-    if pitch_x is None or pitch_y is None:
-        raise SystemExit("the bump list has a single row or column, so its pitch is unknown")
-    first_x = xs[0] + pitch_x / 2 - math.floor((xs[0] + pitch_x / 2 - EDGE_UM) / pitch_x) * pitch_x
-    first_y = ys[0] + pitch_y / 2 - math.floor((ys[0] + pitch_y / 2 - EDGE_UM) / pitch_y) * pitch_y
-    grid = []
-    y = first_y
-    while y <= height - EDGE_UM:
-        x = first_x
-        while x <= width - EDGE_UM:
-            grid.append((round(x, 3), round(y, 3)))
-            x += pitch_x
-        y += pitch_y
-    return grid, pitch_x, pitch_y
-
-
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("db", help="routed layout database, with its DEF beside it")
     parser.add_argument("--sources", required=True, help="TOML with [power.sources], the bump points of each rail")
+    parser.add_argument("--shift", type=float, default=BUMP_PITCH / 2, help="move of the bump array in x and y (um)")
     parser.add_argument("--saif", required=True, help="activity of the workload")
     parser.add_argument("--scope", default="spm_cache_tb/dut")
     parser.add_argument("--sdc", default="constraints/func.sdc")
@@ -58,17 +54,38 @@ def main():
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--power", required=True, help="layout tool command that runs scripts/layout_power.tcl")
     parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
+    arguments = parser.parse_args(argv)
     os.makedirs(arguments.out, exist_ok=True)
 
     with open(arguments.sources, "rb") as source:
         sources = tomllib.load(source)["power"]["sources"]
-    width, height = die_size(os.path.splitext(arguments.db)[0] + ".def")
-    for net, points in sorted(sources.items()):
-        grid, pitch_x, pitch_y = shifted_grid([(x, y) for _, x, y in points], width, height)
+    (width, height), straps = read_layout(os.path.splitext(arguments.db)[0] + ".def")
+    die = (0.0, 0.0, width, height)
+    missing = sorted(set(sources) - set(straps))
+    if missing:
+        print(f"IR SHIFTED FAIL: the layout has no M9 straps of {', '.join(missing)}")
+        return 1
+
+    # The sources as listed must be the unmoved array on this layout's straps
+    listed = {net: sorted((round(x, 3), round(y, 3)) for _, x, y in points) for net, points in sources.items()}
+    placed = {}
+    for net, x, y, _ in feed_points(bump_array(die), straps):
+        placed.setdefault(net, []).append((x, y))
+    if listed != {net: sorted(placed.get(net, [])) for net in listed}:
+        print(f"IR SHIFTED FAIL: {arguments.sources} is not the bump array on this layout's M9 straps")
+        return 1
+
+    shifted = feed_points(bump_array(die, arguments.shift), straps)
+    for net in sorted(sources):
+        points = [(x, y, moved) for point_net, x, y, moved in shifted if point_net == net]
+        if not points:
+            print(f"IR SHIFTED FAIL: no {net} bump is left on the die after the shift")
+            return 1
         with open(os.path.join(arguments.out, f"{net}.points"), "w") as out:
-            out.writelines(f"{x} {y}\n" for x, y in grid)
-        print(f"{net}: {len(points)} bumps, pitch {pitch_x:g} x {pitch_y:g} um; shifted by half: {len(grid)} bumps")
+            out.writelines(f"{x} {y}\n" for x, y, _ in points)
+        moves = ", ".join(f"{move:+.3f}" for move in sorted({moved for _, _, moved in points}))
+        print(f"{net}: {len(sources[net])} bumps; array moved {arguments.shift:g} um in x and y: {len(points)} bumps, "
+              f"fed {moves} um in x from their centers")
 
     environment = dict(os.environ, LAYOUT_DB=os.path.abspath(arguments.db), POWER_SDC=arguments.sdc,
                        POWER_SAIF=os.path.abspath(arguments.saif), POWER_SCOPE=arguments.scope,
