@@ -1841,8 +1841,70 @@ module spm_cache_tb;
     for (int store_gap = 0; store_gap <= 2; store_gap++)
       for (int load_gap = 0; load_gap <= 8; load_gap++)
         kept_set_stores(96 + 9 * store_gap + load_gap, store_gap, load_gap);
+
+    // A load that reads a double error under an excused dirty update, at each spacing
+    for (int store_gap = 0; store_gap <= 1; store_gap++)
+      for (int load_gap = 0; load_gap <= 3; load_gap++)
+        stale_double_load(65 + 8 * store_gap + 2 * load_gap, store_gap, load_gap);
     final_check(pool);
     `APART_END
+  endtask
+
+  // Port 0 alone, in half 1. A clean line is stored twice, store_gap idle cycles apart, and its first half is
+  // loaded load_gap idle cycles later. The first store's dirty update takes a double error on two check bits,
+  // so the way still hits. The second store reads the set before that write lands, so it makes its own dirty
+  // update, which rewrites the entry without the error. Store gaps stay below 2, because a later second store
+  // would meet the error itself. At gaps 1 and 1 the load reads the error while the second update,
+  // excused for a port hit, is in stage 5. That read is stale, so the load must replay and find the rewritten
+  // entry, and no double error is ever counted.
+  task automatic stale_double_load(int set_index, int store_gap, int load_gap);
+    logic [25:0] line;
+    logic [255:0] data [2];
+    int answered;
+    int waited;
+    string what;
+    line = line_in_set(set_index, 'h6E1);
+    what = $sformatf("stale double error in set %0d, gaps %0d and %0d: ", set_index, store_gap, load_gap);
+    pool_add_line(line);
+
+    // Clean line, counters cleared, double error on bits 26 and 27 armed
+    access(0, 0, half_of(line, 0));
+    wait_axi_quiet();
+    reg_write(REG_ECC_CORR_CNT, 0);
+    reg_write(REG_ECC_UNCORR_CNT, 0);
+    reg_write(REG_ECC_LAST, 0);
+    reg_write(REG_ECC_INJECT, 32'h8001_1B1A);
+
+    data[0] = random_data();
+    data[1] = random_data();
+    answered = responses[0];
+    @(negedge clk);
+    send(0, 1, half_of(line, 0), data[0], 32'hFFFF_FFFF);
+    repeat (1 + store_gap) @(negedge clk);
+    send(0, 1, half_of(line, 1), data[1], 32'hFFFF_FFFF);
+    repeat (1 + load_gap) @(negedge clk);
+    send(0, 0, half_of(line, 0));
+
+    // A lost response shows here rather than at the request timeout.
+    waited = 0;
+    while (responses[0] - answered < 3 && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (responses[0] - answered != 3)
+      fail($sformatf("%s%0d of 3 requests answered after %0d cycles", what, responses[0] - answered, waited));
+    wait_ports_idle();
+    reg_expect(REG_ECC_INJECT, 32'h0, 32'h8000_0000, what);
+    reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, what);
+    reg_expect(REG_ECC_CORR_CNT, 32'h0, 32'hFFFF_FFFF, what);
+    reg_expect(REG_ECC_LAST, 32'h0, 32'hFFFF_FFFF, what);
+
+    // Both halves read back the stores, and the rewritten entry shows no error.
+    send(0, 0, half_of(line, 0));
+    send(0, 0, half_of(line, 1));
+    wait_ports_idle();
+    reg_expect(REG_ECC_UNCORR_CNT, 32'h0, 32'hFFFF_FFFF, {what, "after the loads, "});
+    reg_expect(REG_ECC_LAST, 32'h0, 32'hFFFF_FFFF, {what, "after the loads, "});
   endtask
 
   // Port 0 alone. A scrub of set_index leaves the lane's kept copy, and an injection is armed again. Both
