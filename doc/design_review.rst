@@ -86,8 +86,8 @@ Review of the architecture
    * - DR-14
      - With one source point per bump, the drop came to about 3.2% against 2.4% allowed.
      - serious
-     - Each rail's bumps sit on their own 50 um grid, each bump feeds one point and the M8/M9 mesh is sized for 2.4% that way. No share with the top is taken, because this block is the only level and is fed straight from its bumps.
-     - Sign-off drop analysis on the peak workload, not run yet. Run ``power_grid`` estimates 1.26% (VDD) and 1.39% (VSS), and 1.49% and 1.60% with the bumps moved by half a pitch, on typical-only SRAM power.
+     - Both rails share the chip's 50 um bump array, VDD and VSS alternating, and each bump feeds one point on the nearest M9 strap of its own net. The M8/M9 mesh is sized for 2.4% that way. No share with the top is taken, because this block is the only level and is fed straight from its bumps.
+     - Sign-off drop analysis on the peak workload with the shared array, 1.34% (VDD) and 1.22% (VSS), and 1.63% and 1.84% with the array moved by half a pitch (run ``release_2_2``). Run ``power_grid`` estimated 1.26% and 1.39%, and 1.49% and 1.60% moved, with each rail on its own grid and on typical-only SRAM power.
    * - DR-15
      - Hold into the SRAMs counted 1,100 inputs where there are 1,672, and the early clock pull of about 31 ps at FF also comes out of cycles 1 and 4.
      - minor
@@ -224,7 +224,7 @@ Each change below was reviewed like the architecture: the case that made it nece
 Findings after release 1.0
 ==========================
 
-Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carries the change into the routed release 1.0 layout as an ECO (record Release 1.1). W-3, W-4 and W-5 are fixed in release 1.2, an ECO on the routed release 1.1 layout (record Release 1.2). W-6 is fixed in release 2.0 and closed by its runs. W-7 was found by a test written for release 2.1 on the 2.0 RTL, and is fixed in release 2.1, a metal-only ECO on the routed release 2.0 layout (record Release 2.1).
+Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carries the change into the routed release 1.0 layout as an ECO (record Release 1.1). W-3, W-4 and W-5 are fixed in release 1.2, an ECO on the routed release 1.1 layout (record Release 1.2). W-6 is fixed in release 2.0 and closed by its runs. W-7 was found by a test written for release 2.1 on the 2.0 RTL, and is fixed in release 2.1, a metal-only ECO on the routed release 2.0 layout (record Release 2.1). W-8 and W-9 were found on release 2.1 and are fixed in release 2.2, which is laid out again from its RTL (record Release 2.2). The W-7 bound of 1,769 cycles was found too short on release 2.1 and is missed.
 
 .. list-table::
    :header-rows: 1
@@ -270,3 +270,13 @@ Later runs found the following. W-1 and W-2 are fixed in release 1.1, which carr
      - forward-progress fault
      - Fixed in 2.1 as a metal-only ECO. When both MSHRs claim the free buffer, it goes to the one after its last owner, and ``owner`` resets to 0 (specification, section Misses, fills and the uncached path). No register is added.
      - The per-request bound of the ``victims`` test, in the sign-off run with ``+axi_late_b``, which failed on the 2.0 RTL and passed on 2.1. That bound counted three writes and was too short for a mix of misses and descriptors under late writes. The specification, section Verification, now counts five and gives no bound where another requester can take a freed MSHR. The five-write bound has not been run on the 2.0 RTL.
+   * - W-8
+     - A port lookup whose tag read missed a pending tag write to its set, and whose hazard was excused (a hit on the way whose dirty bit was being set, or a read of the kept copy beside its own scrub), went on into the ECC branch when the read held an error. The scrub and the kept copy were built from the stale read, so the dirty bit that the pending write set was lost, and the next miss in the set evicted the line as clean with no AW. With a tag bit stuck at 1, stores to lines of that set were lost in 7 of 8 runs.
+     - data error
+     - Fixed in 2.2. A read with any error that missed a tag write in stages 4 to 6 replays before anything acts on the error, and only the lookup that acts counts in the ECC counters (specification, section ECC handling). No register is added.
+     - ``ecc_stuck`` (both ports storing into the set with the stuck bit) and ``ecc`` (a store into the kept set with an armed ``ECC_INJECT``, for every store gap 0 to 2 and load gap 0 to 8). Both failed on the 2.1 RTL, ``ecc_stuck`` in 24 of 24 seeds.
+   * - W-9
+     - A register access whose acknowledge the core half had raised shortly before ``rst_n`` was answered by the cfg half while the core was in reset, since the level was already in the cfg half's synchronizer, which only ``cfg_rst_n`` cleared. A read returned the value from before the reset, and an acknowledged write was undone by the reset.
+     - data error
+     - Fixed in 2.2. ``rst_n`` has its own two-flop reset synchronizer in the ``cfg_clk`` domain, which clears the acknowledge synchronizer and holds off the answer, so the request stays up and the core performs it after the reset.
+     - ``resets``, which raises a read and a write of ``WB_ERR_CNT`` 6 to 28 ``clk`` cycles before ``rst_n`` and fails on any ``cfg_ack`` that rises while the core is in reset. It failed on the 2.1 RTL.

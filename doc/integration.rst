@@ -4,6 +4,19 @@ spm_cache integration notes
 
 spm_cache is hardened flat as one block, and the cluster top places it four times, once beside each vector core. These notes cover what the top needs to place, power, clock and test it. Behaviour at the ports is in the spm_cache interface specification, and the design behind it in the spm_cache specification. Coordinates are in um from the block's origin at its south-west corner.
 
+Release 2.2
+===========
+
+Release 2.2 is the block laid out again from its RTL (record Release 2.2), and it replaces release 2.1 at the chip top. The outline, the 2,026 pins with their layers, shapes and order, and the places of the 12 macros are those of releases 1.2 to 2.1, which sign-off's frozen check confirms against the release 1.2 layout. It fixes two faults that lost data (design review, W-8 and W-9) and reads a new IDCODE, 32'h3535_0001 (version 4'h3).
+
+What the top needs to change:
+
+* the block's netlist, GDS and timing models (``make views``), since every path was laid out again. The top should rerun its own flat timing with them.
+* the expected IDCODE of the tester and of the chip-level JTAG chain description.
+* the test patterns, which are made for the new netlist (section Scan).
+
+The supply pins and straps, the keep-out, the BIST procedure's steps and timing and the scan chain count and lengths (16 chains of 575 and 576 flops) are as before. The bump array that the drop analysis assumes is now the chip's shared 50 um array (section Power), and the block leaves the top the share of the drop given there. The views were not compared with those of release 2.1.
+
 Release 2.1
 ===========
 
@@ -227,27 +240,48 @@ The block leaves a 24 x 24 um hole for the chip's thermal and process monitor, a
 Power
 =====
 
-The block is fed only from bumps, through an M8/M9 mesh (M8 2.0 um every 6.25 um, M9 4.0 um every 12.5 um). Each rail has 16 bumps on its own 50 um grid, and each bump feeds the mesh at one point on the M9 strap under it. The VSS columns lie 31.25 um east of the VDD columns.
+The block is fed only from bumps, through an M8/M9 mesh (M8 2.0 um every 6.25 um, M9 4.0 um every 12.5 um). The bumps are the chip's array, which both rails share. It has a 50 um pitch, is centered on the block and alternates VDD and VSS in x and y. That puts five columns at x = 8.351 + 50i and four rows at y = 11.670 + 50j on the die, with VDD where i + j is even, 10 bumps a rail.
 
-====== ====================================== ======================================
-rail   x (um)                                 y (um)
-====== ====================================== ======================================
-VDD    18.75, 68.75, 118.75, 168.75           11.67, 61.67, 111.67, 161.67
-VSS    50.00, 100.00, 150.00, 200.00          11.67, 61.67, 111.67, 161.67
-====== ====================================== ======================================
+Each bump feeds the mesh at one point on the nearest M9 strap of its own net. The VDD straps lie at x = 6.25 + 12.5k and the VSS straps halfway between, so a VDD point is 2.101 um west of its bump's center and a VSS point 4.149 um east, at the bump's own y. The bump pads must reach these straps, which a pad of 4.3 um or more across does.
 
-The peak workload is both ports storing to alternating banks while fills run (73.9 mW on the final netlist, against 71.6 mW for at-speed BIST, our own workload power check in run ``release_2_0``). Sign-off's static drop on that workload, with the bumps as listed, is below. Static drop is linear in current, so the figure at 1.25 times peak power, which the specification limits to 3%, is 1.25 times the figure at peak.
+============ ======== ======================== ===========================
+rail         y (um)   bump centers, x (um)     feed points, x (um)
+============ ======== ======================== ===========================
+VDD          11.670   8.351, 108.351, 208.351  6.250, 106.250, 206.250
+VDD          61.670   58.351, 158.351          56.250, 156.250
+VDD          111.670  8.351, 108.351, 208.351  6.250, 106.250, 206.250
+VDD          161.670  58.351, 158.351          56.250, 156.250
+VSS          11.670   58.351, 158.351          62.500, 162.500
+VSS          61.670   8.351, 108.351, 208.351  12.500, 112.500, 212.500
+VSS          111.670  58.351, 158.351          62.500, 162.500
+VSS          161.670  8.351, 108.351, 208.351  12.500, 112.500, 212.500
+============ ======== ======================== ===========================
 
-========================== ============ ============ ================
-case                       VDD          VSS          run
-========================== ============ ============ ================
-at peak, bumps as listed   0.86%        0.97%        ``release_2_0``
-at 1.25 x peak             1.08%        1.22%        ``release_2_0``
-at peak, bumps moved 25 um 1.17%        1.29%        ``release_2_0``
-at 1.25 x peak, moved      1.46%        1.61%        ``release_2_0``
-========================== ============ ============ ================
+The four copies sit at different offsets to the top's bump array, so the drop is also analysed with the whole array moved by 25 um in x and y. Every bump keeps its net, and the bumps that fall off the die are dropped, which leaves four columns and three rows, 6 bumps a rail. The move is two M9 pair pitches, so every point keeps its distance from its bump.
 
-The block takes the whole 3% at 1.25 times peak power, and uses at most 1.61% of it, so the top must add no more than 1.39% between a bump and the block's M9 straps at that power, and nothing if its bumps feed the straps directly as listed. Because the four copies sit at different offsets to the top's bump grid, the drop is analysed with the bumps as listed and with every bump moved by 25 um in x and y, where bumps that fall off the die are dropped (12 of 16 a rail stay). A copy whose offset differs from both should be checked with its own feed points.
+============ ======== ======================== ===========================
+rail, moved  y (um)   bump centers, x (um)     feed points, x (um)
+============ ======== ======================== ===========================
+VDD          36.670   33.351, 133.351          31.250, 131.250
+VDD          86.670   83.351, 183.351          81.250, 181.250
+VDD          136.670  33.351, 133.351          31.250, 131.250
+VSS          36.670   83.351, 183.351          87.500, 187.500
+VSS          86.670   33.351, 133.351          37.500, 137.500
+VSS          136.670  83.351, 183.351          87.500, 187.500
+============ ======== ======================== ===========================
+
+The peak workload is both ports storing to alternating banks while fills run (74.0 mW on the final netlist, against 71.7 mW for at-speed BIST, our own workload power check in run ``release_2_2``). The static drop on that workload is below, from sign-off with the array as listed and from our own check with the array moved. Static drop is linear in current, so the figure at 1.25 times peak power, which the specification limits to 3%, is 1.25 times the figure at peak.
+
+============================= ======= ======= ===============
+case                          VDD     VSS     run
+============================= ======= ======= ===============
+at peak, array as listed      1.34%   1.22%   ``release_2_2``
+at 1.25 x peak                1.68%   1.53%   ``release_2_2``
+at peak, array moved 25 um    1.63%   1.84%   ``release_2_2``
+at 1.25 x peak, moved         2.04%   2.30%   ``release_2_2``
+============================= ======= ======= ===============
+
+The block takes the whole 3% at 1.25 times peak power, and uses at most 2.30% of it, so the top must add no more than 0.70% between a bump and the block's M9 straps at that power, and nothing if its bumps feed the straps directly as listed. A copy whose offset to the array differs from both cases should be checked with its own feed points.
 
 Clocks and resets
 =================
@@ -262,45 +296,45 @@ clock           edge    period     reset
 ``tck``         south   40 ns      ``trst_n``
 =============== ======= ========== =================================================================
 
-The registers' clock arrival on the routed and extracted layout (run ``release_2_0``, our clock report, latency midway between early and late, in ps):
+The registers' clock arrival on the routed and extracted layout (run ``release_2_2``, our clock report, latency midway between early and late, in ps):
 
 ======== ======= ======= ============ =======
 clock    corner  mean    range        skew
 ======== ======= ======= ============ =======
-clk      SS      283.7   257.1-306.7  49.6
-clk      FF      165.5   151.1-177.9  26.8
-cfg_clk  SS      94.3    93.9-95.1    1.2
-cfg_clk  FF      52.6    52.1-53.5    1.3
-tck      SS      103.9   103.8-104.1  0.4
-tck      FF      54.6    54.2-54.9    0.6
+clk      SS      295.8   275.0-323.2  48.2
+clk      FF      171.5   159.7-188.8  29.2
+cfg_clk  SS      78.9    78.5-79.4    0.9
+cfg_clk  FF      43.5    43.0-44.3    1.3
+tck      SS      102.9   102.1-103.7  1.6
+tck      FF      59.7    59.1-60.2    1.2
 ======== ======= ======= ============ =======
 
-Every register lies within 30 ps of its tree's mean (26.6 ps at most, at SS). The Liberty models carry the same insertion. Port budgets count from the mean arrival at the block's registers. The SRAM clock pins hang on the register tree and lead the registers near them by a planned 52 ps at SS and 31 ps at FF, which covers the macros' input hold. They arrive 37.4 to 55.9 ps ahead of the clk mean at SS and 16.9 to 35.3 ps at FF (record SRAM clock pins).
+Every register lies within 30 ps of its tree's mean (27.4 ps at most, at SS). The Liberty models carry the same insertion. Port budgets count from the mean arrival at the block's registers. The SRAM clock pins hang on the register tree and lead the registers near them by a planned 52 ps at SS and 31 ps at FF, which covers the macros' input hold. They arrive 33.1 to 55.3 ps ahead of the clk mean at SS and 12.2 to 34.5 ps at FF (run ``release_2_2``).
 
-The block closes hold with +9.0 ps at FF and +26.4 ps at SS in every mode, and setup with +23.4 ps at SS in func, bist and capture (run ``release_2_0``). Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone. The block's +9.0 ps at FF covers that, so the top's own flat timing must not take more than 9.0 ps of hold from paths inside the block, for example through the skew between its clock and each copy's clock port. Where a top finds less, the margin has to come from its own clock tree.
+The block closes hold with +8.9 ps at FF and +25.9 ps at SS in every mode, and setup with +19.0 ps at SS in func, bist and capture (run ``release_2_2``). Flat timing at a top has read hold inside a block 4 to 6 ps worse than the block alone. The block's +8.9 ps at FF covers that, so the top's own flat timing must not take more than 8.9 ps of hold from paths inside the block, for example through the skew between its clock and each copy's clock port. Where a top finds less, the margin has to come from its own clock tree.
 
 Each reset is active low, asserted asynchronously and released inside the block through a two-flop synchronizer in its own domain, so the top needs no synchronizer of its own. The top must assert ``trst_n`` at power-up. Until it does, the TAP and the MBIST start are unknown. In functional operation ``test_mode``, ``scan_en`` and ``scan_in`` must be held low.
 
 Scan
 ====
 
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 575 and 576 flops, 9,215 in all (run ``release_2_0``; the W-6 register joined a chain). ASAP7 scan flops have only an inverting output, so the chain map gives the polarity of every bit. Two lockup latches sit in chain 0, where it passes from tck to cfg_clk and from cfg_clk to clk. Every chain ends on a clk flop.
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, of 575 and 576 flops, 9,215 in all (run ``release_2_2``). ASAP7 scan flops have only an inverting output, so the chain map gives the polarity of every bit. Two lockup latches sit in chain 0, where it passes from tck to cfg_clk and from cfg_clk to clk. Every chain ends on a clk flop.
 
 In shift and capture ``test_mode`` is 1, and the reset synchronizers pass ``rst_n``, ``cfg_rst_n`` and ``trst_n`` straight through to their registers, so the tester drives the resets. In shift, all three clocks run at 10 ns in one phase, and ``scan_en`` has a 5 ns budget against them, like the scan ports. Inside, ``scan_en`` reaches the SE pins of the flops and the clock gates through a tree of about 430 buffers. The reset synchronizers, the TAP flops that ``trst_n`` resets and the falling-edge TDO flop are in no chain.
 
-A shift simulation through every chain passed on the routed netlist of run ``release_2_0`` (1,216 cycles). In capture mode the block meets setup by +23.4 ps at SS and +260.2 ps at FF, and hold by +26.4 ps at SS and +9.0 ps at FF.
+A shift simulation through every chain passed on the routed netlist of run ``release_2_2`` (1,216 cycles). In capture mode the block meets setup by +19.0 ps at SS and +254.7 ps at FF, and hold by +25.9 ps at SS and +8.9 ps at FF.
 
 Test patterns
 -------------
 
-The tester's patterns are hand-off views, in the folder ``patterns`` of ``make views``: ``chain.pat`` (the 0011 flush), ``stuck_at.pat`` and ``transition.pat``, with the generator's ``report.txt``. Each file names, in its header, the generator and the sha256 of the final netlist it was made for, and ``make views`` stops if that sum is not the netlist's. The format and the procedure of each pattern are in the spm_cache interface specification, section Scan. The figures below come from run ``patterns_2_1``.
+The tester's patterns are hand-off views, in the folder ``patterns`` of ``make views``: ``chain.pat`` (the 0011 flush), ``stuck_at.pat`` and ``transition.pat``, with the generator's ``report.txt``. Each file names, in its header, the generator and the sha256 of the final netlist it was made for, and ``make views`` stops if that sum is not the netlist's. The format and the procedure of each pattern are in the spm_cache interface specification, section Scan. The figures below come from run ``release_2_2``.
 
 =============== =========== =================================== ========================= ===========
 set             patterns    capture clocks                      test / fault coverage     test time
 =============== =========== =================================== ========================= ===========
 chain           1           none                                scan path                 11.5 us
-stuck-at        1,880       one pulse of clk, cfg_clk or tck    66.82% / 62.31%           10.84 ms
-transition      1,727       two pulses of clk, 1.176 ns apart   41.15% / 30.89%           9.96 ms
+stuck-at        1,868       one pulse of clk, cfg_clk or tck    66.45% / 61.83%           10.77 ms
+transition      1,752       two pulses of clk, 1.176 ns apart   40.78% / 30.70%           10.10 ms
 =============== =========== =================================== ========================= ===========
 
 The test time counts each load at 100 MHz (576 shift cycles, since the chains hold 575 and 576 flops and the shorter one is padded) and each capture pulse at 850 MHz. The chain test is the first pattern of both capture sets as well.
@@ -311,7 +345,7 @@ During the whole test the top must:
 - give the tester ``clk``, ``cfg_clk``, ``tck``, ``rst_n``, ``cfg_rst_n``, ``trst_n``, ``scan_en``, ``scan_in`` and ``scan_out``, each with no logic between the pin and the block's port other than buffers;
 - run the three clocks in one phase at 10 ns in shift, with ``scan_en`` reaching the block within its 5 ns budget, and give ``clk`` two pulses 1.176 ns apart for the transition set.
 
-The functional inputs may take any value, and the functional outputs are neither compared nor need to be held. The patterns take every functional input as unknown, so the top need not drive them in test mode. The coverage figures, their classes and the causes of the faults left untested are in the run record Test patterns of release 2.1.
+The functional inputs may take any value, and the functional outputs are neither compared nor need to be held. The patterns take every functional input as unknown, so the top need not drive them in test mode. The coverage figures and their classes are in the run record Release 2.2, and the causes of the faults left untested in the run record Test patterns of release 2.1.
 
 Memory BIST
 ===========
@@ -321,9 +355,9 @@ BIST runs March C- on all 12 SRAMs at the full core clock and is started and rea
 What is not signed off
 ======================
 
-The whole sign-off passed on the layout of commit 6c6d419 (run ``release_2_0``), and ``signoff/pending`` is empty. The README's table of targets gives each target with its measured figure and the run behind it. Outside what sign-off and our own checks cover:
+The whole sign-off passed on the layout of commit 2bc001b (run ``release_2_2``), and ``signoff/pending`` is empty. The README's table of targets gives each target with its measured figure and the run behind it. Outside what sign-off and our own checks cover:
 
 - the SRAM views are typical only, so timing and power through a macro are estimates;
-- the sign-off DRC draws a sample of windows (80 of the die's 396 in run ``release_2_0``), and the SRAMs have no layout in the kit;
+- the sign-off DRC draws a sample of windows (80 of the die's 396 in run ``release_2_2``), and the SRAMs have no layout in the kit;
 - the spares are not scan-tested, and a spare flop that an ECO puts to use stays outside the chains;
-- the capture patterns miss their coverage goals (stuck-at 66.82% against 98%, transition 41.15% against 90%), because the SRAMs, the functional inputs and the functional outputs are outside the test's reach, and no flat timing of the top with four copies has been run.
+- the capture patterns miss their coverage goals (stuck-at 66.45% against 98%, transition 40.78% against 90%), because the SRAMs, the functional inputs and the functional outputs are outside the test's reach, and no flat timing of the top with four copies has been run.

@@ -421,26 +421,26 @@ Every pattern of the chain test and of both sets is applied to the routed netlis
 Measured coverage
 -----------------
 
-The patterns of the final netlist of release 2.1 give the figures below (run ``patterns_2_1``). Both goals are missed. The structure caps them before any pattern is made: 57,482 stuck-at faults are untestable by the generator because of the macros alone.
+The patterns of the final netlist of release 2.2 give the figures below (run ``release_2_2``). Both goals are missed. The structure caps them before any pattern is made: 58,546 stuck-at faults are untestable by the generator because of the macros alone.
 
 =============================== ================== ==================
 item                            stuck-at           transition
 =============================== ================== ==================
-faults, uncollapsed             422,342            422,342
-faults, collapsed               309,384            326,882
-DC, detected by chain test      75,917             0
-DT, detected                    187,259            130,469
-PT, possibly detected           10,743             4,008
-UT, untestable                  28,478             105,304
-UTG, untestable by generator    119,502            127,686
-ND, not detected                443                54,875
-test coverage                   66.82%             41.15%
-fault coverage                  62.31%             30.89%
-patterns, chain test included   1,880              1,727
-test time                       10.84 ms           9.96 ms
+faults, uncollapsed             422,050            422,050
+faults, collapsed               310,955            327,688
+DC, detected by chain test      74,763             0
+DT, detected                    186,201            129,551
+PT, possibly detected           10,626             3,758
+UT, untestable                  29,300             104,370
+UTG, untestable by generator    120,771            128,846
+ND, not detected                389                55,525
+test coverage                   66.45%             40.78%
+fault coverage                  61.83%             30.70%
+patterns, chain test included   1,868              1,752
+test time                       10.77 ms           10.10 ms
 =============================== ================== ==================
 
-Most of the loss sits around the SRAMs and at the ports. The SRAM inputs are never observed and their outputs are X, the functional inputs are X and the functional outputs are not observed, so the logic that only feeds or only reads them cannot be tested through the chains. The run record Test patterns of release 2.1 gives the ten largest causes, the coverage of each unit and a trial of the change that would meet the goals, which is left for the next base-layer release.
+Most of the loss sits around the SRAMs and at the ports. The SRAM inputs are never observed and their outputs are X, the functional inputs are X and the functional outputs are not observed, so the logic that only feeds or only reads them cannot be tested through the chains. The run record Test patterns of release 2.1 gives the ten largest causes, the coverage of each unit and a trial of the change that would meet the goals, which is left for the next base-layer release. The same causes lead in release 2.2, with the sizes given in the run record Release 2.2.
 
 In test mode the reset synchronizers pass their raw reset port through, so the tester controls reset directly. Clock gates take ``scan_en`` as their test enable, and ``scan_en`` reaches its flops through a buffer tree within its 5 ns budget.
 
@@ -597,7 +597,7 @@ The layout step works on a copy of the routed database, as a flow variant of its
 Power grid
 ==========
 
-The grid is fed from VDD and VSS bumps on M9. Each rail has 16 bumps on its own 50 um grid, with the VSS columns 31.25 um east of the VDD columns, and each bump feeds the grid at one point on the M9 strap under it. The bump pad size is not given, so one point a bump is the conservative reading. Rails and M5 straps stop at the keep-out, and M5 straps cross the macros to reach their M4 power pins. Signals use M1 to M7 only.
+The grid is fed from the chip's bump array on M9. VDD and VSS share one array on a 50 um pitch, centered on the die, and alternate in x and y like a checkerboard. Five columns and four rows fit on the die, which gives 10 bumps a rail. Each bump feeds the grid at one point, on the M9 strap of its own net nearest to the bump's center. A column of the array holds bumps of both rails, so no strap can lie under every bump of a column, and the points move in x only. The VDD points lie 2.101 um west and the VSS points 4.149 um east of their bumps. The bump pad size is not given, so one point a bump is the conservative reading. The near edge of the VSS strap lies 2.149 um from the bump's center, so a pad of at least 4.3 um across reaches a strap of its own net. The coordinates are listed in the integration notes, section Power. Rails and M5 straps stop at the keep-out, and M5 straps cross the macros to reach their M4 power pins. Signals use M1 to M7 only.
 
 ========= ============ ============ ==========================================
 layer     width (um)   pitch (um)   note
@@ -612,24 +612,18 @@ M9        4.0          12.5         bumps
 
 The grid over the tag column was sized for the kit's Liberty view of a tag macro, which takes 1.345 pJ on each edge of each of its two clocks, or 4.6 mW at 850 MHz. That is almost six times the 0.8 mW that the drop analysis counts for a tag macro, so the straps over the tag column, four to five times as dense as elsewhere, carry the tags with room to spare.
 
-The static drop limit is 3% at 1.25 times peak power. Static drop is linear in current, so this is 3% / 1.25 = 2.4% at peak power, and the sign-off limit is 2.4% on whichever of the two peak workloads draws more: at-speed BIST, or both ports storing to alternating banks while fills run. Each bank counts 3.0 mW and each tag macro 0.8 mW on top of its Liberty power. The block is the only level and is fed straight from its bumps, so the whole budget is its own. The top places the four copies at different offsets to its bump grid, so we repeat the analysis with every bump moved by half a pitch (25 um in x and y).
+The static drop limit is 3% at 1.25 times peak power. Static drop is linear in current, so this is 3% / 1.25 = 2.4% at peak power, and the sign-off limit is 2.4% on whichever of the two peak workloads draws more: at-speed BIST, or both ports storing to alternating banks while fills run. Each bank counts 3.0 mW and each tag macro 0.8 mW on top of its Liberty power. The block is the only level and is fed straight from its bumps, so the whole budget is its own. The top places the four copies at different offsets to its bump array, so we repeat the analysis with the whole array moved by half a pitch (25 um in x and y). Every bump keeps its net, and four columns and three rows of the moved array fall on the die, 6 bumps a rail. The move is two M9 pair pitches, so each moved bump is fed as far from its center as before.
 
-The grid was first sized on estimates (record Power grid drop estimate): typical corner, cells toggling at a flat 15% in place of the workload, and 87 mW in all with the SRAMs on their typical-only models. The sign-off drop analysis has since run on the routed layout with the activity of the peak workload, which is the stores with fills (73.9 mW against 71.7 mW for BIST in our own comparison on the final netlist). Its drop sits well inside the limit, also with the bumps moved.
+The grid was first sized on estimates (record Power grid drop estimate): typical corner, cells toggling at a flat 15% in place of the workload, and 87 mW in all with the SRAMs on their typical-only models. The sign-off drop analysis has since run on the routed layout with the activity of the peak workload, which is the stores with fills (74.0 mW against 71.7 mW for BIST in our own comparison on the final netlist). The figures below are those of the final layout of release 2.2 with the shared array.
 
 ============================= ======= ======= ===============================
 case, at peak power           VDD     VSS     run
 ============================= ======= ======= ===============================
-estimate, bumps as placed     1.26%   1.39%   ``power_grid``
-estimate, bumps moved 25 um   1.49%   1.60%   ``power_grid``
-sign-off, bumps as placed     1.00%   1.03%   ``release_1_0`` (74.4 mW)
-own check, bumps moved 25 um  1.29%   1.29%   ``release_1_0``
-sign-off, bumps as placed     1.00%   1.03%   ``release_1_1`` (74.4 mW)
-own check, bumps moved 25 um  1.29%   1.29%   ``release_1_1``
-sign-off, bumps as placed     1.00%   1.03%   ``release_1_2`` (74.5 mW)
-own check, bumps moved 25 um  1.29%   1.29%   ``release_1_2``
+sign-off, shared array        1.34%   1.22%   ``release_2_2`` (74.6 mW)
+own check, array moved 25 um  1.63%   1.84%   ``release_2_2``
 ============================= ======= ======= ===============================
 
-At 1.25 times peak power the sign-off figures become 1.25% and 1.29% against the limit of 3%.
+At 1.25 times peak power the sign-off figures for the shared array become 1.68% and 1.53% against the limit of 3%.
 
 Clocking and timing budgets
 ===========================

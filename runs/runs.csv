@@ -26,3 +26,4 @@ release_1_2,d45c67b flow 66b0b0b (ECO on release_1_1),eco,21.2,0.0,6.3,,0,20060,
 release_2_0,53e5722 flow 6c6d419,route,23.4,0.0,9.0,68,0,20220,release_2_0.rst
 release_2_1,e5deefd flow e5deefd (metal-only ECO on release_2_0),eco,23.6,0.0,9.0,,0,20220,release_2_1.rst
 patterns_2_1,6a5f6b1 flow 6a5f6b1 (release_2_1 rebuilt with test patterns),eco,23.6,0.0,9.0,,0,20220,test_patterns.rst
+release_2_2,2bc001b flow 2bc001b,route,19.0,0.0,8.9,,0,20195,release_2_2.rst

@@ -8,16 +8,16 @@ spm_cache,bench_throughput_end_ns,3234.59
 spm_cache,bench_throughput_start_ns,1851.61
 spm_cache,bench_warmup_end_ns,1851.61
 spm_cache,bench_warmup_start_ns,463.932
-spm_cache,cell_area_um2,7841.9
+spm_cache,cell_area_um2,7817.46
 spm_cache,core_area_um2,35896.8
 spm_cache,die_area_um2,37563.1
-spm_cache,excepted_endpoints,6998
+spm_cache,excepted_endpoints,7154
 spm_cache,exceptions,36
-spm_cache,hold_slack_ns,0.008959
+spm_cache,hold_slack_ns,0.008873
 spm_cache,max_delays_ns,56.176
 spm_cache,period_ns,1.176
-spm_cache,power_mw,74.4682
-spm_cache,setup_slack_ns,0.023622
-spm_cache,synth_cells,36745
-spm_cache,timed_endpoints,95710
-spm_cache,wire_length_um,783872
+spm_cache,power_mw,74.6186
+spm_cache,setup_slack_ns,0.018984
+spm_cache,synth_cells,36490
+spm_cache,timed_endpoints,95749
+spm_cache,wire_length_um,799115

@@ -9,13 +9,11 @@ ports hit in 6 cycles and sustain two hits per cycle in different tag halves. Mi
 releases ranges of lines, and memory BIST for all 12 macros runs through an IEEE 1149.1 TAP. The
 block is hardened flat on ASAP7 at 850 MHz and placed four times by the cluster top.
 
-![Routed layout of spm_cache release 2.1: two rows of four SRAM banks east of the keep-out, the column of four tag macros west of it, and the clock routes over the standard cells](runs/final_layout.png)
+![Routed layout of spm_cache release 2.2: two rows of four SRAM banks east of the keep-out, the column of four tag macros west of it, and the clock routes over the standard cells](runs/final_layout.png)
 
-*The routed layout of release 2.1 (run ``release_2_1``), 2,400 pixels wide: the bank rows, the
-tag column, the keep-out for the monitor and the clock routes. The spare cells that the ECO wired
-in and the nets it routed again are marked in [runs/eco_2_1.png](runs/eco_2_1.png), and the
-floorplan with the 65 spare groups and the cell density is
-[runs/final_floorplan.png](runs/final_floorplan.png).*
+*The routed layout of release 2.2 (run ``release_2_2``), 2,400 pixels wide: the bank rows, the
+tag column, the keep-out for the monitor and the clock routes. The floorplan with the 65 spare
+groups and the cell density is [runs/final_floorplan.png](runs/final_floorplan.png).*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the tester's BIST steps in
@@ -25,62 +23,59 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 2.1 is **signed off**. It is a metal-only ECO on the routed release 2.0 layout: every
-base layer, the clock tree, the pins and the outline of release 2.0 are unchanged, which
-sign-off's frozen check confirms against the 2.0 layout, and only 12 metal and via masks change.
-It fixes review finding W-7 and gives the block an IDCODE of its own, 32'h2535_0001 (section
-Release 2.1). `make signoff SIGNOFF_OPTIONS=--record` from a clean checkout of commit e5deefd
-with no build folder ended with exit 0, every own check passing, and SIGNOFF PASS with 28 checks
-passed. The release run of the sign-off command on that build, after it, gave SIGNOFF PASS with 30 checks passed, the lock and the record (24 of 24) among them.
-[signoff/pending](signoff/pending) is empty. Test patterns were made afterwards for the same final
-netlist and proven on it in gate-level simulation, and they miss their coverage goals (section
-Test patterns of release 2.1).
+Release 2.2 is **signed off**. It is laid out again from its RTL, all layers, as a drop-in for
+release 2.1 with the same outline, pins and pin order, and it fixes two faults that lost data
+(review findings W-8 and W-9), feeds its drop analysis from one bump array that both rails
+share, and gives the W-7 bound a derivation that holds (section Release 2.2). `make signoff
+SIGNOFF_OPTIONS=--record` from a clean clone of commit 2bc001b with no build folder ended with
+exit 0, every own check passing, and SIGNOFF PASS with 29 checks passed, the lock 2 of 2
+among them (106 minutes). [signoff/pending](signoff/pending) is empty. The W-7 bound of
+1,769 cycles, both scan coverage goals and the drop under the scan shift load at 850 MHz are
+missed.
 
-The figures below come from run ``release_2_1``: those two sign-off runs and the own checks of
-`make signoff` on that build ([runs/release_2_1.rst](runs/release_2_1.rst)), and the runs that the
-record names beside them. SRAM timing and power rest on the kit's typical-only SRAM views, so every
-figure through a macro is an estimate. spm_cache is a single hardened level, so flat timing across
-a hierarchy does not apply to it; the top's own flat timing is discussed in the integration notes.
+The figures below come from run ``release_2_2`` ([runs/release_2_2.rst](runs/release_2_2.rst))
+unless a row names another run. SRAM timing and power rest on the kit's typical-only SRAM views,
+so every figure through a macro is an estimate. spm_cache is a single hardened level, so flat
+timing across a hierarchy does not apply to it; the top's own flat timing is discussed in the
+integration notes.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| setup at SS, func, bist and capture | >= 0, +10 ps kept for the top | +23.6 ps (TT +180.9 ps, FF +260.2 ps), TNS 0 | met |
-| setup in shift | >= 0 | +3,621.5 ps at SS (TT +3,647.3, FF +3,661.2), TNS 0 | met |
-| hold at SS and FF, every mode | >= 0, +5 ps kept for the top | +26.4 ps at SS, +9.0 ps at FF (TT +16.1 ps) | met |
-| capture mode | setup and hold at SS and FF | setup +23.6 ps SS, +260.2 ps FF; hold +26.4 ps SS, +9.0 ps FF | met |
-| paths through the spares | setup +10 ps at SS in func, bist, capture; hold +5 ps at SS and FF | setup +433.0 ps SS (`g_mshr[0].u_mshr.valid` to `u_writeback.line[8]` through `spare_g42_nor2_0`), hold +109.8 ps SS and +50.0 ps FF (`u_tap.dr_shift[28]` through `spare_g13_nor2_0`) | met |
-| metal-only ECO | frozen with base layers, clock tree, pins, pin order and outline kept | all five 0 changes; cells added 1 (a spare tie-high given its first connection), removed 0, resized 0, moved 0, nets rerouted 38 | met |
-| 2.0 layout built in the chain | same final DEF and GDS as a build of the 2.0 commit | both sums match `release/2.0/layout.sha256` | met |
-| masks | metal and via layers only | 12 changed: V1 to V6, M2 to M7; base layers, M1, V7, M8, V8, M9 unchanged | met |
-| spares after the ECO | every row point within 36 um of a whole group and of each kind; 60 of 65 groups whole | 16 used (15 gates, 1 tie-high), 62 of 65 groups whole, farthest point 23.93 um | met |
-| IDCODE | a version no earlier release reads | 32'h2535_0001 through the TAP on the final netlist (1.0 to 2.0: 32'h1535_0001) | met |
-| W-7: a victim waits for the writeback buffer within the bound | `victims` per-request bound, 1,769 cycles under late B | longest 945 cycles (2.0 RTL: over 1,769, one store answered after 3,865) | met |
-| W-6: a lookup that needs the last free MSHR is served within the bound | lone miss 17 cycles, exact 5-cycle grant | `progress_turn` exact; longest port wait in the directed runs 8 cycles; `progress_lanes` 586 waits at four phase offsets | met |
-| SRAM clock pins on their planned lead | within 20 ps of 52 ps (SS) and 31 ps (FF) | 16 of 16, worst 8.4 ps short at SS and 9.8 ps at FF | met |
-| SLVT share of cells | <= 32% | 2.4% (1,270 of 53,198) | met |
+| setup at SS, func, bist and capture | >= 0, +10 ps kept for the top | +19.0 ps (TT +174.3 ps, FF +254.7 ps), TNS 0 | met |
+| setup in shift | >= 0 | +3,624.2 ps at SS (TT +3,649.3, FF +3,662.9), TNS 0 | met |
+| hold at SS and FF, every mode | >= 0, +5 ps kept for the top | +25.9 ps at SS, +8.9 ps at FF (TT +15.4 ps) | met |
+| capture mode | setup and hold at SS and FF | setup +19.0 ps SS, +254.7 ps FF; hold +25.9 ps SS, +8.9 ps FF | met |
+| W-8: stores kept through a single-bit tag error | every store reaches memory | `ecc_stuck` and `ecc` pass (both failed on 2.1: 24 of 24 seeds, 27 of 27 gap pairs) | met |
+| W-9: a register access across `rst_n` | answered after the reset, access done after it | `resets` passes for reads and writes 6 to 28 cycles before `rst_n` (failed on 2.1) | met |
+| W-7: a port request under late B | 1,769 cycles (three writes) | 2,957 cycles beside descriptors, 1,480 with none (400,000-cycle `victims` mix); the specification now gives 2,774 cycles without descriptors or walk and no bound beside them | missed |
+| W-6: a lookup that needs the last free MSHR is served within the bound | lone miss 17 cycles, exact 5-cycle grant | `progress_turn` exact; `progress_lanes` at four phase offsets; every run's waits within their bounds | met |
+| drop-in for release 2.1 | pins, pin order and outline of release 1.2 | sign-off's frozen check 3 of 3 against the release 1.2 layout | met |
+| IDCODE | a version no earlier release reads | 32'h3535_0001 through the TAP on the final netlist (2.1: 32'h2535_0001) | met |
+| SRAM clock pins on their planned lead | within 20 ps of 52 ps (SS) and 31 ps (FF) | 16 of 16, worst 8.4 ps short at SS and 8.7 ps at FF | met |
+| SLVT share of cells | <= 32% | 3.0% (1,564 of 52,942) | met |
 | load hit latency | <= 6 cycles | 6 (bench run ``workload``) | met |
 | hits per cycle, ports in different halves | >= 2.0 | 2.0 (bench run ``workload``) | met |
 | scan chains | 16, longest within 8 flops of shortest | 16 of 575 and 576 flops, 2 lockup latches | met |
 | scan shift simulation, final netlist | every chain | 16 chains, 9,215 stages, 1,216 cycles | met |
-| scan design rules | clocks, asynchronous pins, loops, chains against the DEF's map | 4 of 4 pass on the final netlist, each fails its own planted netlist | met |
-| stuck-at test coverage | >= 98% | 66.82% (fault coverage 62.31%), 1,880 patterns, 10.84 ms (run ``patterns_2_1``) | missed |
-| transition test coverage | >= 90% | 41.15% (fault coverage 30.89%), 1,727 patterns, 9.96 ms (run ``patterns_2_1``) | missed |
-| patterns in gate-level simulation, final netlist | every pattern, no unknown bit | chain, stuck-at and transition pass: 0 mismatches, 0 unknown bits (run ``patterns_2_1``) | met |
-| injected detected faults | each fails a pattern | 200 of 200 stuck-at, 100 of 100 transition (run ``patterns_dev``) | met |
-| drop under the test's worst activity at 850 MHz | <= 2.4%, bumps shifted | shift 1.89% VDD, 1.61% VSS; launch 1.50%, 1.40% (run ``patterns_dev``) | met |
+| scan design rules | clocks, asynchronous pins, loops, chains against the DEF's map | 4 of 4 pass on the final netlist | met |
+| stuck-at test coverage | >= 98% | 66.45% (fault coverage 61.83%), 1,868 patterns, 10.77 ms | missed |
+| transition test coverage | >= 90% | 40.78% (fault coverage 30.70%), 1,752 patterns, 10.10 ms | missed |
+| patterns in gate-level simulation, final netlist | every pattern, no unknown bit | chain, stuck-at and transition pass: 0 mismatches, 0 unknown bits | met |
+| drop under the test's worst activity at 850 MHz | <= 2.4%, bump array moved | shift 2.59% VDD, 2.41% VSS; launch 2.14%, 2.07% (`make test-power` on the run's build) | missed |
 | BIST through the TAP, final netlist | < 50,000 cycles | 6,412 core cycles from start to status read | met |
 | BIST catches a bad cell | that macro's flag only | one stuck bit in ``u_bank_h1_p0_w1`` or ``u_tag_h0_m1`` fails exactly its flag, on the RTL and the final netlist | met |
-| static IR drop at 1.25 x peak power | <= 3% per rail | 1.08% VDD, 1.22% VSS (0.86% and 0.97% at peak, 74.5 mW, in sign-off); bumps shifted half a pitch 1.17% VDD, 1.29% VSS at peak (limit 2.4%) | met |
-| peak workload | the larger of BIST and stores with fills | stores with fills, 73.9 mW against 71.6 mW for BIST (own check) | as planned |
-| outline | 1.25:1, fixed at freeze | die 216.702 x 173.340 um, 37,563 um2 (1.2502:1), as release 2.0 | met |
+| static IR drop at 1.25 x peak power | <= 3% per rail, bumps of one shared 50 um array | 1.68% VDD, 1.53% VSS (1.34% and 1.22% at peak, 74.6 mW, in sign-off); array moved half a pitch 1.63% VDD, 1.84% VSS at peak (limit 2.4%) | met |
+| peak workload | the larger of BIST and stores with fills | stores with fills, 74.0 mW against 71.7 mW for BIST (own check) | as planned |
+| outline | 1.25:1, fixed at freeze | die 216.702 x 173.340 um, 37,563 um2 (1.2502:1) | met |
 | signal routing | M1 to M7 | M2 to M7, 0 DRC violations, LVS clean | met |
 | fanout and slew | <= 64 in every mode, kit's 320 ps | met in every mode and corner | met |
-| clock trees, own bar | every register within 30 ps of its tree's mean | 26.6 ps at SS, 14.4 ps at FF | met |
-| equivalence of the final netlist | proven | proven against the 2.1 RTL (own check, and sign-off's equiv and rtl) | met |
-| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 99.1% lines, 98.7% branches; 29 of 30 and 20 of 20 (one survivor listed below) | met |
-| placed cells | about 47,000 | 53,198 with the 1,300 spares, 51,898 without, and 12 macros | 10% over the estimate without spares |
-| CI | under 30 minutes alone | 9 min 3 s, 13 passed, 0 failed (`.ci/run` in a fresh clone of 6f038c2, alone on the machine) | met |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 checks) in the record run, SIGNOFF PASS with 30 checks passed, the record 24 of 24, in the release run | met |
+| clock trees, own bar | every register within 30 ps of its tree's mean | 27.4 ps at SS, 17.3 ps at FF | met |
+| spares | every row point within 20 um of a whole group | 65 of 65 groups whole, 18.83 um, 1.78% of the cell area | met |
+| equivalence of the final netlist | proven | proven against the 2.2 RTL (own check, and sign-off's equiv and rtl) | met |
+| coverage and mutants | 90%; 26 of 30 and 14 of 20 | 98.9% lines, 98.6% branches; 28 of 30 and 20 of 20 in the signed-off bench, with one survivor (28) and one run that hung; 29 of 30 with the check of commit 0ea8122 that kills survivor 28, which is not in the signed-off bench | met |
+| placed cells | about 47,000 | 52,942 with the 1,300 spares, 51,642 without, and 12 macros | 10% over the estimate without spares |
+| CI | under 30 minutes alone | not measured alone on this commit | open |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks) in the record run; the release run was not made | met |
 
 ## Building and testing
 
@@ -92,36 +87,29 @@ It runs the testbench with mutants and coverage under the sign-off command, the 
 of the testbench with the probe of the design's TAP registers and BIST window (`make probe-rtl`),
 the hand-made mutants of the MSHR turn logic and of the descriptor engine (`make turn-mutants`,
 `make range-mutants`), the unit tests of our scripts and the four-state reset check in one lane,
-and beside them synthesis of the 2.0 RTL and the flow through global placement with its log
-check, equivalence of the placed netlist with that RTL, the early sign-off on the placed layout,
+and beside them synthesis of the RTL and the flow through global placement with its log
+check, equivalence of the placed netlist with the RTL, the early sign-off on the placed layout,
 the floorplan, scan-chain and scan shift checks, and the scan test checks on the placed netlist:
 the capture constraints' exceptions, the scan design rules with each seen to fail on its planted
 netlist, a pattern run of the generator on a fixed sample of 2,000 faults with the gate-level run
 of the patterns it wrote, and the planted pattern inputs that must fail that run. Each line of the
 output starts with its lane (`[bench]` or `[layout]`).
 
-`make route` builds the release 2.0 layout and GDS from the 2.0 RTL, which is the current RTL with
-the files under `release/2.0/rtl` in their place. `make eco` lays the release 2.1 metal-only ECO
-onto it: the patch of the current RTL from spare cells (`make eco-patch`, with the hand part
-`flow/eco_hand_w7.json`), proven equal to that RTL, and routed in the metal and via layers as the
-flow variant `eco_2_1`. `make signoff` rebuilds everything from a clean checkout, checks the 2.0
-layout's final DEF and GDS against `release/2.0/layout.sha256` (`make base-identity`), runs our
-own checks of the ECO layout (equivalence with the current RTL, scan shift, the scan rules with
-the test patterns and their gate-level run, four-state reset, the
-probe runs on the final netlist, which read the IDCODE through the TAP, SLVT share, clock trees,
-spare spread after the ECO, the masks changed, workload power and the drop with shifted bumps),
-then the whole sign-off, and last measures the SRAM clock pins against their planned lead and the
-paths through the spares on the sign-off run's parasitics (`make sram-clock`, `make
-spare-paths`).
+`make route` builds the layout and GDS from the RTL. `make signoff` rebuilds everything from a
+clean checkout, runs our own checks of the final layout (equivalence with the RTL, scan shift,
+the scan rules with the test patterns and their gate-level run, four-state reset, the probe runs
+on the final netlist, which read the IDCODE through the TAP, SLVT share, clock trees, spare
+spread, workload power and the drop with the bump array moved half a pitch), then the whole
+sign-off, and last measures the SRAM clock pins against their planned lead on the sign-off run's
+parasitics (`make sram-clock`).
 `make views` writes the hand-off views and `make views-check` reads them back, `make
 views-compare` and `make views-trace` compare their models with an earlier release's
 (`VIEWS_BEFORE=folder`) and trace the paths behind the arcs that moved, `make
 starting-utilization` measures the floorplan, `make floorplan-picture` and `make picture` draw the
-final layout, `make eco-picture` marks the spares and nets of the ECO, and `make model` runs the
-two protocol models (outside CI, 4 threads and 600 s a model by default). `make survivor-proof`
-proves on the RTL that survivor 11 of sign-off's mutants cannot change an output, and `make
-survivor-proof-planted` shows that proof failing on a planted fault (both outside CI). Stages
-are redone when the content of their inputs changes.
+final layout, and `make model` runs the two protocol models (outside CI, 4 threads and 600 s a
+model by default). `make survivor-proof` proves on the RTL that survivor 11 of sign-off's mutants
+cannot change an output, and `make survivor-proof-planted` shows that proof failing on a planted
+fault (both outside CI). Stages are redone when the content of their inputs changes.
 
 The scan test of the logic is made by our own pattern generator in `atpg/` (specification,
 section Test). `make atpg` runs the scan design rules on the final netlist (`make scan-rules`,
@@ -137,17 +125,17 @@ views. `make dft-trial` synthesizes the trial of test access around the macros a
 (`dft_trial/`) beside the current RTL and runs the generator on both
 ([runs/test_patterns.rst](runs/test_patterns.rst)).
 
-The layout carries spare cells for metal-only ECOs (specification, section ECO readiness). `make
-spare-check` measures their spread and share on the final layout. `make metal-trial` patches the
-small change under `eco_trial/` onto the routed layout from spare cells alone, proves the patched
-and the final netlist equal to that RTL, and lays the patch out as a flow variant of its own.
-`make metal-trial-frozen` then runs sign-off's frozen check on the trial with the base layers
-kept (record [Metal-only ECO trial](runs/metal_eco_trial.rst)).
+The layout carries spare cells for metal-only ECOs (specification, section ECO readiness), and
+`make spare-check` measures their spread and share on the final layout. The metal-only ECO flow
+of releases 1.1 to 2.1 (the patch builder, the ECO stage, the metal trial under `eco_trial/`, the
+base-identity and masks checks) stays in the tree for the next such release, outside the build
+and CI, and runs at commit 6940f5b (record [Metal-only ECO trial](runs/metal_eco_trial.rst)).
 
-Earlier releases build from their own commits: `git checkout 6c6d419 && make signoff` builds and
-signs release 2.0, `git checkout 66b0b0b && make signoff` release 1.2 (the release 1.0 layout
-from its RTL and the two ECOs on it), and the commits of releases 1.1 and 1.0 are given in their
-sections below.
+Earlier releases build from their own commits: `git checkout 6940f5b && make signoff` builds and
+signs release 2.1 (the 2.0 layout from the 2.0 RTL and the metal-only ECO on it), `git checkout
+6c6d419 && make signoff` release 2.0, `git checkout 66b0b0b && make signoff` release 1.2 (the
+release 1.0 layout from its RTL and the two ECOs on it), and the commits of releases 1.1 and 1.0
+are given in their sections below.
 
 The project needs the installed `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, KLayout with its Python module, Verilator,
@@ -156,54 +144,85 @@ simulator, rumur for `make model`, SymbiYosys with Yosys (read_slang), ABC
 and Yices for `make survivor-proof`, and ImageMagick's `convert` for `make picture`. Which synthesis, layout, simulation and equivalence tools run each step,
 and their versions, is in [tools/README.rst](tools/README.rst).
 
-## Test patterns of release 2.1
+## Release 2.2
 
-The chain test and the stuck-at and transition sets of the release 2.1 final netlist come from
-our own generator (`atpg/`) and pass the gate-level run of that netlist through its ports
-(record [Test patterns of release 2.1](runs/test_patterns.rst)). The layout and the RTL are
-those of release 2.1: the final netlist of run ``patterns_2_1`` has the sum of the release
-record's (`66c69c97…f882`), and its final DEF and GDS matched the release 2.0 sums in the chain
-as before. The figures come from run ``patterns_2_1``, `make signoff SIGNOFF_OPTIONS=--record`
-in a clean clone of commit 6a5f6b1 with no build folder, which ended with exit 0, every own check
-passing, and SIGNOFF PASS with 29 checks passed, the lock 2 of 2 among them (146 minutes). The fault injection, the
-planted inputs and the test power come from run ``patterns_dev`` of the same commit on the same
-netlist, whose pattern files are those of ``patterns_2_1`` line for line.
+Release 2.2 is the layout of commit 2bc001b, built from its RTL through every stage. Release
+2.1 was signed off as a metal-only ECO, but two of its changes need registers, so the block was
+laid out again rather than patched. The outline, the pins and their order are those of releases
+1.2 to 2.1, which sign-off's frozen check confirms against the release 1.2 layout. Each fault
+below first got a test that fails on the 2.1 RTL, and then its fix (commits 1defa15, bc64796
+and 9c210f2).
 
-| item | stuck-at | transition |
-|---|---|---|
-| patterns, chain test included | 1,880 | 1,727 |
-| test time (576 shift cycles at 100 MHz a load, captures at 850 MHz) | 10.84 ms | 9.96 ms |
-| test coverage (goal) | 66.82% (98%) | 41.15% (90%) |
-| fault coverage | 62.31% | 30.89% |
-| DC / DT / PT | 75,917 / 187,259 / 10,743 | 0 / 130,469 / 4,008 |
-| UT / UTG / ND | 28,478 / 119,502 / 443 | 105,304 / 127,686 / 54,875 |
-| faults, uncollapsed / collapsed | 422,342 / 309,384 | 422,342 / 326,882 |
-| macro cap before generation | 57,482 | 59,746 |
-| gate-level run of every pattern | pass, 0 mismatches, 0 unknown bits | pass, 0 mismatches, 0 unknown bits |
-| injected detected faults that fail their pattern | 200 of 200 | 100 of 100 |
+- **W-8, stores lost on a single-bit tag error.** A port lookup whose tag read missed a pending
+  tag write to its set, with its hazard excused by the dirty-bit or the held-scrub exception,
+  went on to scrub when the read held an error. The scrub and the kept copy came from the stale
+  read and dropped the dirty bit that the pending write set, so the next miss in the set evicted
+  the line as clean and its stores were lost. Such a read now replays before anything acts on
+  the error. `ecc_stuck` (both ports storing into the set with a stuck tag bit) failed on 2.1 in
+  24 of 24 seeds, and `ecc` (a store into the kept set with an armed `ECC_INJECT`) in all 27 of
+  its gap pairs.
+- **W-9, a register access across `rst_n`.** An acknowledge that the core half raised before
+  `rst_n` was already in the cfg half's synchronizer, so the cfg half answered during the core
+  reset with an access that the reset had undone: a read returned the old value, and a written
+  value was lost. `rst_n` now has a two-flop reset synchronizer in the `cfg_clk` domain that
+  clears the acknowledge synchronizer and holds off the answer, so the core performs the access
+  again after the reset. `resets` failed on 2.1 for reads and writes raised 10 to 21 cycles
+  before `rst_n`.
+- **Bumps.** The drop analysis fed each rail from its own 50 um grid, 16 bumps a rail at 18.75
+  and 31.25 um from the other rail's, which no 50 um bump array gives. It now takes one 50 um
+  array that both rails share, alternating VDD and VSS: 10 bumps a rail on the die, 6 when the
+  array is moved half a pitch. The M8/M9 grid meets 2.4% at peak that way and was not changed.
+- **W-7.** The bound of 1,769 cycles counted three writes. With descriptors beside both ports
+  and every B 480 cycles late, port requests waited up to 2,957 cycles and one-line descriptors
+  up to 4,387 over 400,000 cycles. An MSHR is freed at its install, before its victim's B, so
+  its next claim of the one-line writeback buffer can wait for two writes. The specification now
+  gives five writes, 2,774 cycles, for a port request while no descriptor or walk runs, and no
+  bound where another requester can take a freed MSHR, since waiters are not queued. The target
+  of 1,769 cycles is missed.
+- **IDCODE.** Release 2.2 reads 32'h3535_0001, version 4'h3.
 
-Both goals are missed. The SRAM inputs that are never observed, the functional inputs taken as
-X, the SRAM read data that is X and the functional outputs that are not observed cost 117,885
-stuck-at faults, 29.9% of the testable total, and the structure alone puts 57,482 behind the
-macros before any pattern is made. The trial in `dft_trial/` shows what it takes to meet them:
-a test-mode path around each macro from its inputs to its outputs and 64 test-point flops in
-place of the clk-domain ports, for 4,717 more cells (+3.0% of the area with the macros). On the
-synthesized netlists it gives 98.36% stuck-at test coverage (with the clock faults that the
-chain test of a laid-out block detects counted) and 92.77% transition, against 68.77% and 45.19%
-for the current RTL (run ``dft_trial``). It is left for the next base-layer release to decide.
+For the top, the LEF abstract keeps every pin, the views must be read again since every path was
+laid out again, and the tester must expect the new IDCODE (integration notes, section Release 2.2).
 
-Open for the test patterns:
+The ECO flow of releases 1.1 to 2.1 is not part of this build. Its scripts (`scripts/eco_patch.py`,
+`flow/eco.tcl`, `flow/eco_metal.tcl`, the hand part `flow/eco_hand_w7.json`, the metal trial under
+`eco_trial/`, the base-identity and masks checks) and their unit tests stay in the tree for the
+next metal-only ECO and run at commit 6940f5b, where `make eco`, `make metal-trial` and `make
+signoff` build release 2.1 on the 2.0 layout.
 
-- Both coverage goals are missed, for the structural causes above.
-- 54,641 transition faults were never given to the SAT solver and stay ND, because the
-  generator caps the faults it gives the solver so that the run fits the sign-off run. Three
-  attempts were made, the best of them 42.2% but too slow and not taken (record, section Not
-  checked, and open).
-- 443 stuck-at faults are ND and 10,743 only possibly detected, 6,333 of them an SE pin stuck at
-  0 whose flop reads X in shift.
-- The injected untestable faults are stuck-at only, and three of them were not simulated.
-- CI was not run alone after this change: 23 minutes 21 seconds beside other runs, 16 passed.
-- Survivor 11's proof is outside sign-off, which still counts the mutant.
+Open in this release:
+
+- W-7's target of 1,769 cycles is missed (above). Sets with two or three held ways were reasoned,
+  not run, and FILLS = 1 was not looked at.
+- Both scan coverage goals are missed, and 55,273 transition faults were never given to the SAT
+  solver.
+- The drop under the worst scan shift load compressed to 850 MHz, with the bump array moved,
+  is 2.59% on VDD and 2.41% on VSS against the 2.4% that the project set itself; the shared
+  array raised it from 1.89% in 2.1. The M8/M9 grid was not reworked for it, because the
+  specified shift runs at 100 MHz, whose drop was not run.
+- Survivor 28 of sign-off's mutants is killed by a check added after the record run (commit
+  0ea8122), so the signed-off bench still leaves it.
+- W-9 was swept only at the bench's fixed phase of `cfg_clk` against `clk`, and the W-8 check
+  meets a stale double error through a port load only.
+- The bump pad size is not given: each feed point lies 2.101 um (VDD) or 4.149 um (VSS) from its
+  bump's centre, which a pad 4.3 um across or more reaches.
+- The hand-off views were not compared with those of release 2.1, the release run of the
+  sign-off command was not made, and CI was not timed alone on this commit.
+- The SRAM views are typical only.
+
+## Test patterns of release 2.2
+
+The chain test and the stuck-at and transition sets of the release 2.2 final netlist come from
+our own generator (`atpg/`) inside `make signoff`, and pass the gate-level run of that netlist
+through its ports with 0 mismatches and 0 unknown bits (run ``release_2_2``). `make views` puts
+them among the hand-off views. Both coverage goals are missed, for the structural causes that
+the record [Test patterns of release 2.1](runs/test_patterns.rst) sets out: the SRAM inputs that
+are never observed, the functional inputs taken as X, the SRAM read data that is X and the
+functional outputs that are not observed, which cost 119,102 stuck-at faults in release 2.2. The
+trial in `dft_trial/` (run ``dft_trial``, on the 2.1 RTL) shows what it takes to meet them: a
+test-mode path around each macro and 64 test-point flops in place of the clk-domain ports, for
+about 3% more area, which is left for the next base-layer release. The fault injection of that
+record was not repeated on the 2.2 patterns.
 
 ## Release 2.1
 
@@ -278,7 +297,7 @@ Open in this release:
 - A spare flop put to use by an ECO is in no scan chain, and the patch builder adds no
   registers (none was needed here).
 - The release runs made no capture patterns. They were made afterwards for the same final
-  netlist (section Test patterns of release 2.1). The SRAM views are typical only.
+  netlist (record Test patterns of release 2.1). The SRAM views are typical only.
 
 ## Release 2.0
 
@@ -409,10 +428,10 @@ build, which also gave SIGNOFF PASS under the release bars.
 | model/, tests/ | Python reference model, its tests, generated directed cases and the views' test top |
 | formal/ | Murphi models of the messages and of the lookup lanes, and the proof of the MSHR owner kind |
 | constraints/ | SDC by mode (func, bist, shift, capture) and the flow's at-speed set |
-| flow/ | floorplan generator, power grid, scan, port buffer, spare cell, clock-tree, routing and ECO scripts, and the hand part of the release 2.1 patch |
+| flow/ | floorplan generator, power grid and bump feed points, scan, port buffer, spare cell, clock-tree and routing scripts, and the ECO scripts with the hand part of the release 2.1 patch (run at commit 6940f5b) |
 | scripts/ | own checks, the scan design rules, the gate-level pattern runs, the ECO patch, the hand-off views and their read-back |
 | atpg/ | the scan pattern generator: test model, fault simulator (C++), SAT-based generation, tester pattern writer |
-| release/ | release 2.0: the 2.0 versions of the RTL files changed since, from which `make route` builds the 2.0 layout, and the sums of its final DEF and GDS (written by `scripts/layout_checksum.py`); release 1.2: the pins-and-outline DEF that release 2.0 keeps (written by `scripts/pins_outline_def.py`) and its list of expected new model arcs |
+| release/ | release 2.0: the 2.0 versions of the RTL files changed since, from which `make route` at commit 6940f5b builds the 2.0 layout, and the sums of its final DEF and GDS (written by `scripts/layout_checksum.py`); release 1.2: the pins-and-outline DEF that release 2.0 keeps (written by `scripts/pins_outline_def.py`) and its list of expected new model arcs |
 | eco_trial/ | the changed copy of an RTL file for the metal-only ECO trial, kept apart from the release |
 | dft_trial/ | the changed copies of three RTL files for the trial of test access around the macros and at the ports, kept apart from the release |
 | tools/ | tool commands, synthesis script, equivalence job, tool versions |
