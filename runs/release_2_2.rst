@@ -9,12 +9,16 @@ derivation that holds. The run is ``release_2_2``: ``make signoff SIGNOFF_OPTION
 a clean clone of commit 2bc001b with no build folder, beside the folder that holds the locked
 limits. It synthesized the RTL, took it through every stage of the flow with eight threads, ran
 our own checks of the final layout and the whole sign-off with the record renewed, and measured
-the SRAM clock pins on the sign-off run's parasitics. After it, ``make pattern-power`` and
-``make test-power`` ran on the same build. The release run of the sign-off command
-(``--release``) was not made.
+the SRAM clock pins on the sign-off run's parasitics. The second run is
+``signoff run signoff/spm_cache.toml --release --out build/signoff_release`` on that build,
+started after the first had ended.
 
-Beside the run, a sign-off bench, coverage and mutants run and the drafting of documents shared
-the machine (load 12 to 15 of 15 cores, at least 30 GB free).
+During the sign-off part of the first run, ``make pattern-power`` and ``make test-power`` ran on
+the same build, and a sign-off bench, coverage and mutants run in the working tree (load 12 to
+15 of 15 cores, at least 30 GB free). Beside the release run, ``make views`` and ``make
+views-check`` ran on the same build (views-check 79 passed, 0 failed, with the pattern files
+among the views carrying the final netlist's sum), the pictures were drawn, and CI ran in a clean
+clone.
 
 Tests first
 -----------
@@ -99,6 +103,16 @@ end::
     PASS  sdc          40 of 40 items passed, 3973 s
     N/A   record       22 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS spm_cache: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The release run took 80 minutes and compared its figures with that record::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       3 of 3 items passed, 351 s
+    PASS  slack        84 of 84 items passed, 1070 s
+    PASS  mutants      2 of 2 items passed, 2283 s
+    PASS  sdc          40 of 40 items passed, 4816 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS spm_cache: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The frozen check compared the pins, pin order and outline with the release 1.2 layout. The drc
 check ran the deck on 80 of the die's 396 windows. The sign-off figures against release 2.1:
@@ -201,5 +215,6 @@ Not checked, and open
   meeting one was not written.
 - The bump pad size is not given. Each feed point is 2.101 um (VDD) or 4.149 um (VSS) from its
   bump's centre, which a pad 4.3 um across or more reaches.
-- The hand-off views were not compared with those of release 2.1, and the release run was not
-  made.
+- The hand-off views were not compared with those of release 2.1.
+- CI (``make test`` in a clean clone of ceea267 with an empty HOME) passed 16 of 16 in 23 min
+  34 s, beside the release run; it was not timed alone.

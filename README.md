@@ -29,7 +29,9 @@ release 2.1 with the same outline, pins and pin order, and it fixes two faults t
 share, and gives the W-7 bound a derivation that holds (section Release 2.2). `make signoff
 SIGNOFF_OPTIONS=--record` from a clean clone of commit 2bc001b with no build folder ended with
 exit 0, every own check passing, and SIGNOFF PASS with 29 checks passed, the lock 2 of 2
-among them (106 minutes). [signoff/pending](signoff/pending) is empty. The W-7 bound of
+among them (106 minutes). The release run of the sign-off command on that build, after it, gave
+SIGNOFF PASS with 30 checks passed, the lock and the record (24 of 24) among them.
+[signoff/pending](signoff/pending) is empty. The W-7 bound of
 1,769 cycles, both scan coverage goals and the drop under the scan shift load at 850 MHz are
 missed.
 
@@ -74,8 +76,8 @@ integration notes.
 | equivalence of the final netlist | proven | proven against the 2.2 RTL (own check, and sign-off's equiv and rtl) | met |
 | coverage and mutants | 90%; 26 of 30 and 14 of 20 | 98.9% lines, 98.6% branches; 28 of 30 and 20 of 20 in the signed-off bench, with one survivor (28) and one run that hung; 29 of 30 with the check of commit 0ea8122 that kills survivor 28, which is not in the signed-off bench | met |
 | placed cells | about 47,000 | 52,942 with the 1,300 spares, 51,642 without, and 12 macros | 10% over the estimate without spares |
-| CI | under 30 minutes alone | not measured alone on this commit | open |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks) in the record run; the release run was not made | met |
+| CI | under 30 minutes alone | 23 min 34 s, 16 passed, 0 failed (`make test` in a clean clone of ceea267 with an empty HOME, beside the release run of the sign-off command; not timed alone) | met |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (29 checks) in the record run; SIGNOFF PASS with 30 checks passed, the record 24 of 24, in the release run | met |
 
 ## Building and testing
 
@@ -206,8 +208,8 @@ Open in this release:
   meets a stale double error through a port load only.
 - The bump pad size is not given: each feed point lies 2.101 um (VDD) or 4.149 um (VSS) from its
   bump's centre, which a pad 4.3 um across or more reaches.
-- The hand-off views were not compared with those of release 2.1, the release run of the
-  sign-off command was not made, and CI was not timed alone on this commit.
+- The hand-off views were not compared with those of release 2.1, and CI was timed only beside
+  another run (23 min 34 s).
 - The SRAM views are typical only.
 
 ## Test patterns of release 2.2
@@ -264,9 +266,9 @@ M1, V7, M8, V8, M9 and every base layer are those of release 2.0. For the top, t
 is unchanged pin for pin; the timing models moved by at most 3.3 ps at the ports, and the tester
 must expect the new IDCODE (integration notes, section Release 2.1).
 
-Which command builds release 2.0: `make route` in this tree builds the 2.0 layout from the 2.0
-RTL, and `git checkout 6c6d419 && make signoff` builds and signs release 2.0 alone. The first was
-run here, inside `make signoff`, and gave a final DEF and GDS with the same sums as `make route`
+Which command builds release 2.0: `make route` at commit 6940f5b builds the 2.0 layout from the
+2.0 RTL, and `git checkout 6c6d419 && make signoff` builds and signs release 2.0 alone. The first was
+run for release 2.1, inside `make signoff`, and gave a final DEF and GDS with the same sums as `make route`
 in a clean checkout of 6c6d419, which was also run (record Release 2.1). The second was not run
 again; the record Release 2.0 holds its sign-off.
 
